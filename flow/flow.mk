@@ -38,8 +38,29 @@ $(1)-place: $(1)-detail-place
 	  $(call flow_image,$(1),placed)'
 endef
 
+# routed LEVEL: detailed route with cell fill, metal fill and the final
+# netlist and parasitics, then the stream; the kit gives one set of extraction
+# rules, so every corner reads the same parasitics
+define flow_routed
+$(eval $(call flow_stage,$(1),route,grt,$(2),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,5_route.odb,route.odb))
+
+.PHONY: $(1)-final $(1)-gds
+$(1)-final: $(1)-route
+	@$(FLOW_STAMP) build/$(1)/stamps/final build/$(1)/stamps/route $(2) -- \
+	  bash -c '$(call flow_orfs,$(1),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report) && \
+	  cp $(call flow_results,$(1))/6_final.odb build/$(1)/final.odb && \
+	  cp $(call flow_results,$(1))/6_final.v build/$(1)/final.v && \
+	  for corner in slow typ fast; do cp $(call flow_results,$(1))/6_final.spef build/$(1)/final.$$$$corner.spef; done && \
+	  cp $(call flow_logs,$(1))/6_report.log build/$(1)/final_report.log'
+
+$(1)-gds: $(1)-final
+	@$(FLOW_STAMP) build/$(1)/stamps/gds build/$(1)/stamps/final -- \
+	  bash -c '$(call flow_orfs,$(1),do-gds) && cp $(call flow_results,$(1))/6_final.gds build/$(1)/final.gds && \
+	  $(call flow_image,$(1),final)'
+endef
+
 .PHONY: flow flow-clean
-flow: egr_port-place egr_port-views egr_top-place
+flow: egr_port-gds egr_port-views egr_top-gds
 
 # partition
 PORT_RTL = $(filter-out rtl/egr_top.sv,$(sort $(wildcard rtl/*.sv)))
@@ -57,6 +78,7 @@ $(eval $(call flow_placed,egr_port))
 $(eval $(call flow_stage,egr_port,cts,detail-place,$(PORT_CONFIG) flow/egr_port/clock.tcl,\
   do-4_1_cts do-4_cts,4_cts.odb,cts.odb))
 $(eval $(call flow_stage,egr_port,grt,cts,$(PORT_CONFIG),do-5_1_grt,5_1_grt.odb,global_route.odb))
+$(eval $(call flow_routed,egr_port,$(PORT_CONFIG)))
 
 # the CI stage: global placement, then the checks that must stop a landing
 .PHONY: egr_port-gpl egr_port-gpl-bad egr_port-views
@@ -83,13 +105,13 @@ egr_port-gpl-bad: egr_port-global-place
 	@flow/lib/expect_failure.sh $(FLOW_BAD)/supply.log "FAIL 1 supply pins are not connected" \
 	  $(call flow_run,egr_port,checks.tcl,bad_supply,FLOW_DB=$(FLOW_BAD)/supply.odb FLOW_STAGE=global FLOW_SDC=$(CURDIR)/$(call flow_sdc,egr_port))
 
-# views from the built clock tree, one openroad session a corner, so that
+# views from the routed partition, one openroad session a corner, so that
 # each view gets only its own corner's delays
-egr_port-views: egr_port-place egr_port-cts
-	@$(FLOW_STAMP) build/egr_port/stamps/views build/egr_port/stamps/placed-report build/egr_port/stamps/cts flow/lib/views.tcl -- bash -c '\
+egr_port-views: egr_port-final
+	@$(FLOW_STAMP) build/egr_port/stamps/views build/egr_port/stamps/final flow/lib/views.tcl -- bash -c '\
 	  mkdir -p $(CURDIR)/build/egr_port/views && \
 	  for corner in slow typ fast; do \
-	    $(call flow_run,egr_port,views.tcl,4_9_views_$$corner,FLOW_DB=4_cts.odb FLOW_SDC=$(CURDIR)/$(call flow_sdc,egr_port) FLOW_VIEWS=$(CURDIR)/build/egr_port/views CORNERS=$$corner) || exit 1; \
+	    $(call flow_run,egr_port,views.tcl,6_9_views_$$corner,FLOW_DB=6_final.odb FLOW_SPEF=$(CURDIR)/build/egr_port/final.$$corner.spef FLOW_SDC=$(CURDIR)/$(call flow_sdc,egr_port) FLOW_VIEWS=$(CURDIR)/build/egr_port/views CORNERS=$$corner) || exit 1; \
 	  done'
 
 # top
@@ -115,6 +137,7 @@ $(eval $(call flow_placed,egr_top))
 $(eval $(call flow_stage,egr_top,cts,detail-place,$(TOP_CONFIG) flow/egr_top/clock.tcl,\
   do-4_1_cts do-4_cts,4_cts.odb,cts.odb))
 $(eval $(call flow_stage,egr_top,grt,cts,$(TOP_CONFIG) flow/egr_top/antennas.tcl,do-5_1_grt,5_1_grt.odb,global_route.odb))
+$(eval $(call flow_routed,egr_top,$(TOP_CONFIG)))
 
 flow-clean:
 	rm -rf build/egr_port/orfs build/egr_port/stamps build/egr_top/orfs build/egr_top/stamps

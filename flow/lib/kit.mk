@@ -39,6 +39,8 @@ export TNS_END_PERCENT = 100
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # global route
-# judged for congestion only until the routed flow is built, so the
-# incremental repair is left out
-export SKIP_INCREMENTAL_REPAIR = 1
+# setup and hold are repaired again on the routed estimates
+export SKIP_INCREMENTAL_REPAIR = 0
+
+# metal fill to the kit's density rules
+export USE_FILL = 1

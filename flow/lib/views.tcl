@@ -6,7 +6,11 @@ set corner $::env(CORNERS)
 # the top times the block from its own drivers, so the inputs are ideal here
 # because a driving cell would be counted into every arc
 set_drive 0 [all_inputs]
-estimate_parasitics -placement
+if {[info exists ::env(FLOW_SPEF)]} {
+  read_spef $::env(FLOW_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 set_clock_latency -source 0 [all_clocks]
 
 set name $::env(DESIGN_NAME)
