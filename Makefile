@@ -8,6 +8,7 @@ help:
 
 include model/model.mk
 include flow/flow.mk
+include flow/scan.mk
 include ci.mk
 
 # the README's pictures, scaled from the flow's placed pictures

@@ -15,9 +15,10 @@ set_timing_derate -late 1.05 -net_delay
 
 # scan shift
 # test_mode selects scan_clk at the clock muxes and takes every reset from the
-# core_rst_n pin, and scan_en selects the scan data input of every flip-flop.
+# core_rst_n pin. scan_en is timed as an input on scan_clk and not held, so
+# that every flip-flop's scan enable is timed and both of its data inputs are
+# checked at the scan clock.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 # drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
@@ -28,7 +29,7 @@ set_load 0.020 [all_outputs]
 # Half the scan period is given to each level. core_rst_n is timed here too,
 # so recovery and removal are checked at every flip-flop it resets.
 source /opt/signoff/sdc.tcl
-set scan_inputs [get_ports {core_rst_n scan_in* desc_valid desc_addr* desc_length* desc_priority* hold_req
+set scan_inputs [get_ports {core_rst_n scan_in* scan_en desc_valid desc_addr* desc_length* desc_priority* hold_req
   verify_rx respond_rx rd_req_ready rd_rsp_* stat_ready reg_valid reg_write reg_addr* reg_wdata* tx_clk_valid}]
 set scan_outputs [all_outputs]
 set scan_outside [at_mean_arrival scan_clk]

@@ -15,9 +15,10 @@ set_timing_derate -late 1.05 -net_delay
 
 # scan shift
 # test_mode selects scan_clk at the clock muxes and takes every reset from the
-# core_rst_n pin, and scan_en selects the scan data input of every flip-flop.
+# core_rst_n pin. scan_en is timed as an input on scan_clk and not held, so
+# that every flip-flop's scan enable is timed and both of its data inputs are
+# checked at the scan clock.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
 # The functional clocks are held low by the tester in shift. The partitions
 # select scan_clk inside, so their core_clk and tx_clk pins carry no edge.
 set_case_analysis 0 [get_ports {core_clk tx_clk0 tx_clk1 tx_clk2 tx_clk3 apb_clk}]
@@ -31,7 +32,7 @@ set_load 0.020 [all_outputs]
 # scan period outside the block. Both resets are timed here, so recovery and
 # removal are checked at every flip-flop they reach.
 source /opt/signoff/sdc.tcl
-set scan_inputs [get_ports {core_rst_n apb_rst_n scan_in* pb_rd_req_ready pb_rd_rsp_* fe_desc_valid fe_desc_data*
+set scan_inputs [get_ports {core_rst_n apb_rst_n scan_in* scan_en pb_rd_req_ready pb_rd_rsp_* fe_desc_valid fe_desc_data*
   fe_hold_req* fe_verify_rx* fe_respond_rx* tx_clk_valid* apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
 set scan_outputs [all_outputs]
 set scan_outside [at_mean_arrival scan_clk]

@@ -3,7 +3,7 @@
 FLOW_CORES ?= 8
 FLOW_STAMP = flow/lib/stamp.sh
 FLOW_TCL = flow/lib/kit.mk flow/lib/common.tcl flow/lib/tracks.tcl flow/lib/fastroute.tcl \
-  flow/lib/rows.tcl flow/lib/connect.tcl flow/lib/place_repair.tcl
+  flow/lib/rows.tcl flow/lib/connect.tcl flow/lib/place_repair.tcl flow/lib/scan_stitch.tcl
 FLOW_CHECKS = flow/lib/load.tcl flow/lib/checks.tcl flow/lib/report.tcl flow/lib/image.tcl
 
 # orfs LEVEL TARGETS
@@ -64,7 +64,7 @@ flow: egr_port-gds egr_port-views egr_top-gds
 
 # partition
 PORT_RTL = $(filter-out rtl/egr_top.sv,$(sort $(wildcard rtl/*.sv)))
-PORT_CONFIG = flow/egr_port/config.mk $(FLOW_TCL)
+PORT_CONFIG = flow/egr_port/config.mk constraints/egr_port.flow.sdc $(FLOW_TCL)
 
 $(eval $(call flow_stage,egr_port,synth,,$(PORT_CONFIG) $(PORT_RTL) $(call flow_sdc,egr_port),\
   do-yosys-canonicalize do-yosys do-1_synth,1_2_yosys.v,synth.v))
@@ -106,17 +106,19 @@ egr_port-gpl-bad: egr_port-global-place
 	  $(call flow_run,egr_port,checks.tcl,bad_supply,FLOW_DB=$(FLOW_BAD)/supply.odb FLOW_STAGE=global FLOW_SDC=$(CURDIR)/$(call flow_sdc,egr_port))
 
 # views from the routed partition, one openroad session a corner, so that
-# each view gets only its own corner's delays
+# each view gets only its own corner's delays; they are written from the
+# flow's constraints, so that they carry the scan_clk arcs for shift as well
+# as the functional ones
 egr_port-views: egr_port-final
-	@$(FLOW_STAMP) build/egr_port/stamps/views build/egr_port/stamps/final flow/lib/views.tcl -- bash -c '\
+	@$(FLOW_STAMP) build/egr_port/stamps/views build/egr_port/stamps/final flow/lib/views.tcl constraints/egr_port.flow.sdc -- bash -c '\
 	  mkdir -p $(CURDIR)/build/egr_port/views && \
 	  for corner in slow typ fast; do \
-	    $(call flow_run,egr_port,views.tcl,6_9_views_$$corner,FLOW_DB=6_final.odb FLOW_SPEF=$(CURDIR)/build/egr_port/final.$$corner.spef FLOW_SDC=$(CURDIR)/$(call flow_sdc,egr_port) FLOW_VIEWS=$(CURDIR)/build/egr_port/views CORNERS=$$corner) || exit 1; \
+	    $(call flow_run,egr_port,views.tcl,6_9_views_$$corner,FLOW_DB=6_final.odb FLOW_SPEF=$(CURDIR)/build/egr_port/final.$$corner.spef FLOW_SDC=$(CURDIR)/constraints/egr_port.flow.sdc FLOW_VIEWS=$(CURDIR)/build/egr_port/views CORNERS=$$corner) || exit 1; \
 	  done'
 
 # top
 TOP_RTL = $(sort $(wildcard rtl/*.sv))
-TOP_CONFIG = flow/egr_top/config.mk $(FLOW_TCL)
+TOP_CONFIG = flow/egr_top/config.mk constraints/egr_top.flow.sdc $(FLOW_TCL)
 
 egr_top-synth: egr_port-views build/egr_top/egr_port_ports.sv
 
@@ -134,7 +136,7 @@ $(eval $(call flow_stage,egr_top,global-place,floorplan,$(TOP_CONFIG) flow/egr_t
 $(eval $(call flow_stage,egr_top,detail-place,global-place,$(TOP_CONFIG),\
   do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,3_place.odb,placed.odb))
 $(eval $(call flow_placed,egr_top))
-$(eval $(call flow_stage,egr_top,cts,detail-place,$(TOP_CONFIG) flow/egr_top/clock.tcl,\
+$(eval $(call flow_stage,egr_top,cts,detail-place,$(TOP_CONFIG) flow/egr_top/clock.tcl flow/egr_top/trunk.tcl,\
   do-4_1_cts do-4_cts,4_cts.odb,cts.odb))
 $(eval $(call flow_stage,egr_top,grt,cts,$(TOP_CONFIG) flow/egr_top/antennas.tcl,do-5_1_grt,5_1_grt.odb,global_route.odb))
 $(eval $(call flow_routed,egr_top,$(TOP_CONFIG)))

@@ -91,6 +91,10 @@ proc next_on_chain {net end_port} {
       if {[string match sg13g2_buf_* [$master getName]] || [string match sg13g2_dlygate* [$master getName]]} {
         set buffer_output [[[$iterm getInst] findITerm X] getNet]
       }
+      # lockup latches pass the chain on from D to Q
+      if {[$master getName] eq "sg13g2_dllrq_1" && [[$iterm getMTerm] getName] eq "D"} {
+        set buffer_output [[[$iterm getInst] findITerm Q] getNet]
+      }
     }
     set net $buffer_output
   }

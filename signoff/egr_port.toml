@@ -44,7 +44,7 @@ against = "pin"
 # In shift the top drives and captures every partition port on scan_clk, and
 # half the scan period is given to each level.
 [[timing.port]]
-name = ["core_rst_n", "scan_in*", "scan_out*", "desc_*", "hold_req", "verify_rx", "respond_rx", "rd_req_*", "rd_rsp_*", "stat_*", "reg_*", "irq*", "tx_clk_valid", "gmii_*"]
+name = ["core_rst_n", "scan_in*", "scan_en", "scan_out*", "desc_*", "hold_req", "verify_rx", "respond_rx", "rd_req_*", "rd_rsp_*", "stat_*", "reg_*", "irq*", "tx_clk_valid", "gmii_*"]
 modes = ["shift"]
 input_ns = [0.0, 20.0]
 output_ns = [0.0, 20.0]
@@ -86,3 +86,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in at the floorplan and stitched after global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup*"]
+reason = "lockup latches where a scan chain passes from one clock tree to another, open while the source clock is low"

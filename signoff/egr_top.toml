@@ -21,7 +21,7 @@ lib = { slow = "build/egr_port/views/egr_port_slow.lib", typical = "build/egr_po
 # In shift the tester drives and samples every port on scan_clk, with a
 # quarter of the scan period outside the block.
 [[timing.port]]
-name = ["core_rst_n", "apb_rst_n", "scan_in*", "scan_out*", "pb_*", "fe_*", "tx_clk_valid*", "gmii*", "apb_p*", "irq"]
+name = ["core_rst_n", "apb_rst_n", "scan_in*", "scan_en", "scan_out*", "pb_*", "fe_*", "tx_clk_valid*", "gmii*", "apb_p*", "irq"]
 modes = ["shift"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
@@ -65,3 +65,8 @@ names = [
   "fe_desc_data[60]", "fe_desc_data[61]", "fe_desc_data[62]", "fe_desc_data[63]"
 ]
 reason = "reserved bits of the descriptor, which the interface manual says are ignored"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup*"]
+reason = "lockup latches where a scan chain passes from one clock tree to another, open while the source clock is low"

@@ -10,7 +10,9 @@ include $(FLOW_LIB)/kit.mk
 
 # sources and constraints
 export VERILOG_FILES = $(filter-out %/egr_top.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
-export SDC_FILE = $(PROJECT_DIR)/constraints/egr_port.func.sdc
+# the flow repairs func and shift together, so it reads both in one file
+export SDC_FILE = $(PROJECT_DIR)/constraints/egr_port.flow.sdc
+export FLOW_FUNC_SDC = $(PROJECT_DIR)/constraints/egr_port.func.sdc
 export SRAMS = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
 export ADDITIONAL_LEFS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lef/$(m).lef)
 export ADDITIONAL_GDS = $(foreach m,$(SRAMS),$(SRAM_DIR)/gds/$(m).gds)
@@ -42,6 +44,8 @@ export SCAN_CHAINS = 2
 export GRT_ADJUSTMENTS = Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15
 
 # placement
+# the chains are stitched by location once the cells have their places
+export POST_GLOBAL_PLACE_TCL = $(FLOW_LIB)/scan_stitch.tcl
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
@@ -49,7 +53,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # clock tree
 # the kit's fanout limit of 8 binds the leaves too
 export CTS_CLUSTER_SIZE = 8
-export CTS_CLUSTER_DIAMETER = 60
+export CTS_CLUSTER_DIAMETER = 45
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(BLOCK_DIR)/clock.tcl

@@ -1,3 +1,17 @@
+# core_clk trunk and the trees below its taps
+# The flow's own tree step has built apb_clk alone (CTS_ARGS). A second run of
+# the tree builder in one session fails characterization unless its settings
+# are reset, and crashes placing dummy loads, so it runs without them.
+source $::env(FLOW_BLOCK_DIR)/trunk.tcl
+reset_cts_config
+clock_tree_synthesis -clk_nets $::core_clock_taps \
+  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
+  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+  -distance_between_buffers $::env(CTS_BUF_DISTANCE)
+estimate_parasitics -placement
+detailed_placement
+
 # constraints again on the built tree
 # with propagated clocks the port budgets count from the mean arrival at the
 # registers, so they are read once more here

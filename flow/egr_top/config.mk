@@ -14,7 +14,9 @@ include $(FLOW_LIB)/kit.mk
 # list, which the flow cuts from its source
 export VERILOG_FILES = $(filter-out %/egr_port.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))) \
   $(PROJECT_DIR)/build/egr_top/egr_port_ports.sv
-export SDC_FILE = $(PROJECT_DIR)/constraints/egr_top.func.sdc
+# the flow repairs func and shift together, so it reads both in one file
+export SDC_FILE = $(PROJECT_DIR)/constraints/egr_top.flow.sdc
+export FLOW_FUNC_SDC = $(PROJECT_DIR)/constraints/egr_top.func.sdc
 export SRAMS = RM_IHPSG13_2P_256x32_c2_bm_bist
 export PARTITION = egr_port
 export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAMS).lef $(PORT_VIEWS)/egr_port.lef
@@ -44,6 +46,8 @@ export MACRO_ROWS_HALO_X = 6
 export MACRO_ROWS_HALO_Y = 6
 export PDN_TCL = $(BLOCK_DIR)/pdn.tcl
 export SCAN_CHAINS = 8
+# the partition's chain lengths, from its own stitching
+export SCAN_BLOCK_REPORT = $(PROJECT_DIR)/build/egr_port/orfs/reports/ihp-sg13g2/egr_port/base/scan_chains.rpt
 export MAX_ROUTING_LAYER = TopMetal1
 
 # global routing capacity
@@ -62,6 +66,11 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 150
+# The stock step builds apb_clk alone, and without clock net repair, which
+# would buffer core_clk as a plain net. core_clk gets its trunk in the hook.
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) -distance_between_buffers $(CTS_BUF_DISTANCE) \
+  -clk_nets apb_clock
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(BLOCK_DIR)/clock.tcl
 export FLOW_SDC_FILE = $(SDC_FILE)

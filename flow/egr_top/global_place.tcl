@@ -1,4 +1,5 @@
-source $::env(FLOW_LIB_DIR)/connect.tcl
+# scan chains, the partitions' included
+source $::env(FLOW_LIB_DIR)/scan_stitch.tcl
 
 # dispatch region released
 # the region guides global placement only, so that the later repair and the

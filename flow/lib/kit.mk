@@ -19,6 +19,9 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 # are removed at the floorplan
 export SYNTH_HDL_FRONTEND = slang
 export ABC_AREA = 1
+# the platform reads the first period in the SDC, which in the flow's own
+# constraints may be scan_clk's
+export ABC_CLOCK_PERIOD_IN_PS = 8000
 export REMOVE_ABC_BUFFERS = 1
 
 # floorplan
@@ -30,8 +33,13 @@ export TAPCELL_TCL = $(FLOW_LIB)/rows.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_LIB)/connect.tcl
 export POST_RESIZE_TCL = $(FLOW_LIB)/connect.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_LIB)/place_repair.tcl
-export SETUP_SLACK_MARGIN = 0.05
-export HOLD_SLACK_MARGIN = 0.05
+# routed parasitics read up to 0.3 ns worse than the estimates at global
+# route, and a memory's output net came out over its load limit, so each
+# repair aims beyond the limits
+export SETUP_SLACK_MARGIN = 0.20
+export HOLD_SLACK_MARGIN = 0.15
+export CAP_MARGIN = 20
+export SLEW_MARGIN = 20
 export TNS_END_PERCENT = 100
 
 # fill

@@ -1,0 +1,30 @@
+# the flow's repairs see func and shift together
+# test_mode, scan_en and scan_clk are left free, so that the clock muxes pass
+# scan_clk as well and the scan and shift paths get their own hold repair.
+# Sign-off reads constraints/egr_top.func.sdc and constraints/egr_top.shift.sdc,
+# each alone.
+source $::env(FLOW_FUNC_SDC)
+unset_case_analysis [get_ports test_mode]
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports scan_clk]
+
+# scan clock
+create_clock -name scan_clk -period 40.0 [get_ports scan_clk]
+set_clock_uncertainty -setup 0.25 [get_clocks scan_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks scan_clk]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [get_clocks scan_clk]
+}
+
+# the clock muxes pass either scan_clk or the functional clocks, never both
+set_clock_groups -physically_exclusive -group [get_clocks scan_clk] \
+  -group [get_clocks {core_clk tx_clk0 tx_clk1 tx_clk2 tx_clk3 apb_clk}]
+
+# ports on scan_clk, as in shift
+set scan_inputs [get_ports {core_rst_n apb_rst_n scan_in* scan_en pb_rd_req_ready pb_rd_rsp_* fe_desc_valid fe_desc_data*
+  fe_hold_req* fe_verify_rx* fe_respond_rx* tx_clk_valid* apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
+set scan_outside [at_mean_arrival scan_clk]
+set_input_delay {*}$scan_outside -max 10.0 -add_delay $scan_inputs
+set_input_delay {*}$scan_outside -min 0.0 -add_delay $scan_inputs
+set_output_delay {*}$scan_outside -max 10.0 -add_delay [all_outputs]
+set_output_delay {*}$scan_outside -min 0.0 -add_delay [all_outputs]
