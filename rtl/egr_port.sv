@@ -104,6 +104,8 @@ module egr_port (
   logic        write_half;
   logic        express_release;
   logic        preempt_release;
+  logic        express_skipping;
+  logic        preempt_skipping;
 
   logic        express_record_valid;
   logic [10:0] express_record_length;
@@ -301,6 +303,8 @@ module egr_port (
     .write_half            (write_half),
     .express_release       (express_release),
     .preempt_release       (preempt_release),
+    .express_skipping      (express_skipping),
+    .preempt_skipping      (preempt_skipping),
     .express_record_valid  (express_record_valid),
     .express_record_length (express_record_length),
     .express_record_class  (express_record_class),
@@ -368,6 +372,8 @@ module egr_port (
     .preempt_word_valid    (preempt_word_valid),
     .preempt_fill          (preempt_fill),
     .preempt_take          (preempt_take),
+    .express_skipping      (express_skipping),
+    .preempt_skipping      (preempt_skipping),
     .tx_valid              (tx_valid),
     .tx_ready              (tx_ready),
     .tx_data               (tx_data),

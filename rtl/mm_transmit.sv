@@ -27,6 +27,8 @@ module mm_transmit (
   input  logic        preempt_word_valid,
   input  logic [9:0]  preempt_fill,
   output logic        preempt_take,
+  output logic        express_skipping,
+  output logic        preempt_skipping,
 
   output logic        tx_valid,
   input  logic        tx_ready,
@@ -465,8 +467,13 @@ module mm_transmit (
   assign express_take = (step && wire_express && send_data) || (express_skip != 9'd0 && express_fill != 5'd0 && !lane_flush);
   assign preempt_take = (step && !wire_express && send_data)
                      || (preempt_skip != 9'd0 && preempt_word_valid && !lane_flush);
-  assign verify_sent = step && start_verify;
+  // the response wait is timed from the last byte of the verify mpacket
+  assign verify_sent = step && (packet == VERIFY_PACKET) && (phase == GAP) && (steps_left == 4'd1);
   assign respond_sent = step && start_respond;
+
+  // words of an aborted frame still to be dropped
+  assign express_skipping = (express_skip != 9'd0);
+  assign preempt_skipping = (preempt_skip != 9'd0);
 
   // status and events
   assign transmit_frames = 2'(frame_on_wire) + 2'(suspended);

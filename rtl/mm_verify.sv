@@ -36,8 +36,11 @@ module mm_verify (
   logic [15:0] wait_units;
   logic        wait_over;
   logic [1:0]  attempts;
+  logic        verify_done;
 
   assign enabled = preempt_enable && verify_enable;
+  // a verify still on the wire when the respond arrives leaves SUCCEEDED as it is
+  assign verify_done = verify_sent && (verify_state == INITIAL || verify_state == VERIFYING);
   assign wait_over = waiting && (prescale == 7'd127) && (wait_units == 16'd1);
 
   assign verify_succeeded_event = (verify_state == VERIFYING) && respond_rx && !lane_flush && !ctrl_update;
@@ -63,7 +66,7 @@ module mm_verify (
       send_verify <= 1'b0;
     end else if (verify_failed_event) begin
       verify_state <= FAILED;
-    end else if (verify_sent) begin
+    end else if (verify_done) begin
       verify_state <= VERIFYING;
       send_verify <= 1'b0;
       attempts <= attempts + 2'd1;
@@ -72,13 +75,13 @@ module mm_verify (
     end
   end
 
-  // response timer, VERIFY_TIME units of 128 cycles from the verify's start
+  // response timer, VERIFY_TIME units of 128 cycles from the end of the verify
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       waiting <= 1'b0;
       prescale <= '0;
       wait_units <= '0;
-    end else if (verify_sent && enabled && !lane_flush && !ctrl_update) begin
+    end else if (verify_done && enabled && !lane_flush && !ctrl_update) begin
       waiting <= 1'b1;
       prescale <= '0;
       wait_units <= (verify_time == 16'd0) ? 16'd1 : verify_time;

@@ -27,6 +27,8 @@ module pb_fetch (
   output logic        write_half,
   input  logic        express_release,
   input  logic        preempt_release,
+  input  logic        express_skipping,
+  input  logic        preempt_skipping,
 
   output logic        express_record_valid,
   output logic [10:0] express_record_length,
@@ -58,7 +60,9 @@ module pb_fetch (
   logic [2:0]  record_class [2];
   logic [1:0]  record_count [2];
   logic [1:0]  taken_active;
+  logic [1:0]  taken_skipped;
   logic [1:0]  short_lead;
+  logic [1:0]  retrying;
   logic        register_open;
   logic        preempt_paced;
   logic        newest_express;
@@ -127,6 +131,17 @@ module pb_fetch (
 
     // fewer than 16 words held or requested
     assign short_lead[s] = (credit > SPACE - CREDIT_BITS'(16));
+
+    // the last response was a miss, so the stream is waiting for the ingress
+    always_ff @(posedge core_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        retrying[s] <= 1'b0;
+      end else if (lane_flush || keep[s]) begin
+        retrying[s] <= 1'b0;
+      end else if (miss[s]) begin
+        retrying[s] <= 1'b1;
+      end
+    end
 
     // fetch state: two frame slots, requests run ahead of responses
     always_ff @(posedge core_clk or negedge rst_n) begin
@@ -287,11 +302,18 @@ module pb_fetch (
   // A preemptable stream short of 16 words goes first while its frame is on
   // the wire, or is older than the express one, and no express frame is on
   // the wire. Such a frame cannot end before its minimum fragment and would
-  // otherwise be starved into an abort by an express burst.
+  // otherwise be starved into an abort by an express burst. A stream that is
+  // retrying after a miss never goes first, so that polling for unwritten
+  // words does not hold back the other stream.
+  // Reads that remain for an aborted frame only feed the transmitter's skip,
+  // so they never go ahead of the other stream.
+  assign taken_skipped = taken_active & {express_skipping, preempt_skipping};
   assign register_open = !rd_req_valid || rd_req_ready;
   assign preempt_paced = !(rd_req_valid && rd_req_ready && !rd_req_express);
-  assign preempt_ahead = !taken_active[1] && (taken_active[0] || newest_express);
-  assign preempt_first = preempt_ahead && short_lead[0] && candidate[0];
+  assign preempt_ahead = retrying[1] || taken_skipped[1]
+                      || (!taken_active[1] && !taken_skipped[0]
+                          && (taken_active[0] || newest_express || start_express));
+  assign preempt_first = preempt_ahead && short_lead[0] && !retrying[0] && candidate[0];
   assign load[1] = register_open && candidate[1] && !preempt_first;
   assign load[0] = register_open && candidate[0] && preempt_paced && (!candidate[1] || preempt_first);
 
