@@ -4,11 +4,8 @@ CI_OUT = build/ci
 CI_CORES ?= 4
 CI_JOBS ?= 3
 
-# signoff's function checks on every landing; set CI_MUTANTS = yes once the
-# testbench passes, so that mutants join them
-CI_MUTANTS ?= no
-comma := ,
-CI_FUNCTION_CHECKS = lock,design,bench$(if $(filter yes,$(CI_MUTANTS)),$(comma)mutants)
+# signoff's function checks on every landing
+CI_FUNCTION_CHECKS = lock,design,bench,coverage,mutants
 
 CI_PORT_PLACED = build/egr_port/global_place.odb
 CI_TOP_NETLIST = build/egr_top/synth.v

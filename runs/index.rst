@@ -194,6 +194,28 @@ and at the top over the core less the four partitions.
      -
      - 175,169
      - 28.7%
+   * - :doc:`port-06`
+     - egr_port
+     - -
+     - GDS, sign-off
+     - -0.264
+     - -0.570
+     - -0.548
+     - 0
+     - 0
+     - 291,330
+     - -
+   * - :doc:`top-06`
+     - egr_top
+     - -
+     - GDS, sign-off
+     - -0.926
+     - -7.387
+     - -2.696
+     - 0
+     - 0
+     - 204,840
+     - -
 
 A run record that changed something gives its rows in the order of its runs,
 before and after each fix. Hold is the worst hold slack with ideal clocks,
@@ -218,3 +240,8 @@ delay cells after the clock tree. The pictures in doc/ are from these runs.
 Pictures of the placed levels are written by ``make egr_port-place`` and
 ``make egr_top-place`` to build/egr_port_placed.png and
 build/egr_top_placed.png.
+
+port-06 and top-06 are the first routed runs, read by ``signoff run`` whole.
+Their slack, area and hold figures are sign-off's at the slow corner (hold is
+the worst of every mode and corner, after repair), and their cell counts were
+not recorded.

@@ -17,29 +17,30 @@ scales the flow's pictures into doc/.
 ## Status
 
 Figures name the run behind them (runs/index.rst for the flow, the bench
-runs by their plusargs). Timing so far is placed timing at the slow corner
-with ideal clocks, scan flip-flops, clock gates, 5% derates and the
-requirements' uncertainties; no level has been routed, so `signoff` has not
-judged timing, layout or decks yet.
+runs by their plusargs). Both levels have been routed to GDS once (runs
+port-06 and top-06, on the trial netlist's RTL, with no scan chains and the
+stock top clock tree) and run whole through `signoff`. Later flow changes
+(scan chains, the top's core_clk trunk, shift-mode repair, repair margins)
+have not been routed yet.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| setup, slow corner, OCV, egr_port | slack >= 0 | +0.001 ns placed | port-05 |
-| setup, slow corner, OCV, egr_top | slack >= 0 | +0.019 ns placed | top-05 |
-| hold, slow and fast | slack >= 0 | not run; -0.700 ns before hold repair | port-05 |
+| setup, slow corner, OCV, egr_port | slack >= 0 | -0.264 ns routed, sign-off | port-06 |
+| setup, slow corner, OCV, egr_top | slack >= 0 | -0.926 ns routed, sign-off | top-06 |
+| hold, slow and fast | slack >= 0 | -0.548 ns (egr_port, shift), -2.696 ns (egr_top) | port-06, top-06 |
 | recovery and removal | slack >= 0 | not run | |
-| lane restart simulation | 40 stops a clock, no corrupt frame, next frame within 2 us | fails | bench `+test=lane_restart` |
+| lane restart simulation | 40 stops a clock, no corrupt frame, next frame within 2 us | passes | bench `+test=lane_restart` |
 | idle-port latency | at most 18 cycles + L | 17 | bench `+test=latency` |
 | line rate under preemption | at least 99.0% | 99.99% | bench `+test=workload` |
-| core_clk insertion and skew | 5.1 ns, 0.8 ns | tree not designed yet | |
+| core_clk insertion and skew | 5.1 ns, 0.8 ns | stock tree 1.23 to 4.38 ns at the top (top-06); trunk estimated 3.29 to 3.70 ns, not routed | top-06 |
 | tx_clk insertion and skew | 2.7 ns, 0.5 ns | not measured | |
 | placed cells | about 70,000 | 66,764 (`TRAFFIC_CLASSES` 8) | port-05, top-05 |
 | SRAM macros | 10 | 10 | |
 | outline | about 4:1 from 52% at RTL freeze | core 4,500 x 1,130 um, 46.7% | port-05, top-05 |
 | channels between partitions | at most 30 um | 30 um | top-05 |
-| static IR drop | 1.5% each level | not run | |
-| sign-off | SIGNOFF PASS at both levels | not run whole | |
-| testbench | every run passes | 7 of 11 pass (normal, preempt, verify and lane_restart fail) | bench of this commit |
+| static IR drop | 1.5% each level | passes at both levels (ideal supplies at the pins) | port-06, top-06 |
+| sign-off | SIGNOFF PASS at both levels | SIGNOFF FAIL at both levels, 15 checks pass at each | port-06, top-06 |
+| testbench | every run passes | 11 of 11 pass at both levels | bench of this commit |
 
 The design is not signed off. Each open item stands in `signoff/pending`
 with its figure. The RTL is not frozen.
