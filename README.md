@@ -69,9 +69,11 @@ Python 3.11 with pytest, and rumur (Debian package) for `make model`. Only
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: `signoff` lock, design and bench at both levels, the reference model's tests, the partition through global placement with the flow's checks, `signoff --early` at both levels, and the floorplan and scan check with its bad case |
+| `make ci` | the test command: `signoff` lock, design, bench, coverage and mutants at both levels, the reference model's tests, the partition through global placement with the flow's checks, `signoff --early` at both levels, and the floorplan and scan check with its bad case |
 | `make model` | the two Murphi models and their planted faults (about 8 minutes, outside CI) |
-| `make flow` | both levels through placement |
+| `make flow` | both levels to GDS, with the partition's views |
+| `make egr_port-gds`, `make egr_top-gds` | one level to GDS, with its picture |
+| `make scan-sim` | the scan shift simulation of every chain at both levels (Icarus), and its bad case |
 | `make egr_port-place`, `make egr_top-place` | one level through placement, with its timing report and picture |
 | `python3 -m pytest -q tests/model` | the reference model's tests |
 
