@@ -1,0 +1,286 @@
+# CHECK_CORNER=slow CHECK_MODE=func sta -no_init -exit scripts/flat_timing.tcl
+
+set flat_check flat_timing
+source [file join [file dirname [info script]] flat_design.tcl]
+set report_file [flat_setting CHECK_REPORT build/checks/timing/$flat_corner.$flat_mode.rpt]
+set paths_file [file rootname $report_file].paths
+file mkdir [file dirname $report_file]
+set lines {}
+proc say {line} {
+  lappend ::lines $line
+  puts $line
+}
+
+# partition exceptions under each copy
+# These repeat the partition's functional constraints for the paths that lie
+# inside it, with the same reasons given there. The reset and tx_clk_valid
+# bounds of the two levels, 4.0 and 4.0 ns and 2.0 and 6.0 ns, are one bound
+# of 8.0 ns from the top's pin here.
+if {$flat_mode eq "func"} {
+  foreach port $flat_ports {
+    set index [string index $port end]
+    set gray_first_stages [get_pins -quiet $port/*u_tx_fifo*stage1*/D]
+    if {[llength $gray_first_stages] == 0} {
+      flat_fail "flat_timing: no tx fifo synchronizer stages in $port"
+    }
+    set_max_delay 4.0 -ignore_clock_latency -to $gray_first_stages
+    set_false_path -hold -to $gray_first_stages
+    set_max_delay 7.999 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks tx_clk$index]
+    set_false_path -hold -from [get_clocks core_clk] -to [get_clocks tx_clk$index]
+    set_max_delay 8.0 -ignore_clock_latency -from [get_clocks tx_clk$index] -to [get_clocks core_clk]
+    set_false_path -hold -from [get_clocks tx_clk$index] -to [get_clocks core_clk]
+  }
+  set_max_delay 8.0 -ignore_clock_latency -from [get_ports tx_clk_valid*]
+
+  # fragment buffer read
+  # Two cycles, as in the partition's constraints, where frag_buffer's
+  # assertions capture_follows_read and read_holds_address are cited for it.
+  set frag_macros [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_2P_512x32_c2_bm_bist" *]
+  if {[llength $frag_macros] != 4} {
+    flat_fail "flat_timing: [llength $frag_macros] fragment buffer macros, not 4"
+  }
+  set frag_outputs [get_pins -of_objects $frag_macros -filter "name =~ B_DOUT*"]
+  set_multicycle_path -setup 2 -through $frag_outputs
+  set_multicycle_path -hold 1 -through $frag_outputs
+}
+
+proc ns {seconds} {
+  format "%.3f" [expr {$seconds * 1e9}]
+}
+
+proc clock_name {path_end property} {
+  set clock [get_property $path_end $property]
+  if {$clock eq "" || $clock eq "NULL"} { return "-" }
+  return [get_name $clock]
+}
+
+proc level_of {pin_name} {
+  if {[regexp {^(u_port[0-3])/} $pin_name -> port]} { return $port }
+  return top
+}
+
+# every endpoint's worst path
+# -endpoint_path_count 1 gives each endpoint once, at its worst slack. Path
+# ends live only until the next search, so each is read into a list at once.
+set endpoint_limit 1000000
+array set group_count {}
+array set group_worst {}
+array set group_tns {}
+array set group_failing {}
+array set level_worst {}
+set failed 0
+foreach delay {max min} {
+  set found [find_timing_paths -path_delay $delay -group_path_count $endpoint_limit \
+    -endpoint_path_count 1 -sort_by_slack]
+  if {[llength $found] == 0} {
+    flat_fail "flat_timing: no $delay paths in $flat_mode at $flat_corner"
+  }
+  if {[llength $found] >= $endpoint_limit} {
+    flat_fail "flat_timing: $delay paths reach the limit of $endpoint_limit endpoints"
+  }
+  set ends($delay) {}
+  foreach path_end $found {
+    set role [$path_end check_role]
+    if {$role eq ""} {
+      flat_fail "flat_timing: a $delay path end without a check role"
+    }
+    set kind $role
+    if {[$path_end is_output_delay] && ![string match *output* $role]} { set kind "$role output" }
+    if {[$path_end is_path_delay]} { set kind "$role bound" }
+    if {[[get_property $path_end startpoint] is_top_level_port]} { set kind "$kind input" }
+    set launch [clock_name $path_end startpoint_clock]
+    set capture [clock_name $path_end endpoint_clock]
+    set start [get_full_name [get_property $path_end startpoint]]
+    set end [get_full_name [get_property $path_end endpoint]]
+    set slack [$path_end slack]
+    if {![string is double -strict $slack] || abs($slack) > 1.0} {
+      flat_fail "flat_timing: unreadable slack $slack at $end"
+    }
+    if {[llength $ends($delay)] < 10} {
+      lappend ends($delay) [list $slack $role $launch $capture $start $end]
+    }
+    set key [list $kind $launch $capture]
+    incr group_count($key)
+    if {![info exists group_worst($key)] || $slack < $group_worst($key)} { set group_worst($key) $slack }
+    if {![info exists group_tns($key)]} {
+      set group_tns($key) 0.0
+      set group_failing($key) 0
+    }
+    if {$slack < 0} {
+      set group_tns($key) [expr {$group_tns($key) + $slack}]
+      incr group_failing($key)
+    }
+    set level [list $delay [level_of $end]]
+    if {![info exists level_worst($level)] || $slack < $level_worst($level)} { set level_worst($level) $slack }
+  }
+}
+
+say "flat timing, corner $flat_corner, mode $flat_mode (ns)"
+say ""
+say [format "%-22s %-10s %-10s %9s %9s %10s %9s" check launch capture endpoints wns tns failing]
+foreach key [lsort [array names group_count]] {
+  lassign $key role launch capture
+  set worst $group_worst($key)
+  say [format "%-22s %-10s %-10s %9d %9s %10s %9d" $role $launch $capture $group_count($key) \
+    [ns [expr {min(0.0, $worst)}]] [ns $group_tns($key)] $group_failing($key)]
+  if {$worst < 0} { incr failed }
+}
+say "WNS and TNS count only negative slack. Bound marks set_max_delay paths, input and output the port paths."
+
+# port budgets
+# The constraints count them from the register nearest the mean clock
+# arrival. Read flat, that mean takes in the partitions' registers too, so
+# it differs from the top's own run and port slack differs with it.
+say ""
+say "port budget references (register nearest the mean arrival, flat)"
+if {![array exists ::clock_arrival::chosen]} {
+  flat_fail "flat_timing: the constraints chose no reference register for the port budgets"
+}
+foreach name [lsort [array names ::clock_arrival::chosen]] {
+  lassign [split $name ,] clock label
+  set arrival [get_property $::clock_arrival::chosen($name) arrival_max_rise]
+  say [format "  %-9s %s, late arrival %.3f ns" $clock $label $arrival]
+}
+
+# worst paths
+proc worst_paths {title delay} {
+  say ""
+  say "worst [llength $::ends($delay)] $title paths (slack, check, launch, capture, start, end)"
+  foreach path $::ends($delay) {
+    lassign $path slack role launch capture start end
+    say [format "%8s %-9s %-9s %-9s %s -> %s" [ns $slack] $role $launch $capture $start $end]
+  }
+}
+worst_paths setup max
+worst_paths hold min
+
+# reset releases
+# Each synchronizer's last stage releases its domain through its bypass mux,
+# and the reset pins release the synchronizers themselves. In shift the muxes
+# take every reset from core_rst_n, so the last stages release nothing.
+set releases {}
+foreach bypass [get_cells -hierarchical *u_bypass] {
+  set sync [string range [get_full_name $bypass] 0 end-[string length /u_bypass]]
+  set last_stages [get_cells -quiet $sync/stage2*]
+  if {[llength $last_stages] == 0} {
+    flat_fail "flat_timing: reset synchronizer $sync has no last stage"
+  }
+  lappend releases [list $sync [get_pins -of_objects $last_stages -filter "name == CLK"]]
+}
+if {[llength $releases] != 15} {
+  flat_fail "flat_timing: [llength $releases] reset synchronizers, not 15 (3 at the top and 3 in each partition)"
+}
+foreach port {core_rst_n apb_rst_n} {
+  lappend releases [list $port [get_ports $port]]
+}
+
+say ""
+say "reset releases (worst slack at the reset pins of the flip-flops each one releases)"
+say [format "%-36s %9s %9s %9s %9s  %s" source endpoints recovery endpoints removal "worst recovery endpoint"]
+set release_failures {}
+foreach release [lsort -index 0 $releases] {
+  lassign $release source from
+  set figures {}
+  set worst_end -
+  foreach {delay role} {max recovery min removal} {
+    set found [find_timing_paths -from $from -path_delay $delay -group_path_count $endpoint_limit \
+      -endpoint_path_count 1 -sort_by_slack]
+    set count 0
+    set worst ""
+    foreach path_end $found {
+      if {[$path_end check_role] ne $role} continue
+      incr count
+      set slack [$path_end slack]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+        if {$role eq "recovery"} { set worst_end [get_full_name [get_property $path_end endpoint]] }
+      }
+    }
+    if {$worst eq ""} { lappend figures $count - } else { lappend figures $count [ns $worst] }
+    if {$worst ne "" && $worst < 0} {
+      lappend release_failures "FAIL release $source: $role slack [ns $worst] ns"
+      incr failed
+    }
+  }
+  lassign $figures recovery_count recovery removal_count removal
+  if {$recovery_count == 0 && ($flat_mode eq "func" || [string match *_rst_n $source])} {
+    say [format "FAIL %s releases no reset pin in %s" $source $flat_mode]
+    incr failed
+  }
+  say [format "%-36s %9d %9s %9d %9s  %s" $source $recovery_count $recovery $removal_count $removal $worst_end]
+}
+if {$flat_mode eq "func"} {
+  say "Removal from the reset pins is not checked in func, where the constraints make it a false path."
+} else {
+  say "In shift the synchronizers are bypassed, so only the reset pins release flip-flops."
+}
+foreach line $release_failures { say $line }
+
+# each level alone
+# The levels' own figures come from their own runs, given as a signoff
+# report.json or as FIGURE lines of the flow's report.
+package require json
+proc own_figures {path} {
+  if {![file isfile $path]} { return {} }
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  set figures {}
+  if {[string match *.json $path]} {
+    set data [::json::json2dict $text]
+    if {[dict exists $data figures]} { set figures [dict get $data figures] }
+  } else {
+    foreach {-> name value} [regexp -all -inline -line {^FIGURE (\S+) (\S+)$} $text] {
+      dict set figures $name $value
+    }
+  }
+  return $figures
+}
+
+proc own_figure {figures delay} {
+  set kind [expr {$delay eq "max" ? "setup" : "hold"}]
+  foreach name [list ${kind}_slack_${::flat_mode}_${::flat_corner}_ns ${kind}_worst_slack_ns] {
+    if {[dict exists $figures $name]} { return [list [dict get $figures $name] $name] }
+  }
+  return {}
+}
+
+say ""
+say "worst slack by the endpoint's level, flat against the level's own run"
+say [format "%-8s %-6s %9s %9s  %s" level check flat own "own figure"]
+foreach level [concat top $flat_ports] {
+  set source [expr {$level eq "top" ? [flat_setting CHECK_TOP_FIGURES build/signoff/egr_top/report.json] \
+    : [flat_setting CHECK_PORT_FIGURES build/signoff/egr_port/report.json]}]
+  set figures [own_figures $source]
+  foreach delay {max min} {
+    set flat -
+    if {[info exists level_worst([list $delay $level])]} { set flat [ns $level_worst([list $delay $level])] }
+    set own [own_figure $figures $delay]
+    if {[llength $own]} {
+      say [format "%-8s %-6s %9s %9s  %s in %s" $level $delay $flat [format "%.3f" [lindex $own 0]] [lindex $own 1] $source]
+    } else {
+      say [format "%-8s %-6s %9s %9s  not compared: no %s figure in %s" $level $delay $flat - \
+        [expr {$delay eq "max" ? "setup" : "hold"}] $source]
+    }
+  }
+}
+
+# path detail
+set channel [open $paths_file w]
+close $channel
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 >> $paths_file
+report_checks -path_delay min -group_path_count 10 -digits 3 >> $paths_file
+if {[file size $paths_file] == 0} {
+  flat_fail "flat_timing: the path report $paths_file is empty"
+}
+
+say ""
+if {$failed} {
+  say "FAIL flat_timing $flat_corner $flat_mode: $failed groups or releases with negative slack"
+} else {
+  say "PASS flat_timing $flat_corner $flat_mode"
+}
+set channel [open $report_file w]
+puts $channel [join $lines "\n"]
+close $channel
+exit [expr {$failed ? 1 : 0}]

@@ -73,6 +73,7 @@ Python 3.11 with pytest, and rumur (Debian package) for `make model`. Only
 | `make model` | the two Murphi models and their planted faults (about 8 minutes, outside CI) |
 | `make flow` | both levels to GDS, with the partition's views |
 | `make egr_port-gds`, `make egr_top-gds` | one level to GDS, with its picture |
+| `make -f Makefile -f flow/checks.mk checks` | the project's own checks of both levels together: core_clk and tx_clk insertion and skew, flat timing in func and shift with recovery and removal of every reset release, and a four-state simulation of the control outputs after reset; `checks-bad` shows each failing on its bad input. Not yet run on routed results, and not in CI |
 | `make scan-sim` | the scan shift simulation of every chain at both levels (Icarus), and its bad case |
 | `make egr_port-place`, `make egr_top-place` | one level through placement, with its timing report and picture |
 | `python3 -m pytest -q tests/model` | the reference model's tests |
