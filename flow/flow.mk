@@ -2,7 +2,7 @@
 
 FLOW_CORES ?= 8
 FLOW_STAMP = flow/lib/stamp.sh
-FLOW_TCL = flow/lib/kit.mk flow/lib/common.tcl flow/lib/tracks.tcl flow/lib/fastroute.tcl \
+FLOW_TCL = flow/lib/kit.mk flow/lib/rc.tcl flow/lib/common.tcl flow/lib/tracks.tcl flow/lib/fastroute.tcl \
   flow/lib/rows.tcl flow/lib/connect.tcl flow/lib/place_repair.tcl flow/lib/scan_stitch.tcl
 FLOW_CHECKS = flow/lib/load.tcl flow/lib/checks.tcl flow/lib/report.tcl flow/lib/image.tcl
 

@@ -11,7 +11,7 @@ set level $::env(PREROUTE_LEVEL)
 set database $::env(PREROUTE_DB)
 set output $::env(PREROUTE_OUT)
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set rc_settings $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set rc_settings [file join [file dirname [file normalize [info script]]] .. flow lib rc.tcl]
 foreach path [list $database $kit $rc_settings] {
   if {![file exists $path]} {
     puts "FAIL preroute: $path is missing"
@@ -34,8 +34,8 @@ read_db $database
 source $rc_settings
 
 # placement estimate
-# one set of layer values serves every corner, so the same file stands in
-# for slow, typ and fast
+# the session has one corner, which takes the slow corner's wire values, and
+# its file stands in for typ and fast too
 file mkdir $output
 estimate_parasitics -placement -spef_file $output/$level.spef
 write_verilog $output/$level.v

@@ -104,7 +104,7 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $results/5_route.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 set block [ord::get_db_block]
 
 # timing before the round

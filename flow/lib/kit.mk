@@ -24,6 +24,10 @@ export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 8000
 export REMOVE_ABC_BUFFERS = 1
 
+# wire parasitics of the estimates, fitted to sign-off's extraction at each
+# corner, in place of the platform's (load_design sources this file)
+export LAYER_PARASITICS_FILE = $(FLOW_LIB)/rc.tcl
+
 # floorplan
 export MAKE_TRACKS = $(FLOW_LIB)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_LIB)/fastroute.tcl

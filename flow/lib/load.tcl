@@ -22,5 +22,5 @@ proc flow_load {db_name} {
   }
   read_db $db_name
   read_sdc $::env(FLOW_SDC)
-  source $::env(PLATFORM_DIR)/setRC.tcl
+  source $::env(LAYER_PARASITICS_FILE)
 }

@@ -1,6 +1,9 @@
 # setup repair on the legal placement
 # hold waits for the clock tree, since with ideal clocks it would only pad
 # paths that the tree changes
+# The detailed placement step sources the platform's wire parasitics over the
+# flow's own after loading, so they are set again here.
+source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 repair_timing_helper -setup
 
