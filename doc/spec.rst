@@ -351,7 +351,9 @@ Floorplan
 
 The die is long and about 4:1, because the block lies between the packet
 buffer to the south and the SerDes row to the north. The outline is fixed at
-RTL freeze from 52% utilization of the whole block.
+RTL freeze from 52% utilization of the whole block at the start of
+placement, counted from the frozen netlist's cells at detailed placement in
+runs port-05 and top-05.
 
 .. list-table:: Area derivation
    :header-rows: 1
@@ -359,9 +361,9 @@ RTL freeze from 52% utilization of the whole block.
    * - Item
      - Derivation
      - Area
-   * - standard cells
-     - 72,900 cells at about 20 um2
-     - 1.46 mm2
+   * - standard cells at detailed placement
+     - 4 x 252,523 um2 (partitions) + 175,169 um2 (top)
+     - 1.185 mm2
    * - queue and stats memories
      - 6 x 702.8 x 137.0 um
      - 0.578 mm2
@@ -369,8 +371,22 @@ RTL freeze from 52% utilization of the whole block.
      - 4 x 685.5 x 219.8 um
      - 0.603 mm2
    * - core at 52%
-     - (1.46 + 1.18) / 0.52
-     - 5.07 mm2, for example 4,500 x 1,130 um
+     - (1.185 + 1.180) / 0.52
+     - 4.549 mm2, about 4,265 x 1,066 um at 4:1
+   * - core on the row and site grid
+     - 8,882 sites of 0.48 um by 282 rows of 3.78 um
+     - 4,263.36 x 1,065.96 um, 4.545 mm2, 52.05%
+   * - die
+     - core and its margin
+     - 4,283.52 x 1,073.52 um, 4.598 mm2, 3.99 to 1
+
+The core margin is one row (3.78 um) at the south and north edges, where the
+pins are 0.9 um deep on Metal2 and Metal4, and 21 sites (10.08 um) at the west
+and east edges. The west edge carries the APB, test and scan pins on Metal3
+and Metal5, and at both edges the TopMetal2 straps of the supply grid end on
+the die boundary, where the chip's grid joins them. A margin of 23 sites would
+make the die 4,600,505 um2, over the die area goal of 4,600,000 um2, so 21
+sites are used.
 
 .. list-table:: Regions
    :header-rows: 1
@@ -379,37 +395,52 @@ RTL freeze from 52% utilization of the whole block.
      - Place
      - Contents
    * - south strip
-     - full width, about 240 um
-     - Top logic. Centre: pb and fe pins, arbiter, dispatch, core_clk entry.
-       stats_ram0 and stats_ram1 under the west 703 um of ports 0 and 3, with
-       their engines beside them. APB pins and logic at the west end.
-       Repeater and register rows for the east-west buses.
+     - full width, 219.24 um (58 rows)
+     - Top logic. Centre: pb and fe pins, arbiter, dispatch, register access
+       and the core_clk entry. stats_ram0 and stats_ram1 at the two ends, under
+       the outer ends of ports 0 and 3, with their engines in the 20 rows below
+       them. APB pins and the APB bridge at the west end. Repeater and register
+       rows for the east-west buses.
    * - ports 0 to 3
-     - four columns of 1,100 x 860 um, west to east, R0
-     - one partition each, 30 um channels between them
+     - four columns of 1,043.52 x 820.26 um, west to east, 29.76 um channels
+     - one partition each, ports 0 and 1 in R0 and ports 2 and 3 mirrored (MY)
    * - north strip
-     - full width, about 25 um
+     - full width, 26.46 um (7 rows)
      - top buffers for each port's GMII, tx_clk and tx_clk_valid, directly
        above its pins
 
-The width is four columns of 1,100 um and three channels of 30 um, 4,490 um,
-with the core margin 4,500 um. The height is the south strip, a column and the
-north strip, 240 + 860 + 25 = 1,125 um, so 1,130 um. The south strip's height
-is set by the stats macros (137.0 um) with about 100 um of rows for their
-engines and the east-west buses. A column is wide enough for a queue memory
-of 702.8 um and the tx corner beside it.
+The width is four columns and three channels, 4 x 1,043.52 + 3 x 29.76 =
+4,263.36 um, which is the core. The height is the south strip, a column and
+the north strip, 219.24 + 820.26 + 26.46 = 1,065.96 um. The south strip holds
+a statistics memory (137.0 um), its halo of 6 um and 76 um of rows for its
+engine. The east-west buses run beside the memories, because every
+partition's pin field faces the centre and no net to a partition passes a
+memory.
 
-Inside a partition, from south to north, there is a logic band of about 320 um
-with intake, fetch, express FIFO, fragment buffer control, transmitter and
-gearbox, then the fragment buffer facing down into that band, a band of about
-110 um with the queues and the scheduler, and the queue memory facing down
-into it. The tx domain with the FIFO's read side and the GMII registers lies
-in the north corner beside the queue memory. This stacks
-320 + 219.8 + 110 + 137.0 = 787 um, and the remaining 73 um of the 860 um
-column is macro halos and the pin rows. All top-facing pins lie on the east
-350 um of the south edge, in the order of the top's strip, which keeps them
-clear of the stats macros below ports 0 and 3. The GMII pins are on the north
-edge.
+Ports 2 and 3 are mirrored about their vertical axis, so that the pin fields
+of all four partitions face the centre of the strip. Each pin field then runs
+from the test and register pins at its outer end to the descriptor and read
+bus pins at the end nearest the centre, where the dispatch and the arbiter
+are. The longest core_clk path from the centre to a pin field is then about
+1.4 mm (port 0 and port 3), against about 2.1 mm to the east end of port 3
+without the mirror. The register access block stands at the centre too, and
+only the APB bridge, with its pins' registers, is at the west end, so that the
+register read mux gathers the partitions' and the counter engines' replies
+from at most about 2 mm.
+
+Inside a partition, the fragment buffer takes the south-west corner mirrored
+(MX), with its pins facing up, and the queue memory the north-west corner with
+its pins facing down. The logic band between them, 453 um high over the whole
+width, holds the capture and write registers under both memories' data pins,
+which run along their whole width, and the queues, the scheduler, the fetch and
+the transmitter. The east column beside the fragment buffer, 331 um wide,
+leads to the pin field and holds intake and the register and statistics ports.
+The tx domain, with the FIFO's read side and the GMII registers, lies in the
+north-east corner beside the queue memory, under the GMII pins. All
+top-facing pins lie on the east 320 um of the south edge, 0.96 um apart on
+alternating Metal2 and Metal4, which keeps them clear of the statistics memory
+under the outer end of ports 0 and 3 (its 6 um halo ends 13 um west of the
+field). The GMII pins are on the north edge.
 
 .. list-table:: Utilization at the start
    :header-rows: 1
@@ -419,22 +450,24 @@ edge.
      - Area
      - Utilization
    * - egr_port
-     - 15,700 cells at 20 um2 and two macros (0.247 mm2)
-     - 1,100 x 860 um = 0.946 mm2
-     - 59%
+     - 252,523 um2 of cells (14,380 cells) and two macros (246,917 um2)
+     - core 1,033.92 x 812.70 um = 0.840 mm2
+     - 59.4%
    * - egr_top, own regions
-     - 10,100 cells and two macros (0.193 mm2)
-     - 5.085 - 4 x 0.946 = 1.301 mm2
-     - 30%
+     - 175,169 um2 of cells (9,244 cells) and two macros (192,563 um2)
+     - 4.545 - 4 x 0.856 = 1.121 mm2
+     - 32.8%
    * - whole block
-     - 1.46 + 1.18 mm2
-     - 5.085 mm2
-     - 52%
+     - 1.185 + 1.180 mm2
+     - 4.545 mm2
+     - 52.05%
 
-The partition starts well above 52% and the top's own regions well below it,
-because the partitions hold eight of the ten macros and the strip's height is
-set by the stats macros. The standard-cell density in a partition's logic
-bands is about 50%.
+The partition starts above 52% and the top's own regions below it, because
+the partitions hold eight of the ten macros and the strip's height is set by
+the stats memories. The standard-cell density in a partition's logic regions
+(the core less the memories and their 10 um halos) is about 45%. The
+floorplan check judges the start figures at placement, within 4 points for
+egr_port and egr_top, and measures them again after routing.
 
 Each partition routes on Metal1 to Metal5. Its grid is Metal5 straps, which
 also cross the SRAMs' Metal4 supply pins, and TopMetal1 straps, which are its
@@ -446,11 +479,21 @@ edges.
 
 core_clk enters at the centre of the south edge and runs east and west along
 the south strip as a balanced trunk to each partition's clock pin and to the
-top's register groups. Its insertion delay is planned at 2.8 ns to the
-partition pins and 2.0 ns inside the partition, 4.8 ns against the limit of
-5.1 ns, and its skew at 0.8 ns over every register and macro clock pin. Each
-tx_clk enters above its port and reaches its tx domain in the north corner,
-with an insertion delay planned at 1.2 ns against the limit of 2.7 ns.
+top's register groups. The pins stand in mirrored pairs about the centre, so
+an H-tree from the centre gives each the same wire and buffers. Each group of
+the top's registers hangs on a delay line from the trunk's nearest leaf, so
+that it is clocked with the partition registers behind that pin. Its
+insertion delay is planned at 2.8 ns to the partition pins and 2.0 ns inside
+the partition, 4.8 ns against the limit of 5.1 ns, and its skew at 0.8 ns over
+every register and macro clock pin. Each tx_clk enters above its port and
+reaches its tx domain in the north corner, with an insertion delay planned at
+1.2 ns against the limit of 2.7 ns.
+
+The memories' LEF views give an antenna gate area for every input pin, so the
+router's antenna repair sees the gates behind them and no diode is added at
+the memories. The partition's abstract gives no antenna figures, so at the
+top a diode stands beside every partition input and beside every gate that a
+partition output drives.
 
 Timing budget
 -------------
@@ -474,7 +517,7 @@ Timing budget
      - 8.0 - 4.4 - 0.25 = 3.35 ns, register at the pins
    * - APB input to the first register
      - 20.0 - 9.0 - 0.6 = 10.4 ns, register at the pins
-   * - centre of the south strip to the farthest partition pin (2.3 mm)
+   * - centre of the south strip to the farthest partition pin (1.4 mm)
      - a whole cycle, register to register, with repeaters
    * - tx_clk pin to GMII pin
      - 1.2 ns insertion, 0.45 ns clock to output, 0.6 ns to the pin, 2.25 ns

@@ -56,6 +56,15 @@ proc grow {box x y} {
   list [expr {$left - $x}] [expr {$bottom - $y}] [expr {$right + $x}] [expr {$top + $y}]
 }
 
+# the stage of the database: global and detail are the start of placement
+proc stage {} {
+  expr {[info exists ::env(FLOORPLAN_STAGE)] ? $::env(FLOORPLAN_STAGE) : "global"}
+}
+
+proc start_stage {} {
+  expr {[stage] in {global detail}}
+}
+
 # cells that the estimates count: logic and ties, not taps, fill or macros
 proc logic_area {block} {
   set area 0.0
@@ -188,13 +197,14 @@ proc check_port {} {
   set core [box_microns [$block getCoreArea]]
   lassign $die die_left die_bottom die_right die_top
 
-  # outline: a column of about 1,100 by 860 um
+  # outline: a column of 1,043.52 by 820.26 um
   set width [expr {$die_right - $die_left}]
   set height [expr {$die_top - $die_bottom}]
-  result outline [expr {[within $width 1078 1122] && [within $height 843 877]}] \
-    [format "%.2f x %.2f um" $width $height] "the column is about 1,100 by 860 um"
+  result outline [expr {[within $width 1033 1054] && [within $height 812 829]}] \
+    [format "%.2f x %.2f um" $width $height] "the column is 1,043.52 by 820.26 um"
 
-  # utilization: about 59% of the outline, and about 50% in the logic regions
+  # utilization: about 59% of the core at the start, and about 45% in the
+  # logic regions; after routing the figures are measured, not judged
   set cells [logic_area $block]
   set macro_area 0.0
   set keepout_area 0.0
@@ -206,13 +216,18 @@ proc check_port {} {
     set keepout_area [expr {$keepout_area + [box_area [grow $box $halo_x $halo_y]]}]
   }
   set utilization [expr {100.0 * ($cells + $macro_area) / [box_area $core]}]
-  result utilization [within $utilization 55.0 63.0] [format "%.1f%%" $utilization] "the partition starts at about 59%"
   set density [expr {100.0 * $cells / ([box_area $core] - $keepout_area)}]
-  result logic_density [within $density 45.0 55.0] [format "%.1f%%" $density] "the logic regions start at about 50%"
+  if {[start_stage]} {
+    result utilization [within $utilization 55.4 63.4] [format "%.1f%%" $utilization] "the partition starts at about 59.4%"
+    result logic_density [within $density 40.0 50.0] [format "%.1f%%" $density] "the logic regions start at about 45%"
+  } else {
+    puts [format "measured utilization %.1f%%, logic density %.1f%% at stage %s, not judged against the start" \
+      $utilization $density [stage]]
+  }
 
   # keep-outs: a halo round each macro with no row in it, and once the cells
   # are legal (FLOORPLAN_STAGE=detail) no cell on a macro
-  set legal [expr {[info exists ::env(FLOORPLAN_STAGE)] && $::env(FLOORPLAN_STAGE) eq "detail"}]
+  set legal [expr {[stage] ne "global"}]
   set intruders {}
   if {$halo_x <= 0 || $halo_y <= 0} {
     lappend intruders "no halo set"
@@ -238,30 +253,43 @@ proc check_port {} {
   }
   result keepouts [expr {$intruders eq {}}] "halo $halo_x x $halo_y um" [join [lrange $intruders 0 4] {, }]
 
-  # memories: pins down, the fragment buffer above the logic band and the
-  # queue memory above the queue band
+  # memories: the fragment buffer in the south-west corner facing up, the
+  # queue memory in the north-west corner facing down, and the logic band
+  # between them
   set frag {}
   set queue {}
   set wrong {}
   foreach macro [macro_insts $block] {
     set master [[$macro getMaster] getName]
-    if {[$macro getOrient] ne "R0"} { lappend wrong "[$macro getName] is [$macro getOrient]" }
-    if {$master eq "RM_IHPSG13_2P_512x32_c2_bm_bist"} { lappend frag [box_microns [$macro getBBox]] }
-    if {$master eq "RM_IHPSG13_2P_256x32_c2_bm_bist"} { lappend queue [box_microns [$macro getBBox]] }
+    if {$master eq "RM_IHPSG13_2P_512x32_c2_bm_bist"} {
+      lappend frag [box_microns [$macro getBBox]]
+      if {[$macro getOrient] ne "MX"} { lappend wrong "[$macro getName] is [$macro getOrient], not MX" }
+    }
+    if {$master eq "RM_IHPSG13_2P_256x32_c2_bm_bist"} {
+      lappend queue [box_microns [$macro getBBox]]
+      if {[$macro getOrient] ne "R0"} { lappend wrong "[$macro getName] is [$macro getOrient], not R0" }
+    }
   }
   if {[llength $frag] != 1 || [llength $queue] != 1} {
     result macros 0 "[llength $frag] fragment and [llength $queue] queue memories" "one of each"
   } else {
-    lassign [lindex $frag 0] - frag_bottom - frag_top
-    lassign [lindex $queue 0] - queue_bottom - queue_top
-    set logic_band [expr {$frag_bottom - [lindex $core 1]}]
-    set queue_band [expr {$queue_bottom - $frag_top}]
-    if {$logic_band < 304.0} { lappend wrong "logic band under the fragment buffer is under 320 um" }
-    if {$queue_band < 104.5} { lappend wrong "queue band under the queue memory is under 110 um" }
-    result macros [expr {$wrong eq {}}] [format "logic band %.1f um, queue band %.1f um" $logic_band $queue_band] [join $wrong {, }]
+    lassign [lindex $frag 0] frag_left frag_bottom frag_right frag_top
+    lassign [lindex $queue 0] queue_left queue_bottom queue_right queue_top
+    lassign $core core_left core_bottom core_right core_top
+    if {abs($frag_left - $core_left) > 0.01 || abs($frag_bottom - $core_bottom) > 0.01} {
+      lappend wrong "the fragment buffer is not in the south-west corner"
+    }
+    if {abs($queue_left - $core_left) > 0.01 || $core_top - $queue_top > 3.78} {
+      lappend wrong "the queue memory is not in the north-west corner"
+    }
+    set logic_band [expr {$queue_bottom - $frag_top}]
+    set east_column [expr {$core_right - max($frag_right, $queue_right)}]
+    if {$logic_band < 420.0} { lappend wrong "the logic band between the memories is under 420 um" }
+    if {$east_column < 320.0} { lappend wrong "the east column is under 320 um" }
+    result macros [expr {$wrong eq {}}] [format "logic band %.1f um, east column %.1f um" $logic_band $east_column] [join $wrong {, }]
   }
 
-  # pins: the top-facing ones on the east 350 um of the south edge, the lane's on the north edge
+  # pins: the top-facing ones on the east 320 um of the south edge, the lane's on the north edge
   set misplaced {}
   set north_names {gmii_* tx_clk tx_clk_valid}
   set south_count 0
@@ -287,8 +315,8 @@ proc check_port {} {
         incr south_count
         if {abs($bottom - $die_bottom) > 0.01} {
           lappend misplaced "$name is off the south edge"
-        } elseif {$left < $die_right - 350.0} {
-          lappend misplaced "$name is west of the east 350 um"
+        } elseif {$left < $die_right - 320.0} {
+          lappend misplaced "$name is west of the east 320 um"
         }
       }
     }
@@ -318,7 +346,7 @@ proc check_port {} {
   check_scan $block 2
 }
 
-# top: settings and the synthesized netlist
+# top: settings, and the synthesized netlist or the placed database
 proc check_top {} {
   lassign [setting DIE_AREA] die_left die_bottom die_right die_top
   lassign [setting CORE_AREA] core_left core_bottom core_right core_top
@@ -326,9 +354,9 @@ proc check_top {} {
   set height [expr {$die_top - $die_bottom}]
   set aspect [expr {$width / $height}]
   set core_area [expr {($core_right - $core_left) * ($core_top - $core_bottom) / 1e6}]
-  result outline [expr {[within $aspect 3.8 4.2] && [within $core_area 4.85 5.35]}] \
-    [format "%.2f x %.2f um, %.2f to 1, core %.2f mm2" $width $height $aspect $core_area] \
-    "the outline is about 4 to 1 with a core of about 5.1 mm2"
+  result outline [expr {[within $aspect 3.8 4.2] && [within $core_area 4.50 4.60]}] \
+    [format "%.2f x %.2f um, %.2f to 1, core %.3f mm2" $width $height $aspect $core_area] \
+    "the outline is about 4 to 1 with a core of about 4.545 mm2"
 
   set top_layer [setting MAX_ROUTING_LAYER]
   result layers [expr {$top_layer eq "TopMetal1"}] "signals to $top_layer" "the top routes up to TopMetal1"
@@ -336,13 +364,18 @@ proc check_top {} {
   set chains [setting SCAN_CHAINS]
   result scan_setting [expr {$chains == 8}] "SCAN_CHAINS $chains" "eight chains, two through each partition"
 
-  # own regions: the core less the four partition outlines, at about 30%
-  foreach lef [concat [setting TECH_LEF] [setting SC_LEF] [setting ADDITIONAL_LEFS]] {
-    read_lef $lef
+  if {[info exists ::env(FLOORPLAN_DB)]} {
+    read_db $::env(FLOORPLAN_DB)
+  } else {
+    foreach lef [concat [setting TECH_LEF] [setting SC_LEF] [setting ADDITIONAL_LEFS]] {
+      read_lef $lef
+    }
+    read_verilog $::env(FLOORPLAN_NETLIST)
+    link_design egr_top
   }
-  read_verilog $::env(FLOORPLAN_NETLIST)
-  link_design egr_top
   set block [ord::get_db_block]
+
+  # own regions: the core less the four partition outlines, at about 32.8%
   set cells [logic_area $block]
   set memories 0.0
   set partitions 0
@@ -358,10 +391,228 @@ proc check_top {} {
   lassign [setting_of flow/egr_port/config.mk DIE_AREA] - - port_width port_height
   set own [expr {$core_area * 1e6 - $partitions * $port_width * $port_height}]
   set utilization [expr {100.0 * ($cells + $memories) / $own}]
-  result utilization [expr {$partitions == 4 && [within $utilization 26.0 34.0]}] \
-    [format "%.1f%% of %.2f mm2 beside %d partitions" $utilization [expr {$own / 1e6}] $partitions] \
-    "the top's own regions start at about 30%"
-  puts "not judged: the placed top (pins, partition and memory places, channels), which this run was not given"
+  set figure [format "%.1f%% of %.3f mm2 beside %d partitions" $utilization [expr {$own / 1e6}] $partitions]
+  if {[info exists ::env(FLOORPLAN_DB)] && ![start_stage]} {
+    puts "measured utilization $figure at stage [stage], not judged against the start"
+  } else {
+    result utilization [expr {$partitions == 4 && [within $utilization 29.0 37.0]}] $figure \
+      "the top's own regions start at about 32.8%"
+  }
+  if {![info exists ::env(FLOORPLAN_DB)]} {
+    puts "not judged: the placed top (pins, partition and memory places, channels, keep-outs, chains), which this run was not given"
+    return
+  }
+  check_top_placed $block
+}
+
+# the placed top: partitions, memories, channels, pins, keep-outs and chains
+proc check_top_placed {block} {
+  set core [box_microns [$block getCoreArea]]
+  set die [box_microns [$block getDieArea]]
+  lassign $core core_left core_bottom core_right core_top
+
+  # partitions: four columns west to east on the south strip, ports 2 and 3
+  # mirrored, with channels of at most 30 um
+  set columns {}
+  foreach inst [macro_insts $block] {
+    if {[[$inst getMaster] getName] eq "egr_port"} {
+      lappend columns [list [$inst getName] {*}[box_microns [$inst getBBox]] [$inst getOrient]]
+    }
+  }
+  set columns [lsort -real -index 1 $columns]
+  set wrong {}
+  set channels {}
+  set index 0
+  foreach column $columns {
+    lassign $column name left bottom right top orient
+    if {$name ne "u_port$index"} { lappend wrong "$name is column $index" }
+    set expected [expr {$index < 2 ? "R0" : "MY"}]
+    if {$orient ne $expected} { lappend wrong "$name is $orient, not $expected" }
+    if {abs($bottom - [lindex $columns 0 3]) > 0.01} { lappend wrong "$name is not level with u_port0" }
+    if {$index > 0} {
+      lappend channels [format "%.2f" [expr {$left - [lindex $columns [expr {$index - 1}] 4]}]]
+    }
+    incr index
+  }
+  if {[llength $columns] != 4} { lappend wrong "[llength $columns] partitions" }
+  foreach channel $channels {
+    if {$channel > 30.0 || $channel < 0.0} { lappend wrong "a channel of $channel um" }
+  }
+  if {[llength $columns] == 4} {
+    if {abs([lindex $columns 0 1] - $core_left) > 0.01 || abs([lindex $columns 3 3] - $core_right) > 0.01} {
+      lappend wrong "the columns do not span the core"
+    }
+  }
+  result partitions [expr {$wrong eq {}}] "channels [join $channels /] um" [join $wrong {, }]
+
+  # statistics memories: in the south strip at its two ends, facing down, and
+  # clear of every partition pin on the south edges
+  set strip_top [expr {[llength $columns] ? [lindex $columns 0 2] : $core_top}]
+  set wrong {}
+  set halo_x [setting MACRO_ROWS_HALO_X]
+  set memory_boxes {}
+  foreach inst [macro_insts $block] {
+    if {[[$inst getMaster] getName] eq "egr_port"} continue
+    set box [box_microns [$inst getBBox]]
+    lappend memory_boxes $box
+    lassign $box left bottom right top
+    if {[$inst getOrient] ne "R0"} { lappend wrong "[$inst getName] is [$inst getOrient], not R0" }
+    if {$top > $strip_top} { lappend wrong "[$inst getName] reaches above the south strip" }
+    if {abs($left - $core_left) > 0.5 && abs($right - $core_right) > 0.5} {
+      lappend wrong "[$inst getName] is at neither end of the strip"
+    }
+  }
+  foreach inst [macro_insts $block] {
+    if {[[$inst getMaster] getName] ne "egr_port"} continue
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+      lassign [$iterm getAvgXY] found x y
+      if {!$found || [microns $y] > $strip_top + 1.0} continue
+      set x [microns $x]
+      foreach box $memory_boxes {
+        if {$x > [lindex $box 0] - $halo_x && $x < [lindex $box 2] + $halo_x} {
+          lappend wrong "[$inst getName]/[[$iterm getMTerm] getName] is above a memory"
+        }
+      }
+    }
+  }
+  result memories [expr {[llength $memory_boxes] == 2 && $wrong eq {}}] "[llength $memory_boxes] memories" \
+    [join [lrange $wrong 0 4] {, }]
+
+  # keep-outs: no row under a macro's halo, and no cell on a macro
+  set halo_y [setting MACRO_ROWS_HALO_Y]
+  set intruders {}
+  foreach macro [macro_insts $block] {
+    set body [box_microns [$macro getBBox]]
+    set keepout [grow $body $halo_x $halo_y]
+    foreach row [$block getRows] {
+      if {[overlaps [box_microns [$row getBBox]] $keepout]} {
+        lappend intruders "row [$row getName] at [$macro getName]"
+      }
+    }
+    if {[stage] eq "global"} continue
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+      if {[overlaps [box_microns [$inst getBBox]] $body]} {
+        lappend intruders "cell [$inst getName] on [$macro getName]"
+      }
+    }
+  }
+  result keepouts [expr {$intruders eq {}}] "halo $halo_x x $halo_y um" [join [lrange $intruders 0 4] {, }]
+
+  # pins: APB, test and scan on the west edge, the lanes on the north edge
+  # above their partition's pins, the rest on the south edge
+  lassign $die die_left die_bottom die_right die_top
+  set misplaced {}
+  set counts [dict create west 0 north 0 south 0]
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set name [$bterm getName]
+    if {[regexp {^(apb_|irq$|scan_|test_mode)} $name]} {
+      set edge west
+    } elseif {[regexp {^(gmii|tx_clk)} $name]} {
+      set edge north
+    } else {
+      set edge south
+    }
+    set pins [$bterm getBPins]
+    if {$pins eq {}} {
+      lappend misplaced "$name has no pin"
+      continue
+    }
+    dict incr counts $edge
+    lassign [box_microns [[lindex $pins 0] getBBox]] left bottom right top
+    set off [dict get [dict create west [expr {abs($left - $die_left)}] north [expr {abs($top - $die_top)}] \
+      south [expr {abs($bottom - $die_bottom)}]] $edge]
+    if {$off > 0.01} {
+      lappend misplaced "$name is off the $edge edge"
+      continue
+    }
+    if {$edge eq "north" && [regexp {^(gmii|tx_clk_valid|tx_clk)(\d)(.*)$} $name -> base port rest]} {
+      set partition [$block findInst u_port$port]
+      set inner [expr {$base eq "gmii" ? "gmii$rest" : $base}]
+      set iterm [expr {$partition eq "NULL" ? "NULL" : [$partition findITerm $inner]}]
+      if {$iterm eq "NULL"} {
+        lappend misplaced "$name has no partition pin $inner"
+      } else {
+        lassign [$iterm getAvgXY] found x
+        if {abs([microns $x] - ($left + $right) / 2.0) > 1.0} {
+          lappend misplaced "$name is not above u_port$port/$inner"
+        }
+      }
+    }
+  }
+  result pins [expr {$misplaced eq {}}] \
+    "[dict get $counts west] west, [dict get $counts south] south, [dict get $counts north] north" \
+    [join [lrange $misplaced 0 4] {, }]
+
+  # chains: each scan input straight to its partition's pin as in the RTL,
+  # and every own flip-flop behind a partition's scan output
+  check_top_scan $block
+}
+
+# the partition pin on a net, through buffers: {instance pin} or ""
+proc partition_entry {net} {
+  set seen {}
+  while {$net ne "NULL" && [lsearch -exact $seen [$net getName]] < 0} {
+    lappend seen [$net getName]
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] getName] eq "egr_port"} {
+        return [list $inst [[$iterm getMTerm] getName]]
+      }
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        set next [[$inst findITerm X] getNet]
+      }
+    }
+    set net $next
+  }
+  return ""
+}
+
+proc check_top_scan {block} {
+  set flops [flop_count $block]
+  set on_chain 0
+  set lengths {}
+  set broken {}
+  for {set chain 0} {$chain < 8} {incr chain} {
+    set start [$block findBTerm "scan_in\[$chain\]"]
+    if {$start eq "NULL" || [$start getNet] eq "NULL"} {
+      lappend broken "scan_in\[$chain\] missing"
+      continue
+    }
+    set entry [partition_entry [$start getNet]]
+    if {$entry eq ""} {
+      lappend broken "scan_in\[$chain\] reaches no partition pin"
+      continue
+    }
+    lassign $entry inst pin
+    set out_pin [string map {scan_in scan_out} $pin]
+    set output [$inst findITerm $out_pin]
+    set length 0
+    set flop [next_on_chain [expr {$output eq "NULL" ? "NULL" : [$output getNet]}] "scan_out\[$chain\]"]
+    while {$flop ne "" && $flop ne "NULL" && $length <= 100000} {
+      incr length
+      set q [$flop findITerm Q]
+      set flop [next_on_chain [expr {$q eq "NULL" ? "NULL" : [$q getNet]}] "scan_out\[$chain\]"]
+    }
+    if {$flop eq "NULL"} {
+      lappend broken "chain $chain open after [$inst getName]/$out_pin and $length flops"
+    }
+    lappend lengths "[$inst getName]/$pin+$length"
+    incr on_chain $length
+  }
+  set figure "$on_chain of $flops own flops behind the partitions"
+  if {$broken ne {}} {
+    result scan_chains 0 $figure [join $broken {, }]
+  } elseif {$on_chain != $flops} {
+    result scan_chains 0 $figure "[expr {$flops - $on_chain}] flip-flops are on no chain"
+  } else {
+    result scan_chains 1 $figure
+  }
+  puts "chains: [join $lengths {, }]"
 }
 
 if {$level eq "egr_port"} {

@@ -26,13 +26,14 @@ export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 
 # floorplan
-# 2290 sites by 228 rows, with ten sites and one row of margin
-export DIE_AREA = 0 0 1099.20 861.84
-export CORE_AREA = 4.80 3.78 1094.40 858.06
+# 2154 sites by 215 rows, with ten sites and one row of margin
+export DIE_AREA = 0 0 1043.52 820.26
+export CORE_AREA = 4.80 3.78 1038.72 816.48
 export POST_FLOORPLAN_TCL = $(BLOCK_DIR)/floorplan.tcl
 export IO_CONSTRAINTS = $(BLOCK_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(BLOCK_DIR)/macros.tcl
-export MACRO_ORIENTATION = R0
+# the fragment buffer faces up into the logic band
+export MACRO_ORIENTATIONS = u_frag_buffer/* MX * R0
 export MACRO_ROWS_HALO_X = 10
 export MACRO_ROWS_HALO_Y = 10
 export PDN_TCL = $(BLOCK_DIR)/pdn.tcl

@@ -1,30 +1,30 @@
 source $::env(FLOW_LIB_DIR)/common.tcl
 
-# memories against the west edge, pins down
-# the queue memory tops the core and the fragment buffer sits one queue band
-# below it, which leaves the logic band under the fragment buffer and the
-# column east of both memories for the cells
+# memories against the west edge, facing the logic band
+# The fragment buffer takes the south-west corner mirrored, so that its pins
+# face up, and the queue memory the north-west corner with its pins down. Both
+# memories' data pins run along their whole width, so the logic band between
+# them holds the capture and write registers under each pin. The east column
+# beside the fragment buffer leads to the top's pin field, and the corner
+# beside the queue memory holds the tx domain under the GMII pins.
 set queue_master RM_IHPSG13_2P_256x32_c2_bm_bist
 set frag_master RM_IHPSG13_2P_512x32_c2_bm_bist
-set queue_band 110.0
 
 lassign [core_box] core_left core_bottom core_right core_top
 lassign [master_size $queue_master] queue_width queue_height
-lassign [master_size $frag_master] frag_width frag_height
 
 set queue_y [row_below [expr {$core_top - $queue_height}]]
-set frag_y [row_below [expr {$queue_y - $queue_band - $frag_height}]]
 
 set placements [list \
-  $queue_master [list $core_left $queue_y] \
-  $frag_master [list $core_left $frag_y]]
+  $frag_master [list $core_left $core_bottom] MX \
+  $queue_master [list $core_left $queue_y] R0]
 
-foreach {master location} $placements {
+foreach {master location orientation} $placements {
   set insts [instances_of $master]
   if {[llength $insts] != 1} {
     utl::warn FLW 910 "expected one $master, found [llength $insts]"
   }
   foreach inst $insts {
-    place_macro -macro_name [$inst getName] -location $location -orientation R0 -exact
+    place_macro -macro_name [$inst getName] -location $location -orientation $orientation -exact
   }
 }

@@ -1,9 +1,12 @@
 source $::env(FLOW_LIB_DIR)/common.tcl
 
 # south pin field
-# the east 350 um of the edge carries every pin toward the top, in the order
-# of the top's strip from west to east, which is test and register bus from
-# the west end, statistics, clock and reset, then descriptors and the read bus
+# the east 320 um of the edge carries every pin toward the top, clear of the
+# statistics memory under ports 0 and 3. From west to east they run in the
+# order of the top's strip toward its centre, which is test and register bus,
+# statistics, clock and reset, then descriptors and the read bus. Ports 2 and
+# 3 are placed mirrored, so there the same order runs toward the centre too.
+# Pins alternate between Metal2 and Metal4, two tracks apart.
 set south_order {
   test_mode scan_en scan_clk scan_in* scan_out*
   reg_valid reg_write reg_addr* reg_wdata* reg_rvalid reg_rdata* irq*
@@ -15,13 +18,13 @@ set south_order {
   rd_rsp_valid rd_rsp_express rd_rsp_miss rd_rsp_data*
 }
 set south_pins [ports_in_order $south_order]
-set pitch 1.44
+set pitch 0.96
 set field [expr {[llength $south_pins] * $pitch}]
-if {$field > 350.0} {
-  utl::error FLW 903 "south pin field needs $field um, more than 350 um"
+if {$field > 320.0} {
+  utl::error FLW 903 "south pin field needs $field um, more than 320 um"
 }
 set block_width [expr {[[[ord::get_db_block] getDieArea] xMax] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
-set south_start [snap [expr {$block_width - 350.0 + (350.0 - $field) / 2.0}] 0.48]
+set south_start [snap [expr {$block_width - 320.0 + (320.0 - $field) / 2.0}] 0.48]
 place_pin_row $south_pins south $south_start $pitch {Metal2 Metal4}
 
 # north pins above the tx domain

@@ -36,12 +36,13 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 
 # floorplan
 # four partition columns between the south and north strips, 29.76 um apart
-export DIE_AREA = 0 0 4506.24 1137.78
-export CORE_AREA = 10.08 3.78 4496.16 1134.00
+export DIE_AREA = 0 0 4283.52 1073.52
+export CORE_AREA = 10.08 3.78 4273.44 1069.74
 export POST_FLOORPLAN_TCL = $(BLOCK_DIR)/floorplan.tcl
 export IO_CONSTRAINTS = $(BLOCK_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(BLOCK_DIR)/macros.tcl
-export MACRO_ORIENTATION = R0
+# ports 2 and 3 mirrored, so that every pin field faces the centre
+export MACRO_ORIENTATIONS = u_port2 MY u_port3 MY * R0
 export MACRO_ROWS_HALO_X = 6
 export MACRO_ROWS_HALO_Y = 6
 export PDN_TCL = $(BLOCK_DIR)/pdn.tcl

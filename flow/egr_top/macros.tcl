@@ -7,24 +7,26 @@ if {[llength $partitions] != 4} {
 }
 set index 0
 foreach name $partitions {
-  place_macro -macro_name $name -location [partition_origin $index] -orientation R0 -exact
+  place_macro -macro_name $name -location [partition_origin $index] \
+    -orientation [partition_orientation $index] -exact
   incr index
 }
 
 # statistics memories
-# they stand under the west part of ports 0 and 3, clear of the partitions'
-# pin fields, with their pins down toward their engines. every net to the pin
-# field of port 0 or 3 passes the memory above or below it, so the two bands
-# are made about equal
-lassign [core_box] core_left core_bottom
+# They stand at the two ends of the strip, under the outer ends of ports 0 and
+# 3 where no partition pin is, just below the partitions with their pins down
+# toward their engines. No net to a partition passes them.
+lassign [core_box] core_left core_bottom core_right
 lassign [master_size $::env(SRAMS)] sram_width sram_height
 set partition_bottom [lindex [partition_origin 0] 1]
-set sram_y [row_below [expr {$partition_bottom - 50.0 - $sram_height}]]
+set sram_y [row_below [expr {$partition_bottom - $::env(MACRO_ROWS_HALO_Y) - $sram_height}]]
 foreach inst [instances_of $::env(SRAMS)] {
   if {![regexp {stats_ram(\d)} [$inst getName] -> number]} {
     utl::error FLW 912 "no place for memory [$inst getName]"
   }
-  set column [expr {$number == 0 ? 0 : 3}]
-  lassign [partition_origin $column] sram_x
+  set sram_x [expr {$number == 0 ? $core_left : [snap [expr {$core_right - $sram_width}] 0.48]}]
+  if {$number != 0 && $sram_x + $sram_width > $core_right} {
+    set sram_x [expr {$sram_x - 0.48}]
+  }
   place_macro -macro_name [$inst getName] -location [list $sram_x $sram_y] -orientation R0 -exact
 }

@@ -28,15 +28,12 @@ place_pin_row $west_pins west 12.60 1.26 {Metal3 Metal5}
 
 # north edge, each lane above its partition's pins
 for {set port 0} {$port < 4} {incr port} {
-  lassign [partition_origin $port] origin_x
   foreach {top_name partition_name} [list tx_clk$port tx_clk tx_clk_valid$port tx_clk_valid \
       gmii${port}_tx_en gmii_tx_en gmii${port}_tx_er gmii_tx_er] {
-    lassign [master_pin_box $::env(PARTITION) $partition_name] x0 y0 x1
-    place_pin_row [list $top_name] north [expr {$origin_x + ($x0 + $x1) / 2.0}] 0 {Metal2}
+    place_pin_row [list $top_name] north [partition_pin_x $port $partition_name] 0 {Metal2}
   }
   for {set bit 0} {$bit < 8} {incr bit} {
-    lassign [master_pin_box $::env(PARTITION) "gmii_txd\[$bit\]"] x0 y0 x1
-    place_pin_row [list "gmii${port}_txd\[$bit\]"] north [expr {$origin_x + ($x0 + $x1) / 2.0}] 0 {Metal2}
+    place_pin_row [list "gmii${port}_txd\[$bit\]"] north [partition_pin_x $port "gmii_txd\[$bit\]"] 0 {Metal2}
   }
 }
 

@@ -37,8 +37,9 @@ proc ::clock_chain {input x0 y0 x1 y1 stages master name {order x}} {
 }
 
 # h-tree from a root chain to four partition pins, returning the leaf nets
-# The pins stand 1,129 um apart along the strip, so a root at their midpoint
-# gives every pin the same wire and the same buffers at every corner.
+# The pins stand in mirrored pairs about the centre of the strip, so a root at
+# their midpoint and a branch at the midpoint of each pair give every pin the
+# same wire and the same buffers at every corner.
 proc ::clock_h_tree {input start_x start_y pins y root_stages master name} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -97,8 +98,9 @@ foreach iterm $register_pins {
 }
 
 # core_clk trunk
-# it runs in the free band between the memories' halo and the partitions
-set trunk_y 222.0
+# it runs two rows under the partitions, between the statistics memories
+set partition_bottom [expr {[[[lindex $pin_x 0 2] getInst] getBBox] yMin] / double($dbu)}]
+set trunk_y [expr {$partition_bottom - 7.56}]
 lassign [$mux getLocation] mux_x mux_y
 set leaves [clock_h_tree $root_net [expr {$mux_x / double($dbu)}] [expr {$mux_y / double($dbu)}] \
   $partition_pins $trunk_y 2 $trunk_master core_clock]
@@ -158,7 +160,7 @@ foreach group [lsort [dict keys $groups]] {
       if {![[$inst getMaster] isBlock]} continue
       set box [$inst getBBox]
       if {$tap_x * $dbu > [$box xMin] && $tap_x * $dbu < [$box xMax] && $tap_y * $dbu > [$box yMin] && $tap_y * $dbu < [$box yMax]} {
-        set tap_y [expr {[$box yMax] / double($dbu) + 10.0}]
+        set tap_y [expr {[$box yMin] / double($dbu) - 10.0}]
       }
     }
   }
@@ -194,7 +196,8 @@ foreach iterm [$scan_net getITerms] {
 if {[llength $scan_pins] != 4} {
   utl::error FLW 993 "scan_clk reaches [llength $scan_pins] partition pins, not 4."
 }
-set scan_y 232.0
+# it runs along the strip's south band, under the statistics memory at the west end
+set scan_y 40.0
 set scan_delay_stages 5
 set apb_delay_stages 30
 set edge_x [expr {[[$block getCoreArea] xMin] / double($dbu) + 6.0}]

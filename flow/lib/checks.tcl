@@ -47,8 +47,15 @@ foreach inst [$block getInsts] {
   if {$x % $grid || $y % $grid} {
     lappend failures "macro $name is off the manufacturing grid"
   }
-  if {[$inst getOrient] ne $::env(MACRO_ORIENTATION)} {
-    lappend failures "macro $name is [$inst getOrient], not $::env(MACRO_ORIENTATION)"
+  set expected ""
+  foreach {pattern orientation} $::env(MACRO_ORIENTATIONS) {
+    if {[string match $pattern $name]} {
+      set expected $orientation
+      break
+    }
+  }
+  if {[$inst getOrient] ne $expected} {
+    lappend failures "macro $name is [$inst getOrient], not [expr {$expected eq {} ? {listed} : $expected}]"
   }
 }
 foreach first $macros {

@@ -1,12 +1,12 @@
 # A deliberately bad partition for the floorplan check: the fragment buffer
-# turned to face north, and gmii_txd[0] moved to the west end of the south edge.
+# turned to face south, and gmii_txd[0] moved to the west end of the south edge.
 read_db $::env(FLOORPLAN_GOOD)
 set block [ord::get_db_block]
 
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "RM_IHPSG13_2P_512x32_c2_bm_bist"} {
     $inst setPlacementStatus PLACED
-    $inst setOrient MX
+    $inst setOrient R0
     $inst setPlacementStatus LOCKED
   }
 }
