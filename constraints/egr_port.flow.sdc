@@ -34,7 +34,10 @@ set scan_mean [mean_clock_arrival scan_clk slow]
 set_input_delay {*}$scan_outside -max 20.0 -add_delay $scan_inputs
 set_input_delay {*}$scan_outside -min 0.0 -add_delay $scan_inputs
 set_input_delay {*}$scan_outside -max [expr {-$scan_mean}] -add_delay $bounded_inputs
-set_input_delay {*}$scan_outside -min 0.0 -add_delay $bounded_inputs
+# The bounded inputs are repaired for 0.1 ns of hold beyond their budget,
+# because flat timing of run top-08 read 33 ps less hold at the tx_clk_valid
+# pins than the partition's timing view gave the top.
+set_input_delay {*}$scan_outside -min -0.1 -add_delay $bounded_inputs
 set other_outputs {}
 foreach port [all_outputs] {
   if {![string match scan_out* [get_full_name $port]]} {

@@ -48,27 +48,27 @@ set_output_delay -clock tx_clk -max 4.399 $gmii_outputs
 set_output_delay -clock tx_clk -min -0.4 $gmii_outputs
 
 # asynchronous inputs
-# Each one gets an input delay of zero only as a start for its bound. core_rst_n
+# Each one gets an input delay of zero only as a start for its bound. The
+# hold exceptions here name the functional clocks, so that the flow, which
+# reads these constraints with scan_clk added, still repairs shift hold. core_rst_n
 # asserts at any time and is released through the reset synchronizers, and
 # the top takes 4.0 ns of the 8.0 ns bound from its own pin to this one.
 set_input_delay 0.0 -clock core_clk [get_ports core_rst_n]
 set_max_delay 4.0 -ignore_clock_latency -from [get_ports core_rst_n]
-set_false_path -hold -from [get_ports core_rst_n]
+set_false_path -hold -from [get_ports core_rst_n] -to [get_clocks {core_clk tx_clk}]
 # tx_clk_valid is synchronized into core_clk in u_lane. The top's path from its
 # pin is 2.0 ns of the 8.0 ns bound.
 set_input_delay 0.0 -clock core_clk [get_ports tx_clk_valid]
 set_max_delay 6.0 -ignore_clock_latency -from [get_ports tx_clk_valid]
-set_false_path -hold -from [get_ports tx_clk_valid]
+set_false_path -hold -from [get_ports tx_clk_valid] -to [get_clocks {core_clk tx_clk}]
 
 # scan ports
 # scan_en is 0, so no flip-flop selects its scan input. The chains' ends are
 # bounded as static pins to keep every port constrained.
 set_input_delay 0.0 -clock core_clk [get_ports scan_in*]
 set_max_delay 8.0 -ignore_clock_latency -from [get_ports scan_in*]
-set_false_path -hold -from [get_ports scan_in*]
+set_false_path -hold -from [get_ports scan_in*] -to [get_clocks {core_clk tx_clk}]
 set_max_delay 8.0 -ignore_clock_latency -to [get_ports scan_out*]
-# The hold exceptions name the functional clocks, so that the flow, which
-# reads these constraints with scan_clk added, still repairs shift hold there.
 set_false_path -hold -from [get_clocks {core_clk tx_clk}] -to [get_ports scan_out*]
 
 # tx fifo pointers

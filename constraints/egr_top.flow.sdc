@@ -37,7 +37,9 @@ set scan_mean [mean_clock_arrival scan_clk slow]
 set_input_delay {*}$scan_outside -max 10.0 -add_delay $scan_inputs
 set_input_delay {*}$scan_outside -min 0.0 -add_delay $scan_inputs
 set_input_delay {*}$scan_outside -max [expr {-$scan_mean}] -add_delay $bounded_inputs
-set_input_delay {*}$scan_outside -min 0.0 -add_delay $bounded_inputs
+# as in the partition, 0.1 ns of hold beyond the budget, which flat timing of
+# run top-08 read short at the tx_clk_valid pins
+set_input_delay {*}$scan_outside -min -0.1 -add_delay $bounded_inputs
 set other_outputs {}
 foreach port [all_outputs] {
   if {![string match scan_out* [get_full_name $port]]} {

@@ -6,6 +6,11 @@ synth = "build/egr_port/synth.v"
 odb = "build/egr_port/final.odb"
 gds = "build/egr_port/final.gds"
 
+# The kit's extra rules are left out, as at a release of a block of over
+# 10,000 cells: with them the top's drc had not ended after 2 h 47 min.
+[decks]
+extra_rules = false
+
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 

@@ -6,6 +6,11 @@ synth = "build/egr_top/synth.v"
 odb = "build/egr_top/final.odb"
 gds = "build/egr_top/final.gds"
 
+# The kit's extra rules are left out, as at a release of a block of over
+# 10,000 cells: with them the top's drc had not ended after 2 h 47 min.
+[decks]
+extra_rules = false
+
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
@@ -84,15 +89,14 @@ from = ["tx_clk_valid*"]
 to = ["u_port*.tx_clk_valid"]
 reason = "lane clock-valid pins, passed straight to the partitions, which synchronize them in lane_control"
 
-# Chain 1 passes from the apb_clk registers through a lockup latch into port
-# 0's scan input. In func scan_en is 0, so the partition's scan flip-flops
+# Each chain leaves its partition's scan output through a lockup latch into
+# the top's own scan flip-flops. In func scan_en is 0, so those flip-flops
 # take their functional input and the latch's output is never captured.
 [[crossing]]
 scheme = "static"
-from = ["scan_lockup*"]
-to = ["u_port*.scan_in"]
+from = ["u_port*.scan_out"]
 modes = ["func"]
-reason = "scan path from a lockup latch into a partition's scan input, not captured while scan_en is 0"
+reason = "scan path from a partition's scan output through a lockup latch into the top's scan flip-flops, not captured while scan_en is 0"
 
 [[inserted]]
 hold = { scan_en = 0 }

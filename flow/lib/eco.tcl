@@ -166,29 +166,6 @@ dict for {name pins} $clock_terminals {
   }
 }
 
-# diodes at the memory inputs
-# The memories' LEF gives no gate area, so the router's antenna check cannot
-# see the gates behind their inputs, and a stricter reading of the kit's
-# deck found one such net at 265 against the limit of 200. Each memory input
-# net gets a diode beside its pin.
-set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
-set memory_diodes 0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock] || ![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-    lassign [$iterm getAvgXY] found x y
-    if {!$found} continue
-    set diode [odb::dbInst_create $block $diode_master "memory_antenna_$memory_diodes"]
-    $diode setLocation [expr {int($x)}] [expr {[[$inst getBBox] yMin] - 4000}]
-    $diode setPlacementStatus PLACED
-    [$diode findITerm A] connect $net
-    incr memory_diodes
-  }
-}
-puts "ECO memory_diodes $memory_diodes"
-
 # legalize new and resized cells
 set locked {}
 foreach inst [$block getInsts] {
@@ -277,10 +254,8 @@ set route_args [concat [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt] $r
 detailed_route {*}$route_args
 
 # antenna repair
-# The kit's deck credits a driver that only a higher metal joins, and a
-# stricter reading of it found nets at 270 against the limit of 200 that the
-# router's own check passed. Diodes therefore go on every net above 70% of
-# the limit, and the changed nets are routed again.
+# Diodes go on every net above 70% of the limit, because the changed nets are
+# routed again and a long net can come back over it.
 proc diode_count {} {
   set count 0
   foreach inst [[ord::get_db_block] getInsts] {

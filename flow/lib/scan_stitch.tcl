@@ -1,9 +1,9 @@
 # scan chains stitched by location after global placement
 #
-# Where a hardened block's scan_in pin is on the scan_in[k] port's net, this
-# level's flops of chain k go ahead of the block, and the block drives
-# scan_out[k] as before. The block's chains start in a clock tree of its own,
-# so a lockup latch goes in front of it too.
+# Where a hardened block's scan_in pin is on the scan_in[k] port's net, the
+# block's pins stay as the RTL joins them, and this level's flops of chain k
+# follow the block's scan_out pin, behind a lockup latch on the block's
+# scan_clk pin, and then drive scan_out[k].
 
 namespace eval scan {
   variable tree_of
@@ -178,8 +178,8 @@ proc scan::new_net {block name} {
   return $net
 }
 
-# a latch open while the source flop's clock is low, its reset tied off
-proc scan::add_lockup {block source net chain index} {
+# a latch open while the source clock is low, its reset tied off
+proc scan::add_lockup {block source net chain index {clock_net ""}} {
   set db [ord::get_db]
   lassign [$source getLocation] x y
   set name "scan_lockup${chain}_$index"
@@ -189,7 +189,8 @@ proc scan::add_lockup {block source net chain index} {
   [$tie findITerm L_HI] connect $tie_net
   [$latch findITerm RESET_B] connect $tie_net
   [$latch findITerm D] connect $net
-  [$latch findITerm GATE_N] connect [scan::input_net $source CLK]
+  if {$clock_net eq ""} { set clock_net [scan::input_net $source CLK] }
+  [$latch findITerm GATE_N] connect $clock_net
   set output [scan::new_net $block "${name}_q"]
   [$latch findITerm Q] connect $output
   return $output
@@ -268,11 +269,14 @@ for {set k 0} {$k < $chain_count} {incr k} {
   if {$in_port eq "NULL" || $out_port eq "NULL"} {
     utl::error FLW 979 "scan_in\[$k\] or scan_out\[$k\] is not a port."
   }
-  # an unconnected scan input gets its port buffer here, since the flow
-  # buffered the ports before the chains existed
-  if {[$in_port getNet] eq "NULL"} {
-    set port_net [scan::new_net $block "scan_in\[$k\]"]
-    $in_port connect $port_net
+  # a scan input that reaches nothing gets its port buffer here, since the
+  # flow buffered the ports before the chains existed
+  set port_net [$in_port getNet]
+  if {$port_net eq "NULL" || [llength [$port_net getITerms]] == 0} {
+    if {$port_net eq "NULL"} {
+      set port_net [scan::new_net $block "scan_in\[$k\]"]
+      $in_port connect $port_net
+    }
     set pin_box [$in_port getBBox]
     set core [$block getCoreArea]
     set x [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - 2000)}]
@@ -305,7 +309,7 @@ for {set k 0} {$k < $chain_count} {incr k} {
     }
     set block_line [dict get $block_chains $block_pin]
     set block_length [dict get [lrange $block_line 4 end] length]
-    set position [lrange [$entry getAvgXY] 1 2]
+    set position [lrange [$out_driver getAvgXY] 1 2]
   } else {
     if {$out_driver eq "NULL" || ![scan::is_iterm $out_driver]
         || [[[$out_driver getInst] getMaster] getName] ne "sg13g2_tielo"} {
@@ -379,11 +383,32 @@ foreach k $chain_order {
     lassign [lrange [lindex $part end] 1 2] x y
   }
 
+  set entry [dict get $chain entry]
   set net [dict get $chain in_net]
   set tree ""
   set previous "NULL"
   set lockups 0
   set kept ""
+  if {$entry ne "NULL"} {
+    set block_inst [$entry getInst]
+    set block_name [$block_inst getName]
+    set block_fields [lrange [dict get $chain block_line] 4 end]
+    set first_name "$block_name/[dict get $block_fields first]"
+    append kept [dict get $block_fields kept]
+    set block_out [scan::driver [dict get $chain out_net]]
+    if {[llength $ordered]} {
+      $block_out disconnect
+      set net [scan::new_net $block "scan_chain${k}_block"]
+      $block_out connect $net
+      set block_clock [scan::input_net $block_inst scan_clk]
+      if {$block_clock eq "NULL"} { utl::error FLW 989 "$block_name has no scan_clk net." }
+      set net [scan::add_lockup $block [lindex $ordered 0 0] $net $k $lockups $block_clock]
+      incr lockups
+    }
+    set last "$block_name/[dict get $block_fields last]"
+  } elseif {[llength $ordered]} {
+    set first_name [[lindex $ordered 0 0] getName]
+  }
   foreach flop $ordered {
     lassign $flop inst x y flop_tree
     if {$previous ne "NULL" && $flop_tree ne $tree} {
@@ -394,7 +419,7 @@ foreach k $chain_order {
     [$inst findITerm SCE] connect $enable_net
     set q [$inst findITerm Q]
     if {[$q getNet] eq "NULL"} {
-      $q connect [scan::new_net $block "scan_chain${k}_[llength $kept]"]
+      $q connect [scan::new_net $block "scan_chain${k}_[string length $kept]"]
     }
     set net [$q getNet]
     set tree $flop_tree
@@ -402,30 +427,18 @@ foreach k $chain_order {
     append kept [lindex $flop 5]
   }
 
-  set entry [dict get $chain entry]
-  if {$entry ne "NULL"} {
-    if {$previous ne "NULL"} {
-      set net [scan::add_lockup $block $previous $net $k $lockups]
-      incr lockups
-      $entry disconnect
-      $entry connect $net
-    }
-    set block_fields [lrange [dict get $chain block_line] 4 end]
-    set block_name [[$entry getInst] getName]
-    set last "$block_name/[dict get $block_fields last]"
-    append kept [dict get $block_fields kept]
-    if {$previous eq "NULL"} { set previous_name "$block_name/[dict get $block_fields first]" }
-  } else {
-    if {$previous eq "NULL"} { utl::error FLW 983 "chain $k holds no flop." }
+  if {$previous ne "NULL"} {
     set out_net [dict get $chain out_net]
-    set tie [[scan::driver $out_net] getInst]
-    odb::dbInst_destroy $tie
+    if {$entry eq "NULL"} {
+      odb::dbInst_destroy [[scan::driver $out_net] getInst]
+    }
     set buffer [scan::new_inst $block $buffer_master "scan_out_buffer$k" {*}[$previous getLocation]]
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $out_net
     set last [$previous getName]
+  } elseif {$entry eq "NULL"} {
+    utl::error FLW 983 "chain $k holds no flop."
   }
-  set first_name [expr {[llength $ordered] ? [[lindex $ordered 0 0] getName] : $previous_name}]
   incr lockup_count $lockups
   lappend summary [list chain $k scan_in\[$k\] scan_out\[$k\] length [string length $kept] \
     own [llength $ordered] lockups $lockups first $first_name last $last kept $kept]
