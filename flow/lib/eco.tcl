@@ -102,6 +102,14 @@ proc net_terminals {net} {
 # the built tree.
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $results/5_route.odb
+# The routed guides go, so that the repairs estimate changed nets from
+# placement. With them, repair_design asks the router whether routes exist,
+# and repair_timing asking again after the netlist has changed crashed in the
+# router (signal 11 in GlobalRouter::addDirtyNet, run port-09). Every net is
+# routed afresh below.
+foreach net [[ord::get_db_block] getNets] {
+  $net clearGuides
+}
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source $::env(LAYER_PARASITICS_FILE)
