@@ -59,13 +59,10 @@ ci-gpl:
 ci-early-port: ci-gpl
 	$(call ci_step,early-port,signoff run signoff/egr_port.toml --early $(CI_PORT_PLACED) -j $(CI_CORES) --out $(CI_OUT)/egr_port.early)
 
-# the top's synthesis reads the partition's views, so it routes the partition
-# in full first, with its ECO round
-# This step outlasts the others by far, so it gets twice a step's share of
-# the cores, which it uses alone once they have ended.
-CI_FLOW_CORES ?= $(shell echo $$(( $(CI_CORES) * 2 )))
+# the top's synthesis and its early check read the placed partition's views,
+# so that CI does not route the partition
 ci-top-synth: ci-gpl
-	$(call ci_step,top-synth,$(MAKE) --no-print-directory -j1 egr_top-synth FLOW_CORES=$(CI_FLOW_CORES))
+	$(call ci_step,top-synth,$(MAKE) --no-print-directory -j1 egr_top-synth PORT_VIEWS_FROM=placed FLOW_CORES=$(CI_CORES))
 
 ci-early-top: ci-top-synth
 	$(call ci_step,early-top,signoff run signoff/egr_top.toml --early $(CI_TOP_NETLIST) -j $(CI_CORES) --out $(CI_OUT)/egr_top.early)

@@ -123,3 +123,37 @@ xprop-bad:
 	@$(EXPECT_FAILURE) $(CHECK_OUT)/xprop_bad/run_bad.log "fe_desc_ready\[0\] is x" \
 	  env XPROP_TOP_NETLIST=$(XPROP_TOP) XPROP_PORT_NETLIST=$(CHECK_OUT)/xprop_bad/egr_port.v \
 	  XPROP_WORK=$(CHECK_OUT)/xprop_bad scripts/xprop/run.sh
+
+# floorplan of both levels at the start of placement and after routing
+FLOORPLAN_CHECK = openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/check_floorplan.tcl
+.PHONY: floorplan-check floorplan-check-bad
+floorplan-check:
+	@mkdir -p $(CHECK_OUT)/floorplan
+	@failed=0; \
+	for level in egr_port egr_top; do \
+	  for stage in detail final; do \
+	    db=build/$$level/$$( [ $$stage = detail ] && echo placed || echo final ).odb; \
+	    FLOORPLAN_LEVEL=$$level FLOORPLAN_CONFIG=flow/$$level/config.mk FLOORPLAN_DB=$$db FLOORPLAN_STAGE=$$stage \
+	      $(FLOORPLAN_CHECK) > $(CHECK_OUT)/floorplan/$$level.$$stage.log 2>&1 || failed=1; \
+	    grep '^\(PASS\|FAIL\|PENDING\|measured\|not judged\|floorplan check\)' $(CHECK_OUT)/floorplan/$$level.$$stage.log | sed "s/^/$$stage: /"; \
+	    grep -q '^floorplan check of' $(CHECK_OUT)/floorplan/$$level.$$stage.log || \
+	      { echo "FAIL floorplan $$level $$stage: no verdict (log $(CHECK_OUT)/floorplan/$$level.$$stage.log)"; failed=1; }; \
+	  done; \
+	done; \
+	exit $$failed
+
+# a top with a wide channel, an unmirrored port and a lane pin off its place
+floorplan-check-bad:
+	@mkdir -p $(CHECK_OUT)/floorplan
+	@FLOORPLAN_GOOD=build/egr_top/placed.odb FLOORPLAN_BAD=$(CHECK_OUT)/floorplan/top_bad.odb \
+	  openroad -no_init -no_splash -exit tests/cases/floorplan_top_bad.tcl > $(CHECK_OUT)/floorplan/top_bad_edit.log 2>&1 || \
+	  { tail -5 $(CHECK_OUT)/floorplan/top_bad_edit.log; exit 1; }
+	@if FLOORPLAN_LEVEL=egr_top FLOORPLAN_CONFIG=flow/egr_top/config.mk FLOORPLAN_DB=$(CHECK_OUT)/floorplan/top_bad.odb \
+	    FLOORPLAN_STAGE=detail FLOORPLAN_PENDING=/dev/null $(FLOORPLAN_CHECK) > $(CHECK_OUT)/floorplan/top_bad.log 2>&1; then \
+	  echo "FAIL floorplan-check-bad: the check passed a bad top"; exit 1; \
+	fi
+	@grep -q '^FAIL floorplan.egr_top.partitions.*a channel of 30.76 um' $(CHECK_OUT)/floorplan/top_bad.log && \
+	  grep -q '^FAIL floorplan.egr_top.partitions.*u_port3 is R0, not MY' $(CHECK_OUT)/floorplan/top_bad.log && \
+	  grep -q '^FAIL floorplan.egr_top.pins.*gmii0_tx_en is not above u_port0/gmii_tx_en' $(CHECK_OUT)/floorplan/top_bad.log || \
+	  { echo "FAIL floorplan-check-bad: a fault was not named"; grep '^FAIL' $(CHECK_OUT)/floorplan/top_bad.log; exit 1; }
+	@echo "PASS floorplan-check-bad: the check failed the bad top on each fault"

@@ -127,6 +127,17 @@ egr_port-views: egr_port-final
 	    $(call flow_run,egr_port,views.tcl,6_9_views_$$corner,FLOW_DB=6_final.odb FLOW_SPEF=$(CURDIR)/build/egr_port/final.$$corner.spef FLOW_SDC=$(CURDIR)/constraints/egr_port.flow.sdc FLOW_VIEWS=$(CURDIR)/build/egr_port/views CORNERS=$$corner) || exit 1; \
 	  done'
 
+# views from the placed partition, with placement parasitics, in the same
+# folder, which lets a clean checkout synthesize the top and check its
+# constraints before routing without routing the partition (CI)
+.PHONY: egr_port-views-placed
+egr_port-views-placed: egr_port-detail-place
+	@$(FLOW_STAMP) build/egr_port/stamps/views-placed build/egr_port/stamps/detail-place flow/lib/views.tcl constraints/egr_port.flow.sdc -- bash -c '\
+	  mkdir -p $(CURDIR)/build/egr_port/views && \
+	  for corner in slow typ fast; do \
+	    $(call flow_run,egr_port,views.tcl,3_9_views_$$corner,FLOW_DB=3_place.odb FLOW_SDC=$(CURDIR)/constraints/egr_port.flow.sdc FLOW_VIEWS=$(CURDIR)/build/egr_port/views CORNERS=$$corner) || exit 1; \
+	  done'
+
 # the top's views for the chip, in the same way
 .PHONY: egr_top-views
 egr_top-views: egr_top-final
@@ -140,14 +151,19 @@ egr_top-views: egr_top-final
 TOP_RTL = $(sort $(wildcard rtl/*.sv))
 TOP_CONFIG = flow/egr_top/config.mk constraints/egr_top.flow.sdc $(FLOW_TCL)
 
-egr_top-synth: egr_port-views build/egr_top/egr_port_ports.sv
+# the partition's views that the top is built on: the routed partition's, or
+# with PORT_VIEWS_FROM = placed those of the placed partition
+PORT_VIEWS_FROM ?= final
+PORT_VIEWS_TARGET = $(if $(filter placed,$(PORT_VIEWS_FROM)),egr_port-views-placed,egr_port-views)
+PORT_VIEWS_STAMP = build/egr_port/stamps/$(if $(filter placed,$(PORT_VIEWS_FROM)),views-placed,views)
+egr_top-synth: $(PORT_VIEWS_TARGET) build/egr_top/egr_port_ports.sv
 
 build/egr_top/egr_port_ports.sv: rtl/egr_port.sv
 	mkdir -p $(dir $@)
 	sed -n '1,/^);/p' $< > $@
 	echo endmodule >> $@
 
-$(eval $(call flow_stage,egr_top,synth,,$(TOP_CONFIG) $(TOP_RTL) $(call flow_sdc,egr_top) build/egr_port/stamps/views,\
+$(eval $(call flow_stage,egr_top,synth,,$(TOP_CONFIG) $(TOP_RTL) $(call flow_sdc,egr_top) $(PORT_VIEWS_STAMP),\
   do-yosys-canonicalize do-yosys do-1_synth,1_2_yosys.v,synth.v))
 $(eval $(call flow_stage,egr_top,floorplan,synth,$(TOP_CONFIG) $(addprefix flow/egr_top/,setup.tcl floorplan.tcl pins.tcl macros.tcl pdn.tcl),\
   do-floorplan,2_floorplan.odb,floorplan.odb))

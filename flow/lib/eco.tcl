@@ -102,14 +102,6 @@ proc net_terminals {net} {
 # the built tree.
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $results/5_route.odb
-# The routed guides go, so that the repairs estimate changed nets from
-# placement. With them, repair_design asks the router whether routes exist,
-# and repair_timing asking again after the netlist has changed crashed in the
-# router (signal 11 in GlobalRouter::addDirtyNet, run port-09). Every net is
-# routed afresh below.
-foreach net [[ord::get_db_block] getNets] {
-  $net clearGuides
-}
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source $::env(LAYER_PARASITICS_FILE)
@@ -118,6 +110,20 @@ set block [ord::get_db_block]
 # timing before the round
 read_signoff_parasitics before
 report_state before
+
+# routes taken out
+# Every net is routed afresh below. With the routes in place, repair_timing
+# on a resized cell crashed in the router (signal 11 in
+# GlobalRouter::addDirtyNet, run port-09), so wires and guides go before the
+# repairs, which then estimate changed nets from placement. The extracted
+# parasitics stay on every other net.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isSpecial]} continue
+  $net clearGuides
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 
 # cells as routed
 remove_fillers
