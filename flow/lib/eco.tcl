@@ -156,7 +156,10 @@ foreach net [sta::find_all_clk_nets] {
 # on every other net, and repair_timing switches to routed estimates itself.
 set_dont_use $::env(DONT_USE_CELLS)
 est::set_parasitics_src placement
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+# Its margins are wider than the flow's, because every net is routed again
+# after it: a memory output at 80% of its load limit came back at 109% (run
+# port-09).
+repair_design -slew_margin 30 -cap_margin 40 -verbose
 
 # The flow's margins of 0.20 and 0.15 ns cover the gap between estimated and
 # extracted parasitics. Here every wire is laid again below, and the routed
