@@ -11,6 +11,7 @@ include flow/flow.mk
 include flow/scan.mk
 include flow/checks.mk
 include flow/antenna.mk
+include flow/rc.mk
 include ci.mk
 
 # hand-off views

@@ -1,10 +1,15 @@
 #!/usr/bin/env python3
 """Fit the flow's wire and via parasitics to sign-off's extraction.
 
-usage: rc_fit.py [--work DIR] [--port-lib LIB] [--source TEXT] OUTPUT LEVEL=SIGNOFF_OUT ...
+usage: rc_fit.py [--work DIR] [--port-lib LIB] [--source TEXT] [--layer-cap route|wires]
+                 OUTPUT LEVEL=SIGNOFF_OUT ...
 
 Each SIGNOFF_OUT is a sign-off output folder of that level, with its routed
 database (layout/final.odb) and the extraction of each corner (parasitics/).
+Each estimate is fitted against what it reads: the placement estimate's wire
+values against Steiner length, the global route estimate's layer capacitance
+against the global route. Resistance is fitted against the routed wires, since
+the global route's vias do not separate the cut layers well enough.
 """
 
 import argparse
@@ -148,11 +153,11 @@ def level_data(level, signoff, work, port_lib):
     run(["openroad", "-python", "-no_splash", os.path.join(HERE, "rc_wires.py"), database, stem + ".wires.tsv"],
         stem + ".wires.log")
     environment = dict(os.environ, RC_LEVEL=level, RC_DB=database, RC_OUT=stem, RC_PORT_LIB=port_lib)
-    with open(stem + ".steiner.log", "w") as output:
+    with open(stem + ".lengths.log", "w") as output:
         if subprocess.call(["openroad", "-no_init", "-no_splash", "-threads", "4", "-exit",
-                            os.path.join(HERE, "rc_steiner.tcl")], env=environment,
+                            os.path.join(HERE, "rc_lengths.tcl")], env=environment,
                            stdout=output, stderr=subprocess.STDOUT) != 0:
-            sys.exit(f"rc_fit: the placement estimate of {level} failed (log {stem}.steiner.log)")
+            sys.exit(f"rc_fit: the estimates of {level} failed (log {stem}.lengths.log)")
 
     # capacitance of each corner against typical, as sign-off writes it
     typical = spef_units(spefs["typ"])
@@ -164,29 +169,40 @@ def level_data(level, signoff, work, port_lib):
     extracted = read_spef(spefs["typ"])
     wires = read_wires(stem + ".wires.tsv")
     steiner = read_spef(stem + ".steiner.spef")
+    # each global route estimate carries 1 fF a micron on one layer and 1 ohm
+    # on the cut layer above it
+    routes = {}
+    for layer, cut in zip(ROUTING, VIAS + [None]):
+        for name, (cap, res) in read_spef(f"{stem}.grt_{layer}.spef").items():
+            route = routes.setdefault(name, {})
+            route[layer] = cap * 1e3
+            if cut:
+                route[cut + "_vias"] = res
     with open(stem + ".clock_nets") as clocks:
         clock_nets = {plain(line.strip()) for line in clocks if line.strip()}
     nets = []
     for name, (cap, res) in extracted.items():
-        if name in wires and name in steiner and sum(wires[name][layer] for layer in ROUTING) > 0:
+        if (name in wires and name in steiner and name in routes
+                and sum(wires[name][layer] for layer in ROUTING) > 0):
             # the estimate was made at 1 ohm and 1 fF a micron
             nets.append({"clock": name in clock_nets, "cap": cap, "res": res,
-                         "wires": wires[name], "steiner": steiner[name][0] * 1e3})
+                         "wires": wires[name], "route": routes[name], "steiner": steiner[name][0] * 1e3})
     if len(nets) < 0.95 * len(extracted):
         sys.exit(f"rc_fit: only {len(nets)} of {len(extracted)} extracted nets of {level} matched")
     return nets, scale
 
 
-def layer_fit(nets, report, label):
-    layers = [layer for layer in ROUTING if sum(net["wires"][layer] for net in nets) > 0]
-    vias = [via for via in VIAS if sum(net["wires"][via + "_vias"] for net in nets) > 0]
-    lengths = numpy.array([[net["wires"][layer] for layer in layers] for net in nets])
-    counts = numpy.array([[net["wires"][via + "_vias"] for via in vias] for net in nets])
+def layer_fit(nets, report, label, source):
+    """Layer and via values against the routed wires or the global route."""
+    layers = [layer for layer in ROUTING if sum(net[source].get(layer, 0) for net in nets) > 0]
+    vias = [via for via in VIAS if sum(net[source].get(via + "_vias", 0) for net in nets) > 0]
+    lengths = numpy.array([[net[source].get(layer, 0) for layer in layers] for net in nets])
+    counts = numpy.array([[net[source].get(via + "_vias", 0) for via in vias] for net in nets])
     caps = numpy.array([net["cap"] for net in nets])
     ress = numpy.array([net["res"] for net in nets])
     cap, cap_r2, cap_rms = fit(lengths, caps)
     res, res_r2, res_rms = fit(numpy.hstack([lengths, counts]), ress)
-    report.append(f"{label} layers: capacitance R2 {cap_r2:.3f}, rms {cap_rms:.2f} of the mean net, "
+    report.append(f"{label}, {source}: capacitance R2 {cap_r2:.3f}, rms {cap_rms:.2f} of the mean net, "
                   f"total {(lengths @ cap).sum() / caps.sum():.3f} of extracted; "
                   f"resistance R2 {res_r2:.4f}, rms {res_rms:.3f}, {len(nets)} nets")
     values = {}
@@ -227,6 +243,7 @@ def main():
     parser.add_argument("--tech-lef", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                            "platforms/ihp-sg13g2/lef/sg13g2_tech.lef"))
     parser.add_argument("--source", default="sign-off's extraction")
+    parser.add_argument("--layer-cap", choices=["route", "wires"], default="route")
     parser.add_argument("output")
     parser.add_argument("levels", nargs="+")
     options = parser.parse_args()
@@ -243,14 +260,28 @@ def main():
     if any(other != scale for other in scales.values()):
         sys.exit(f"rc_fit: the levels' extractions scale their corners differently: {scales}")
 
-    pooled = layer_fit([net for nets in data.values() for net in nets], report, "both levels")
+    # Resistance comes from the routed wires, which give each layer and cut
+    # its own value. Capacitance comes from the source that the estimate
+    # reads, the global route, unless --layer-cap wires is given.
+    every = [net for nets in data.values() for net in nets]
+    fits = {}
+    for source in sorted({"wires", options.layer_cap}):
+        for level, nets in data.items():
+            fits[level, source] = layer_fit(nets, report, level, source)
+        fits[None, source] = layer_fit(every, report, "both levels", source)
     per_level = {}
     for level, nets in data.items():
-        layers = layer_fit(nets, report, level)
+        layers = {}
         for name in ROUTING + VIAS:
-            if name not in layers and name in pooled:
-                layers[name] = pooled[name]
-                report.append(f"  {name:9s} from both levels, since {level} routes nothing on it")
+            values = []
+            for source, index in (("wires", 0), (options.layer_cap, 1)):
+                if name in fits[level, source]:
+                    values.append(fits[level, source][name][index])
+                elif name in fits[None, source]:
+                    values.append(fits[None, source][name][index])
+                    report.append(f"  {level} {name} from both levels' {source}, since {level} has none on it")
+            if len(values) == 2:
+                layers[name] = tuple(values)
         for name in ROUTING:
             neighbour = NEIGHBOUR.get(name)
             if name not in layers:
@@ -271,12 +302,14 @@ def main():
         text.write("\n".join(report) + "\n")
 
     # units of the settings: kohm/um, pF/um and kohm
-    derivation = (f"Generated by scripts/rc_fit.py from {options.source}. Layer values are a "
-                  "least-squares fit of each net's extracted capacitance and resistance to its routed "
-                  "length on each layer and its vias, and the wire values a fit to the placement "
-                  "estimate's Steiner length. A layer that a level does not route takes the other "
-                  "level's fit, and Metal1 and TopMetal2, which neither routes, the LEF values scaled "
-                  "as the layer next to them.")
+    cap_source = "global route's" if options.layer_cap == "route" else "routed"
+    derivation = (f"Generated by scripts/rc_fit.py from {options.source}. Layer capacitance is a "
+                  f"least-squares fit of each net's extracted capacitance to its {cap_source} length "
+                  "on each layer, layer and via resistance a fit of its extracted resistance to its "
+                  "routed length and vias, and the wire values a fit to the placement estimate's "
+                  "Steiner length. A layer that a level does not route takes both levels' fit, and "
+                  "Metal1 and TopMetal2, which neither routes, the LEF values scaled as the layer "
+                  "next to them.")
     lines = ["# wire and via parasitics of the flow's estimates at each corner"]
     lines += ["# " + line for line in textwrap.wrap(derivation, 76)]
     lines += [
