@@ -223,7 +223,13 @@ def wire_fit(nets, report, label):
         length = numpy.array([[net["steiner"]] for net in chosen])
         caps = numpy.array([net["cap"] for net in chosen])
         ress = numpy.array([net["res"] for net in chosen])
-        cap, cap_r2, cap_rms = fit(length, caps)
+        # capacitance so that the estimate's total agrees with the extraction,
+        # since a least-squares slope follows the longest nets, which at the
+        # top read about 3% above the rest
+        cap = [caps.sum() / length.sum()]
+        residue = caps - length[:, 0] * cap[0]
+        cap_r2 = 1.0 - (residue ** 2).sum() / ((caps - caps.mean()) ** 2).sum()
+        cap_rms = numpy.sqrt((residue ** 2).mean()) / caps.mean()
         # resistance weighted by the net's capacitance, so that the error is
         # one of wire delay; the vias of short nets would otherwise set it
         res, _, _ = fit(length, ress, caps)

@@ -30,8 +30,8 @@ dict set rc_vias egr_port {
   TopVia2 2.2000e-03
 }
 dict set rc_wires egr_port {
-  signal {8.37698e-04 1.55424e-04}
-  clock {1.51954e-03 1.58997e-04}
+  signal {8.37698e-04 1.58816e-04}
+  clock {1.51954e-03 1.53394e-04}
 }
 
 dict set rc_layers egr_top {
@@ -52,8 +52,8 @@ dict set rc_vias egr_top {
   TopVia2 2.2000e-03
 }
 dict set rc_wires egr_top {
-  signal {7.87070e-04 2.05825e-04}
-  clock {1.24323e-03 1.82197e-04}
+  signal {7.87070e-04 2.00532e-04}
+  clock {1.24323e-03 1.81874e-04}
 }
 
 set rc_level [[ord::get_db_block] getName]
