@@ -1,9 +1,10 @@
 # RC_LEVEL=egr_top RC_DB=build/egr_top/final.odb RC_SIGNOFF=build/signoff/egr_top \
 #   openroad -no_init -no_splash -exit scripts/rc_correlation.tcl
 # slack of the flow's parasitic estimates against sign-off's extraction at the
-# worst endpoints, func mode at slow
+# worst endpoints, func mode at slow; RC_SPEF replaces sign-off's extraction
+# with another of the same netlist
 
-foreach name {RC_LEVEL RC_DB RC_SIGNOFF} {
+foreach name {RC_LEVEL RC_DB} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "FAIL rc_correlation: $name is not set"
     exit 1
@@ -19,14 +20,15 @@ proc fail {message} {
 }
 set level $::env(RC_LEVEL)
 set database $::env(RC_DB)
-set signoff $::env(RC_SIGNOFF)
+set signoff [setting RC_SIGNOFF ""]
 set flow_home [setting FLOW_HOME /opt/orfs/flow]
 set settings [setting RC_SETTINGS \
   "platform $flow_home/platforms/ihp-sg13g2/setRC.tcl flow [file dirname [info script]]/../flow/lib/rc.tcl"]
 set reference [setting RC_REFERENCE spef]
 set count [setting RC_ENDPOINTS 20]
 set report_file [setting RC_REPORT build/rc/$level.correlation.rpt]
-set spef $signoff/parasitics/slow_1p08V_125C.spef
+set spef [setting RC_SPEF $signoff/parasitics/slow_1p08V_125C.spef]
+if {$signoff eq "" && ![info exists ::env(RC_SPEF)]} { fail "RC_SIGNOFF or RC_SPEF must be set" }
 set signoff_slacks $signoff/timing/func/slow_1p08V_125C/sta.tsv
 foreach path [list $database [expr {$reference eq "spef" ? $spef : $signoff_slacks}]] {
   if {![file exists $path]} { fail "$path is missing" }
@@ -115,11 +117,11 @@ set worst [lrange [lsort -real -stride 2 -index 1 $signoff_slack] 0 [expr {2 * $
 set error {}
 set missing {}
 set lines {}
-lappend lines "$level, func at slow: setup slack (ns) of the $count worst endpoints at sign-off"
+lappend lines "$level, func at slow: setup slack (ns) of the $count worst endpoints of the extraction"
 lappend lines "database $database"
-lappend lines "sign-off [expr {$reference eq "spef" ? $spef : $signoff_slacks}]"
+lappend lines "extraction [expr {$reference eq "spef" ? $spef : $signoff_slacks}]"
 lappend lines ""
-set header [format "%-60s %9s" endpoint sign-off]
+set header [format "%-60s %9s" endpoint extracted]
 foreach column $columns {
   append header [format " %20s" $column]
 }
@@ -155,13 +157,13 @@ foreach column $columns {
   set wns [tcl::mathfunc::min {*}[dict values [dict get $estimate $column]]]
   lappend lines [format "%-28s %8.3f %8.3f %5d/%-2d %8d %8.3f" $column $mean $largest $within $count $absent $wns]
 }
-lappend lines [format "%-28s %8s %8s %8s %8s %8.3f" sign-off "" "" "" "" [tcl::mathfunc::min {*}[dict values $signoff_slack]]]
-lappend lines "mean and worst are estimate minus sign-off, within counts those inside 0.050 ns"
+lappend lines [format "%-28s %8s %8s %8s %8s %8.3f" extracted "" "" "" "" [tcl::mathfunc::min {*}[dict values $signoff_slack]]]
+lappend lines "mean and worst are estimate minus extracted, within counts those inside 0.050 ns"
 
 # spread over more endpoints
 set wider [setting RC_SPREAD_ENDPOINTS 200]
 lappend lines ""
-lappend lines "estimate minus sign-off over the $wider worst endpoints at sign-off"
+lappend lines "estimate minus extracted over the $wider worst endpoints of the extraction"
 lappend lines [format "%-28s %8s %8s %8s" estimate mean deviation endpoints]
 set spread_ends [lrange [lsort -real -stride 2 -index 1 $signoff_slack] 0 [expr {2 * $wider - 1}]]
 foreach column $columns {
