@@ -266,6 +266,8 @@ before and after each fix. Hold is the worst hold slack with ideal clocks,
 before any hold repair, which waits for the clock tree. The partition's
 views in the top's rows come from the partition as it stood at the time.
 The sizing study behind ``TRAFFIC_CLASSES`` is in :doc:`traffic-classes`.
+The fit of the flow's wire parasitics to sign-off's extraction is in
+:doc:`parasitics`.
 
 port-04 and top-04 are the flow of top-03 on the RTL as it stood at their
 run, with no change to the flow: both levels met

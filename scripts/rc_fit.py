@@ -202,17 +202,20 @@ def layer_fit(nets, report, label, source):
     ress = numpy.array([net["res"] for net in nets])
     cap, cap_r2, cap_rms = fit(lengths, caps)
     res, res_r2, res_rms = fit(numpy.hstack([lengths, counts]), ress)
-    report.append(f"{label}, {source}: capacitance R2 {cap_r2:.3f}, rms {cap_rms:.2f} of the mean net, "
-                  f"total {(lengths @ cap).sum() / caps.sum():.3f} of extracted; "
-                  f"resistance R2 {res_r2:.4f}, rms {res_rms:.3f}, {len(nets)} nets")
+    line = (f"{label}, {source}: capacitance R2 {cap_r2:.3f}, rms {cap_rms:.2f} of the mean net, "
+            f"total {(lengths @ cap).sum() / caps.sum():.3f} of extracted")
+    if source == "wires":
+        line += f"; resistance R2 {res_r2:.4f}, rms {res_rms:.3f}"
+    report.append(f"{line}, {len(nets)} nets")
     values = {}
     for index, layer in enumerate(layers):
         values[layer] = (res[index], cap[index])
-        report.append(f"  {layer:9s} {res[index]:7.4f} ohm/um {cap[index] * 1e3:7.4f} fF/um "
-                      f"{lengths[:, index].sum() / 1e3:8.1f} mm routed")
+        resistance = f"{res[index]:7.4f} ohm/um " if source == "wires" else ""
+        report.append(f"  {layer:9s} {resistance}{cap[index] * 1e3:7.4f} fF/um {lengths[:, index].sum() / 1e3:8.1f} mm")
     for index, via in enumerate(vias):
         values[via] = (res[len(layers) + index], 0.0)
-        report.append(f"  {via:9s} {res[len(layers) + index]:7.3f} ohm {counts[:, index].sum():8.0f} vias")
+        if source == "wires":
+            report.append(f"  {via:9s} {res[len(layers) + index]:7.3f} ohm {counts[:, index].sum():8.0f} vias")
     return values
 
 
