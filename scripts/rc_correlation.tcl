@@ -37,8 +37,8 @@ if {$reference ni {spef report}} { fail "RC_REFERENCE is $reference, not spef or
 
 # liberty as the flow reads it
 # The platform's cell library is the flow's and sign-off's. The kit's own copy
-# is a later revision whose delays differ by up to 0.34 ns on the partition's
-# worst path, so it is not read here.
+# is a later revision, which gives the partition's worst path of run port-08
+# 0.34 ns less slack than sign-off reads, so it is not read here.
 define_corners slow
 read_liberty $flow_home/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 set sram_dir [setting PDK_ROOT /opt/pdk]/ihp-sg13g2/libs.ref/sg13g2_sram/lib
