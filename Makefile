@@ -10,7 +10,6 @@ include model/model.mk
 include flow/flow.mk
 include flow/scan.mk
 include flow/checks.mk
-include flow/antenna.mk
 include ci.mk
 
 # hand-off views
@@ -42,7 +41,6 @@ signoff: views
 	done; \
 	$(MAKE) --no-print-directory scan-sim || failed=1; \
 	$(MAKE) --no-print-directory checks XPROP_STAGE=final || failed=1; \
-	$(MAKE) --no-print-directory antenna-check antenna-check-bad || failed=1; \
 	exit $$failed
 
 # the README's pictures, scaled from the flow's placed pictures

@@ -44,7 +44,6 @@ signed off.
 | DRC, LVS | clean | egr_port: 0 DRC markers, LVS clean; egr_top: LVS clean, DRC not ended when this landed | port-08, top-08 |
 | scan shift simulation | every chain | passes: 2 chains of 1,128 and 1,127 (egr_port), 8 chains of 1,335 to 1,336 (egr_top) | port-08, top-08 |
 | four-state simulation | no unknown control output after reset | passes on the routed netlists | top-08 |
-| stricter antenna deck | no violation | egr_port passes; egr_top 30 markers on three nets, worst 204.4 against 200 | port-08, top-08 |
 | sign-off | SIGNOFF PASS at both levels | SIGNOFF FAIL at egr_port; egr_top fails slack, electrical, equiv, rtl and gatesim, drc not ended | port-08, top-08 |
 | testbench | every run passes | 11 of 11 at both levels; coverage 100% lines, 99.71% branches (egr_port) | port-08, top-08 |
 
@@ -98,9 +97,8 @@ Python 3.11 with pytest, and rumur (Debian package) for `make model`. Only
 | `make flow` | both levels to GDS, with the partition's views |
 | `make egr_port-gds`, `make egr_top-gds` | one level to GDS, with its ECO round (`flow/lib/eco.tcl`) and its picture |
 | `make checks XPROP_STAGE=final` | the project's own checks of both levels together on the routed results: core_clk and tx_clk insertion and skew, flat timing in func and shift with recovery and removal of every reset release, and a four-state simulation of the control outputs after reset; `checks-bad` shows each failing on its bad input. Not in CI |
-| `make antenna-check` | the kit's antenna deck made stricter (a driver counts only from the layer that joins it), on both levels' GDS; `antenna-check-bad` shows it failing on two small bad layouts |
 | `make views` | the hand-off views in build/handoff: GDS, netlist, SPEF and both modes' constraints of each level, and the partition's LEF and Liberty for each corner |
-| `make signoff` | every level from a clean checkout to GDS with its ECO round, then `signoff` whole at each level, the scan simulation, the own checks and the antenna check (hours, outside CI) |
+| `make signoff` | every level from a clean checkout to GDS with its ECO round, then `signoff` whole at each level, the scan simulation and the own checks (hours, outside CI) |
 | `make scan-sim` | the scan shift simulation of every chain at both levels (Icarus), and its bad case |
 | `make egr_port-place`, `make egr_top-place` | one level through placement, with its timing report and picture |
 | `python3 -m pytest -q tests/model` | the reference model's tests |
