@@ -31,16 +31,23 @@ views: flow egr_top-views
 
 # sign-off
 # every level from its sources to GDS, then the sign-off command at each level
-# and the project's own checks; every step runs, and any failure fails the target
+# and the project's own checks on what both runs wrote; every step runs, and any
+# failure fails the target
 SIGNOFF_OUT = build/signoff
+# The runs stand on a line of their own, without $(MAKE), so that make -n
+# prints them and does not start them (a run empties its folder).
+SIGNOFF_FAILED = $(SIGNOFF_OUT)/runs_failed
 .PHONY: signoff
 signoff: views
-	@failed=0; \
+	@mkdir -p $(SIGNOFF_OUT); rm -f $(SIGNOFF_FAILED); \
 	for level in egr_port egr_top; do \
-	  signoff run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level || failed=1; \
-	done; \
+	  signoff run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level || echo $$level >> $(SIGNOFF_FAILED); \
+	done
+	@failed=0; \
 	$(MAKE) --no-print-directory scan-sim || failed=1; \
-	$(MAKE) --no-print-directory checks XPROP_STAGE=final || failed=1; \
+	$(MAKE) --no-print-directory checks XPROP_STAGE=final \
+	  CHECK_PORT_SIGNOFF=$(SIGNOFF_OUT)/egr_port CHECK_TOP_SIGNOFF=$(SIGNOFF_OUT)/egr_top || failed=1; \
+	if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: the run failed at $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; failed=1; fi; \
 	exit $$failed
 
 # the README's pictures, scaled from the flow's placed pictures

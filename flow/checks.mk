@@ -7,18 +7,33 @@ CHECK_CASES = tests/cases
 EXPECT_FAILURE = flow/lib/expect_failure.sh
 
 # inputs
-# CHECK_STAGE = final reads the routed results. CHECK_STAGE = preroute reads
-# netlists and placement estimates written from the clock-tree databases.
+# CHECK_STAGE = final reads what sign-off timed: each level's layout/final.v
+# and parasitics/CORNER.spef under the folder given to its signoff run, so
+# make signoff runs these checks after both levels' runs. CHECK_STAGE =
+# preroute reads netlists and placement estimates written from the clock-tree
+# databases, and every figure it gives is marked as an estimate.
 CHECK_STAGE ?= final
+CHECK_PORT_SIGNOFF ?= build/signoff/egr_port
+CHECK_TOP_SIGNOFF ?= build/signoff/egr_top
+CHECK_PORT_VIEWS ?= build/egr_port/views
+CHECK_CELL_LIBS ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+CHECK_KIT = CHECK_CELL_LIBS=$(CHECK_CELL_LIBS) CHECK_PORT_VIEWS=$(CHECK_PORT_VIEWS)
 ifeq ($(CHECK_STAGE),preroute)
 CHECK_INPUTS = $(CHECK_OUT)/preroute
 CHECK_DEPENDS = checks-preroute
-CHECK_NETLISTS = CHECK_TOP_NETLIST=$(CHECK_INPUTS)/egr_top.v CHECK_PORT_NETLIST=$(CHECK_INPUTS)/egr_port.v \
+CHECK_NETLISTS = $(CHECK_KIT) CHECK_PARASITICS='placement estimate' \
+  CHECK_TOP_NETLIST=$(CHECK_INPUTS)/egr_top.v CHECK_PORT_NETLIST=$(CHECK_INPUTS)/egr_port.v \
   CHECK_TOP_SPEF=$(CHECK_INPUTS)/egr_top.CORNER.spef CHECK_PORT_SPEF=$(CHECK_INPUTS)/egr_port.CORNER.spef
+# each level alone on the same estimates, for flat timing to compare against
+CHECK_LEVEL_RUNS = egr_port egr_top
+CHECK_LEVEL_FIGURES = CHECK_TOP_FIGURES=$(CHECK_RESULTS)/timing/egr_top.$$corner.$$mode.fig \
+  CHECK_PORT_FIGURES=$(CHECK_RESULTS)/timing/egr_port.$$corner.$$mode.fig
 else
 CHECK_DEPENDS =
-CHECK_NETLISTS = CHECK_TOP_NETLIST=build/egr_top/final.v CHECK_PORT_NETLIST=build/egr_port/final.v \
-  CHECK_TOP_SPEF=build/egr_top/final.CORNER.spef CHECK_PORT_SPEF=build/egr_port/final.CORNER.spef
+CHECK_NETLISTS = $(CHECK_KIT) CHECK_TOP_SIGNOFF=$(CHECK_TOP_SIGNOFF) CHECK_PORT_SIGNOFF=$(CHECK_PORT_SIGNOFF)
+# flat timing compares against each level's own figures in its report.json
+CHECK_LEVEL_RUNS =
+CHECK_LEVEL_FIGURES =
 endif
 CHECK_RESULTS = $(CHECK_OUT)/$(CHECK_STAGE)
 CHECK_CLOCK_CORNERS ?= slow typ fast
@@ -76,7 +91,7 @@ flat-timing: $(CHECK_DEPENDS)
 	@mkdir -p $(CHECK_RESULTS)/timing
 	@start=$$(date +%s); failed=0; \
 	for corner in $(CHECK_TIMING_CORNERS); do for mode in $(CHECK_MODES); do \
-	  for level in egr_port egr_top; do \
+	  for level in $(CHECK_LEVEL_RUNS); do \
 	    $(CHECK_NETLISTS) CHECK_LEVEL=$$level CHECK_CORNER=$$corner CHECK_MODE=$$mode \
 	      CHECK_FIGURES=$(CHECK_RESULTS)/timing/$$level.$$corner.$$mode.fig \
 	      $(CHECK_STA) scripts/level_timing.tcl > $(CHECK_RESULTS)/timing/$$level.$$corner.$$mode.log 2>&1 || \
@@ -84,8 +99,7 @@ flat-timing: $(CHECK_DEPENDS)
 	        echo "FAIL level_timing $$level $$corner $$mode (log $(CHECK_RESULTS)/timing/$$level.$$corner.$$mode.log)"; failed=1; }; \
 	  done; \
 	  $(CHECK_NETLISTS) CHECK_CORNER=$$corner CHECK_MODE=$$mode CHECK_REPORT=$(CHECK_RESULTS)/timing/$$corner.$$mode.rpt \
-	    CHECK_TOP_FIGURES=$(CHECK_RESULTS)/timing/egr_top.$$corner.$$mode.fig \
-	    CHECK_PORT_FIGURES=$(CHECK_RESULTS)/timing/egr_port.$$corner.$$mode.fig \
+	    $(CHECK_LEVEL_FIGURES) \
 	    $(CHECK_STA) scripts/flat_timing.tcl > $(CHECK_RESULTS)/timing/$$corner.$$mode.log 2>&1 || failed=1; \
 	  grep -q '^\(PASS\|FAIL\) flat_timing' $(CHECK_RESULTS)/timing/$$corner.$$mode.log || \
 	    { grep '^FAIL' $(CHECK_RESULTS)/timing/$$corner.$$mode.log; \
@@ -102,12 +116,21 @@ flat-timing-bad: $(CHECK_DEPENDS)
 	@$(EXPECT_FAILURE) $(CHECK_RESULTS)/bad/timing_no_netlist.log "FAIL flat_timing: partition netlist is missing" \
 	  env $(CHECK_NETLISTS) CHECK_PORT_NETLIST=$(CHECK_CASES)/flat_timing/absent.v \
 	  CHECK_REPORT=$(CHECK_RESULTS)/bad/timing_no_netlist.rpt $(CHECK_STA) scripts/flat_timing.tcl
+	@$(EXPECT_FAILURE) $(CHECK_RESULTS)/bad/timing_no_extraction.log "FAIL flat_timing: top extraction slow is missing" \
+	  env $(CHECK_NETLISTS) CHECK_TOP_SPEF=$(CHECK_CASES)/flat_timing/absent.CORNER.spef \
+	  CHECK_REPORT=$(CHECK_RESULTS)/bad/timing_no_extraction.rpt $(CHECK_STA) scripts/flat_timing.tcl
 
 # four-state simulation of the top's netlist
 # The synthesized netlists serve until the routed ones exist (about 10 s).
+# XPROP_STAGE = final reads the netlists that sign-off wrote from the layouts.
 XPROP_STAGE ?= synth
+ifeq ($(XPROP_STAGE),final)
+XPROP_TOP = $(CHECK_TOP_SIGNOFF)/layout/final.v
+XPROP_PORT = $(CHECK_PORT_SIGNOFF)/layout/final.v
+else
 XPROP_TOP = build/egr_top/$(XPROP_STAGE).v
 XPROP_PORT = build/egr_port/$(XPROP_STAGE).v
+endif
 xprop:
 	@start=$$(date +%s); \
 	XPROP_TOP_NETLIST=$(XPROP_TOP) XPROP_PORT_NETLIST=$(XPROP_PORT) XPROP_WORK=$(CHECK_OUT)/xprop_$(XPROP_STAGE) \

@@ -21,3 +21,32 @@ proc flat_require {what path} {
   }
   return $path
 }
+
+# liberty of one corner, as sign-off reads it
+proc check_corner_name {corner} {
+  array set names {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
+  if {![info exists names($corner)]} {
+    flat_fail "$::flat_check: unknown corner $corner (slow, typ or fast)"
+  }
+  return $names($corner)
+}
+
+proc check_read_liberty {corner} {
+  array set sram_corner {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
+  set cells [flat_setting CHECK_CELL_LIBS [flat_setting FLOW_HOME /opt/orfs/flow]/platforms/ihp-sg13g2/lib]
+  set srams [flat_setting CHECK_SRAM_LIBS [flat_setting PDK_ROOT /opt/pdk]/ihp-sg13g2/libs.ref/sg13g2_sram/lib]
+  set files [list $cells/sg13g2_stdcell_[check_corner_name $corner].lib]
+  foreach sram {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist} {
+    lappend files $srams/${sram}_$sram_corner($corner).lib
+  }
+  foreach path $files {
+    read_liberty [flat_require "liberty $corner" $path]
+  }
+}
+
+# timing as sign-off sets it
+proc check_analysis {} {
+  sta::set_analysis_type_cmd on_chip_variation
+  sta::set_recovery_removal_checks_enabled 1
+  sta::set_gated_clk_checks_enabled 1
+}

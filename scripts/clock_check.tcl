@@ -119,7 +119,11 @@ proc in_scope {pin scope} {
 # table
 set failed 0
 set lines {}
-lappend lines [format "clock tree, corner %s, mode %s, arrivals without derates (ns)" $flat_corner $flat_mode]
+lappend lines [format "clock tree, corner %s (%s), mode %s, parasitics: %s, arrivals without derates (ns)" \
+  $flat_corner $flat_corner_name $flat_mode $flat_parasitics]
+if {$flat_estimate} {
+  lappend lines "ESTIMATE: every figure here rests on $flat_parasitics, not on the sign-off extraction."
+}
 lappend lines [format "%-9s %-20s %6s %7s %7s %7s %11s %7s  %s" clock where sinks min max skew limit verdict "earliest and latest sinks"]
 foreach row $rows {
   lassign $row clock where reference scope insertion_limit skew_limit
@@ -174,9 +178,9 @@ if {[llength $unclocked]} {
   incr failed
 }
 if {$failed} {
-  lappend lines "FAIL clock_check $flat_corner $flat_mode: $failed rows failed"
+  lappend lines "FAIL clock_check $flat_corner $flat_mode: $failed rows failed[expr {$flat_estimate ? { (estimate)} : {}}]"
 } else {
-  lappend lines "PASS clock_check $flat_corner $flat_mode"
+  lappend lines "PASS clock_check $flat_corner $flat_mode[expr {$flat_estimate ? { (estimate)} : {}}]"
 }
 
 set channel [open $report_file w]

@@ -8,26 +8,25 @@ set flat_mode [flat_setting CHECK_MODE func]
 set flat_ports {u_port0 u_port1 u_port2 u_port3}
 
 # inputs
-set kit [flat_setting CHECK_KIT [flat_setting PDK_ROOT /opt/pdk]/ihp-sg13g2/libs.ref]
-set top_netlist [flat_setting CHECK_TOP_NETLIST build/egr_top/final.v]
-set port_netlist [flat_setting CHECK_PORT_NETLIST build/egr_port/final.v]
-set top_spef [string map [list CORNER $flat_corner] [flat_setting CHECK_TOP_SPEF build/egr_top/final.CORNER.spef]]
-set port_spef [string map [list CORNER $flat_corner] [flat_setting CHECK_PORT_SPEF build/egr_port/final.CORNER.spef]]
+# Each level's netlist and extraction are the ones its sign-off run wrote
+# (OUT/layout/final.v and OUT/parasitics/CORNER.spef). With any other input,
+# which CHECK_PARASITICS names, every figure is marked as an estimate.
+set top_signoff [flat_setting CHECK_TOP_SIGNOFF build/signoff/egr_top]
+set port_signoff [flat_setting CHECK_PORT_SIGNOFF build/signoff/egr_port]
+set top_netlist [flat_setting CHECK_TOP_NETLIST $top_signoff/layout/final.v]
+set port_netlist [flat_setting CHECK_PORT_NETLIST $port_signoff/layout/final.v]
 set top_sdc [flat_setting CHECK_SDC constraints/egr_top.$flat_mode.sdc]
 
-# liberty for the corner
-array set cell_corner {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
-array set sram_corner {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
-if {![info exists cell_corner($flat_corner)]} {
-  flat_fail "$::flat_check: unknown corner $flat_corner (slow, typ or fast)"
-}
-set liberty_files [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner($flat_corner).lib]
-foreach sram {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist} {
-  lappend liberty_files $kit/sg13g2_sram/lib/${sram}_$sram_corner($flat_corner).lib
-}
-foreach path $liberty_files {
-  read_liberty [flat_require "liberty $flat_corner" $path]
-}
+set flat_corner_name [check_corner_name $flat_corner]
+set top_spef [string map [list CORNER $flat_corner_name] [flat_setting CHECK_TOP_SPEF $top_signoff/parasitics/CORNER.spef]]
+set port_spef [string map [list CORNER $flat_corner_name] [flat_setting CHECK_PORT_SPEF $port_signoff/parasitics/CORNER.spef]]
+set flat_signoff_inputs [expr {$top_spef eq "$top_signoff/parasitics/$flat_corner_name.spef" &&
+  $port_spef eq "$port_signoff/parasitics/$flat_corner_name.spef" &&
+  $top_netlist eq "$top_signoff/layout/final.v" && $port_netlist eq "$port_signoff/layout/final.v"}]
+set flat_parasitics [flat_setting CHECK_PARASITICS [expr {$flat_signoff_inputs ? "sign-off extraction" : "another extraction"}]]
+set flat_estimate [expr {!$flat_signoff_inputs || $flat_parasitics ne "sign-off extraction"}]
+
+check_read_liberty $flat_corner
 
 # netlists
 read_verilog [flat_require "top netlist" $top_netlist]
@@ -44,10 +43,13 @@ foreach port $flat_ports {
 
 # parasitics
 # Each copy of the partition gets the same extraction under its own path.
-read_spef [flat_require "top extraction $flat_corner" $top_spef]
-foreach port $flat_ports {
-  read_spef -path $port [flat_require "partition extraction $flat_corner" $port_spef]
+proc flat_read_parasitics {} {
+  read_spef [flat_require "top extraction $::flat_corner" $::top_spef]
+  foreach port $::flat_ports {
+    read_spef -path $port [flat_require "partition extraction $::flat_corner" $::port_spef]
+  }
 }
+flat_read_parasitics
 
 # constraints
 # The top's constraints are written for the partition as a macro. Their
@@ -57,7 +59,15 @@ foreach port $flat_ports {
 set ::clock_tree_built 1
 read_sdc [flat_require "constraints for $flat_mode" $top_sdc]
 
-puts "flat design: corner $flat_corner, mode $flat_mode"
+# The port budgets ask for clock arrivals while the constraints are read, and
+# the timer then keeps each net's reduced model from before set_load. Sign-off
+# reads its extraction again after the constraints for that reason, and so
+# does this check.
+flat_read_parasitics
+
+check_analysis
+
+puts "flat design: corner $flat_corner ($flat_corner_name), mode $flat_mode, parasitics: $flat_parasitics"
 puts "  top $top_netlist, $top_spef"
 puts "  partition $port_netlist, $port_spef (under [join $flat_ports {, }])"
 puts "  constraints $top_sdc"

@@ -11,38 +11,7 @@ proc say {line} {
   puts $line
 }
 
-# partition exceptions under each copy
-# These repeat the partition's functional constraints for the paths that lie
-# inside it, with the same reasons given there. The reset and tx_clk_valid
-# bounds of the two levels, 4.0 and 4.0 ns and 2.0 and 6.0 ns, are one bound
-# of 8.0 ns from the top's pin here.
-if {$flat_mode eq "func"} {
-  foreach port $flat_ports {
-    set index [string index $port end]
-    set gray_first_stages [get_pins -quiet $port/*u_tx_fifo*stage1*/D]
-    if {[llength $gray_first_stages] == 0} {
-      flat_fail "flat_timing: no tx fifo synchronizer stages in $port"
-    }
-    set_max_delay 4.0 -ignore_clock_latency -to $gray_first_stages
-    set_false_path -hold -to $gray_first_stages
-    set_max_delay 7.999 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks tx_clk$index]
-    set_false_path -hold -from [get_clocks core_clk] -to [get_clocks tx_clk$index]
-    set_max_delay 8.0 -ignore_clock_latency -from [get_clocks tx_clk$index] -to [get_clocks core_clk]
-    set_false_path -hold -from [get_clocks tx_clk$index] -to [get_clocks core_clk]
-  }
-  set_max_delay 8.0 -ignore_clock_latency -from [get_ports tx_clk_valid*]
-
-  # fragment buffer read
-  # Two cycles, as in the partition's constraints, where frag_buffer's
-  # assertions capture_follows_read and read_holds_address are cited for it.
-  set frag_macros [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_2P_512x32_c2_bm_bist" *]
-  if {[llength $frag_macros] != 4} {
-    flat_fail "flat_timing: [llength $frag_macros] fragment buffer macros, not 4"
-  }
-  set frag_outputs [get_pins -of_objects $frag_macros -filter "name =~ B_DOUT*"]
-  set_multicycle_path -setup 2 -through $frag_outputs
-  set_multicycle_path -hold 1 -through $frag_outputs
-}
+source [file join [file dirname [info script]] flat_exceptions.tcl]
 
 proc ns {seconds} {
   format "%.3f" [expr {$seconds * 1e9}]
@@ -115,7 +84,10 @@ foreach delay {max min} {
   }
 }
 
-say "flat timing, corner $flat_corner, mode $flat_mode (ns)"
+say "flat timing, corner $flat_corner ($flat_corner_name), mode $flat_mode, parasitics: $flat_parasitics (ns)"
+if {$flat_estimate} {
+  say "ESTIMATE: every figure here rests on $flat_parasitics, not on the sign-off extraction."
+}
 say ""
 say [format "%-22s %-10s %-10s %9s %9s %10s %9s" check launch capture endpoints wns tns failing]
 foreach key [lsort [array names group_count]] {
@@ -239,9 +211,8 @@ proc own_figures {path} {
 
 proc own_figure {figures delay} {
   set kind [expr {$delay eq "max" ? "setup" : "hold"}]
-  foreach name [list ${kind}_slack_${::flat_mode}_${::flat_corner}_ns ${kind}_worst_slack_ns] {
-    if {[dict exists $figures $name]} { return [list [dict get $figures $name] $name] }
-  }
+  set name ${kind}_slack_${::flat_mode}_${::flat_corner_name}_ns
+  if {[dict exists $figures $name]} { return [list [dict get $figures $name] $name] }
   return {}
 }
 
@@ -249,8 +220,8 @@ say ""
 say "worst slack by the endpoint's level, flat against the level's own run"
 say [format "%-8s %-6s %9s %9s  %s" level check flat own "own figure"]
 foreach level [concat top $flat_ports] {
-  set source [expr {$level eq "top" ? [flat_setting CHECK_TOP_FIGURES build/signoff/egr_top/report.json] \
-    : [flat_setting CHECK_PORT_FIGURES build/signoff/egr_port/report.json]}]
+  set source [expr {$level eq "top" ? [flat_setting CHECK_TOP_FIGURES $top_signoff/report.json] \
+    : [flat_setting CHECK_PORT_FIGURES $port_signoff/report.json]}]
   set figures [own_figures $source]
   foreach delay {max min} {
     set flat -
@@ -275,10 +246,11 @@ if {[file size $paths_file] == 0} {
 }
 
 say ""
+set estimate_note [expr {$flat_estimate ? " (estimate)" : ""}]
 if {$failed} {
-  say "FAIL flat_timing $flat_corner $flat_mode: $failed groups or releases with negative slack"
+  say "FAIL flat_timing $flat_corner $flat_mode: $failed groups or releases with negative slack$estimate_note"
 } else {
-  say "PASS flat_timing $flat_corner $flat_mode"
+  say "PASS flat_timing $flat_corner $flat_mode$estimate_note"
 }
 set channel [open $report_file w]
 puts $channel [join $lines "\n"]

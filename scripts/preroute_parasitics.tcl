@@ -39,8 +39,8 @@ source $rc_settings
 file mkdir $output
 estimate_parasitics -placement -spef_file $output/$level.spef
 write_verilog $output/$level.v
-foreach corner {slow typ fast} {
+foreach corner {slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C} {
   file copy -force $output/$level.spef $output/$level.$corner.spef
 }
 file delete $output/$level.spef
-puts "wrote $output/$level.v and $output/$level.{slow,typ,fast}.spef"
+puts "wrote $output/$level.v and $output/$level.CORNER.spef for each corner"

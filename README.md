@@ -29,13 +29,13 @@ signed off.
 | setup, slow corner, OCV, egr_port | slack >= 0 | -0.007 ns (1 endpoint), sign-off | port-08 |
 | setup, slow corner, OCV, egr_top | slack >= 0 | -0.497 ns (7 endpoints), sign-off | top-08 |
 | hold, slow and fast, both modes | slack >= 0 | egr_port -0.028 ns (shift, fast, at `scan_in[0]`); egr_top met | port-08, top-08 |
-| flat timing across the hierarchy | slack >= 0 | met in func at slow and fast and in shift at slow; shift hold -0.033 ns at fast from `tx_clk_valid0` to `tx_clk_valid3` (own check, estimate) | top-08 |
+| flat timing across the hierarchy | slack >= 0 | func setup -0.497 ns at slow (the `top_regs` read mux, as sign-off), hold met; met in func at fast and in shift at slow and fast (worst shift hold 0.019 ns at fast, `tx_clk_valid0` into u_port0's monitor synchronizer); own check on sign-off's extraction | port-08, top-08 |
 | recovery and removal of every reset release | slack >= 0 | met in both modes at slow and fast (own flat check) | top-08 |
 | lane restart simulation | 40 stops a clock, no corrupt frame, next frame within 2 us | passes | bench `+test=lane_restart` |
 | idle-port latency | at most 18 cycles + L | 17 | bench `+test=latency` |
 | line rate under preemption | at least 99.0% | 99.99% | bench `+test=workload` |
-| core_clk insertion and skew | 5.1 ns, 0.8 ns | 2.93 to 3.27 ns, skew 0.334 ns (slow); 1.30 to 1.50 ns (fast) | top-08 |
-| tx_clk insertion and skew | 2.7 ns, 0.5 ns | 0.63 to 0.64 ns, skew 0.011 ns (slow) | top-08 |
+| core_clk insertion and skew | 5.1 ns, 0.8 ns | 2.98 to 3.35 ns, skew 0.361 ns (slow); 1.26 to 1.44 ns, skew 0.176 ns (fast), on sign-off's extraction | port-08, top-08 |
+| tx_clk insertion and skew | 2.7 ns, 0.5 ns | 0.63 to 0.64 ns, skew 0.012 ns (slow), on sign-off's extraction | port-08, top-08 |
 | placed cells | about 70,000 | 83,145 with fill left out (4 x 17,649 + 12,549), of which 53,808 from synthesis | port-08, top-08 |
 | SRAM macros | 10 | 10 | |
 | outline | about 4:1 from 52% at RTL freeze | die 4,506.24 x 1,137.78 um, 51.9% | port-08, top-08 |
@@ -48,9 +48,13 @@ signed off.
 | testbench | every run passes | 11 of 11 at both levels; coverage 100% lines, 99.71% branches (egr_port) | port-08, top-08 |
 
 Each open item stands in `signoff/pending` with its figure. The project's
-own flat timing reads the flow's own extraction at every corner, without
-the capacitance scaling and via resistance that `signoff` uses, so its
-figures are estimates and read higher than sign-off's.
+own clock check and flat timing read what `signoff` timed:
+each level's `layout/final.v` and `parasitics/CORNER.spef` from its run,
+linked flat, with the partition's extraction under each instance. Read so,
+flat timing gives each level's sign-off slack (top-08: -0.497 ns, where the
+flow's own extraction had given +0.018 ns). Figures read before routing
+(`CHECK_STAGE=preroute`) rest on placement estimates and are marked as
+estimates.
 
 ## RTL freeze
 
@@ -96,7 +100,7 @@ Python 3.11 with pytest, and rumur (Debian package) for `make model`. Only
 | `make model` | the two Murphi models and their planted faults (about 8 minutes, outside CI) |
 | `make flow` | both levels to GDS, with the partition's views |
 | `make egr_port-gds`, `make egr_top-gds` | one level to GDS, with its ECO round (`flow/lib/eco.tcl`) and its picture |
-| `make checks XPROP_STAGE=final` | the project's own checks of both levels together on the routed results: core_clk and tx_clk insertion and skew, flat timing in func and shift with recovery and removal of every reset release, and a four-state simulation of the control outputs after reset; `checks-bad` shows each failing on its bad input. Not in CI |
+| `make checks XPROP_STAGE=final` | the project's own checks of both levels together on the outputs of both `signoff` runs (build/signoff/egr_port and build/signoff/egr_top): core_clk and tx_clk insertion and skew, flat timing in func and shift with recovery and removal of every reset release, and a four-state simulation of the control outputs after reset; `checks-bad` shows each failing on its bad input. Not in CI |
 | `make views` | the hand-off views in build/handoff: GDS, netlist, SPEF and both modes' constraints of each level, and the partition's LEF and Liberty for each corner |
 | `make signoff` | every level from a clean checkout to GDS with its ECO round, then `signoff` whole at each level, the scan simulation and the own checks (hours, outside CI) |
 | `make scan-sim` | the scan shift simulation of every chain at both levels (Icarus), and its bad case |
