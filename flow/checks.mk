@@ -1,4 +1,4 @@
-# clock tree, flat timing and four-state checks of both levels together
+# clock tree, flat timing, reset release and four-state checks of both levels together
 
 CHECK_OUT = build/checks
 CHECK_THREADS ?= 4
@@ -40,10 +40,11 @@ CHECK_CLOCK_CORNERS ?= slow typ fast
 CHECK_TIMING_CORNERS ?= slow fast
 CHECK_MODES = func shift
 
-.PHONY: checks checks-bad checks-preroute clock-check clock-check-bad flat-timing flat-timing-bad xprop xprop-bad
+.PHONY: checks checks-bad checks-preroute clock-check clock-check-bad flat-timing flat-timing-bad \
+  reset-report reset-report-bad xprop xprop-bad
 
-checks: clock-check flat-timing xprop
-checks-bad: clock-check-bad flat-timing-bad xprop-bad
+checks: clock-check flat-timing reset-report xprop
+checks-bad: clock-check-bad flat-timing-bad reset-report-bad xprop-bad
 
 # one sta session at a time, each with CHECK_THREADS
 .NOTPARALLEL: checks checks-bad
@@ -119,6 +120,46 @@ flat-timing-bad: $(CHECK_DEPENDS)
 	@$(EXPECT_FAILURE) $(CHECK_RESULTS)/bad/timing_no_extraction.log "FAIL flat_timing: top extraction slow is missing" \
 	  env $(CHECK_NETLISTS) CHECK_TOP_SPEF=$(CHECK_CASES)/flat_timing/absent.CORNER.spef \
 	  CHECK_REPORT=$(CHECK_RESULTS)/bad/timing_no_extraction.rpt $(CHECK_STA) scripts/flat_timing.tcl
+
+# recovery and removal of every reset release, each level alone and flat
+# about 10 s a session alone and 45 s flat on the sign-off outputs
+CHECK_RESET_LEVELS = egr_port egr_top flat
+CHECK_RESET_REPORT = $(CHECK_RESULTS)/resets/report.txt
+reset-report: $(CHECK_DEPENDS)
+	@mkdir -p $(CHECK_RESULTS)/resets
+	@start=$$(date +%s); failed=0; \
+	for level in $(CHECK_RESET_LEVELS); do for mode in $(CHECK_MODES); do for corner in $(CHECK_TIMING_CORNERS); do \
+	  result=$(CHECK_RESULTS)/resets/$$level.$$corner.$$mode; \
+	  $(CHECK_NETLISTS) CHECK_LEVEL=$$level CHECK_CORNER=$$corner CHECK_MODE=$$mode CHECK_REPORT=$$result.rpt \
+	    $(CHECK_STA) scripts/reset_report.tcl > $$result.log 2>&1 || failed=1; \
+	  grep -q '^\(PASS\|FAIL\) reset_report' $$result.log || \
+	    { grep '^FAIL' $$result.log; echo "FAIL reset_report $$level $$corner $$mode: no verdict (log $$result.log)"; failed=1; }; \
+	  grep '^\(PASS\|FAIL\) reset_report' $$result.log; \
+	done; done; done; \
+	{ echo "Reset releases from $(if $(filter preroute,$(CHECK_STAGE)),placement estimates (every figure an estimate),$(CHECK_PORT_SIGNOFF) and $(CHECK_TOP_SIGNOFF)), written by make reset-report (scripts/reset_report.tcl)"; \
+	  echo; \
+	  grep -h -m1 '^design ' $$(ls $(CHECK_RESULTS)/resets/*.rpt | head -1); \
+	  for level in $(CHECK_RESET_LEVELS); do for mode in $(CHECK_MODES); do for corner in $(CHECK_TIMING_CORNERS); do \
+	    cat $(CHECK_RESULTS)/resets/$$level.$$corner.$$mode.rows 2>/dev/null || echo "$$level $$mode $$corner: no rows"; \
+	  done; done; done; \
+	  echo; \
+	  grep -h '^\(Endpoints are\|bound:\|bypassed:\)' $$(ls $(CHECK_RESULTS)/resets/*.rpt | head -1); \
+	  grep -h ' reset pins of registers in ' $(CHECK_RESULTS)/resets/*.rpt; \
+	  grep -h '^\(PASS\|FAIL\)' $(CHECK_RESULTS)/resets/*.rpt; \
+	} > $(CHECK_RESET_REPORT); \
+	echo "reset-report: $$(( $$(date +%s) - start )) s, table in $(CHECK_RESET_REPORT)"; \
+	exit $$failed
+
+# a tx register's reset pin driven by a flip-flop that no clock reaches (which
+# leaves that pin and the new flip-flop's own unchecked), and a core reset
+# release made late
+reset-report-bad: $(CHECK_DEPENDS)
+	@$(EXPECT_FAILURE) $(CHECK_RESULTS)/bad/reset_unclocked.log "FAIL release: 2 reset pins without a recovery check" \
+	  env $(CHECK_NETLISTS) CHECK_LEVEL=flat CHECK_EDIT=$(CHECK_CASES)/reset_report/unclocked_release.tcl \
+	  CHECK_REPORT=$(CHECK_RESULTS)/bad/reset_unclocked.rpt $(CHECK_STA) scripts/reset_report.tcl
+	@$(EXPECT_FAILURE) $(CHECK_RESULTS)/bad/reset_late.log "FAIL release u_port1/u_core_reset: recovery" \
+	  env $(CHECK_NETLISTS) CHECK_LEVEL=flat CHECK_EDIT=$(CHECK_CASES)/flat_timing/late_reset.tcl \
+	  CHECK_REPORT=$(CHECK_RESULTS)/bad/reset_late.rpt $(CHECK_STA) scripts/reset_report.tcl
 
 # four-state simulation of the top's netlist
 # The synthesized netlists serve until the routed ones exist (about 10 s).

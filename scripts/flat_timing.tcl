@@ -127,66 +127,16 @@ worst_paths setup max
 worst_paths hold min
 
 # reset releases
-# Each synchronizer's last stage releases its domain through its bypass mux,
-# and the reset pins release the synchronizers themselves. In shift the muxes
-# take every reset from core_rst_n, so the last stages release nothing.
-set releases {}
-foreach bypass [get_cells -hierarchical *u_bypass] {
-  set sync [string range [get_full_name $bypass] 0 end-[string length /u_bypass]]
-  set last_stages [get_cells -quiet $sync/stage2*]
-  if {[llength $last_stages] == 0} {
-    flat_fail "flat_timing: reset synchronizer $sync has no last stage"
-  }
-  lappend releases [list $sync [get_pins -of_objects $last_stages -filter "name == CLK"]]
-}
-if {[llength $releases] != 15} {
-  flat_fail "flat_timing: [llength $releases] reset synchronizers, not 15 (3 at the top and 3 in each partition)"
-}
-foreach port {core_rst_n apb_rst_n} {
-  lappend releases [list $port [get_ports $port]]
-}
-
+source [file join [file dirname [info script]] reset_releases.tcl]
+lassign [release_table flat $flat_mode $flat_corner 15] release_rows release_notes release_failures
 say ""
-say "reset releases (worst slack at the reset pins of the flip-flops each one releases)"
-say [format "%-36s %9s %9s %9s %9s  %s" source endpoints recovery endpoints removal "worst recovery endpoint"]
-set release_failures {}
-foreach release [lsort -index 0 $releases] {
-  lassign $release source from
-  set figures {}
-  set worst_end -
-  foreach {delay role} {max recovery min removal} {
-    set found [find_timing_paths -from $from -path_delay $delay -group_path_count $endpoint_limit \
-      -endpoint_path_count 1 -sort_by_slack]
-    set count 0
-    set worst ""
-    foreach path_end $found {
-      if {[$path_end check_role] ne $role} continue
-      incr count
-      set slack [$path_end slack]
-      if {$worst eq "" || $slack < $worst} {
-        set worst $slack
-        if {$role eq "recovery"} { set worst_end [get_full_name [get_property $path_end endpoint]] }
-      }
-    }
-    if {$worst eq ""} { lappend figures $count - } else { lappend figures $count [ns $worst] }
-    if {$worst ne "" && $worst < 0} {
-      lappend release_failures "FAIL release $source: $role slack [ns $worst] ns"
-      incr failed
-    }
-  }
-  lassign $figures recovery_count recovery removal_count removal
-  if {$recovery_count == 0 && ($flat_mode eq "func" || [string match *_rst_n $source])} {
-    say [format "FAIL %s releases no reset pin in %s" $source $flat_mode]
-    incr failed
-  }
-  say [format "%-36s %9d %9s %9d %9s  %s" $source $recovery_count $recovery $removal_count $removal $worst_end]
+say "reset releases (worst slack at the reset pins of the registers that each one releases)"
+say [release_header]
+foreach line [concat $release_rows $release_notes [release_notes]] { say $line }
+foreach line $release_failures {
+  say $line
+  incr failed
 }
-if {$flat_mode eq "func"} {
-  say "Removal from the reset pins is not checked in func, where the constraints make it a false path."
-} else {
-  say "In shift the synchronizers are bypassed, so only the reset pins release flip-flops."
-}
-foreach line $release_failures { say $line }
 
 # each level alone
 # The levels' own figures come from their own runs, given as a signoff
@@ -248,7 +198,7 @@ if {[file size $paths_file] == 0} {
 say ""
 set estimate_note [expr {$flat_estimate ? " (estimate)" : ""}]
 if {$failed} {
-  say "FAIL flat_timing $flat_corner $flat_mode: $failed groups or releases with negative slack$estimate_note"
+  say "FAIL flat_timing $flat_corner $flat_mode: $failed groups with negative slack or release findings$estimate_note"
 } else {
   say "PASS flat_timing $flat_corner $flat_mode$estimate_note"
 }

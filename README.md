@@ -30,7 +30,7 @@ signed off.
 | setup, slow corner, OCV, egr_top | slack >= 0 | -0.497 ns (7 endpoints), sign-off | top-08 |
 | hold, slow and fast, both modes | slack >= 0 | egr_port -0.028 ns (shift, fast, at `scan_in[0]`); egr_top met | port-08, top-08 |
 | flat timing across the hierarchy | slack >= 0 | func setup -0.497 ns at slow (the `top_regs` read mux, as sign-off), hold met; met in func at fast and in shift at slow and fast (worst shift hold 0.019 ns at fast, `tx_clk_valid0` into u_port0's monitor synchronizer); own check on sign-off's extraction | port-08, top-08 |
-| recovery and removal of every reset release | slack >= 0 | met in both modes at slow and fast (own flat check) | top-08 |
+| recovery and removal of every reset release | slack >= 0 | met at each level alone and flat, in both modes at slow and fast: worst recovery 2.447 ns (`u_core_reset_sync`, func, slow), worst removal 0.112 ns (`apb_rst_n` at egr_top, shift, fast); all 3,600 reset pins covered (own check on sign-off's extraction) | port-08, top-08 |
 | lane restart simulation | 40 stops a clock, no corrupt frame, next frame within 2 us | passes | bench `+test=lane_restart` |
 | idle-port latency | at most 18 cycles + L | 17 | bench `+test=latency` |
 | line rate under preemption | at least 99.0% | 99.99% | bench `+test=workload` |
@@ -48,7 +48,7 @@ signed off.
 | testbench | every run passes | 11 of 11 at both levels; coverage 100% lines, 99.71% branches (egr_port) | port-08, top-08 |
 
 Each open item stands in `signoff/pending` with its figure. The project's
-own clock check and flat timing read what `signoff` timed:
+own clock check, flat timing and reset report read what `signoff` timed:
 each level's `layout/final.v` and `parasitics/CORNER.spef` from its run,
 linked flat, with the partition's extraction under each instance. Read so,
 flat timing gives each level's sign-off slack (top-08: -0.497 ns, where the
@@ -100,7 +100,8 @@ Python 3.11 with pytest, and rumur (Debian package) for `make model`. Only
 | `make model` | the two Murphi models and their planted faults (about 8 minutes, outside CI) |
 | `make flow` | both levels to GDS, with the partition's views |
 | `make egr_port-gds`, `make egr_top-gds` | one level to GDS, with its ECO round (`flow/lib/eco.tcl`) and its picture |
-| `make checks XPROP_STAGE=final` | the project's own checks of both levels together on the outputs of both `signoff` runs (build/signoff/egr_port and build/signoff/egr_top): core_clk and tx_clk insertion and skew, flat timing in func and shift with recovery and removal of every reset release, and a four-state simulation of the control outputs after reset; `checks-bad` shows each failing on its bad input. Not in CI |
+| `make checks XPROP_STAGE=final` | the project's own checks of both levels together on the outputs of both `signoff` runs (build/signoff/egr_port and build/signoff/egr_top): core_clk and tx_clk insertion and skew, flat timing in func and shift, the reset report, and a four-state simulation of the control outputs after reset; `checks-bad` shows each failing on its bad input. Not in CI |
+| `make reset-report` | recovery and removal of every reset release at each level alone and flat, in func and shift at slow and fast, as one table in build/checks/final/resets/report.txt; it fails on a negative slack, a release that releases nothing, or a reset pin without a recovery check, and `reset-report-bad` shows it failing on an unclocked release and a late one |
 | `make views` | the hand-off views in build/handoff: GDS, netlist, SPEF and both modes' constraints of each level, and the partition's LEF and Liberty for each corner |
 | `make signoff` | every level from a clean checkout to GDS with its ECO round, then `signoff` whole at each level, the scan simulation and the own checks (hours, outside CI) |
 | `make scan-sim` | the scan shift simulation of every chain at both levels (Icarus), and its bad case |
