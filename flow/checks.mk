@@ -21,7 +21,7 @@ CHECK_KIT = CHECK_CELL_LIBS=$(CHECK_CELL_LIBS) CHECK_PORT_VIEWS=$(CHECK_PORT_VIE
 ifeq ($(CHECK_STAGE),preroute)
 CHECK_INPUTS = $(CHECK_OUT)/preroute
 CHECK_DEPENDS = checks-preroute
-CHECK_NETLISTS = $(CHECK_KIT) CHECK_PARASITICS='placement estimate' \
+CHECK_NETLISTS = $(CHECK_KIT) CHECK_PARASITICS='placement estimates' \
   CHECK_TOP_NETLIST=$(CHECK_INPUTS)/egr_top.v CHECK_PORT_NETLIST=$(CHECK_INPUTS)/egr_port.v \
   CHECK_TOP_SPEF=$(CHECK_INPUTS)/egr_top.CORNER.spef CHECK_PORT_SPEF=$(CHECK_INPUTS)/egr_port.CORNER.spef
 # each level alone on the same estimates, for flat timing to compare against
@@ -58,7 +58,7 @@ checks-preroute:
 	  openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/preroute_parasitics.tcl \
 	  > $(CHECK_OUT)/preroute/egr_port.log 2>&1 || { tail -5 $(CHECK_OUT)/preroute/egr_port.log; exit 1; }
 	@PREROUTE_LEVEL=egr_top PREROUTE_DB=$(CHECK_PREROUTE_TOP_DB) PREROUTE_OUT=$(CHECK_OUT)/preroute \
-	  PREROUTE_PARTITION_LIB=build/egr_port/views/egr_port_slow.lib \
+	  PREROUTE_PARTITION_LIB=$(CHECK_PORT_VIEWS)/egr_port_slow.lib \
 	  openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/preroute_parasitics.tcl \
 	  > $(CHECK_OUT)/preroute/egr_top.log 2>&1 || { tail -5 $(CHECK_OUT)/preroute/egr_top.log; exit 1; }
 
@@ -143,7 +143,7 @@ reset-report: $(CHECK_DEPENDS)
 	    cat $(CHECK_RESULTS)/resets/$$level.$$corner.$$mode.rows 2>/dev/null || echo "$$level $$mode $$corner: no rows"; \
 	  done; done; done; \
 	  echo; \
-	  grep -h '^\(Endpoints are\|bound:\|bypassed:\)' $$(ls $(CHECK_RESULTS)/resets/*.rpt | head -1); \
+	  grep -h '^\(Endpoints are\|bound:\|bypassed:\|partition pin:\)' $$(ls $(CHECK_RESULTS)/resets/*.rpt | head -1); \
 	  grep -h ' reset pins of registers in ' $(CHECK_RESULTS)/resets/*.rpt; \
 	  grep -h '^\(PASS\|FAIL\)' $(CHECK_RESULTS)/resets/*.rpt; \
 	} > $(CHECK_RESET_REPORT); \

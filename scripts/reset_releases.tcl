@@ -236,7 +236,8 @@ proc release_header {} {
 proc release_notes {} {
   list "Endpoints are the reset pins of registers that a release reaches, recovery and removal the worst slack there." \
     "bound: released asynchronously under a set_max_delay bound, whose removal the constraints make a false path (false)." \
-    "bypassed: a synchronizer that test_mode bypasses in shift, where the reset pins release every register."
+    "bypassed: a synchronizer that test_mode bypasses in shift, where the reset pins release every register." \
+    "partition pin: the top read with the partition's view, where no removal check ends at core_rst_n (-); the egr_port and flat rows give the partition's own reset pins."
 }
 
 # clock names with the four tx clocks as one
