@@ -1,4 +1,4 @@
-# clock tree, flat timing and four-state checks of both levels together
+# clock tree, flat timing, reset release and four-state checks of both levels together
 
 CHECK_OUT = build/checks
 CHECK_THREADS ?= 4
@@ -7,28 +7,44 @@ CHECK_CASES = tests/cases
 EXPECT_FAILURE = flow/lib/expect_failure.sh
 
 # inputs
-# CHECK_STAGE = final reads the routed results. CHECK_STAGE = preroute reads
-# netlists and placement estimates written from the clock-tree databases.
+# CHECK_STAGE = final reads what sign-off timed: each level's layout/final.v
+# and parasitics/CORNER.spef under the folder given to its signoff run, so
+# make signoff runs these checks after both levels' runs. CHECK_STAGE =
+# preroute reads netlists and placement estimates written from the clock-tree
+# databases, and every figure it gives is marked as an estimate.
 CHECK_STAGE ?= final
+CHECK_PORT_SIGNOFF ?= build/signoff/egr_port
+CHECK_TOP_SIGNOFF ?= build/signoff/egr_top
+CHECK_PORT_VIEWS ?= build/egr_port/views
+CHECK_CELL_LIBS ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+CHECK_KIT = CHECK_CELL_LIBS=$(CHECK_CELL_LIBS) CHECK_PORT_VIEWS=$(CHECK_PORT_VIEWS)
 ifeq ($(CHECK_STAGE),preroute)
 CHECK_INPUTS = $(CHECK_OUT)/preroute
 CHECK_DEPENDS = checks-preroute
-CHECK_NETLISTS = CHECK_TOP_NETLIST=$(CHECK_INPUTS)/egr_top.v CHECK_PORT_NETLIST=$(CHECK_INPUTS)/egr_port.v \
+CHECK_NETLISTS = $(CHECK_KIT) CHECK_PARASITICS='placement estimates' \
+  CHECK_TOP_NETLIST=$(CHECK_INPUTS)/egr_top.v CHECK_PORT_NETLIST=$(CHECK_INPUTS)/egr_port.v \
   CHECK_TOP_SPEF=$(CHECK_INPUTS)/egr_top.CORNER.spef CHECK_PORT_SPEF=$(CHECK_INPUTS)/egr_port.CORNER.spef
+# each level alone on the same estimates, for flat timing to compare against
+CHECK_LEVEL_RUNS = egr_port egr_top
+CHECK_LEVEL_FIGURES = CHECK_TOP_FIGURES=$(CHECK_RESULTS)/timing/egr_top.$$corner.$$mode.fig \
+  CHECK_PORT_FIGURES=$(CHECK_RESULTS)/timing/egr_port.$$corner.$$mode.fig
 else
 CHECK_DEPENDS =
-CHECK_NETLISTS = CHECK_TOP_NETLIST=build/egr_top/final.v CHECK_PORT_NETLIST=build/egr_port/final.v \
-  CHECK_TOP_SPEF=build/egr_top/final.CORNER.spef CHECK_PORT_SPEF=build/egr_port/final.CORNER.spef
+CHECK_NETLISTS = $(CHECK_KIT) CHECK_TOP_SIGNOFF=$(CHECK_TOP_SIGNOFF) CHECK_PORT_SIGNOFF=$(CHECK_PORT_SIGNOFF)
+# flat timing compares against each level's own figures in its report.json
+CHECK_LEVEL_RUNS =
+CHECK_LEVEL_FIGURES =
 endif
 CHECK_RESULTS = $(CHECK_OUT)/$(CHECK_STAGE)
 CHECK_CLOCK_CORNERS ?= slow typ fast
 CHECK_TIMING_CORNERS ?= slow fast
 CHECK_MODES = func shift
 
-.PHONY: checks checks-bad checks-preroute clock-check clock-check-bad flat-timing flat-timing-bad xprop xprop-bad
+.PHONY: checks checks-bad checks-preroute clock-check clock-check-bad flat-timing flat-timing-bad \
+  reset-report reset-report-bad xprop xprop-bad
 
-checks: clock-check flat-timing xprop
-checks-bad: clock-check-bad flat-timing-bad xprop-bad
+checks: clock-check flat-timing reset-report xprop
+checks-bad: clock-check-bad flat-timing-bad reset-report-bad xprop-bad
 
 # one sta session at a time, each with CHECK_THREADS
 .NOTPARALLEL: checks checks-bad
@@ -42,7 +58,7 @@ checks-preroute:
 	  openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/preroute_parasitics.tcl \
 	  > $(CHECK_OUT)/preroute/egr_port.log 2>&1 || { tail -5 $(CHECK_OUT)/preroute/egr_port.log; exit 1; }
 	@PREROUTE_LEVEL=egr_top PREROUTE_DB=$(CHECK_PREROUTE_TOP_DB) PREROUTE_OUT=$(CHECK_OUT)/preroute \
-	  PREROUTE_PARTITION_LIB=build/egr_port/views/egr_port_slow.lib \
+	  PREROUTE_PARTITION_LIB=$(CHECK_PORT_VIEWS)/egr_port_slow.lib \
 	  openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/preroute_parasitics.tcl \
 	  > $(CHECK_OUT)/preroute/egr_top.log 2>&1 || { tail -5 $(CHECK_OUT)/preroute/egr_top.log; exit 1; }
 
@@ -76,7 +92,7 @@ flat-timing: $(CHECK_DEPENDS)
 	@mkdir -p $(CHECK_RESULTS)/timing
 	@start=$$(date +%s); failed=0; \
 	for corner in $(CHECK_TIMING_CORNERS); do for mode in $(CHECK_MODES); do \
-	  for level in egr_port egr_top; do \
+	  for level in $(CHECK_LEVEL_RUNS); do \
 	    $(CHECK_NETLISTS) CHECK_LEVEL=$$level CHECK_CORNER=$$corner CHECK_MODE=$$mode \
 	      CHECK_FIGURES=$(CHECK_RESULTS)/timing/$$level.$$corner.$$mode.fig \
 	      $(CHECK_STA) scripts/level_timing.tcl > $(CHECK_RESULTS)/timing/$$level.$$corner.$$mode.log 2>&1 || \
@@ -84,8 +100,7 @@ flat-timing: $(CHECK_DEPENDS)
 	        echo "FAIL level_timing $$level $$corner $$mode (log $(CHECK_RESULTS)/timing/$$level.$$corner.$$mode.log)"; failed=1; }; \
 	  done; \
 	  $(CHECK_NETLISTS) CHECK_CORNER=$$corner CHECK_MODE=$$mode CHECK_REPORT=$(CHECK_RESULTS)/timing/$$corner.$$mode.rpt \
-	    CHECK_TOP_FIGURES=$(CHECK_RESULTS)/timing/egr_top.$$corner.$$mode.fig \
-	    CHECK_PORT_FIGURES=$(CHECK_RESULTS)/timing/egr_port.$$corner.$$mode.fig \
+	    $(CHECK_LEVEL_FIGURES) \
 	    $(CHECK_STA) scripts/flat_timing.tcl > $(CHECK_RESULTS)/timing/$$corner.$$mode.log 2>&1 || failed=1; \
 	  grep -q '^\(PASS\|FAIL\) flat_timing' $(CHECK_RESULTS)/timing/$$corner.$$mode.log || \
 	    { grep '^FAIL' $(CHECK_RESULTS)/timing/$$corner.$$mode.log; \
@@ -102,12 +117,61 @@ flat-timing-bad: $(CHECK_DEPENDS)
 	@$(EXPECT_FAILURE) $(CHECK_RESULTS)/bad/timing_no_netlist.log "FAIL flat_timing: partition netlist is missing" \
 	  env $(CHECK_NETLISTS) CHECK_PORT_NETLIST=$(CHECK_CASES)/flat_timing/absent.v \
 	  CHECK_REPORT=$(CHECK_RESULTS)/bad/timing_no_netlist.rpt $(CHECK_STA) scripts/flat_timing.tcl
+	@$(EXPECT_FAILURE) $(CHECK_RESULTS)/bad/timing_no_extraction.log "FAIL flat_timing: top extraction slow is missing" \
+	  env $(CHECK_NETLISTS) CHECK_TOP_SPEF=$(CHECK_CASES)/flat_timing/absent.CORNER.spef \
+	  CHECK_REPORT=$(CHECK_RESULTS)/bad/timing_no_extraction.rpt $(CHECK_STA) scripts/flat_timing.tcl
+
+# recovery and removal of every reset release, each level alone and flat
+# about 10 s a session alone and 45 s flat on the sign-off outputs
+CHECK_RESET_LEVELS = egr_port egr_top flat
+CHECK_RESET_REPORT = $(CHECK_RESULTS)/resets/report.txt
+reset-report: $(CHECK_DEPENDS)
+	@mkdir -p $(CHECK_RESULTS)/resets
+	@start=$$(date +%s); failed=0; \
+	for level in $(CHECK_RESET_LEVELS); do for mode in $(CHECK_MODES); do for corner in $(CHECK_TIMING_CORNERS); do \
+	  result=$(CHECK_RESULTS)/resets/$$level.$$corner.$$mode; \
+	  $(CHECK_NETLISTS) CHECK_LEVEL=$$level CHECK_CORNER=$$corner CHECK_MODE=$$mode CHECK_REPORT=$$result.rpt \
+	    $(CHECK_STA) scripts/reset_report.tcl > $$result.log 2>&1 || failed=1; \
+	  grep -q '^\(PASS\|FAIL\) reset_report' $$result.log || \
+	    { grep '^FAIL' $$result.log; echo "FAIL reset_report $$level $$corner $$mode: no verdict (log $$result.log)"; failed=1; }; \
+	  grep '^\(PASS\|FAIL\) reset_report' $$result.log; \
+	done; done; done; \
+	{ echo "Reset releases from $(if $(filter preroute,$(CHECK_STAGE)),placement estimates (every figure an estimate),$(CHECK_PORT_SIGNOFF) and $(CHECK_TOP_SIGNOFF)), written by make reset-report (scripts/reset_report.tcl)"; \
+	  echo; \
+	  grep -h -m1 '^design ' $$(ls $(CHECK_RESULTS)/resets/*.rpt | head -1); \
+	  for level in $(CHECK_RESET_LEVELS); do for mode in $(CHECK_MODES); do for corner in $(CHECK_TIMING_CORNERS); do \
+	    cat $(CHECK_RESULTS)/resets/$$level.$$corner.$$mode.rows 2>/dev/null || echo "$$level $$mode $$corner: no rows"; \
+	  done; done; done; \
+	  echo; \
+	  grep -h '^\(Endpoints are\|bound:\|bypassed:\|partition pin:\)' $$(ls $(CHECK_RESULTS)/resets/*.rpt | head -1); \
+	  grep -h ' reset pins of registers in ' $(CHECK_RESULTS)/resets/*.rpt; \
+	  grep -h '^\(PASS\|FAIL\)' $(CHECK_RESULTS)/resets/*.rpt; \
+	} > $(CHECK_RESET_REPORT); \
+	echo "reset-report: $$(( $$(date +%s) - start )) s, table in $(CHECK_RESET_REPORT)"; \
+	exit $$failed
+
+# a tx register's reset pin driven by a flip-flop that no clock reaches (which
+# leaves that pin and the new flip-flop's own unchecked), and a core reset
+# release made late
+reset-report-bad: $(CHECK_DEPENDS)
+	@$(EXPECT_FAILURE) $(CHECK_RESULTS)/bad/reset_unclocked.log "FAIL release: 2 reset pins without a recovery check" \
+	  env $(CHECK_NETLISTS) CHECK_LEVEL=flat CHECK_EDIT=$(CHECK_CASES)/reset_report/unclocked_release.tcl \
+	  CHECK_REPORT=$(CHECK_RESULTS)/bad/reset_unclocked.rpt $(CHECK_STA) scripts/reset_report.tcl
+	@$(EXPECT_FAILURE) $(CHECK_RESULTS)/bad/reset_late.log "FAIL release u_port1/u_core_reset: recovery" \
+	  env $(CHECK_NETLISTS) CHECK_LEVEL=flat CHECK_EDIT=$(CHECK_CASES)/flat_timing/late_reset.tcl \
+	  CHECK_REPORT=$(CHECK_RESULTS)/bad/reset_late.rpt $(CHECK_STA) scripts/reset_report.tcl
 
 # four-state simulation of the top's netlist
 # The synthesized netlists serve until the routed ones exist (about 10 s).
+# XPROP_STAGE = final reads the netlists that sign-off wrote from the layouts.
 XPROP_STAGE ?= synth
+ifeq ($(XPROP_STAGE),final)
+XPROP_TOP = $(CHECK_TOP_SIGNOFF)/layout/final.v
+XPROP_PORT = $(CHECK_PORT_SIGNOFF)/layout/final.v
+else
 XPROP_TOP = build/egr_top/$(XPROP_STAGE).v
 XPROP_PORT = build/egr_port/$(XPROP_STAGE).v
+endif
 xprop:
 	@start=$$(date +%s); \
 	XPROP_TOP_NETLIST=$(XPROP_TOP) XPROP_PORT_NETLIST=$(XPROP_PORT) XPROP_WORK=$(CHECK_OUT)/xprop_$(XPROP_STAGE) \

@@ -11,38 +11,7 @@ proc say {line} {
   puts $line
 }
 
-# partition exceptions under each copy
-# These repeat the partition's functional constraints for the paths that lie
-# inside it, with the same reasons given there. The reset and tx_clk_valid
-# bounds of the two levels, 4.0 and 4.0 ns and 2.0 and 6.0 ns, are one bound
-# of 8.0 ns from the top's pin here.
-if {$flat_mode eq "func"} {
-  foreach port $flat_ports {
-    set index [string index $port end]
-    set gray_first_stages [get_pins -quiet $port/*u_tx_fifo*stage1*/D]
-    if {[llength $gray_first_stages] == 0} {
-      flat_fail "flat_timing: no tx fifo synchronizer stages in $port"
-    }
-    set_max_delay 4.0 -ignore_clock_latency -to $gray_first_stages
-    set_false_path -hold -to $gray_first_stages
-    set_max_delay 7.999 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks tx_clk$index]
-    set_false_path -hold -from [get_clocks core_clk] -to [get_clocks tx_clk$index]
-    set_max_delay 8.0 -ignore_clock_latency -from [get_clocks tx_clk$index] -to [get_clocks core_clk]
-    set_false_path -hold -from [get_clocks tx_clk$index] -to [get_clocks core_clk]
-  }
-  set_max_delay 8.0 -ignore_clock_latency -from [get_ports tx_clk_valid*]
-
-  # fragment buffer read
-  # Two cycles, as in the partition's constraints, where frag_buffer's
-  # assertions capture_follows_read and read_holds_address are cited for it.
-  set frag_macros [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_2P_512x32_c2_bm_bist" *]
-  if {[llength $frag_macros] != 4} {
-    flat_fail "flat_timing: [llength $frag_macros] fragment buffer macros, not 4"
-  }
-  set frag_outputs [get_pins -of_objects $frag_macros -filter "name =~ B_DOUT*"]
-  set_multicycle_path -setup 2 -through $frag_outputs
-  set_multicycle_path -hold 1 -through $frag_outputs
-}
+source [file join [file dirname [info script]] flat_exceptions.tcl]
 
 proc ns {seconds} {
   format "%.3f" [expr {$seconds * 1e9}]
@@ -115,7 +84,10 @@ foreach delay {max min} {
   }
 }
 
-say "flat timing, corner $flat_corner, mode $flat_mode (ns)"
+say "flat timing, corner $flat_corner ($flat_corner_name), mode $flat_mode, parasitics: $flat_parasitics (ns)"
+if {$flat_estimate} {
+  say "ESTIMATE: every figure here rests on $flat_parasitics, not on the sign-off extraction."
+}
 say ""
 say [format "%-22s %-10s %-10s %9s %9s %10s %9s" check launch capture endpoints wns tns failing]
 foreach key [lsort [array names group_count]] {
@@ -155,66 +127,16 @@ worst_paths setup max
 worst_paths hold min
 
 # reset releases
-# Each synchronizer's last stage releases its domain through its bypass mux,
-# and the reset pins release the synchronizers themselves. In shift the muxes
-# take every reset from core_rst_n, so the last stages release nothing.
-set releases {}
-foreach bypass [get_cells -hierarchical *u_bypass] {
-  set sync [string range [get_full_name $bypass] 0 end-[string length /u_bypass]]
-  set last_stages [get_cells -quiet $sync/stage2*]
-  if {[llength $last_stages] == 0} {
-    flat_fail "flat_timing: reset synchronizer $sync has no last stage"
-  }
-  lappend releases [list $sync [get_pins -of_objects $last_stages -filter "name == CLK"]]
-}
-if {[llength $releases] != 15} {
-  flat_fail "flat_timing: [llength $releases] reset synchronizers, not 15 (3 at the top and 3 in each partition)"
-}
-foreach port {core_rst_n apb_rst_n} {
-  lappend releases [list $port [get_ports $port]]
-}
-
+source [file join [file dirname [info script]] reset_releases.tcl]
+lassign [release_table flat $flat_mode $flat_corner 15] release_rows release_notes release_failures
 say ""
-say "reset releases (worst slack at the reset pins of the flip-flops each one releases)"
-say [format "%-36s %9s %9s %9s %9s  %s" source endpoints recovery endpoints removal "worst recovery endpoint"]
-set release_failures {}
-foreach release [lsort -index 0 $releases] {
-  lassign $release source from
-  set figures {}
-  set worst_end -
-  foreach {delay role} {max recovery min removal} {
-    set found [find_timing_paths -from $from -path_delay $delay -group_path_count $endpoint_limit \
-      -endpoint_path_count 1 -sort_by_slack]
-    set count 0
-    set worst ""
-    foreach path_end $found {
-      if {[$path_end check_role] ne $role} continue
-      incr count
-      set slack [$path_end slack]
-      if {$worst eq "" || $slack < $worst} {
-        set worst $slack
-        if {$role eq "recovery"} { set worst_end [get_full_name [get_property $path_end endpoint]] }
-      }
-    }
-    if {$worst eq ""} { lappend figures $count - } else { lappend figures $count [ns $worst] }
-    if {$worst ne "" && $worst < 0} {
-      lappend release_failures "FAIL release $source: $role slack [ns $worst] ns"
-      incr failed
-    }
-  }
-  lassign $figures recovery_count recovery removal_count removal
-  if {$recovery_count == 0 && ($flat_mode eq "func" || [string match *_rst_n $source])} {
-    say [format "FAIL %s releases no reset pin in %s" $source $flat_mode]
-    incr failed
-  }
-  say [format "%-36s %9d %9s %9d %9s  %s" $source $recovery_count $recovery $removal_count $removal $worst_end]
+say "reset releases (worst slack at the reset pins of the registers that each one releases)"
+say [release_header]
+foreach line [concat $release_rows $release_notes [release_notes]] { say $line }
+foreach line $release_failures {
+  say $line
+  incr failed
 }
-if {$flat_mode eq "func"} {
-  say "Removal from the reset pins is not checked in func, where the constraints make it a false path."
-} else {
-  say "In shift the synchronizers are bypassed, so only the reset pins release flip-flops."
-}
-foreach line $release_failures { say $line }
 
 # each level alone
 # The levels' own figures come from their own runs, given as a signoff
@@ -239,9 +161,8 @@ proc own_figures {path} {
 
 proc own_figure {figures delay} {
   set kind [expr {$delay eq "max" ? "setup" : "hold"}]
-  foreach name [list ${kind}_slack_${::flat_mode}_${::flat_corner}_ns ${kind}_worst_slack_ns] {
-    if {[dict exists $figures $name]} { return [list [dict get $figures $name] $name] }
-  }
+  set name ${kind}_slack_${::flat_mode}_${::flat_corner_name}_ns
+  if {[dict exists $figures $name]} { return [list [dict get $figures $name] $name] }
   return {}
 }
 
@@ -249,8 +170,8 @@ say ""
 say "worst slack by the endpoint's level, flat against the level's own run"
 say [format "%-8s %-6s %9s %9s  %s" level check flat own "own figure"]
 foreach level [concat top $flat_ports] {
-  set source [expr {$level eq "top" ? [flat_setting CHECK_TOP_FIGURES build/signoff/egr_top/report.json] \
-    : [flat_setting CHECK_PORT_FIGURES build/signoff/egr_port/report.json]}]
+  set source [expr {$level eq "top" ? [flat_setting CHECK_TOP_FIGURES $top_signoff/report.json] \
+    : [flat_setting CHECK_PORT_FIGURES $port_signoff/report.json]}]
   set figures [own_figures $source]
   foreach delay {max min} {
     set flat -
@@ -275,10 +196,11 @@ if {[file size $paths_file] == 0} {
 }
 
 say ""
+set estimate_note [expr {$flat_estimate ? " (estimate)" : ""}]
 if {$failed} {
-  say "FAIL flat_timing $flat_corner $flat_mode: $failed groups or releases with negative slack"
+  say "FAIL flat_timing $flat_corner $flat_mode: $failed groups with negative slack or release findings$estimate_note"
 } else {
-  say "PASS flat_timing $flat_corner $flat_mode"
+  say "PASS flat_timing $flat_corner $flat_mode$estimate_note"
 }
 set channel [open $report_file w]
 puts $channel [join $lines "\n"]
