@@ -99,7 +99,7 @@ foreach iterm $register_pins {
 
 # core_clk trunk
 # it runs two rows under the partitions, between the statistics memories
-set partition_bottom [expr {[[[lindex $pin_x 0 2] getInst] getBBox] yMin] / double($dbu)}]
+set partition_bottom [expr {[[[[lindex $pin_x 0 2] getInst] getBBox] yMin] / double($dbu)}]
 set trunk_y [expr {$partition_bottom - 7.56}]
 lassign [$mux getLocation] mux_x mux_y
 set leaves [clock_h_tree $root_net [expr {$mux_x / double($dbu)}] [expr {$mux_y / double($dbu)}] \
