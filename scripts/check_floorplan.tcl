@@ -84,28 +84,33 @@ proc macro_insts {block} {
   return $found
 }
 
-# the flop after a net along a scan chain, through buffers; "" at the chain's end port
+# the flop after a net along a scan chain, through buffers and lockup
+# latches, nearest first since repair buffers can split a flop's output;
+# "" at the chain's end port
 proc next_on_chain {net end_port} {
+  set queue [list $net]
   set seen {}
-  while {$net ne "NULL" && [lsearch -exact $seen [$net getName]] < 0} {
-    lappend seen [$net getName]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
     foreach bterm [$net getBTerms] {
       if {[$bterm getName] eq $end_port} { return "" }
     }
-    set buffer_output "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SCD"} { return [$iterm getInst] }
+    }
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       set master [[$iterm getInst] getMaster]
-      if {[[$iterm getMTerm] getName] eq "SCD"} { return [$iterm getInst] }
       if {[string match sg13g2_buf_* [$master getName]] || [string match sg13g2_dlygate* [$master getName]]} {
-        set buffer_output [[[$iterm getInst] findITerm X] getNet]
+        lappend queue [[[$iterm getInst] findITerm X] getNet]
       }
-      # lockup latches pass the chain on from D to Q
       if {[$master getName] eq "sg13g2_dllrq_1" && [[$iterm getMTerm] getName] eq "D"} {
-        set buffer_output [[[$iterm getInst] findITerm Q] getNet]
+        lappend queue [[[$iterm getInst] findITerm Q] getNet]
       }
     }
-    set net $buffer_output
   }
   return "NULL"
 }
@@ -428,9 +433,9 @@ proc check_top_placed {block} {
     if {$name ne "u_port$index"} { lappend wrong "$name is column $index" }
     set expected [expr {$index < 2 ? "R0" : "MY"}]
     if {$orient ne $expected} { lappend wrong "$name is $orient, not $expected" }
-    if {abs($bottom - [lindex $columns 0 3]) > 0.01} { lappend wrong "$name is not level with u_port0" }
+    if {abs($bottom - [lindex $columns 0 2]) > 0.01} { lappend wrong "$name is not level with u_port0" }
     if {$index > 0} {
-      lappend channels [format "%.2f" [expr {$left - [lindex $columns [expr {$index - 1}] 4]}]]
+      lappend channels [format "%.2f" [expr {$left - [lindex $columns [expr {$index - 1}] 3]}]]
     }
     incr index
   }
