@@ -9,11 +9,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # cell rails, TopMetal1 and TopMetal2 straps
 # TopMetal2 carries the supply across the die from its west and east edges,
+# where its straps reach the die boundary for the chip's grid to join them,
 # and the strips' cells reach it through TopMetal1 straps
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.20 -pitch 37.80 -offset 9.00
-add_pdn_stripe -grid core -layer TopMetal2 -width 10.00 -pitch 37.80 -offset 12.00
+add_pdn_stripe -grid core -layer TopMetal2 -width 10.00 -pitch 37.80 -offset 12.00 -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
