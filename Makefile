@@ -4,31 +4,15 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 help:
-	@echo "targets: ci model flow views signoff"
+	@echo "targets: ci model flow views views-check signoff"
 
 include model/model.mk
 include flow/flow.mk
 include flow/scan.mk
 include flow/checks.mk
 include flow/antenna.mk
+include flow/handoff.mk
 include ci.mk
-
-# hand-off views
-# GDS, netlist, parasitics and both modes' constraints of each level, and its
-# LEF (with its pin order) and Liberty for each corner
-HANDOFF = build/handoff
-.PHONY: views
-views: flow egr_top-views
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/egr_port $(HANDOFF)/egr_top
-	cp build/egr_port/views/egr_port.lef build/egr_port/views/egr_port_*.lib $(HANDOFF)/egr_port/
-	cp build/egr_top/views/egr_top.lef build/egr_top/views/egr_top_*.lib $(HANDOFF)/egr_top/
-	for level in egr_port egr_top; do \
-	  cp build/$$level/final.gds $(HANDOFF)/$$level/$$level.gds && \
-	  cp build/$$level/final.v $(HANDOFF)/$$level/$$level.v && \
-	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/$$level/ && \
-	  for corner in slow typ fast; do cp build/$$level/final.$$corner.spef $(HANDOFF)/$$level/$$level.$$corner.spef || exit 1; done || exit 1; \
-	done
 
 # sign-off
 # every level from its sources to GDS, then the sign-off command at each level
@@ -43,6 +27,7 @@ signoff: views
 	$(MAKE) --no-print-directory scan-sim || failed=1; \
 	$(MAKE) --no-print-directory checks XPROP_STAGE=final || failed=1; \
 	$(MAKE) --no-print-directory antenna-check antenna-check-bad || failed=1; \
+	$(MAKE) --no-print-directory views-check views-check-bad VIEWS_SIGNOFF=$(SIGNOFF_OUT) || failed=1; \
 	exit $$failed
 
 # the README's pictures, scaled from the flow's placed pictures

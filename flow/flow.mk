@@ -70,6 +70,37 @@ $(1)-gds: $(1)-final
 	  $(call flow_image,$(1),final)'
 endef
 
+# hand-off netlist and parasitics LEVEL: the netlist keeps the antenna diodes,
+# and the parasitics are sign-off's extraction at each corner
+define flow_extract
+.PHONY: $(1)-extract
+$(1)-extract: $(1)-final
+	@$(FLOW_STAMP) build/$(1)/stamps/extract build/$(1)/stamps/final flow/lib/extract.tcl -- bash -c '\
+	  mkdir -p $(CURDIR)/build/$(1)/extracted && \
+	  $(call flow_run,$(1),extract.tcl,6_8_extract,FLOW_DB=$(CURDIR)/build/$(1)/final.odb FLOW_EXTRACTED=$(CURDIR)/build/$(1)/extracted)'
+endef
+
+# views LEVEL: LEF and Liberty of the routed level, one openroad session a
+# corner, so that each view gets only its own corner's delays
+# They are written from the flow's constraints, which carry the scan_clk arcs
+# of shift as well as the functional ones, with the driving cells taken out.
+# The level above drives these pins from its own cells, and a driving cell on
+# a clock port would be counted into every arc of the view.
+define flow_views
+.PHONY: $(1)-views
+$(1)-views: $(1)-extract
+	@$(FLOW_STAMP) build/$(1)/stamps/views build/$(1)/stamps/extract flow/lib/views.tcl \
+	  constraints/$(1).flow.sdc constraints/$(1).func.sdc -- bash -c '\
+	  mkdir -p $(CURDIR)/build/$(1)/views && \
+	  sed "/^set_driving_cell /d" constraints/$(1).func.sdc > build/$(1)/views/$(1).views.sdc && \
+	  ! grep -q set_driving_cell build/$(1)/views/$(1).views.sdc && \
+	  for corner in slow typ fast; do \
+	    $(call flow_run,$(1),views.tcl,6_9_views_$$$$corner,FLOW_DB=$(CURDIR)/build/$(1)/final.odb \
+	      FLOW_SPEF=$(CURDIR)/build/$(1)/extracted/$(1).$$$$corner.spef FLOW_SDC=$(CURDIR)/constraints/$(1).flow.sdc \
+	      FLOW_FUNC_SDC=$(CURDIR)/build/$(1)/views/$(1).views.sdc FLOW_VIEWS=$(CURDIR)/build/$(1)/views CORNERS=$$$$corner) || exit 1; \
+	  done'
+endef
+
 .PHONY: flow flow-clean
 flow: egr_port-gds egr_port-views egr_top-gds
 
@@ -90,9 +121,11 @@ $(eval $(call flow_stage,egr_port,cts,detail-place,$(PORT_CONFIG) flow/egr_port/
   do-4_1_cts do-4_cts,4_cts.odb,cts.odb))
 $(eval $(call flow_stage,egr_port,grt,cts,$(PORT_CONFIG),do-5_1_grt,5_1_grt.odb,global_route.odb))
 $(eval $(call flow_routed,egr_port,$(PORT_CONFIG)))
+$(eval $(call flow_extract,egr_port))
+$(eval $(call flow_views,egr_port))
 
 # the CI stage: global placement, then the checks that must stop a landing
-.PHONY: egr_port-gpl egr_port-gpl-bad egr_port-views
+.PHONY: egr_port-gpl egr_port-gpl-bad
 egr_port-gpl: egr_port-global-place
 	@$(FLOW_STAMP) build/egr_port/stamps/gpl-check build/egr_port/stamps/global-place $(call flow_sdc,egr_port) \
 	  flow/lib/load.tcl flow/lib/checks.tcl -- \
@@ -115,26 +148,6 @@ egr_port-gpl-bad: egr_port-global-place
 	  $(call flow_run,egr_port,checks.tcl,bad_macro,FLOW_DB=$(FLOW_BAD)/macro.odb FLOW_STAGE=global FLOW_SDC=$(CURDIR)/$(call flow_sdc,egr_port))
 	@flow/lib/expect_failure.sh $(FLOW_BAD)/supply.log "FAIL 1 supply pins are not connected" \
 	  $(call flow_run,egr_port,checks.tcl,bad_supply,FLOW_DB=$(FLOW_BAD)/supply.odb FLOW_STAGE=global FLOW_SDC=$(CURDIR)/$(call flow_sdc,egr_port))
-
-# views from the routed partition, one openroad session a corner, so that
-# each view gets only its own corner's delays; they are written from the
-# flow's constraints, so that they carry the scan_clk arcs for shift as well
-# as the functional ones
-egr_port-views: egr_port-final
-	@$(FLOW_STAMP) build/egr_port/stamps/views build/egr_port/stamps/final flow/lib/views.tcl constraints/egr_port.flow.sdc -- bash -c '\
-	  mkdir -p $(CURDIR)/build/egr_port/views && \
-	  for corner in slow typ fast; do \
-	    $(call flow_run,egr_port,views.tcl,6_9_views_$$corner,FLOW_DB=6_final.odb FLOW_SPEF=$(CURDIR)/build/egr_port/final.$$corner.spef FLOW_SDC=$(CURDIR)/constraints/egr_port.flow.sdc FLOW_VIEWS=$(CURDIR)/build/egr_port/views CORNERS=$$corner) || exit 1; \
-	  done'
-
-# the top's views for the chip, in the same way
-.PHONY: egr_top-views
-egr_top-views: egr_top-final
-	@$(FLOW_STAMP) build/egr_top/stamps/views build/egr_top/stamps/final flow/lib/views.tcl constraints/egr_top.flow.sdc -- bash -c '\
-	  mkdir -p $(CURDIR)/build/egr_top/views && \
-	  for corner in slow typ fast; do \
-	    $(call flow_run,egr_top,views.tcl,6_9_views_$$corner,FLOW_DB=6_final.odb FLOW_SPEF=$(CURDIR)/build/egr_top/final.$$corner.spef FLOW_SDC=$(CURDIR)/constraints/egr_top.flow.sdc FLOW_VIEWS=$(CURDIR)/build/egr_top/views CORNERS=$$corner) || exit 1; \
-	  done'
 
 # top
 TOP_RTL = $(sort $(wildcard rtl/*.sv))
@@ -160,6 +173,8 @@ $(eval $(call flow_stage,egr_top,cts,detail-place,$(TOP_CONFIG) flow/egr_top/clo
   do-4_1_cts do-4_cts,4_cts.odb,cts.odb))
 $(eval $(call flow_stage,egr_top,grt,cts,$(TOP_CONFIG) flow/egr_top/antennas.tcl,do-5_1_grt,5_1_grt.odb,global_route.odb))
 $(eval $(call flow_routed,egr_top,$(TOP_CONFIG)))
+$(eval $(call flow_extract,egr_top))
+$(eval $(call flow_views,egr_top))
 
 flow-clean:
 	rm -rf build/egr_port/orfs build/egr_port/stamps build/egr_top/orfs build/egr_top/stamps

@@ -2,15 +2,7 @@ source $::env(FLOW_LIB_DIR)/load.tcl
 set ::clock_tree_built 1
 flow_load $::env(FLOW_DB)
 set corner $::env(CORNERS)
-
-# the top times the block from its own drivers, so the inputs are ideal here
-# because a driving cell would be counted into every arc
-set_drive 0 [all_inputs]
-if {[info exists ::env(FLOW_SPEF)]} {
-  read_spef $::env(FLOW_SPEF)
-} else {
-  estimate_parasitics -placement
-}
+read_spef $::env(FLOW_SPEF)
 set_clock_latency -source 0 [all_clocks]
 
 set name $::env(DESIGN_NAME)

@@ -1,0 +1,111 @@
+# hand-off views
+
+HANDOFF = build/handoff
+HANDOFF_LEVELS = egr_port egr_top
+HANDOFF_MODES = func shift
+HANDOFF_CORNERS = slow typ fast
+
+# files of one level
+handoff_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .v .def .lef .pins.csv \
+  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib .$(corner).spef) \
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),.$(mode).$(corner).sdc)))
+HANDOFF_FILES = $(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,$(level)))
+
+# copies LEVEL
+define handoff_copies
+$(HANDOFF)/$(1)/$(1).gds: build/$(1)/stamps/gds
+	@mkdir -p $$(dir $$@)
+	cp build/$(1)/final.gds $$@
+
+$(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1).def $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1).$(corner).spef): \
+  $(HANDOFF)/$(1)/%: build/$(1)/stamps/extract
+	@mkdir -p $$(dir $$@)
+	cp build/$(1)/extracted/$$* $$@
+
+$(HANDOFF)/$(1)/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib): \
+  $(HANDOFF)/$(1)/%: build/$(1)/stamps/views
+	@mkdir -p $$(dir $$@)
+	cp build/$(1)/views/$$* $$@
+
+$(HANDOFF)/$(1)/$(1).pins.csv: build/$(1)/stamps/final flow/lib/pin_order.tcl
+	@mkdir -p $$(dir $$@)
+	@$(call flow_run,$(1),pin_order.tcl,6_9_pin_order,FLOW_DB=$(CURDIR)/build/$(1)/final.odb FLOW_PIN_ORDER=$(CURDIR)/$$@) \
+	  > build/$(1)/pin_order.log 2>&1 || { tail -n 5 build/$(1)/pin_order.log; exit 1; }
+	@grep edge: build/$(1)/pin_order.log
+endef
+
+# constraints LEVEL MODE CORNER: the committed constraints as sign-off reads
+# them on the routed level, with every port budget written out as a number
+define handoff_sdc
+$(HANDOFF)/$(1)/$(1).$(2).$(3).sdc: build/$(1)/stamps/extract build/$(1)/stamps/views constraints/$(1).$(2).sdc \
+  flow/lib/handoff_sdc.tcl
+	@mkdir -p $$(dir $$@)
+	@$(call flow_run,$(1),handoff_sdc.tcl,6_9_sdc_$(2)_$(3),FLOW_DB=$(CURDIR)/build/$(1)/final.odb \
+	  FLOW_EXTRACTED=$(CURDIR)/build/$(1)/extracted FLOW_MODE=$(2) FLOW_CORNER=$(3) FLOW_PROJECT=$(CURDIR) \
+	  FLOW_HANDOFF_SDC=$(CURDIR)/$$@) > build/$(1)/handoff_sdc_$(2)_$(3).log 2>&1 || \
+	  { rm -f $$@; tail -n 5 build/$(1)/handoff_sdc_$(2)_$(3).log; exit 1; }
+	@echo "$$@: $$$$(grep -h '^worst slack' build/$(1)/handoff_sdc_$(2)_$(3).log | tr '\n' ' ')"
+endef
+
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_copies,$(level))))
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_sdc,$(level),$(mode),$(corner))))))
+
+# the manifest names the commit and any change to it that the checkout held
+.PHONY: views
+views: egr_port-gds egr_top-gds egr_port-views egr_top-views
+	@$(MAKE) --no-print-directory $(HANDOFF_FILES)
+	@find $(HANDOFF) -type f $(foreach file,$(HANDOFF_FILES) $(HANDOFF)/MANIFEST,! -path $(file)) -print -delete
+	@{ echo "commit $$(git rev-parse HEAD)"; \
+	  git status --porcelain --untracked-files=no | sed 's/^/changed /'; \
+	  cd $(HANDOFF) && sha256sum $(patsubst $(HANDOFF)/%,%,$(HANDOFF_FILES)); } > $(HANDOFF)/MANIFEST.new
+	@mv $(HANDOFF)/MANIFEST.new $(HANDOFF)/MANIFEST
+	@echo "views: $(words $(HANDOFF_FILES)) files in $(HANDOFF), $$(head -n 1 $(HANDOFF)/MANIFEST)"
+
+# read-back of the views
+# Each level's netlist, parasitics and constraints in a plain sta session
+# must give sign-off's worst setup and hold slack at every mode and corner,
+# the top with the partitions by their Liberty. The top is then placed from
+# its DEF on the partition's LEF, checked for legality and pin agreement, and
+# timed again. Sign-off's reports are read from VIEWS_SIGNOFF/LEVEL.
+VIEWS_SIGNOFF ?= build/signoff
+VIEWS_CHECK = build/handoff_check
+VIEWS_STA = sta -no_init -no_splash -exit
+.PHONY: views-check views-check-bad
+views-check:
+	@mkdir -p $(VIEWS_CHECK)
+	@start=$$(date +%s); failed=0; \
+	for level in $(HANDOFF_LEVELS); do for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	  log=$(VIEWS_CHECK)/$$level.$$mode.$$corner.log; \
+	  CHECK_LEVEL=$$level CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_HANDOFF=$(HANDOFF) \
+	    CHECK_SIGNOFF=$(VIEWS_SIGNOFF)/$$level $(VIEWS_STA) scripts/views_timing.tcl > $$log 2>&1 || failed=1; \
+	  grep -q '^\(PASS\|FAIL\) views_timing .* hold' $$log || \
+	    { grep '^FAIL' $$log || echo "FAIL views_timing $$level $$mode $$corner: no verdict (log $$log)"; failed=1; continue; }; \
+	  grep '^\(PASS\|FAIL\) views_timing' $$log; \
+	done; done; done; \
+	log=$(VIEWS_CHECK)/place.log; \
+	CHECK_HANDOFF=$(HANDOFF) CHECK_SIGNOFF=$(VIEWS_SIGNOFF)/egr_top \
+	  openroad -no_init -no_splash -threads 1 -exit scripts/views_place.tcl > $$log 2>&1 || failed=1; \
+	grep -q '^\(PASS\|FAIL\) views_place' $$log || { echo "FAIL views_place: no verdict (log $$log)"; failed=1; }; \
+	grep '^\(PASS\|FAIL\) views_place' $$log; \
+	echo "views-check: $$(( $$(date +%s) - start )) s, logs in $(VIEWS_CHECK)"; \
+	exit $$failed
+
+# each bad input must fail the read-back with its own finding: the committed
+# constraints, which source sign-off's helper, the flow's own parasitics in
+# place of sign-off's extraction, and parasitics with one net left out
+VIEWS_BAD = $(VIEWS_CHECK)/bad
+views-check-bad:
+	@rm -rf $(VIEWS_BAD) && mkdir -p $(VIEWS_BAD)/egr_port
+	@cp $(HANDOFF)/egr_port/egr_port.v $(HANDOFF)/egr_port/egr_port.slow.spef $(VIEWS_BAD)/egr_port/
+	@cp constraints/egr_port.func.sdc $(VIEWS_BAD)/egr_port/egr_port.func.slow.sdc
+	@$(EXPECT_FAILURE) $(VIEWS_BAD)/committed_sdc.log "FAIL views_timing egr_port func slow: .* reads another file" \
+	  env CHECK_HANDOFF=$(VIEWS_BAD) CHECK_SIGNOFF=$(VIEWS_SIGNOFF)/egr_port $(VIEWS_STA) scripts/views_timing.tcl
+	@cp $(HANDOFF)/egr_port/egr_port.func.slow.sdc $(VIEWS_BAD)/egr_port/
+	@cp build/egr_port/final.slow.spef $(VIEWS_BAD)/egr_port/egr_port.slow.spef
+	@$(EXPECT_FAILURE) $(VIEWS_BAD)/flow_parasitics.log "FAIL views_timing egr_port func slow setup" \
+	  env CHECK_HANDOFF=$(VIEWS_BAD) CHECK_SIGNOFF=$(VIEWS_SIGNOFF)/egr_port $(VIEWS_STA) scripts/views_timing.tcl
+	@awk '/^\*D_NET/ && !done { skip = 1 } !skip { print } skip && /^\*END/ { skip = 0; done = 1 }' \
+	  $(HANDOFF)/egr_port/egr_port.slow.spef > $(VIEWS_BAD)/egr_port/egr_port.slow.spef
+	@$(EXPECT_FAILURE) $(VIEWS_BAD)/missing_net.log "FAIL views_timing egr_port func slow: 1 loaded nets without parasitics" \
+	  env CHECK_HANDOFF=$(VIEWS_BAD) CHECK_SIGNOFF=$(VIEWS_SIGNOFF)/egr_port $(VIEWS_STA) scripts/views_timing.tcl
