@@ -1,74 +1,458 @@
 Integration notes
 =================
 
-Limestone-EGR is delivered as one hardened top, ``egr_top``, that contains
-four copies of the hardened partition ``egr_port``. The chip places it
-between the packet buffer to the south and the SerDes row to the north.
+Limestone-EGR is delivered as one hardened block, ``egr_top``, which contains
+four placements of the hardened partition ``egr_port`` (``u_port0`` to
+``u_port3``, west to east, all R0). The chip places it between the packet
+buffer to the south and the SerDes row to the north. Figures measured on a
+layout name the run that made them. Figures of an outline that no run has
+built yet are marked as planned.
 
-Views
------
+Placement and outline
+---------------------
+
+.. list-table:: Edges
+   :header-rows: 1
+
+   * - Edge
+     - Neighbour
+     - Pins
+   * - south
+     - packet buffer, and beyond it the forwarding engine
+     - packet-buffer read bus, descriptors and hold requests, ``core_clk``
+       and ``core_rst_n``, all in one row at the centre of the edge
+   * - north
+     - SerDes row
+     - each lane's ``gmiiN_*``, ``tx_clkN`` and ``tx_clk_validN``, directly
+       above port N's own pins
+   * - west
+     - chip control and test
+     - APB3 and ``irq``, ``apb_clk``, ``apb_rst_n``, ``scan_clk``,
+       ``test_mode``, ``scan_en``, ``scan_in[7:0]`` and ``scan_out[7:0]``
+   * - east
+     - none
+     - no signal pins
+
+The partitions stand in four columns over a south strip, which holds the
+top's own logic and the two statistics memories, and under a thin north
+strip, which holds the top's buffers for each lane. The supply enters at the
+west and east edges (see Power).
+
+.. list-table:: Outline
+   :header-rows: 1
+
+   * - Figure
+     - Built (run top-08)
+     - Planned
+   * - die
+     - 4,506.24 x 1,137.78 um
+     - about 4,283.5 x 1,073.5 um
+   * - core margin, west and east
+     - 10.08 um
+     - 10.08 um
+   * - partition (``egr_port``)
+     - 1,099.20 x 861.84 um
+     - about 1,043.5 x 820.3 um
+   * - channel between partitions
+     - 29.76 um
+     - 29.76 um
+   * - south strip
+     - 241.92 um
+     - about 219 um
+   * - partition origin, port N
+     - x = 10.08 + 1,128.96 N, y = 245.70 um
+     - follows from the figures above
+
+The planned outline and the pin field that moves with it hold only once a
+run has built them. Every position in the hand-off (LEF, DEF, pin order)
+comes from the routed database, so it follows the outline by itself.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of both levels from the routed databases into
+``build/handoff``, one folder a level, with a manifest of every file, its
+SHA-256 checksum and the commit it was built from. ``make views-check`` reads
+them back (see Read-back).
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - Made by
-     - Use
-   * - GDS of ``egr_top`` and ``egr_port``
-     - ``make views``
-     - chip assembly
-   * - LEF of ``egr_top`` with its pin order
-     - ``make views``
-     - chip floorplan
-   * - Liberty of ``egr_top`` for the slow, typical and fast corners
-     - ``make views``, one OpenROAD session a corner
-     - chip timing
-   * - netlist and SPEF of each level
-     - ``make views``
-     - flat timing, gate-level simulation
-   * - SDC for ``func`` and ``shift``
-     - ``constraints/``
-     - chip constraints
+   * - File
+     - Contents
+   * - ``LEVEL.gds``
+     - layout
+   * - ``LEVEL.lef``, ``LEVEL.def``
+     - abstract and full placement with routing
+   * - ``LEVEL_CORNER.lib``
+     - timing model at the slow, typical and fast corner
+   * - ``LEVEL.v``
+     - netlist, antenna diodes included, fill and tap cells left out
+   * - ``LEVEL.CORNER.spef``
+     - parasitics of the level's own nets at the corner
+   * - ``LEVEL.MODE.CORNER.sdc``
+     - constraints of ``func`` or ``shift`` at the corner
+   * - ``LEVEL.pins.csv``
+     - pin order
+   * - ``MANIFEST``
+     - commit, uncommitted changes if any, and checksums
 
-Pins and budgets
-----------------
+The Liberty views are written from the functional constraints with scan_clk
+added and the driving cells taken out, one OpenROAD session a corner, so that
+each carries its own corner's delays and no arc counts a driver at the pin.
+The parasitics are extracted as sign-off extracts them: the kit's rules,
+vias at the technology LEF's resistance, and capacitance scaled by 1.12 at
+the slow corner and 0.88 at the fast one. Their divider is ``|``, because
+names of the flattened hierarchy hold a ``/``.
 
-The packet-buffer and descriptor pins lie at the centre of the south edge,
-the APB pins and the test pins on the west edge, and each port's GMII,
-``tx_clkN`` and ``tx_clk_validN`` pins on the north edge above that port.
-Every input is registered at the pins and every output comes from a
-flip-flop, so the budgets at the pins are those of the interface manual:
-3.2 ns for the packet buffer, 4.4 ns for the forwarding engine and 9 ns for
-APB, each counted from the mean clock arrival at the block's registers. GMII
-outputs are valid 4.0 ns after and held 0.4 ns from the ``tx_clkN`` edge at
-its pin.
+The constraints need no file of their own beyond the views. Each port budget
+counts from the mean clock arrival at the level's registers, so the hand-off
+gives it as a number that already includes that arrival at the corner, and a
+comment at the top of each file gives the arrival. They are read with the
+clocks propagated, on-chip variation analysis, and recovery, removal and
+clock gating checks enabled. The committed constraints in ``constraints/``
+are the sources, with the reasons for every exception.
 
-Clocks and resets
------------------
-
-The block expects ``core_clk`` at the centre of its south edge. Its own tree
-has an insertion delay of at most 5.1 ns, which the chip's tree balances
-against. Each ``tx_clkN`` comes from its lane's PLL and may stop at any time.
-The lane must hold ``tx_clk_validN`` low while its clock is not stable; the
-block also detects a stopped clock with clock-valid still high.
-
-``core_rst_n`` must also reset the packet buffer's read side, or at least its
-responses must not be due longer than 24 cycles after ``core_rst_n`` rises:
-the block drops every response for 32 cycles after its core reset ends.
+The pin order lists every signal pin of the level with its direction, edge,
+layer and the centre of its shape in um from the level's origin, in order
+along each edge from its lower coordinate (west to east on the south and
+north edges, south to north on the west and east edges). ``egr_port`` is
+placed R0, so a partition pin's chip position is the partition origin plus
+its listed position.
 
 Power
 -----
 
-The block's supply is fed where the chip's TopMetal2 grid joins its west and
-east edges. The top carries power on TopMetal2, the partitions have their
-supply pins on TopMetal1. The static IR drop is held to 1.5% of the supply at
-each level, so 3% for the block.
+The top carries the supply on TopMetal2 straps that run east to west across
+the whole block: 10.0 um wide, VDD and VSS alternating every 18.9 um, each net
+at a pitch of 37.8 um (VSS from y = 10.78 um, VDD from y = 29.68 um of the
+block's origin, run top-08). These straps are the block's supply pins. The
+chip's TopMetal2 grid joins them at the west and east edges. The straps end
+at the core margin, 10.08 um inside each edge, so the chip's straps must be
+drawn that far into the outline to meet them, and the LEF obstructs TopMetal2
+over the west margin. Inside the block, TopMetal1 straps tie the strips'
+cell rows to TopMetal2, and each partition's own grid (Metal5 and TopMetal1
+straps, with its TopMetal1 straps as its supply pins) is joined to TopMetal2
+by vias only.
 
-Scan
+The requirement's 3% static IR drop per rail is shared as 1.5% for each level,
+because the drops of the two levels add. The figures are in the table of
+measured figures. Sign-off reads them with ideal supplies over every pin
+shape of the level, so the drop along a strap from the chip's joins at the
+two edges is not in them and belongs to the chip's own analysis.
+
+Clocks
+------
+
+``core_clk`` enters at the centre of the south edge, beside ``core_rst_n``.
+A balanced trunk runs east and west along the south strip and taps the top's
+register groups and each partition's ``core_clk`` pin, so that the registers
+of both levels see one insertion delay. The chip balances its own tree to the
+block's registers, so that the packet buffer and the forwarding engine
+capture and launch at the block's mean register arrival. The insertion
+delay at each corner is in the table of measured figures. The limit is
+5.1 ns through the hierarchy with 0.8 ns of skew.
+
+Each ``tx_clkN`` enters on the north edge above port N, beside
+``tx_clk_validN``, and reaches only that port's tx domain. It needs no
+balancing against other clocks, because the GMII outputs are timed from the
+edge at the pin with the tree's insertion delay inside their budget. The
+lane may stop its clock at any phase, and should hold ``tx_clk_validN`` low
+while the clock is not stable. The block also detects a clock that stops
+with clock-valid still high (interface manual, Lane restart).
+
+``apb_clk`` and ``scan_clk`` enter on the west edge. All clocks are
+asynchronous to each other, and scan_clk runs only in shift.
+
+Port budgets
+------------
+
+Every input is registered at the pins and every output comes from a
+flip-flop. The budgets of the packet buffer, the forwarding engine and APB
+count from the mean clock arrival at the block's registers, and the GMII
+budget from the ``tx_clkN`` edge at its pin. The slack columns are the worst
+over the interface's pins, read back from the hand-off views of run top-08
+in ``func``: setup at the slow corner and hold at the fast corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Pins
+     - Edge
+     - Clock
+     - Budget
+     - Setup slack, slow
+     - Hold slack, fast
+   * - packet buffer, inputs
+     - ``pb_rd_req_ready``, ``pb_rd_rsp_*``
+     - south
+     - core_clk
+     - input delay 3.2 ns
+     - 0.295 ns
+     - 0.227 ns
+   * - packet buffer, outputs
+     - ``pb_rd_req_valid``, ``pb_rd_req_addr[15:0]``, ``pb_rd_req_tag[2:0]``
+     - south
+     - core_clk
+     - output delay 3.2 ns
+     - 2.662 ns
+     - 0.263 ns
+   * - forwarding engine, inputs
+     - ``fe_desc_valid``, ``fe_desc_data[63:0]``, ``fe_hold_req[3:0]``,
+       ``fe_verify_rx[3:0]``, ``fe_respond_rx[3:0]``
+     - south
+     - core_clk
+     - input delay 4.4 ns
+     - 0.191 ns
+     - 0.192 ns
+   * - forwarding engine, outputs
+     - ``fe_desc_ready[31:0]``
+     - south
+     - core_clk
+     - output delay 4.4 ns
+     - 2.290 ns
+     - 0.224 ns
+   * - APB, inputs
+     - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[11:0]``,
+       ``apb_pwdata[31:0]``
+     - west
+     - apb_clk
+     - input delay 9 ns
+     - 8.306 ns
+     - 0.224 ns
+   * - APB, outputs
+     - ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr``, ``irq``
+     - west
+     - apb_clk
+     - output delay 9 ns
+     - 8.083 ns
+     - 0.404 ns
+   * - GMII, port N
+     - ``gmiiN_txd[7:0]``, ``gmiiN_tx_en``, ``gmiiN_tx_er``
+     - north
+     - tx_clkN
+     - valid 4.0 ns after the edge at the pin, held 0.4 ns
+     - 0.829 ns (worst port)
+     - 0.578 ns (worst port)
+
+The input delays include a minimum of 0 ns and the output delays a hold
+requirement of 0 ns, both against the same mean arrival. The resets, the
+clock-valid pins and the scan ports are asynchronous or static in ``func``
+and carry only bounds (the committed constraints give them). In ``shift`` the
+tester drives and samples every port on scan_clk, with a quarter of the
+40 ns scan period outside the block.
+
+Resets
+------
+
+Both resets assert asynchronously and are released inside the block through
+a ``reset_sync`` in each level and each domain, so no recovery path spans the
+die and the chip needs no synchronous release. They may be asserted and
+released in any order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - A reset of this domain alone
+   * - ``core_rst_n``
+     - 4 core_clk cycles (32 ns)
+     - resets the core domain and the four tx domains. Every GMII output goes
+       idle at once, all ``fe_desc_ready`` bits and ``pb_rd_req_valid`` go
+       low, and for 32 core cycles after the release no read is issued and
+       every read response is dropped. An APB access to the core domain
+       meanwhile ends with ``apb_pslverr``. The APB side is not reset.
+   * - ``apb_rst_n``
+     - 4 apb_clk cycles (80 ns)
+     - returns the APB slave to idle. An access in progress is abandoned
+       without being repeated, and core state and traffic are not affected.
+   * - tx domain of port N
+     - no pin
+     - made by the block when lane N stops and released on the restarted
+       ``tx_clkN``. Only port N's GMII outputs and its frame in progress are
+       affected.
+
+The full behaviour is in the interface manual (What each reset does). Because
+the block drops responses for 32 cycles after its core reset ends, the chip
+must reset the packet buffer's read side with ``core_rst_n``, or ensure that
+no response is still due more than 24 cycles after ``core_rst_n`` rises.
+
+Test
 ----
 
-``test_mode`` and ``scan_en`` are 0 in functional operation. In shift mode
-both are 1, ``scan_clk`` clocks every register, and every internal reset is
-taken from the ``core_rst_n`` pin. Chains 2p and 2p + 1 run from
-``scan_in[2p]`` and ``scan_in[2p+1]`` through port p to ``scan_out[2p]`` and
-``scan_out[2p+1]``, and the top's own flip-flops are joined to them.
+``test_mode`` and ``scan_en`` must be 0 in functional operation. In shift
+both are 1, a ``clock_mux`` at the root of every domain selects
+``scan_clk``, every reset synchronizer is bypassed, and every internally made
+reset, the tx resets included, is taken from the ``core_rst_n`` pin, so no
+scan data reaches a reset pin. The functional clocks are held low by the
+tester in shift.
+
+There are eight chains. Chains 2p and 2p+1 run from ``scan_in[2p]`` and
+``scan_in[2p+1]`` through the top's own flip-flops of that chain and then
+through port p's chains 0 and 1 to ``scan_out[2p]`` and ``scan_out[2p+1]``. A
+lockup latch (``sg13g2_dllrq_1``, open while the clock of the flip-flop
+before it is low, its reset tied off) stands wherever a chain passes from one
+clock tree to another: between the top's apb_clk and core_clk flip-flops in
+chains 0 and 1, in front of each partition's scan input, and inside the
+partition where chain 1 passes into the tx domain.
+
+.. list-table:: Chains (run top-08 and port-08)
+   :header-rows: 1
+
+   * - Chain
+     - Flip-flops
+     - Of which in the top
+     - Lockup latches in the top
+   * - 0
+     - 1,336
+     - 208
+     - 2
+   * - 1
+     - 1,336
+     - 209
+     - 2
+   * - 2, 4, 6
+     - 1,336, 1,335, 1,335
+     - 208, 207, 207
+     - 1
+   * - 3, 5, 7
+     - 1,336, 1,335, 1,335
+     - 209, 208, 208
+     - 1
+
+A partition's chain 0 holds 1,128 flip-flops and its chain 1 holds 1,127 with
+one lockup latch. The next runs will move the top's own flip-flops of each
+chain behind the partition: partition ``scan_out``, a lockup latch, the top's
+flip-flops, then the chain's ``scan_out`` port. Each chain keeps its
+flip-flops, and the table will be updated from that run's scan report.
+
+Keep-outs and blockages
+-----------------------
+
+The block's LEF obstructs every layer from Metal1 to TopMetal2 over the whole
+outline, except a strip of 10.08 um inside the east edge that holds nothing
+of the block. The kit has no layer above TopMetal2, so no chip wire crosses
+the block. Inside, the partitions route on Metal1 to Metal5 with their grid
+on Metal5 and TopMetal1, and the top routes up to TopMetal1 in the strips and
+channels, with TopMetal2 reserved for the supply. The chip's own halo around
+the block is not constrained by the block, but the west and east supply
+joins must stay free for the chip's TopMetal2 straps.
+
+Antenna diodes
+--------------
+
+Diodes (``sg13g2_antennanp``) are part of both netlists. The ECO round puts
+one beside every memory input, because the memories' LEF gives no gate area
+and the router's antenna check cannot see the gates behind them, and one on
+every net above 70% of the antenna limit. The top adds one beside every
+partition input and beside every gate that a partition output drives,
+because the partition's LEF carries no antenna figures either. The router's
+own antenna repair adds the rest. The counts are in the table of measured
+figures.
+
+The block's own LEF carries no antenna figures (no ANTENNAGATEAREA or
+ANTENNADIFFAREA on its pins), and an input pin has a diode only where its net
+came above 70% of the limit inside the block.
+The chip's antenna check therefore cannot see the gates behind the block's
+inputs, and the chip must protect every net that it routes to an input of
+the block, for example with a diode beside the pin.
+
+Measured figures
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slow
+     - Typical
+     - Fast
+     - Run
+   * - core_clk insertion delay, both levels, from the pin (least to most)
+     - 2.932 to 3.267 ns
+     - 1.900 to 2.114 ns
+     - 1.303 to 1.503 ns
+     - top-08, own clock check
+   * - core_clk skew over both levels
+     - 0.334 ns
+     -
+     -
+     - top-08, own clock check
+   * - core_clk mean arrival at the top's registers
+     - 3.229 ns
+     - 2.024 ns
+     - 1.364 ns
+     - top-08, sign-off
+   * - core_clk mean arrival in a partition, from its pin
+     - 1.794 ns
+     - 1.136 ns
+     - 0.762 ns
+     - port-08, sign-off
+   * - tx_clk insertion delay in a partition, from its pin
+     - 0.627 to 0.638 ns
+     -
+     -
+     - top-08, own clock check
+   * - apb_clk mean arrival
+     - 0.841 ns
+     - 0.530 ns
+     - 0.354 ns
+     - top-08, sign-off
+   * - scan_clk mean arrival at the top's registers
+     - 4.578 ns
+     - 2.881 ns
+     - 1.954 ns
+     - top-08, sign-off
+   * - static IR drop, partition, VDD and VSS
+     -
+     - 0.094% and 0.078%
+     -
+     - port-08, sign-off
+   * - static IR drop, top, VDD and VSS
+     -
+     - 0.233% and 0.072%
+     -
+     - top-08, sign-off
+   * - antenna diodes, partition: at memory inputs, on other nets
+     - 616, 46
+     -
+     -
+     - port-08
+   * - antenna diodes, top: at memory inputs, at partition pins, on other nets
+     - 612, 956, 241
+     -
+     -
+     - top-08
+
+Figures that rest on estimates
+------------------------------
+
+- The insertion delays of the own clock check read the flow's extraction,
+  without sign-off's scaling of capacitance and with a tenth of the vias'
+  resistance, so they are estimates. The mean arrivals are sign-off's.
+- The top's timing reads each partition through its Liberty view, so paths
+  across a partition pin rest on that abstract. Each partition's inside is
+  signed off flat in its own run.
+- The IR-drop figures assume ideal supplies over every pin shape (see
+  Power).
+- Every outline figure marked as planned is an estimate until a run builds
+  it.
+
+Read-back
+---------
+
+``make views-check`` reads every view back and fails on any miss. Each
+level's netlist, parasitics and constraints are read into a plain ``sta``
+session, the top with the partitions by their Liberty, and must give
+sign-off's worst setup and hold slack at every mode and corner within 3 ps
+(sign-off's reports from ``VIEWS_SIGNOFF``, by default ``build/signoff``). A
+file that sources another, or a loaded net without parasitics, fails. The
+top is then read from its DEF on the partition's LEF in an OpenROAD session,
+its placement checked for legality, each partition's connections compared
+with the DEF, the partition's LEF pins compared with the pin order and its
+Liberty, and the top timed again at the slow corner in ``func``.
+``make views-check-bad`` shows the read-back failing on the committed
+constraints, on the flow's own parasitics and on parasitics with one net
+left out.
