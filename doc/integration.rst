@@ -454,5 +454,6 @@ its placement checked for legality, each partition's connections compared
 with the DEF, the partition's LEF pins compared with the pin order and its
 Liberty, and the top timed again at the slow corner in ``func``.
 ``make views-check-bad`` shows the read-back failing on the committed
-constraints, on the flow's own parasitics and on parasitics with one net
-left out.
+constraints, on the flow's own parasitics, on parasitics with one net left
+out, on a partition LEF with one pin moved and on a top DEF with one cell
+moved into a partition.

@@ -93,7 +93,9 @@ views-check:
 
 # each bad input must fail the read-back with its own finding: the committed
 # constraints, which source sign-off's helper, the flow's own parasitics in
-# place of sign-off's extraction, and parasitics with one net left out
+# place of sign-off's extraction, parasitics with one net left out, a
+# partition LEF with core_clk moved by one track, and a top DEF with one cell
+# moved into port 0
 VIEWS_BAD = $(VIEWS_CHECK)/bad
 views-check-bad:
 	@rm -rf $(VIEWS_BAD) && mkdir -p $(VIEWS_BAD)/egr_port
@@ -109,3 +111,20 @@ views-check-bad:
 	  $(HANDOFF)/egr_port/egr_port.slow.spef > $(VIEWS_BAD)/egr_port/egr_port.slow.spef
 	@$(EXPECT_FAILURE) $(VIEWS_BAD)/missing_net.log "FAIL views_timing egr_port func slow: 1 loaded nets without parasitics" \
 	  env CHECK_HANDOFF=$(VIEWS_BAD) CHECK_SIGNOFF=$(VIEWS_SIGNOFF)/egr_port $(VIEWS_STA) scripts/views_timing.tcl
+	@mkdir -p $(VIEWS_BAD)/place/egr_port $(VIEWS_BAD)/place/egr_top
+	@for file in egr_port/egr_port.pins.csv egr_port/egr_port_slow.lib egr_top/egr_top.def egr_top/egr_top.func.slow.sdc \
+	  egr_top/egr_top.slow.spef; do ln -sf $(CURDIR)/$(HANDOFF)/$$file $(VIEWS_BAD)/place/$$file; done
+	@rm -f $(VIEWS_BAD)/place/egr_port/egr_port.lef
+	@awk '/^  PIN core_clk$$/ { moved = 1 } moved && $$1 == "RECT" { $$2 += 0.48; $$4 += 0.48; moved = 0 } { print }' \
+	  $(HANDOFF)/egr_port/egr_port.lef > $(VIEWS_BAD)/place/egr_port/egr_port.lef
+	@$(EXPECT_FAILURE) $(VIEWS_BAD)/moved_pin.log "FAIL views_place: 1 of [0-9]* LEF pins differ from the pin order" \
+	  env CHECK_HANDOFF=$(VIEWS_BAD)/place CHECK_SIGNOFF=$(VIEWS_SIGNOFF)/egr_top \
+	  openroad -no_init -no_splash -threads 1 -exit scripts/views_place.tcl
+	@ln -sf $(CURDIR)/$(HANDOFF)/egr_port/egr_port.lef $(VIEWS_BAD)/place/egr_port/egr_port.lef
+	@rm -f $(VIEWS_BAD)/place/egr_top/egr_top.def
+	@awk 'FNR == NR { if ($$2 == "u_port0" && $$3 == "egr_port") { x = $$7 + 100000; y = $$8 + 100000 } next } \
+	  !moved && $$1 == "-" && $$3 ~ /^sg13g2_buf_/ && / PLACED / { sub(/PLACED \( [0-9]+ [0-9]+ \)/, "PLACED ( " x " " y " )"); moved = 1 } { print }' \
+	  $(HANDOFF)/egr_top/egr_top.def $(HANDOFF)/egr_top/egr_top.def > $(VIEWS_BAD)/place/egr_top/egr_top.def
+	@$(EXPECT_FAILURE) $(VIEWS_BAD)/cell_in_partition.log "FAIL views_place: placement is not legal" \
+	  env CHECK_HANDOFF=$(VIEWS_BAD)/place CHECK_SIGNOFF=$(VIEWS_SIGNOFF)/egr_top \
+	  openroad -no_init -no_splash -threads 1 -exit scripts/views_place.tcl
