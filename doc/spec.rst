@@ -417,6 +417,38 @@ engine. The east-west buses run beside the memories, because every
 partition's pin field faces the centre and no net to a partition passes a
 memory.
 
+.. list-table:: Placed density by region (runs port-09 and top-09, detailed placement)
+   :header-rows: 1
+
+   * - Region
+     - Cell density
+     - Densest 50 um bin
+   * - partition logic band
+     - 44.1%
+     - 70.0%
+   * - partition east column
+     - 55.5%
+     - 65.3%
+   * - partition tx corner
+     - 28.5%
+     - 65.6%
+   * - top, engine band under each statistics memory
+     - 21.7%, 21.4%
+     - 50.0%, 52.4%
+   * - top, centre (dispatch, arbiter, register access)
+     - 35.0%
+     - 60.9%
+   * - top, strip west and east of the centre
+     - 23.4%, 20.5%
+     - 53.3%, 54.9%
+
+The strip's height is set by the statistics memory, its halo and the 20
+rows under it, because the placed density of every strip region is well
+under the partition's. The engines fill about a fifth of their band and
+spread east of the memories, so a lower strip would not free rows that the
+partition needs, and the partition's logic band, at 44%, has room for the
+buffers that the clock tree and the repairs add.
+
 Ports 2 and 3 are mirrored about their vertical axis, so that the pin fields
 of all four partitions face the centre of the strip. Each pin field then runs
 from the test and register pins at its outer end to the descriptor and read
