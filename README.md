@@ -96,14 +96,16 @@ Python 3.11 with pytest, and rumur (Debian package) for `make model`. Only
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: `signoff` lock, design, bench, coverage and mutants at both levels, the reference model's tests, the partition through global placement with the flow's checks, `signoff --early` at both levels, and the floorplan and scan check with its bad case; the top's synthesis waits for the routed partition with its ECO round, and the whole took 21 minutes with 12 cores (`CI_CORES=4`) |
+| `make ci` | the test command: `signoff` lock, design, bench, coverage and mutants at both levels, the reference model's tests, the partition through global placement with the flow's checks, `signoff --early` at both levels, and the floorplan and scan check with its bad case; the top's synthesis and its early check read the views of the placed partition, so CI routes nothing |
 | `make model` | the two Murphi models and their planted faults (about 8 minutes, outside CI) |
 | `make flow` | both levels to GDS, with the partition's views |
 | `make egr_port-gds`, `make egr_top-gds` | one level to GDS, with its ECO round (`flow/lib/eco.tcl`) and its picture |
 | `make checks XPROP_STAGE=final` | the project's own checks of both levels together on the outputs of both `signoff` runs (build/signoff/egr_port and build/signoff/egr_top): core_clk and tx_clk insertion and skew, flat timing in func and shift, the reset report, and a four-state simulation of the control outputs after reset; `checks-bad` shows each failing on its bad input. Not in CI |
 | `make reset-report` | recovery and removal of every reset release at each level alone and flat, in func and shift at slow and fast, as one table in build/checks/final/resets/report.txt; it fails on a negative slack, a release that releases nothing, or a reset pin without a recovery check, and `reset-report-bad` shows it failing on an unclocked release and a late one |
-| `make views` | the hand-off views in build/handoff: GDS, netlist, SPEF and both modes' constraints of each level, and the partition's LEF and Liberty for each corner |
-| `make signoff` | every level from a clean checkout to GDS with its ECO round, then `signoff` whole at each level, the scan simulation and the own checks (hours, outside CI) |
+| `make views` | the hand-off in build/handoff: GDS, LEF, DEF, Liberty (slow, typ, fast), netlist, sign-off-extracted SPEF per corner, numeric SDC per mode and corner, pin order and MANIFEST, for both levels |
+| `make views-check`, `make views-check-bad` | read the hand-off back against sign-off's worst slack and the partition LEF, and show it failing on five bad inputs |
+| `make floorplan-check`, `make floorplan-check-bad` | the floorplan of both levels at detailed placement and after routing: outline, utilization, keep-outs, memory and partition places and orientations, channels, pin sides, routing layers and scan chains; the bad case is a top with a wide channel, an unmirrored port and a lane pin off its place |
+| `make signoff` | every level from a clean checkout to GDS with its ECO round, then `signoff` whole at each level, the scan simulation, the own checks with their bad cases, the floorplan check and the views read-back (hours, outside CI) |
 | `make scan-sim` | the scan shift simulation of every chain at both levels (Icarus), and its bad case |
 | `make egr_port-place`, `make egr_top-place` | one level through placement, with its timing report and picture |
 | `make rc-correlation RC_LEVEL=egr_top RC_SIGNOFF=build/signoff/egr_top` | the flow's wire estimates, at placement and global route with the platform's values and with `flow/lib/rc.tcl`, against sign-off's extraction at its 20 worst endpoints (func, slow); `RC_DB` and `RC_ROUTED` compare a stage database against an extraction of the flow's routed one |
