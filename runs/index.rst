@@ -2,14 +2,15 @@ Implementation runs
 ===================
 
 Each run takes one level of Limestone-EGR from synthesis to the stage in the
-table, on the RTL as it stood then. Timing is read at the slow corner
+table, on the RTL as it stood then. Up to port-05 and top-05 the runs stop at
+placement or global route, and timing is read at the slow corner
 (slow_1p08V_125C, with the memories' slow Liberty) after detailed placement,
 with placement parasitics, ideal clocks, 5% derates on cells and nets and the
-uncertainties of the requirements. The top reads the partition through its
-abstract and its Liberty views, so the top's figures are estimates until the
-views come from a routed partition. Overflow is that of global routing, which
-is run as a congestion check. No run has reached detailed routing, so no DRC
-count exists yet.
+uncertainties of the requirements; overflow is that of global routing, run as
+a congestion check. From port-06 and top-06 the runs reach detailed routing
+and GDS and are read by ``signoff run``, whose slack, hold and DRC figures
+the rows give. The top reads the partition through its abstract and its
+Liberty views from the partition run of the same commit.
 
 Cells are the placed standard cells, ties and buffers included, fill left out.
 Area is their cell area. Utilization counts cells and memories over the core,
