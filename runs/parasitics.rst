@@ -215,6 +215,8 @@ ECO round with its own extraction is left to finish.
 Not covered
 -----------
 
+No numbered run has used these values yet, so the figures above are all on
+the databases of port-08 and top-08, which the platform's values built.
 Only setup in func at slow was compared. The typical and fast corners take
 the fit with sign-off's capacitance scale and were not correlated, and hold
 was not compared. The clock tree databases were not compared against an
