@@ -89,14 +89,15 @@ from = ["tx_clk_valid*"]
 to = ["u_port*.tx_clk_valid"]
 reason = "lane clock-valid pins, passed straight to the partitions, which synchronize them in lane_control"
 
-# Each chain leaves its partition's scan output through a lockup latch into
-# the top's own scan flip-flops. In func scan_en is 0, so those flip-flops
-# take their functional input and the latch's output is never captured.
+# Each scan input reaches its partition's scan input as in the RTL. In func
+# scan_en is 0, so the partition's scan flip-flops take their functional
+# input and the scan input is never captured.
 [[crossing]]
 scheme = "static"
-from = ["u_port*.scan_out"]
+from = ["scan_in*"]
+to = ["u_port*.scan_in"]
 modes = ["func"]
-reason = "scan path from a partition's scan output through a lockup latch into the top's scan flip-flops, not captured while scan_en is 0"
+reason = "scan input pins into the partitions' scan inputs, not captured while scan_en is 0"
 
 [[inserted]]
 hold = { scan_en = 0 }

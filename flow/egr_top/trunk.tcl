@@ -209,7 +209,28 @@ $scan_mux_pin connect [clock_chain $scan_start $edge_x $scan_y [expr {$mux_x / d
   [expr {$mux_y / double($dbu) + 8.0}] 8 $trunk_master scan_clock_mux]
 set scan_delay [clock_chain $scan_start $edge_x $scan_y [expr {$edge_x + 60.0}] $scan_y \
   $scan_delay_stages $delay_master scan_clock_delay]
-clock_h_tree $scan_delay [expr {$edge_x + 60.0}] $scan_y $scan_pins $scan_y 8 $trunk_master scan_clock
+set scan_pin_x [lsort -real [lmap iterm $scan_pins {expr {[lindex [$iterm getAvgXY] 1] / double($dbu)}}]]
+set scan_leaves [clock_h_tree $scan_delay [expr {$edge_x + 60.0}] $scan_y $scan_pins $scan_y 8 $trunk_master scan_clock]
+
+# lockup latches behind the partitions' chains
+# Each latch holds the last bit of a partition's chain, so it is clocked from
+# the leaf of the nearest partition's scan_clk pin, as that chain is.
+set lockups 0
+foreach iterm [$scan_net getITerms] {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] getName] ne "sg13g2_dllrq_1" || [[$iterm getMTerm] getName] ne "GATE_N"} continue
+  set x [expr {[lindex [$iterm getAvgXY] 1] / double($dbu)}]
+  set nearest 0
+  for {set index 1} {$index < 4} {incr index} {
+    if {abs($x - [lindex $scan_pin_x $index]) < abs($x - [lindex $scan_pin_x $nearest])} {
+      set nearest $index
+    }
+  }
+  $iterm disconnect
+  $iterm connect [lindex $scan_leaves $nearest]
+  incr lockups
+}
+utl::info FLW 995 "$lockups lockup latches moved to the partitions' scan_clk leaves."
 
 # the apb_clk mux lies under the statistics memory, so its line runs below it
 lassign [[$apb_mux_pin getInst] getLocation] apb_x apb_y
