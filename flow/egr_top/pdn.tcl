@@ -14,10 +14,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.20 -pitch 37.80 -offset 9.00
-# The offset leaves the last strap whole under the core's top edge. At 12 um
-# the next one was cut to 2.5 um, 4.47 um from its neighbour, which breaks
-# TM2.bR (run top-09).
-add_pdn_stripe -grid core -layer TopMetal2 -width 10.00 -pitch 37.80 -offset 17.00 -extend_to_boundary
+# The offset puts one strap of each net over the north strip, whose TopMetal1
+# straps join nothing else, both whole under the core's top edge. At 12 um the
+# strip had only VDD, and the grid's channel repair added a VSS strap cut to
+# 2.5 um, 4.47 um from its neighbour, which breaks TM2.bR (run top-09).
+add_pdn_stripe -grid core -layer TopMetal2 -width 10.00 -pitch 37.80 -offset 20.62 -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
