@@ -43,7 +43,12 @@ export IO_CONSTRAINTS = $(BLOCK_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(BLOCK_DIR)/macros.tcl
 # ports 2 and 3 mirrored, so that every pin field faces the centre
 export MACRO_ORIENTATIONS = u_port2 MY u_port3 MY * R0
-export MACRO_ROWS_HALO_X = 6
+# The rows' halo beside a partition is half a channel, so the channels hold
+# no rows. The pin fields of ports 1 and 2 meet at the centre channel, and
+# with rows there the placer drew the arbiter's response registers 340 um up
+# into it (run top-09), where their clock tap could only come from the north
+# strip. A placement blockage there cut the grid's channel strap instead.
+export MACRO_ROWS_HALO_X = 15
 export MACRO_ROWS_HALO_Y = 6
 export PDN_TCL = $(BLOCK_DIR)/pdn.tcl
 export SCAN_CHAINS = 8

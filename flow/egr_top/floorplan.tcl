@@ -31,17 +31,3 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 960 "$members dispatch and register cells held to the centre of the south strip."
-
-# channels between the partitions
-# The pin fields of ports 1 and 2 meet at the centre channel, and the placer
-# drew the arbiter's response registers 340 um up into it (run top-09), where
-# their clock tap could only come from the north strip. No cell goes into a
-# channel beside the partitions.
-lassign [master_size $::env(PARTITION)] partition_width partition_height
-for {set index 0} {$index < 3} {incr index} {
-  lassign [partition_origin $index] origin_x origin_y
-  set left [expr {round(($origin_x + $partition_width) * $dbu)}]
-  set right [expr {$left + round($::channel * $dbu)}]
-  odb::dbBlockage_create $block $left [expr {round($origin_y * $dbu)}] $right \
-    [expr {round(($origin_y + $partition_height) * $dbu)}]
-}
