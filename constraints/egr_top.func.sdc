@@ -98,9 +98,13 @@ set_false_path -hold -from $functional_clocks -to [get_ports scan_out*]
 # ends in the tx domain. That scan path, through a lockup latch into a
 # core_clk scan flip-flop, is the only one at this level from a tx_clk to
 # core_clk, and it is bounded like the partition's own crossings.
-set tx_clocks [get_clocks {tx_clk0 tx_clk1 tx_clk2 tx_clk3}]
-set_max_delay 8.0 -ignore_clock_latency -from $tx_clocks -to [get_clocks core_clk]
-set_false_path -hold -from $tx_clocks -to [get_clocks core_clk]
+# The chains are stitched after placement, so before it the path does not
+# exist and the bound is left out.
+if {[llength [get_cells -quiet scan_lockup*]]} {
+  set tx_clocks [get_clocks {tx_clk0 tx_clk1 tx_clk2 tx_clk3}]
+  set_max_delay 8.0 -ignore_clock_latency -from $tx_clocks -to [get_clocks core_clk]
+  set_false_path -hold -from $tx_clocks -to [get_clocks core_clk]
+}
 
 # apb handshake and interrupt
 # Requests, acknowledges and the interrupt enter synchronizers, and the address,

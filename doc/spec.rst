@@ -499,7 +499,9 @@ the partitions hold eight of the ten macros and the strip's height is set by
 the stats memories. The standard-cell density in a partition's logic regions
 (the core less the memories and their 10 um halos) is about 45%. The
 floorplan check judges the start figures at placement, within 4 points for
-egr_port and egr_top, and measures them again after routing.
+egr_port and egr_top, and measures them again after routing. The top's
+synthesized netlist, before the repairs' buffers, fills 28.5% of its own
+regions, which the check judges within 4 points where no placement exists.
 
 Each partition routes on Metal1 to Metal5. Its grid is Metal5 straps, which
 also cross the SRAMs' Metal4 supply pins, and TopMetal1 straps, which are its

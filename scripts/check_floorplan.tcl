@@ -399,9 +399,12 @@ proc check_top {} {
   set figure [format "%.1f%% of %.3f mm2 beside %d partitions" $utilization [expr {$own / 1e6}] $partitions]
   if {[info exists ::env(FLOORPLAN_DB)] && ![start_stage]} {
     puts "measured utilization $figure at stage [stage], not judged against the start"
+  } elseif {[info exists ::env(FLOORPLAN_DB)]} {
+    result utilization [expr {$partitions == 4 && [within $utilization 28.8 36.8]}] $figure \
+      "the top's own regions start at about 32.8% at placement"
   } else {
-    result utilization [expr {$partitions == 4 && [within $utilization 29.0 37.0]}] $figure \
-      "the top's own regions start at about 32.8%"
+    result utilization [expr {$partitions == 4 && [within $utilization 24.5 32.5]}] $figure \
+      "the top's own regions hold about 28.5% at synthesis, before the repairs' buffers"
   }
   if {![info exists ::env(FLOORPLAN_DB)]} {
     puts "not judged: the placed top (pins, partition and memory places, channels, keep-outs, chains), which this run was not given"
