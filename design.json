@@ -98,6 +98,7 @@
       "+test=hold",
       "+test=verify",
       "+test=lane_restart",
+      "+test=restart",
       "+test=resets",
       "+test=clocks",
       "+test=refill",
