@@ -123,3 +123,42 @@ xprop-bad:
 	@$(EXPECT_FAILURE) $(CHECK_OUT)/xprop_bad/run_bad.log "fe_desc_ready\[0\] is x" \
 	  env XPROP_TOP_NETLIST=$(XPROP_TOP) XPROP_PORT_NETLIST=$(CHECK_OUT)/xprop_bad/egr_port.v \
 	  XPROP_WORK=$(CHECK_OUT)/xprop_bad scripts/xprop/run.sh
+
+# restart run of the bench on a copy of the RTL whose transmitter keeps its
+# suspended frame through a lane stop. The same build of the unchanged RTL
+# must pass first, so that the failure is the edit's and not the build's
+# (outside sign-off, about 3 min).
+RESTART_CHECK = $(CHECK_OUT)/restart
+RESTART_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+RESTART_THREADS ?= 3
+
+# bench build FOLDER, on the RTL copy in FOLDER/rtl
+define restart_build
+verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+  -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
+  --top-module egr_tb -o bench --Mdir $(1)/obj --build-jobs $(RESTART_THREADS) \
+  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" -Itb -I$(1)/rtl \
+  $(CHECK_CASES)/restart/kit_cells.sv $(RESTART_KIT)/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+  $(RESTART_KIT)/RM_IHPSG13_2P_512x32_c2_bm_bist.v $(RESTART_KIT)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  $$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' | sed 's#rtl/#$(1)/rtl/#g') \
+  tb/egr_tb.sv > $(1)/build.log 2>&1 || { tail -20 $(1)/build.log; exit 1; }
+endef
+
+# the bench ends with BENCH PASS or not; its exit status says nothing
+restart_run = $(1)/obj/bench +test=restart +period_ns=8 > $(1)/bench.log 2>&1; cat $(1)/bench.log; \
+  tail -n 20 $(1)/bench.log | grep -qx 'BENCH PASS'
+
+.PHONY: restart-bad
+restart-bad:
+	@rm -rf $(RESTART_CHECK) && mkdir -p $(RESTART_CHECK)/good/rtl $(RESTART_CHECK)/bad/rtl
+	cp rtl/*.sv $(RESTART_CHECK)/good/rtl/
+	cp rtl/*.sv $(RESTART_CHECK)/bad/rtl/
+	sed -f $(CHECK_CASES)/restart/keep_suspended.sed rtl/mm_transmit.sv > $(RESTART_CHECK)/bad/rtl/mm_transmit.sv
+	@! cmp -s rtl/mm_transmit.sv $(RESTART_CHECK)/bad/rtl/mm_transmit.sv || \
+	  { echo "FAIL restart-bad: the edit matched nothing in rtl/mm_transmit.sv"; exit 1; }
+	$(call restart_build,$(RESTART_CHECK)/good)
+	$(call restart_build,$(RESTART_CHECK)/bad)
+	@sh -c "$(call restart_run,$(RESTART_CHECK)/good)" > $(RESTART_CHECK)/good.log || \
+	  { echo "FAIL restart-bad: the unchanged RTL fails the restart run (log $(RESTART_CHECK)/good.log)"; exit 1; }
+	@grep '^restart' $(RESTART_CHECK)/good.log
+	@$(EXPECT_FAILURE) $(RESTART_CHECK)/bad.log "with no suspended frame" sh -c "$(call restart_run,$(RESTART_CHECK)/bad)"
