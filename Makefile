@@ -10,6 +10,7 @@ include model/model.mk
 include flow/flow.mk
 include flow/scan.mk
 include flow/checks.mk
+include flow/bench.mk
 include flow/antenna.mk
 include ci.mk
 

@@ -1,0 +1,16 @@
+# the mutant is written by make formal-inputs
+[options]
+mode prove
+
+[engines]
+abc pdr
+
+[script]
+read_slang --top capture_miter --single-unit --ignore-timing egr_pkg.sv tx_scheduler.sv tx_scheduler_mutant.sv capture_miter.sv
+prep -top capture_miter
+
+[files]
+rtl/egr_pkg.sv
+rtl/tx_scheduler.sv
+build/formal/mutant/tx_scheduler_mutant.sv
+tests/formal/capture_miter.sv
