@@ -102,7 +102,7 @@ Python 3.11 with pytest, and rumur (Debian package) for `make model`. Only
 | `make views` | the hand-off views in build/handoff: GDS, netlist, SPEF and both modes' constraints of each level, and the partition's LEF and Liberty for each corner |
 | `make signoff` | every level from a clean checkout to GDS with its ECO round, then `signoff` whole at each level, the scan simulation, the own checks and the antenna check (hours, outside CI) |
 | `make mutant-proofs` | the proof that the scheduler's capture-enable survivor of the mutant draw changes no output of a port (SBY and Yosys, about 10 s); `mutant-proofs-bad` shows each of its three parts failing on a bad input |
-| `make bench-bad` | the RTL testbench with GMII driven busy during the first core reset, which it must reject (one Verilator build) |
+| `make bench-bad` | the RTL testbench with GMII driven busy during the first core reset, which it must reject (one Verilator build of about 30 minutes on one core, outside CI) |
 | `make scan-sim` | the scan shift simulation of every chain at both levels (Icarus), and its bad case |
 | `make egr_port-place`, `make egr_top-place` | one level through placement, with its timing report and picture |
 | `python3 -m pytest -q tests/model` | the reference model's tests |
