@@ -106,6 +106,8 @@ Python 3.11 with pytest, and rumur (Debian package) for `make model`. Only
 | `make views-check`, `make views-check-bad` | read the hand-off back against sign-off's worst slack and the partition LEF, and show it failing on five bad inputs |
 | `make floorplan-check`, `make floorplan-check-bad` | the floorplan of both levels at detailed placement and after routing: outline, utilization, keep-outs, memory and partition places and orientations, channels, pin sides, routing layers and scan chains; the bad case is a top with a wide channel, an unmirrored port and a lane pin off its place |
 | `make signoff` | every level from a clean checkout to GDS with its ECO round, then `signoff` whole at each level, the scan simulation, the own checks with their bad cases, the floorplan check and the views read-back (hours, outside CI) |
+| `make mutant-proofs` | the proof that the scheduler's capture-enable survivor of the mutant draw changes no output of a port (SBY and Yosys, about 10 s); `mutant-proofs-bad` shows each of its three parts failing on a bad input |
+| `make bench-bad` | the RTL testbench with GMII driven busy during the first core reset, which it must reject (one Verilator build of about 30 minutes on one core, outside CI) |
 | `make scan-sim` | the scan shift simulation of every chain at both levels (Icarus), and its bad case |
 | `make egr_port-place`, `make egr_top-place` | one level through placement, with its timing report and picture |
 | `make rc-correlation RC_LEVEL=egr_top RC_SIGNOFF=build/signoff/egr_top` | the flow's wire estimates, at placement and global route with the platform's values and with `flow/lib/rc.tcl`, against sign-off's extraction at its 20 worst endpoints (func, slow); `RC_DB` and `RC_ROUTED` compare a stage database against an extraction of the flow's routed one |
