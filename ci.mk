@@ -87,7 +87,7 @@ ci-floorplan-bad: ci-gpl
 	    echo "the floorplan check passed a bad partition"; exit 1; \
 	  fi; \
 	  cat $(CI_OUT)/floorplan_bad.txt; \
-	  grep -q "^FAIL floorplan.egr_port.macros.*R0, not MX" $(CI_OUT)/floorplan_bad.txt && \
+	  grep -q "^FAIL floorplan.egr_port.macros.*is R0. not MX" $(CI_OUT)/floorplan_bad.txt && \
 	  grep -q "^FAIL floorplan.egr_port.pins.*gmii_txd.0. is off the north edge" $(CI_OUT)/floorplan_bad.txt && \
 	  grep -q "^FAIL floorplan.egr_port.layers.*TopMetal2" $(CI_OUT)/floorplan_bad.txt && \
 	  grep -q "^FAIL floorplan.egr_port.scan_setting" $(CI_OUT)/floorplan_bad.txt)
