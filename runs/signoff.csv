@@ -16,3 +16,20 @@ egr_port,setup_slack_ns,0.045744
 egr_port,synth_cells,11818
 egr_port,timed_endpoints,13372
 egr_port,wire_length_um,831746
+egr_top,bench_cycles,33390
+egr_top,bench_desc_to_preamble_cycles,17
+egr_top,bench_line_busy_pct,99.99
+egr_top,cell_area_um2,215429
+egr_top,core_area_um2,4.54457e+06
+egr_top,die_area_um2,4.59844e+06
+egr_top,die_aspect_ratio,3.99016
+egr_top,excepted_endpoints,273
+egr_top,exceptions,20
+egr_top,hold_slack_ns,0.036256
+egr_top,max_delays_ns,14
+egr_top,period_ns,8
+egr_top,power_mw,101.01
+egr_top,setup_slack_ns,0.011641
+egr_top,synth_cells,6536
+egr_top,timed_endpoints,10755
+egr_top,wire_length_um,1.49086e+06
