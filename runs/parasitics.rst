@@ -212,12 +212,81 @@ nets lie on the heavy side of it:
 The flow's setup margin of 0.20 ns is about 1.5 times that scatter, and the
 ECO round with its own extraction is left to finish.
 
+Runs on the fitted values
+-------------------------
+
+port-09, port-10, top-09 and top-11 were built with ``flow/lib/rc.tcl``. The
+ECO round's sign-off-like extraction of each first route, before its repair,
+against the flow's own last estimate at global route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Flow values
+     - Global route, flow's setup (ns)
+     - Extraction of the route (ns)
+     - Endpoints missing
+   * - top-08
+     - platform
+     - +0.143
+     - -1.326
+     - 16
+   * - port-09
+     - fitted
+     - +0.110
+     - -0.020
+     - 8
+   * - port-10
+     - fitted
+     - +0.201
+     - -0.120
+     - 34
+   * - top-09
+     - fitted
+     - met at the 0.20 ns margin
+     - -0.118
+     - 3
+   * - top-11
+     - fitted
+     - +0.200
+     - +0.099
+     - 0
+
+``make rc-correlation`` on the global-route databases of port-10 and top-11
+against an extraction of their routed databases (``RC_ROUTED``), setup at
+the slow corner, estimate minus extraction in ns:
+
+.. code-block:: text
+
+   egr_port (port-10)     worst 20: mean  worst  within 50 ps    worst 200: mean  deviation
+   platform placement               0.180  0.521   5/20                     0.079  0.100
+   platform grt                     0.081  0.890   3/20                    -0.269  0.256
+   flow placement                   0.132  0.419   9/20                     0.057  0.085
+   flow grt                         0.120  0.475   4/20                    -0.042  0.110
+
+   egr_top (top-11)
+   platform placement               0.296  1.043   0/20                     0.251  0.243
+   platform grt                     0.132  1.584   9/20                     0.049  0.260
+   flow placement                   0.032  0.151  14/20                    -0.056  0.109
+   flow grt                         0.081  0.227   4/20                    -0.037  0.119
+
+At the top the flow's placement estimate now reads within 50 ps at 14 of
+the 20 worst endpoints, and the ECO round of top-11 had nothing to repair.
+At the partition the 20 worst endpoints are still the transmitter's
+one-drive cones, read about 0.12 ns optimistic, so the aim of 50 ps at the
+worst 20 endpoints is met at neither level's global route. The ECO round
+closes that residue (port-10: -0.120 ns to +0.046 ns at sign-off). The
+top-11 global-route database used here was rebuilt from the same inputs
+after the run, when a stage's constraint file had changed only in a
+condition that holds after scan stitching; it matched the routed
+database's endpoints without a miss.
+
 Not covered
 -----------
 
-No numbered run has used these values yet, so the figures above are all on
-the databases of port-08 and top-08, which the platform's values built.
-Only setup in func at slow was compared. The typical and fast corners take
+The derivation's figures are on the databases of port-08 and top-08,
+which the platform's values built. Only setup in func at slow was compared. The typical and fast corners take
 the fit with sign-off's capacitance scale and were not correlated, and hold
 was not compared. The clock tree databases were not compared against an
 extraction of the same netlist, since the repair at global route changes
