@@ -74,7 +74,7 @@ results are those of the bench on the RTL of this commit.
        comes from the ``core_rst_n`` pin.
      - scan shift simulation of every chain at both levels; ``signoff``
        structure and crossings in shift mode
-     - covered: the scan shift simulation passes every chain of the routed netlists with a flush pattern (runs port-08, top-08); ``signoff`` structure and crossings pass in shift at both levels (port-08, top-08)
+     - covered: the scan shift simulation passes every chain of the routed netlists with a flush pattern (runs port-10, top-11); ``signoff`` structure and crossings pass in shift at both levels (port-10, top-11)
    * - R7
      - medium
      - An activity bit that toggles every tx edge, sampled near a core edge,
@@ -104,7 +104,7 @@ results are those of the bench on the RTL of this commit.
      - Partition pins on the east 350 um of its south edge, stats macros under
        the west 703 um of ports 0 and 3.
      - floorplan check in CI; global route of the top without overflow
-     - covered in part: the floorplan check in CI passes pin sides and macro places on the placed partition; the top's global route had no overflow (runs top-04 and top-08); the top's placement is not checked in CI
+     - covered: the floorplan check passes pin sides, macro and partition places, orientations and channels of both levels at placement and after routing (runs port-10 and top-11), and CI runs it on the placed partition; the top's global route had no overflow (top-11)
    * - R10
      - medium
      - At 52% for the whole block the partition starts at about 59% and the
@@ -114,7 +114,7 @@ results are those of the bench on the RTL of this commit.
        utilization is stated with its reason.
      - floorplan check in CI against the stated figures; die area at RTL
        freeze
-     - covered in part: the die is set at RTL freeze from 52% of the whole block's routed cell and macro area (README); the partition's starting figures at global placement stay below the stated ones and are listed as open in signoff/pending
+     - covered: the outline is set at RTL freeze from 52% of the whole block at the start of placement (specification, Floorplan); the floorplan check passes the placed and routed levels of runs port-10 and top-11 (partition 59.8% at placement, the top's own regions 32.9%)
    * - R11
      - medium
      - With a scan flip-flop's 0.30 ns setup and the 512x32 macro's 6.63 ns
@@ -163,7 +163,7 @@ results are those of the bench on the RTL of this commit.
      - The activity bit is outside the lane's tx reset. The port restarts only
        when clock-valid is high and the bit is seen to change.
      - bench run ``test=lane_restart`` (stops with clock-valid kept high)
-     - covered: ``test=lane_restart`` passes, stops with clock-valid kept high included
+     - covered: ``test=lane_restart`` passes, stops with clock-valid kept high included; the restart acceptance run ``test=restart`` passes on the RTL and in gatesim on the routed netlists (run top-11)
    * - S5
      - medium
      - A continuation that resumes with four bytes buffered runs dry before

@@ -3,10 +3,10 @@ Integration notes
 
 Limestone-EGR is delivered as one hardened block, ``egr_top``, which contains
 four placements of the hardened partition ``egr_port`` (``u_port0`` to
-``u_port3``, west to east, all R0). The chip places it between the packet
-buffer to the south and the SerDes row to the north. Figures measured on a
-layout name the run that made them. Figures of an outline that no run has
-built yet are marked as planned.
+``u_port3``, west to east, ports 0 and 1 in R0 and ports 2 and 3 mirrored
+about their vertical axis, MY). The chip places it between the packet buffer
+to the south and the SerDes row to the north. Figures measured on a layout
+name the run that made them.
 
 Placement and outline
 ---------------------
@@ -38,34 +38,23 @@ top's own logic and the two statistics memories, and under a thin north
 strip, which holds the top's buffers for each lane. The supply enters at the
 west and east edges (see Power).
 
-.. list-table:: Outline
+.. list-table:: Outline (run top-11)
    :header-rows: 1
 
    * - Figure
-     - Built (run top-08)
-     - Planned
+     - Value
    * - die
-     - 4,506.24 x 1,137.78 um
-     - about 4,283.5 x 1,073.5 um
-   * - core margin, west and east
-     - 10.08 um
-     - 10.08 um
+     - 4,283.52 x 1,073.52 um (4,598,443 um2, 3.99 to 1)
+   * - core margin
+     - 10.08 um west and east, 3.78 um south and north
    * - partition (``egr_port``)
-     - 1,099.20 x 861.84 um
-     - about 1,043.5 x 820.3 um
+     - 1,043.52 x 820.26 um
    * - channel between partitions
-     - 29.76 um
-     - 29.76 um
-   * - south strip
-     - 241.92 um
-     - about 219 um
+     - 29.76 um, with no rows
+   * - south strip, north strip
+     - 219.24 um, 26.46 um
    * - partition origin, port N
-     - x = 10.08 + 1,128.96 N, y = 245.70 um
-     - follows from the figures above
-
-The planned outline and the pin field that moves with it hold only once a
-run has built them. Every position in the hand-off (LEF, DEF, pin order)
-comes from the routed database, so it follows the outline by itself.
+     - x = 10.08 + 1,073.28 N, y = 223.02 um (lower-left corner of its outline)
 
 Hand-off views
 --------------
@@ -116,21 +105,20 @@ are the sources, with the reasons for every exception.
 The pin order lists every signal pin of the level with its direction, edge,
 layer and the centre of its shape in um from the level's origin, in order
 along each edge from its lower coordinate (west to east on the south and
-north edges, south to north on the west and east edges). ``egr_port`` is
-placed R0, so a partition pin's chip position is the partition origin plus
-its listed position.
+north edges, south to north on the west and east edges). Ports 0 and 1 are
+placed R0, so a partition pin's chip x is the partition origin plus its
+listed x. Ports 2 and 3 are mirrored, so there it is the origin plus
+1,043.52 um less the listed x. The y positions are the same in both.
 
 Power
 -----
 
 The top carries the supply on TopMetal2 straps that run east to west across
 the whole block: 10.0 um wide, VDD and VSS alternating every 18.9 um, each net
-at a pitch of 37.8 um (VSS from y = 10.78 um, VDD from y = 29.68 um of the
-block's origin, run top-08). These straps are the block's supply pins. The
-chip's TopMetal2 grid joins them at the west and east edges. The straps end
-at the core margin, 10.08 um inside each edge, so the chip's straps must be
-drawn that far into the outline to meet them, and the LEF obstructs TopMetal2
-over the west margin. Inside the block, TopMetal1 straps tie the strips'
+at a pitch of 37.8 um, the first centred 24.40 um above the block's origin
+(run top-11), so that a whole strap of each net lies over the north strip.
+These straps are the block's supply pins, and they reach the west and east
+die edges, where the chip's TopMetal2 grid joins them. Inside the block, TopMetal1 straps tie the strips'
 cell rows to TopMetal2, and each partition's own grid (Metal5 and TopMetal1
 straps, with its TopMetal1 straps as its supply pins) is joined to TopMetal2
 by vias only.
@@ -290,15 +278,17 @@ scan data reaches a reset pin. The functional clocks are held low by the
 tester in shift.
 
 There are eight chains. Chains 2p and 2p+1 run from ``scan_in[2p]`` and
-``scan_in[2p+1]`` through the top's own flip-flops of that chain and then
-through port p's chains 0 and 1 to ``scan_out[2p]`` and ``scan_out[2p+1]``. A
-lockup latch (``sg13g2_dllrq_1``, open while the clock of the flip-flop
-before it is low, its reset tied off) stands wherever a chain passes from one
-clock tree to another: between the top's apb_clk and core_clk flip-flops in
-chains 0 and 1, in front of each partition's scan input, and inside the
-partition where chain 1 passes into the tx domain.
+``scan_in[2p+1]`` straight into port p's chains 0 and 1, then from the
+partition's scan output through a lockup latch into the top's own
+flip-flops of that chain, and end at ``scan_out[2p]`` and
+``scan_out[2p+1]``. A lockup latch (``sg13g2_dllrq_1``, open while the clock
+of the flip-flop before it is low, its reset tied off) stands wherever a
+chain passes from one clock tree to another: behind each partition's scan
+output, clocked from that partition's scan_clk pin, between the top's apb_clk
+and core_clk flip-flops where a chain holds both, and inside the partition
+where chain 1 passes into the tx domain.
 
-.. list-table:: Chains (run top-08 and port-08)
+.. list-table:: Chains (run top-11)
    :header-rows: 1
 
    * - Chain
@@ -316,24 +306,21 @@ partition where chain 1 passes into the tx domain.
    * - 2, 4, 6
      - 1,336, 1,335, 1,335
      - 208, 207, 207
-     - 1
+     - 2, 1, 1
    * - 3, 5, 7
      - 1,336, 1,335, 1,335
      - 209, 208, 208
      - 1
 
 A partition's chain 0 holds 1,128 flip-flops and its chain 1 holds 1,127 with
-one lockup latch. The next runs will move the top's own flip-flops of each
-chain behind the partition: partition ``scan_out``, a lockup latch, the top's
-flip-flops, then the chain's ``scan_out`` port. Each chain keeps its
-flip-flops, and the table will be updated from that run's scan report.
+one lockup latch. ``make scan-sim`` shifts a flush pattern through every
+chain of both levels' routed netlists.
 
 Keep-outs and blockages
 -----------------------
 
 The block's LEF obstructs every layer from Metal1 to TopMetal2 over the whole
-outline, except a strip of 10.08 um inside the east edge that holds nothing
-of the block. The kit has no layer above TopMetal2, so no chip wire crosses
+outline. The kit has no layer above TopMetal2, so no chip wire crosses
 the block. Inside, the partitions route on Metal1 to Metal5 with their grid
 on Metal5 and TopMetal1, and the top routes up to TopMetal1 in the strips and
 channels, with TopMetal2 reserved for the supply. The chip's own halo around
@@ -344,9 +331,9 @@ Antenna diodes
 --------------
 
 Diodes (``sg13g2_antennanp``) are part of both netlists. The ECO round puts
-one beside every memory input, because the memories' LEF gives no gate area
-and the router's antenna check cannot see the gates behind them, and one on
-every net above 70% of the antenna limit. The top adds one beside every
+one on every net above 70% of the antenna limit. The memories' LEF gives each
+input an antenna gate area, so the router sees the gates behind them and no
+diode is added at the memories. The top adds one beside every
 partition input and beside every gate that a partition output drives,
 because the partition's LEF carries no antenna figures either. The router's
 own antenna repair adds the rest. The counts are in the table of measured

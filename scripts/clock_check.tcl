@@ -28,11 +28,19 @@ proc late_arrival {pin} {
 set sinks [all_registers -clock_pins]
 set macro_pins 0
 set unclocked {}
+set scan_only 0
 array set arrivals {}
 foreach pin $sinks {
   set cell [get_property [get_cells -of_objects $pin] ref_name]
   if {[string match RM_IHPSG13_* $cell]} { incr macro_pins }
   set clocks [get_property $pin clocks]
+  # the lockup latches behind the partitions' chains hang on scan_clk alone,
+  # which func does not define, so they are judged in shift only
+  if {[llength $clocks] == 0 && $flat_mode eq "func" && $cell eq "sg13g2_dllrq_1"
+      && [string match scan_lockup* [get_full_name [get_cells -of_objects $pin]]]} {
+    incr scan_only
+    continue
+  }
   if {[llength $clocks] == 0} {
     lappend unclocked [get_full_name $pin]
     continue
@@ -172,6 +180,9 @@ lappend lines "limit: insertion / skew. Rows marked report are figures without a
 if {$flat_mode eq "shift"} {
   lappend lines "In shift every clock mux selects scan_clk, so core_clk and tx_clk carry no edge."
   lappend lines "Their limits are judged in func only, and scan_clk's figures are reported, not judged."
+}
+if {$scan_only} {
+  lappend lines "$scan_only lockup latches on scan_clk alone are judged in shift only."
 }
 if {[llength $unclocked]} {
   lappend lines "FAIL [llength $unclocked] register clock pins carry no clock: [join [lrange $unclocked 0 9] {, }]"

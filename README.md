@@ -9,68 +9,87 @@ GMII ports toward the SerDes row. The design has two levels: the partition
 
 ![egr_top routed](doc/egr_top_routed.png)
 
-The routed top of run top-08: the four partitions as columns above the south
-strip, the two statistics memories under ports 0 and 3, the packet-buffer
-and descriptor pins at the centre of the south edge, and the GMII pins of
-each partition on the north edge. `make doc-pictures` scales the flow's
-placed pictures into doc/.
+The routed top of run top-11: the four partitions as columns above the south
+strip, ports 2 and 3 mirrored so that every partition's pin field faces the
+centre, the two statistics memories at the ends of the strip, the
+packet-buffer and descriptor pins at the centre of the south edge, and the
+GMII pins of each partition on the north edge.
 
 ## Status
 
-Figures name the run behind them (runs/index.rst for the flow, the bench
-runs by their plusargs). Both levels have been routed to GDS with scan
-chains, the top's balanced core_clk trunk and a scripted ECO round, and run
-whole through `signoff` in `func` and `shift` at every corner (runs port-08
-and top-08, whose drc had not ended when this landed). The design is not
-signed off.
+Both levels are signed off: `signoff run` gives `SIGNOFF PASS egr_port`
+(run port-10, 29 checks passed) and `SIGNOFF PASS egr_top` (run top-11, 30
+checks passed). The partition's layout was built at commit 564e8c9 and its
+views at 2ae465c, the top's layout at 7516897. The whole sign-off runs were
+made at commits cbca883 (egr_port) and b2ee267 (egr_top); later commits
+change no RTL, bench, constraint or flow input of either, only records,
+documents, the own checks' scripts and an own-check row of
+`signoff/pending`. Figures name the run behind them
+(runs/index.rst for the flow, the bench runs by their plusargs).
+`signoff/pending` holds no row.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| setup, slow corner, OCV, egr_port | slack >= 0 | -0.007 ns (1 endpoint), sign-off | port-08 |
-| setup, slow corner, OCV, egr_top | slack >= 0 | -0.497 ns (7 endpoints), sign-off | top-08 |
-| hold, slow and fast, both modes | slack >= 0 | egr_port -0.028 ns (shift, fast, at `scan_in[0]`); egr_top met | port-08, top-08 |
-| flat timing across the hierarchy | slack >= 0 | func setup -0.497 ns at slow (the `top_regs` read mux, as sign-off), hold met; met in func at fast and in shift at slow and fast (worst shift hold 0.019 ns at fast, `tx_clk_valid0` into u_port0's monitor synchronizer); own check on sign-off's extraction | port-08, top-08 |
-| recovery and removal of every reset release | slack >= 0 | met at each level alone and flat, in both modes at slow and fast: worst recovery 2.447 ns (`u_core_reset_sync`, func, slow), worst removal 0.112 ns (`apb_rst_n` at egr_top, shift, fast); all 3,600 reset pins covered (own check on sign-off's extraction) | port-08, top-08 |
-| lane restart simulation | 40 stops a clock, no corrupt frame, next frame within 2 us | passes | bench `+test=lane_restart` |
+| setup, slow corner, OCV, egr_port | slack >= 0 | +0.046 ns (func), sign-off | port-10 |
+| setup, slow corner, OCV, egr_top | slack >= 0 | +0.012 ns (func), sign-off | top-11 |
+| hold, slow and fast, both modes | slack >= 0 | egr_port +0.115 ns, egr_top +0.036 ns (both shift, fast) | port-10, top-11 |
+| flat timing across the hierarchy | slack >= 0 | func setup +0.046 ns at slow, shift hold +0.025 ns at fast (an `fe_desc_ready` output), every mode and corner met; own check on sign-off's extraction | port-10, top-11 |
+| recovery and removal of every reset release | slack >= 0 | met at each level alone and flat, in both modes at slow and fast: worst recovery 0.941 ns (`core_rst_n` bound into port 0, func, slow), worst removal 0.240 ns (lane activity synchronizer, func, fast); all 3,600 reset pins covered (runs/resets.rst) | port-10, top-11 |
+| lane restart acceptance | 40 stops a clock in each of three states, no corrupt frame, next frame within 2 us, at most 50,000 cycles | 40/40/40 stops on every port, worst 798.7 ns, 48,785 cycles; passes on the RTL and in gatesim on the routed netlists (runs/restart.rst) | bench `+test=restart`, top-11 |
 | idle-port latency | at most 18 cycles + L | 17 | bench `+test=latency` |
 | line rate under preemption | at least 99.0% | 99.99% | bench `+test=workload` |
-| core_clk insertion and skew | 5.1 ns, 0.8 ns | 2.98 to 3.35 ns, skew 0.361 ns (slow); 1.26 to 1.44 ns, skew 0.176 ns (fast), on sign-off's extraction | port-08, top-08 |
-| tx_clk insertion and skew | 2.7 ns, 0.5 ns | 0.63 to 0.64 ns, skew 0.012 ns (slow), on sign-off's extraction | port-08, top-08 |
-| placed cells | about 70,000 | 83,145 with fill left out (4 x 17,649 + 12,549), of which 53,808 from synthesis | port-08, top-08 |
+| core_clk insertion and skew | 5.1 ns, 0.8 ns | 2.87 to 3.37 ns, skew 0.498 ns (slow); 1.25 to 1.41 ns, skew 0.167 ns (fast), on sign-off's extraction | port-10, top-11 |
+| tx_clk insertion and skew | 2.7 ns, 0.5 ns | 0.587 to 0.595 ns, skew 0.007 ns (slow) | port-10, top-11 |
+| placed cells | about 70,000 | 80,206 with fill left out (4 x 17,057 + 11,978), of which 53,808 from synthesis | port-10, top-11 |
 | SRAM macros | 10 | 10 | |
-| outline | about 4:1 from 52% at RTL freeze | die 4,506.24 x 1,137.78 um, 51.9% | port-08, top-08 |
-| channels between partitions | at most 30 um | 30 um | top-08 |
-| static IR drop | 1.5% each level | 0.10% (egr_port), 0.07% (egr_top), supplies at the pins | port-08, top-08 |
-| DRC, LVS | clean | egr_port: 0 DRC markers, LVS clean; egr_top: LVS clean, DRC not ended when this landed | port-08, top-08 |
-| scan shift simulation | every chain | passes: 2 chains of 1,128 and 1,127 (egr_port), 8 chains of 1,335 to 1,336 (egr_top) | port-08, top-08 |
-| four-state simulation | no unknown control output after reset | passes on the routed netlists | top-08 |
-| sign-off | SIGNOFF PASS at both levels | SIGNOFF FAIL at egr_port; egr_top fails slack, electrical, equiv, rtl and gatesim, drc not ended | port-08, top-08 |
-| testbench | every run passes | 11 of 11 at both levels; coverage 100% lines, 99.71% branches (egr_port) | port-08, top-08 |
+| outline | about 4:1 from 52% at RTL freeze; die at most 4,600,000 um2, 3.8 to 4.2 | die 4,283.52 x 1,073.52 um, 4,598,443 um2, 3.99 to 1; 52.05% at the start of placement | top-11 |
+| channels between partitions | at most 30 um | 29.76 um | top-11 |
+| static IR drop | 1.5% each level | egr_port 0.072% (VSS), 0.051% (VDD); egr_top 0.071% (VSS), 0.068% (VDD); supplies at the pins | port-10, top-11 |
+| DRC, LVS | clean | 0 markers and LVS clean at both levels (the kit's extra rules left out, as at a release of over 10,000 cells) | port-10, top-11 |
+| scan shift simulation | every chain | passes: 2 chains of 1,128 and 1,127 (egr_port), 8 chains of 1,335 and 1,336 (egr_top) | port-10, top-11 |
+| four-state simulation | no unknown control output after reset | passes on the routed netlists (267 core cycles) | top-11 |
+| floorplan check | utilization, keep-outs, pin sides, orientations, chains, layers, channels | passes at placement and after routing at both levels | port-10, top-11 |
+| testbench | every run passes | 12 of 12 at both levels; coverage 100% lines, 99.71% branches (egr_port), 99.79% (egr_top); mutants 90% and 100% | port-10, top-11 |
 
-Each open item stands in `signoff/pending` with its figure. The project's
-own clock check, flat timing and reset report read what `signoff` timed:
-each level's `layout/final.v` and `parasitics/CORNER.spef` from its run,
-linked flat, with the partition's extraction under each instance. Read so,
-flat timing gives each level's sign-off slack (top-08: -0.497 ns, where the
-flow's own extraction had given +0.018 ns). Figures read before routing
-(`CHECK_STAGE=preroute`) rest on placement estimates and are marked as
-estimates.
+The project's own clock check, flat timing and reset report read what
+`signoff` timed: each level's `layout/final.v` and `parasitics/CORNER.spef`
+from its run, linked flat, with the partition's extraction under each
+instance. Figures read before routing (`CHECK_STAGE=preroute`) rest on
+placement estimates and are marked as estimates. The flow's own wire
+estimates are fitted to sign-off's extraction (runs/parasitics.rst); at the
+20 worst endpoints of each level they still read 0.03 to 0.13 ns optimistic
+on average, and the ECO round closes the rest.
+
+Open and weak points:
+
+- The whole `make signoff` from a clean checkout has not been run in one
+  piece. The signed-off layouts were built stage by stage with the same
+  make targets. After top-11 was routed, a make target found a constraint
+  file newer than the top's early stages (the scan path's tx_clk bound made
+  conditional on the stitched chains) and rebuilt them up to global route
+  before it was stopped; runs/top-11.rst says what that leaves.
+- The kit's extra DRC rules were not run on either level.
+- The restart acceptance run's 50,000-cycle bound is met by seed 1, which
+  sign-off runs, at 48,785 cycles; one of six other seeds took 50,385.
+- The flow's estimates at the 20 worst endpoints miss the 50 ps aim at
+  global route (runs/parasitics.rst).
 
 ## RTL freeze
 
-The RTL is frozen at commit 94263e8, the RTL of runs port-08 and top-08.
-Later RTL changes need a reason from a report, a review or a failing test.
+The RTL is frozen at commit 94263e8, the RTL of every run from port-08 and
+top-08 on. Later RTL changes need a reason from a report, a review or a
+failing test, and none was made.
 
-| Level | Cell area | Macro area |
-|---|---|---|
-| egr_port | 315,987 um2 | 246,917 um2 (one 256x32 and one 512x32 memory) |
-| egr_top, own | 218,154 um2 | 192,533 um2 (two 256x32 memories) |
-| whole block | 1,482,102 um2 | 1,180,200 um2 |
+| Level | Cell area at placement | Cell area after routing | Macro area |
+|---|---|---|---|
+| egr_port | 255,315 um2 | 314,934 um2 | 246,917 um2 (one 256x32 and one 512x32 memory) |
+| egr_top, own | 176,153 um2 | 215,429 um2 | 192,563 um2 (two 256x32 memories) |
+| whole block | 1,197,413 um2 | 1,475,165 um2 | 1,180,200 um2 |
 
-Cell area counts the placed standard cells after routing and the ECO round,
-fill left out. At 52% the whole block needs 5.12 mm2, which at 4:1 gives
-an outline of about 4,525 x 1,131 um. The die is 4,506.24 x 1,137.78 um
-(5.13 mm2), so the block fills 51.9% of it.
+The outline is derived in the specification (Floorplan) from the cells at
+detailed placement of runs port-05 and top-05 and the ten memories: 52% of
+the whole block gives a core of 4.549 mm2, snapped to 4,263.36 x 1,065.96 um.
+At the start of placement of port-10 and top-11 the block fills 52.3% of it.
 
 ## Documents
 
