@@ -160,7 +160,10 @@ flip-flop. The budgets of the packet buffer, the forwarding engine and APB
 count from the mean clock arrival at the block's registers, and the GMII
 budget from the ``tx_clkN`` edge at its pin. The slack columns are the worst
 over the interface's pins, read back from the hand-off views of run top-08
-in ``func``: setup at the slow corner and hold at the fast corner.
+in ``func``: setup at the slow corner and hold at the fast corner. In run
+top-11 sign-off meets every port budget in both modes at every corner, with
++0.012 ns of setup and +0.036 ns of hold over the whole top; its read-back
+figures by interface were not taken.
 
 .. list-table::
    :header-rows: 1
@@ -349,6 +352,9 @@ the block, for example with a diode beside the pin.
 Measured figures
 ----------------
 
+Insertion delays and skew are the project's own clock check, and mean
+arrivals the sign-off runs', both on sign-off's extraction.
+
 .. list-table::
    :header-rows: 1
 
@@ -358,74 +364,69 @@ Measured figures
      - Fast
      - Run
    * - core_clk insertion delay, both levels, from the pin (least to most)
-     - 2.932 to 3.267 ns
-     - 1.900 to 2.114 ns
-     - 1.303 to 1.503 ns
-     - top-08, own clock check
+     - 2.871 to 3.369 ns
+     - 1.826 to 2.101 ns
+     - 1.246 to 1.413 ns
+     - port-10, top-11
    * - core_clk skew over both levels
-     - 0.334 ns
-     -
-     -
-     - top-08, own clock check
+     - 0.498 ns
+     - 0.274 ns
+     - 0.167 ns
+     - port-10, top-11
    * - core_clk mean arrival at the top's registers
-     - 3.229 ns
-     - 2.024 ns
-     - 1.364 ns
-     - top-08, sign-off
+     - 3.143 ns
+     - 1.963 ns
+     - 1.321 ns
+     - top-11
    * - core_clk mean arrival in a partition, from its pin
-     - 1.794 ns
-     - 1.136 ns
-     - 0.762 ns
-     - port-08, sign-off
+     - 1.878 ns
+     - 1.188 ns
+     - 0.798 ns
+     - port-10
    * - tx_clk insertion delay in a partition, from its pin
-     - 0.627 to 0.638 ns
-     -
-     -
-     - top-08, own clock check
+     - 0.587 to 0.595 ns
+     - 0.400 ns (mean)
+     - 0.269 ns (mean)
+     - port-10, top-11
    * - apb_clk mean arrival
-     - 0.841 ns
-     - 0.530 ns
-     - 0.354 ns
-     - top-08, sign-off
+     - 1.301 ns
+     - 0.824 ns
+     - 0.555 ns
+     - top-11
    * - scan_clk mean arrival at the top's registers
-     - 4.578 ns
-     - 2.881 ns
-     - 1.954 ns
-     - top-08, sign-off
-   * - static IR drop, partition, VDD and VSS
+     - 4.424 ns
+     - 2.775 ns
+     - 1.881 ns
+     - top-11
+   * - static IR drop, partition, VSS and VDD
      -
-     - 0.094% and 0.078%
+     - 0.072% and 0.051%
      -
-     - port-08, sign-off
-   * - static IR drop, top, VDD and VSS
+     - port-10
+   * - static IR drop, top, VSS and VDD
      -
-     - 0.233% and 0.072%
+     - 0.071% and 0.068%
      -
-     - top-08, sign-off
-   * - antenna diodes, partition: at memory inputs, on other nets
-     - 616, 46
-     -
-     -
-     - port-08
-   * - antenna diodes, top: at memory inputs, at partition pins, on other nets
-     - 612, 956, 241
+     - top-11
+   * - antenna diodes, partition
+     - 67
      -
      -
-     - top-08
+     - port-10
+   * - antenna diodes, top: at partition pins, on other nets
+     - 956, 314
+     -
+     -
+     - top-11
 
 Figures that rest on estimates
 ------------------------------
 
-- The insertion delays of the own clock check read the flow's extraction,
-  without sign-off's scaling of capacitance and with a tenth of the vias'
-  resistance, so they are estimates. The mean arrivals are sign-off's.
 - The top's timing reads each partition through its Liberty view, so paths
   across a partition pin rest on that abstract. Each partition's inside is
   signed off flat in its own run.
 - The IR-drop figures assume ideal supplies over every pin shape (see
   Power).
-- Every outline figure marked as planned is an estimate until a run builds
-  it.
 
 Read-back
 ---------

@@ -261,6 +261,50 @@ and at the top over the core less the four partitions.
      - not ended
      - 218,154
      - -
+   * - :doc:`port-09`
+     - egr_port
+     - 17,077
+     - GDS with ECO, sign-off
+     - +0.245
+     - 0
+     - +0.107
+     - 0
+     - 0
+     - 315,201
+     - 66.9%
+   * - :doc:`top-09`
+     - egr_top
+     - 12,052
+     - GDS with ECO, sign-off
+     - -1.385
+     - -4.955
+     - +0.036
+     - 0
+     - 1
+     - 213,279
+     - -
+   * - :doc:`port-10`
+     - egr_port
+     - 17,057
+     - GDS with ECO, SIGNOFF PASS
+     - +0.046
+     - 0
+     - +0.115
+     - 0
+     - 0
+     - 314,934
+     - 66.8%
+   * - :doc:`top-11`
+     - egr_top
+     - 11,978
+     - GDS with ECO, SIGNOFF PASS
+     - +0.012
+     - 0
+     - +0.036
+     - 0
+     - 0
+     - 215,429
+     - 35.8%
 
 A run record that changed something gives its rows in the order of its runs,
 before and after each fix. Hold is the worst hold slack with ideal clocks,
@@ -299,3 +343,10 @@ sign-off's too. top-07's timing is not a sign-off figure, because its
 netlist and extraction failed to match on the trunk's names. From port-08
 on the cell counts are the placed standard cells after the ECO round, fill
 left out, and the area is theirs.
+
+port-09 to top-11 are the outline set from 52% at the start of placement,
+with the flow's wire parasitics fitted to sign-off's extraction. top-10 was
+stopped in its ECO round once top-09's sign-off had shown the faults that
+top-11 mends, and has no row. port-10 and top-11 give SIGNOFF PASS at both
+levels. The restart acceptance run is in :doc:`restart`, and the reset
+releases of the signed-off layouts in :doc:`resets`.
