@@ -349,4 +349,5 @@ with the flow's wire parasitics fitted to sign-off's extraction. top-10 was
 stopped in its ECO round once top-09's sign-off had shown the faults that
 top-11 mends, and has no row. port-10 and top-11 give SIGNOFF PASS at both
 levels. The restart acceptance run is in :doc:`restart`, and the reset
-releases of the signed-off layouts in :doc:`resets`.
+releases of the signed-off layouts in :doc:`resets`. Release 1.0 is in
+:doc:`release-1.0`.

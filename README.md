@@ -26,7 +26,9 @@ change no RTL, bench, constraint or flow input of either, only records,
 documents, the own checks' scripts and an own-check row of
 `signoff/pending`. Figures name the run behind them
 (runs/index.rst for the flow, the bench runs by their plusargs).
-`signoff/pending` holds no row.
+`signoff/pending` holds no row. Release 1.0 is commit 442f0ba, where
+`signoff run --release` gives SIGNOFF PASS at both levels
+(runs/release-1.0.rst, with the hand-off manifest).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
