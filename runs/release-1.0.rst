@@ -18,6 +18,28 @@ flat timing, the reset report (runs/resets.rst), the four-state simulation,
 the floorplan check and the hand-off read-back, with every bad case
 rejected.
 
+Clean rebuild
+-------------
+
+``make signoff`` (``FLOW_CORES=8``) on a clean clone of commit f205ca5, which
+differs from 442f0ba only in runs/index.rst and doc/integration.rst, with an
+empty build folder and HOME, ran in 84 minutes and ended with exit 0:
+
+.. code-block:: text
+
+   SIGNOFF PASS egr_port: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+   SIGNOFF PASS egr_top: 31 passed; not applicable: frozen, rebuilt, faults
+   scan shift: PASS egr_top: 8 chains of 1336/1336/1336/1336/1335/1335/1335/1335 flops, flush and reset
+   PASS flat_timing slow func (and slow shift, fast func, fast shift)
+   PASS xprop: control outputs known in 267 core cycles after the reset sequence
+   PASS views_timing egr_top func slow setup: 0.0116 ns, sign-off 0.0116 ns, difference 0.0000 ns
+
+with the clock check, the reset report, the floorplan check and every bad
+case as before. Its ECO rounds read the same figures as port-10 and top-11,
+and its hand-off netlists, DEF, LEF, pin order and constraints have the same
+checksums as the release's below. Its GDS differs in time stamps, its SPEF
+in the date line, and its Liberty in the order of its groups.
+
 Hand-off views
 --------------
 
@@ -73,10 +95,6 @@ inputs.
 Open items
 ----------
 
-- The release figures come from the stage-by-stage build of runs port-10
-  and top-11, not from one ``make signoff`` on a clean checkout; a make target
-  rebuilt the top's stages up to global route after top-11 was routed
-  (runs/top-11.rst).
 - The kit's extra DRC rules were not run.
 - The flow's wire estimates miss the 50 ps aim at the 20 worst endpoints at
   global route (runs/parasitics.rst).

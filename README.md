@@ -28,7 +28,12 @@ documents, the own checks' scripts and an own-check row of
 (runs/index.rst for the flow, the bench runs by their plusargs).
 `signoff/pending` holds no row. Release 1.0 is commit 442f0ba, where
 `signoff run --release` gives SIGNOFF PASS at both levels
-(runs/release-1.0.rst, with the hand-off manifest).
+(runs/release-1.0.rst, with the hand-off manifest). `make signoff` on a
+clean checkout of commit f205ca5, which differs from it only in documents,
+rebuilt both levels and passed whole in 84 minutes: SIGNOFF PASS at both
+levels, and every own check and bad case as in the table. Its netlists, DEF,
+LEF, pin order and constraints are byte for byte those of runs port-10 and
+top-11.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -64,12 +69,6 @@ on average, and the ECO round closes the rest.
 
 Open and weak points:
 
-- The whole `make signoff` from a clean checkout has not been run in one
-  piece. The signed-off layouts were built stage by stage with the same
-  make targets. After top-11 was routed, a make target found a constraint
-  file newer than the top's early stages (the scan path's tx_clk bound made
-  conditional on the stitched chains) and rebuilt them up to global route
-  before it was stopped; runs/top-11.rst says what that leaves.
 - The kit's extra DRC rules were not run on either level.
 - The restart acceptance run's 50,000-cycle bound is met by seed 1, which
   sign-off runs, at 48,785 cycles; one of six other seeds took 50,385.
