@@ -2,7 +2,7 @@
 
 FLOW_CORES ?= 8
 FLOW_STAMP = flow/lib/stamp.sh
-FLOW_TCL = flow/lib/kit.mk flow/lib/rc.tcl flow/lib/common.tcl flow/lib/tracks.tcl flow/lib/fastroute.tcl \
+FLOW_TCL = flow/lib/kit.mk flow/lib/cut_resistance.tcl flow/lib/rc.tcl flow/lib/common.tcl flow/lib/tracks.tcl flow/lib/fastroute.tcl \
   flow/lib/rows.tcl flow/lib/connect.tcl flow/lib/place_repair.tcl flow/lib/scan_stitch.tcl
 FLOW_CHECKS = flow/lib/load.tcl flow/lib/checks.tcl flow/lib/report.tcl flow/lib/image.tcl
 
@@ -75,7 +75,7 @@ endef
 define flow_extract
 .PHONY: $(1)-extract
 $(1)-extract: $(1)-final
-	@$(FLOW_STAMP) build/$(1)/stamps/extract build/$(1)/stamps/final flow/lib/extract.tcl -- bash -c '\
+	@$(FLOW_STAMP) build/$(1)/stamps/extract build/$(1)/stamps/final flow/lib/extract.tcl flow/lib/cut_resistance.tcl -- bash -c '\
 	  mkdir -p $(CURDIR)/build/$(1)/extracted && \
 	  $(call flow_run,$(1),extract.tcl,6_8_extract,FLOW_DB=$(CURDIR)/build/$(1)/final.odb FLOW_EXTRACTED=$(CURDIR)/build/$(1)/extracted)'
 endef

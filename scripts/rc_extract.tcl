@@ -15,20 +15,8 @@ set rules [expr {[info exists ::env(PDK_ROOT)] ? $::env(PDK_ROOT) : "/opt/pdk"}]
 read_db $::env(RC_DB)
 
 # cut resistance of the technology LEF, which the flow's stages overwrite
-set lef [open $flow_home/platforms/ihp-sg13g2/lef/sg13g2_tech.lef]
-set layer ""
-set cut 0
-while {[gets $lef line] >= 0} {
-  set line [string trim $line]
-  if {[regexp {^LAYER\s+(\S+)} $line -> layer]} {
-    set cut 0
-  } elseif {[regexp {^TYPE\s+CUT} $line]} {
-    set cut 1
-  } elseif {$layer ne "" && $cut && [regexp {^RESISTANCE\s+([0-9.eE+-]+)} $line -> ohms]} {
-    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-  }
-}
-close $lef
+source [file dirname [file normalize [info script]]]/../flow/lib/cut_resistance.tcl
+set_cut_resistance [tech_cut_resistance $flow_home/platforms/ihp-sg13g2/lef/sg13g2_tech.lef]
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rules

@@ -1,4 +1,5 @@
 source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(FLOW_LIB_DIR)/cut_resistance.tcl
 set start [clock seconds]
 set results $::env(RESULTS_DIR)
 
@@ -9,35 +10,10 @@ set results $::env(RESULTS_DIR)
 # database. Both are done here too, so that the repair sees sign-off's slack.
 proc read_signoff_parasitics {name} {
   # vias as the technology LEF
-  set tech [ord::get_db_tech]
-  set lef [open $::env(TECH_LEF)]
-  set layer ""
-  set cut_resistance {}
-  while {[gets $lef line] >= 0} {
-    set line [string trim $line]
-    if {[regexp {^LAYER\s+(\S+)} $line -> layer]} {
-      set cut 0
-    } elseif {[regexp {^TYPE\s+CUT} $line]} {
-      set cut 1
-    } elseif {$layer ne "" && $cut && [regexp {^RESISTANCE\s+([0-9.eE+-]+)} $line -> ohms]} {
-      dict set cut_resistance $layer $ohms
-    } elseif {[regexp {^END\s+(\S+)} $line -> ended] && $ended eq $layer} {
-      set layer ""
-    }
-  }
-  close $lef
-
-  set held {}
-  dict for {layer ohms} $cut_resistance {
-    set tech_layer [$tech findLayer $layer]
-    dict set held $layer [$tech_layer getResistance]
-    $tech_layer setResistance $ohms
-  }
+  set held [set_cut_resistance [tech_cut_resistance $::env(TECH_LEF)]]
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-  dict for {layer ohms} $held {
-    [$tech findLayer $layer] setResistance $ohms
-  }
+  set_cut_resistance $held
 
   # parasitics out of the database
   set nominal $::env(OBJECTS_DIR)/5_4_eco_$name.spef

@@ -29,23 +29,8 @@ write_def $output_dir/$name.def
 # fast one.
 
 # vias as the technology lef
-set tech [ord::get_db_tech]
-set lef [open $::env(TECH_LEF)]
-set layer ""
-set cut 0
-while {[gets $lef line] >= 0} {
-  set line [string trim $line]
-  if {[regexp {^LAYER\s+(\S+)} $line -> layer]} {
-    set cut 0
-  } elseif {[regexp {^TYPE\s+CUT} $line]} {
-    set cut 1
-  } elseif {$layer ne "" && $cut && [regexp {^RESISTANCE\s+([0-9.eE+-]+)} $line -> ohms]} {
-    [$tech findLayer $layer] setResistance $ohms
-  } elseif {[regexp {^END\s+(\S+)} $line -> ended] && $ended eq $layer} {
-    set layer ""
-  }
-}
-close $lef
+source $::env(FLOW_LIB_DIR)/cut_resistance.tcl
+set_cut_resistance [tech_cut_resistance $::env(TECH_LEF)]
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
