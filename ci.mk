@@ -77,7 +77,8 @@ ci-floorplan: ci-gpl ci-top-synth
 	  [ $$port -eq 0 ] && [ $$top -eq 0 ])
 
 # the check must fail on a partition with a turned memory, a misplaced pin,
-# signals up to TopMetal2 and one scan chain, and name each of them
+# signals up to TopMetal2, one scan chain and an untied spare, and name each
+# of them
 ci-floorplan-bad: ci-gpl
 	$(call ci_step,floorplan-bad,\
 	  FLOORPLAN_GOOD=$(CI_PORT_PLACED) FLOORPLAN_BAD=$(CI_OUT)/floorplan_bad.odb \
@@ -90,4 +91,5 @@ ci-floorplan-bad: ci-gpl
 	  grep -q "^FAIL floorplan.egr_port.macros.*is R0. not MX" $(CI_OUT)/floorplan_bad.txt && \
 	  grep -q "^FAIL floorplan.egr_port.pins.*gmii_txd.0. is off the north edge" $(CI_OUT)/floorplan_bad.txt && \
 	  grep -q "^FAIL floorplan.egr_port.layers.*TopMetal2" $(CI_OUT)/floorplan_bad.txt && \
-	  grep -q "^FAIL floorplan.egr_port.scan_setting" $(CI_OUT)/floorplan_bad.txt)
+	  grep -q "^FAIL floorplan.egr_port.scan_setting" $(CI_OUT)/floorplan_bad.txt && \
+	  grep -q "^FAIL floorplan.egr_port.spares.*spare_regs_nand2_0/A is not tied" $(CI_OUT)/floorplan_bad.txt)

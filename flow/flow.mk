@@ -112,7 +112,7 @@ $(eval $(call flow_stage,egr_port,synth,,$(PORT_CONFIG) $(PORT_RTL) $(call flow_
   do-yosys-canonicalize do-yosys do-1_synth,1_2_yosys.v,synth.v))
 $(eval $(call flow_stage,egr_port,floorplan,synth,$(PORT_CONFIG) $(addprefix flow/egr_port/,floorplan.tcl pins.tcl macros.tcl pdn.tcl),\
   do-floorplan,2_floorplan.odb,floorplan.odb))
-$(eval $(call flow_stage,egr_port,global-place,floorplan,$(PORT_CONFIG),\
+$(eval $(call flow_stage,egr_port,global-place,floorplan,$(PORT_CONFIG) flow/egr_port/global_place.tcl flow/lib/spares.tcl,\
   do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,3_3_place_gp.odb,global_place.odb))
 $(eval $(call flow_stage,egr_port,detail-place,global-place,$(PORT_CONFIG),\
   do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,3_place.odb,placed.odb))
@@ -184,7 +184,7 @@ $(eval $(call flow_stage,egr_top,synth,,$(TOP_CONFIG) $(TOP_RTL) $(call flow_sdc
   do-yosys-canonicalize do-yosys do-1_synth,1_2_yosys.v,synth.v))
 $(eval $(call flow_stage,egr_top,floorplan,synth,$(TOP_CONFIG) $(addprefix flow/egr_top/,setup.tcl floorplan.tcl pins.tcl macros.tcl pdn.tcl),\
   do-floorplan,2_floorplan.odb,floorplan.odb))
-$(eval $(call flow_stage,egr_top,global-place,floorplan,$(TOP_CONFIG) flow/egr_top/global_place.tcl,\
+$(eval $(call flow_stage,egr_top,global-place,floorplan,$(TOP_CONFIG) flow/egr_top/global_place.tcl flow/lib/spares.tcl,\
   do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,3_3_place_gp.odb,global_place.odb))
 $(eval $(call flow_stage,egr_top,detail-place,global-place,$(TOP_CONFIG),\
   do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,3_place.odb,placed.odb))

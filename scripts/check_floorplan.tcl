@@ -142,13 +142,79 @@ proc trace_chains {block count} {
   list $lengths $on_chain $broken
 }
 
-# flip-flops, not clock gates or lockup latches
+# the kit's LEF gives its tie cells the plain CORE class
+proc tie_master {master} {
+  expr {[$master getType] in {CORE_TIEHIGH CORE_TIELOW} || [string match sg13g2_tie* [$master getName]]}
+}
+
+# a net driven by a tie cell
+proc tied_net {net} {
+  if {$net eq "NULL"} { return 0 }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [tie_master [[$iterm getInst] getMaster]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# a spare flip-flop has its clock tied
+proc spare_flop {inst} {
+  set clock [$inst findITerm CLK]
+  expr {$clock ne "NULL" && [tied_net [$clock getNet]]}
+}
+
+# flip-flops in use, not spares, clock gates or lockup latches
 proc flop_count {block} {
   set count 0
   foreach inst [$block getInsts] {
-    if {[string match sg13g2_*df* [[$inst getMaster] getName]]} { incr count }
+    if {[string match sg13g2_*df* [[$inst getMaster] getName]] && ![spare_flop $inst]} { incr count }
   }
   return $count
+}
+
+# spare clusters: the clusters that the flow's settings name, each with its
+# cells, every input tied, every output open, and all but the flip-flops
+# dont_touch, at 1 to 2% of the level's cells
+proc check_spares {block} {
+  set expected [dict keys [setting SPARE_CLUSTERS]]
+  set clusters [dict create]
+  set faults {}
+  set cells 0
+  set spares 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] in {CORE CORE_TIEHIGH CORE_TIELOW}} { incr cells }
+    if {![regexp {^spare_([a-z0-9]+)_(\S+)$} [$inst getName] -> cluster part]} continue
+    incr spares
+    dict incr clusters $cluster
+    if {[tie_master $master]} continue
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+      if {[$iterm isInputSignal] && ![tied_net [$iterm getNet]]} {
+        lappend faults "[$inst getName]/[[$iterm getMTerm] getName] is not tied"
+      }
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} {
+        lappend faults "[$inst getName]/[[$iterm getMTerm] getName] drives a load"
+      }
+    }
+    if {![$master isSequential] && ![$inst isDoNotTouch]} {
+      lappend faults "[$inst getName] is not dont_touch"
+    }
+  }
+  foreach name $expected {
+    if {![dict exists $clusters $name]} { lappend faults "no cluster $name" }
+  }
+  dict for {name count} $clusters {
+    if {$name ni $expected} { lappend faults "cluster $name is not in the settings" }
+  }
+  set share [expr {$cells ? 100.0 * $spares / $cells : 0.0}]
+  if {![within $share 1.0 2.0]} {
+    lappend faults [format "%.2f%% of the cells, not 1 to 2%%" $share]
+  }
+  result spares [expr {$faults eq {}}] \
+    [format "%d clusters, %d cells of %d (%.2f%%)" [dict size $clusters] $spares $cells $share] \
+    [join [lrange $faults 0 4] {, }]
 }
 
 proc scan_flop_count {block} {
@@ -349,6 +415,7 @@ proc check_port {} {
     result scan_setting 1 "SCAN_CHAINS $chains"
   }
   check_scan $block 2
+  check_spares $block
 }
 
 # top: settings, and the synthesized netlist or the placed database
@@ -621,6 +688,7 @@ proc check_top_scan {block} {
     result scan_chains 1 $figure
   }
   puts "chains: [join $lengths {, }]"
+  check_spares $block
 }
 
 if {$level eq "egr_port"} {

@@ -45,8 +45,11 @@ export SCAN_CHAINS = 2
 export GRT_ADJUSTMENTS = Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15
 
 # placement
-# the chains are stitched by location once the cells have their places
-export POST_GLOBAL_PLACE_TCL = $(FLOW_LIB)/scan_stitch.tcl
+# the chains are stitched by location once the cells have their places, and
+# the spare clusters then go to the units where a change is likeliest
+export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/global_place.tcl
+export SPARE_CLUSTERS = regs u_regs/* intake u_intake/* scheduler u_scheduler/* queues u_queues/* \
+  fetch u_fetch/* transmit u_transmit/* verify u_verify/* tx u_tx_fifo/*
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1

@@ -64,6 +64,8 @@ export GRT_ADJUSTMENTS = Metal2 0.50 Metal3 0.20 Metal4 0.15 Metal5 0.10 TopMeta
 # placement
 export PLACE_DENSITY = 0.50
 export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/global_place.tcl
+export SPARE_CLUSTERS = regs u_top_regs/* access u_apb_bridge/* dispatch u_desc_dispatch/* \
+  stats0 u_stats_engine0/* stats1 u_stats_engine1/* arbiter u_pb_arbiter/*
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 

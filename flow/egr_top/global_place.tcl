@@ -11,3 +11,7 @@ foreach group [$block getGroups] {
 foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
+
+# spare cells, off the chains
+source $::env(FLOW_LIB_DIR)/spares.tcl
+spares::insert $::env(SPARE_CLUSTERS)

@@ -6,11 +6,13 @@ set failures {}
 
 # endpoints, clocks and loops
 # the scan inputs of the flip-flops stay open until the chains are stitched,
-# so they are counted apart from the other unconstrained endpoints
+# and a spare flip-flop's clock is tied, so both are counted apart from the
+# other unconstrained endpoints and unclocked pins
 sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
 set setup_report [sta::redirect_string_end]
 set open_scan 0
+set tied_clocks 0
 set findings {}
 foreach line [split $setup_report "\n"] {
   set line [string trim $line]
@@ -20,9 +22,14 @@ foreach line [split $setup_report "\n"] {
     incr open_scan
     continue
   }
+  if {$pin ne "NULL" && $pin ne "" && [file tail $line] eq "CLK" && [sta::pin_sim_logic_value $pin] in {0 1}} {
+    incr tied_clocks
+    continue
+  }
   lappend findings $line
 }
 puts "unstitched scan inputs: $open_scan"
+puts "flip-flops with a tied clock (spares): $tied_clocks"
 if {$findings ne {}} {
   puts [join [lrange $findings 0 40] "\n"]
   lappend failures "check_setup: [llength $findings] lines of unconstrained or unclocked logic"

@@ -1,5 +1,6 @@
 # A deliberately bad partition for the floorplan check: the fragment buffer
-# turned to face south, and gmii_txd[0] moved to the west end of the south edge.
+# turned to face south, gmii_txd[0] moved to the west end of the south edge,
+# and one spare gate's input cut from its tie cell.
 read_db $::env(FLOORPLAN_GOOD)
 set block [ord::get_db_block]
 
@@ -20,5 +21,13 @@ set dbu [$block getDbUnitsPerMicron]
 odb::dbBox_create $bpin [[[ord::get_db] getTech] findLayer Metal2] \
   [expr {10 * $dbu}] 0 [expr {round(10.3 * $dbu)}] [expr {round(0.9 * $dbu)}]
 $bpin setPlacementStatus PLACED
+
+set spare [$block findInst spare_regs_nand2_0]
+if {$spare eq "NULL"} {
+  error "no spare_regs_nand2_0 to break"
+}
+$spare setDoNotTouch 0
+[[$spare findITerm A] getNet] setDoNotTouch 0
+[$spare findITerm A] disconnect
 
 write_db $::env(FLOORPLAN_BAD)
