@@ -241,6 +241,94 @@ proc special_layers {block} {
   return $layers
 }
 
+# supply straps of a net on a layer: shapes longer than half the core
+proc strap_boxes {block net layer} {
+  set core [box_microns [$block getCoreArea]]
+  set half [expr {min([lindex $core 2] - [lindex $core 0], [lindex $core 3] - [lindex $core 1]) / 2.0}]
+  set boxes {}
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [[$wire getTechLayer] getName] ne $layer} continue
+      set box [box_microns $wire]
+      lassign $box left bottom right top
+      if {max($right - $left, $top - $bottom) > $half} { lappend boxes $box }
+    }
+  }
+  return $boxes
+}
+
+# the partition's mesh: Metal5 straps across the core along rows and
+# TopMetal1 straps up it, each net at most 40 um apart, and the share of
+# Metal5 tracks that the straps take
+proc check_grid {block} {
+  set tech [[ord::get_db] getTech]
+  lassign [box_microns [$block getCoreArea]] core_left core_bottom core_right core_top
+  set faults {}
+  set counts {}
+  set widest 0.0
+  set m5_boxes {}
+  foreach layer {Metal5 TopMetal1} axis {y x} {
+    foreach net {VDD VSS} {
+      set boxes [strap_boxes $block $net $layer]
+      lappend counts "$layer $net [llength $boxes]"
+      if {$boxes eq {}} {
+        lappend faults "no $layer straps of $net"
+        continue
+      }
+      if {$layer eq "Metal5"} { lappend m5_boxes {*}$boxes }
+      set centres {}
+      foreach box $boxes {
+        lassign $box left bottom right top
+        if {$axis eq "y"} {
+          lappend centres [expr {($bottom + $top) / 2.0}]
+          if {$right - $left < 0.95 * ($core_right - $core_left)} {
+            lappend faults [format "a %s %s strap at y %.2f spans %.1f um" $layer $net [expr {($bottom + $top) / 2.0}] [expr {$right - $left}]]
+          }
+        } else {
+          lappend centres [expr {($left + $right) / 2.0}]
+        }
+      }
+      set centres [lsort -real $centres]
+      set low [expr {$axis eq "y" ? $core_bottom : $core_left}]
+      set high [expr {$axis eq "y" ? $core_top : $core_right}]
+      set previous $low
+      set gap 0.0
+      foreach centre [concat $centres $high] {
+        set gap [expr {max($gap, $centre - $previous)}]
+        set previous $centre
+      }
+      set widest [expr {max($widest, $gap)}]
+      if {$gap > 40.0} {
+        lappend faults [format "%s %s straps leave %.1f um" $layer $net $gap]
+      }
+    }
+  }
+
+  # tracks under the straps, with the wide-metal spacing and half a wire
+  set layer [$tech findLayer Metal5]
+  set grid [$block findTrackGrid $layer]
+  set tracks {}
+  foreach y [$grid getGridY] {
+    lappend tracks [microns $y]
+  }
+  set blocked 0
+  foreach y $tracks {
+    foreach box $m5_boxes {
+      lassign $box left bottom right top
+      set spacing [microns [$layer getSpacing [expr {round(($top - $bottom) * 1000)}] [expr {round(($right - $left) * 1000)}]]]
+      set reach [expr {$spacing + [microns [$layer getWidth]] / 2.0}]
+      if {$y > $bottom - $reach && $y < $top + $reach} {
+        incr blocked
+        break
+      }
+    }
+  }
+  set share [expr {[llength $tracks] ? 100.0 * $blocked / [llength $tracks] : 100.0}]
+  result grid [expr {$faults eq {}}] \
+    [format "%s, widest gap %.1f um, %d of %d Metal5 tracks under straps (%.1f%%)" \
+      [join $counts {, }] $widest $blocked [llength $tracks] $share] [join [lrange $faults 0 4] {, }]
+}
+
 proc routing_level {tech name} {
   [$tech findLayer $name] getRoutingLevel
 }
@@ -406,6 +494,7 @@ proc check_port {} {
     if {[lsearch -exact $layers $layer] < 0} { lappend faults "no supply straps on $layer" }
   }
   result layers [expr {$faults eq {}}] "signals to $top_layer, supplies on [join $layers /]" [join $faults {, }]
+  check_grid $block
 
   # scan: two chains, each from scan_in[k] to scan_out[k], holding every flop
   set chains [setting SCAN_CHAINS]

@@ -15,6 +15,8 @@ set cells 0
 set flops 0
 set scan_flops 0
 set buffers 0
+set spares 0
+set spare_area 0.0
 set cell_area 0.0
 set macro_area 0.0
 set partition_area 0.0
@@ -35,6 +37,12 @@ foreach inst [$block getInsts] {
   if {[string match sg13g2_fill* $name] || [string match sg13g2_decap* $name]} continue
   incr cells
   set cell_area [expr {$cell_area + $area}]
+  # spare cells count as cells, and again on their own
+  if {[string match spare_* [$inst getName]]} {
+    incr spares
+    set spare_area [expr {$spare_area + $area}]
+    continue
+  }
   if {[string match sg13g2_sdf* $name]} { incr scan_flops }
   if {[string match sg13g2_df* $name] || [string match sg13g2_sdf* $name]} { incr flops }
   if {[string match sg13g2_buf* $name] || [string match sg13g2_inv* $name]} { incr buffers }
@@ -45,6 +53,8 @@ puts [format "FIGURE cells %d" $cells]
 puts [format "FIGURE flops %d" $flops]
 puts [format "FIGURE scan_flops %d" $scan_flops]
 puts [format "FIGURE buffers_and_inverters %d" $buffers]
+puts [format "FIGURE spare_cells %d" $spares]
+puts [format "FIGURE spare_area_um2 %.0f" $spare_area]
 puts [format "FIGURE cell_area_um2 %.0f" $cell_area]
 puts [format "FIGURE macro_area_um2 %.0f" $macro_area]
 puts [format "FIGURE partition_area_um2 %.0f" $partition_area]

@@ -1,6 +1,7 @@
 # A deliberately bad partition for the floorplan check: the fragment buffer
 # turned to face south, gmii_txd[0] moved to the west end of the south edge,
-# and one spare gate's input cut from its tie cell.
+# the Metal5 straps of VDD taken out, and one spare gate's input cut from its
+# tie cell.
 read_db $::env(FLOORPLAN_GOOD)
 set block [ord::get_db_block]
 
@@ -21,6 +22,14 @@ set dbu [$block getDbUnitsPerMicron]
 odb::dbBox_create $bpin [[[ord::get_db] getTech] findLayer Metal2] \
   [expr {10 * $dbu}] 0 [expr {round(10.3 * $dbu)}] [expr {round(0.9 * $dbu)}]
 $bpin setPlacementStatus PLACED
+
+foreach swire [[$block findNet VDD] getSWires] {
+  foreach wire [$swire getWires] {
+    if {![$wire isVia] && [[$wire getTechLayer] getName] eq "Metal5" && [$wire getDX] > 500 * $dbu} {
+      odb::dbSBox_destroy $wire
+    }
+  }
+}
 
 set spare [$block findInst spare_regs_nand2_0]
 if {$spare eq "NULL"} {
