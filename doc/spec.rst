@@ -503,13 +503,173 @@ egr_port and egr_top, and measures them again after routing. The top's
 synthesized netlist, before the repairs' buffers, fills 28.5% of its own
 regions, which the check judges within 4 points where no placement exists.
 
-Each partition routes on Metal1 to Metal5. Its grid is Metal5 straps, which
-also cross the SRAMs' Metal4 supply pins, and TopMetal1 straps, which are its
-supply pins. The top routes up to TopMetal1 in the strips and channels and
-carries power on TopMetal2 across the die. The 3% IR-drop limit is shared as
-1.5% at each level, because the drops of the two levels add. The supply is
-fed where the chip's TopMetal2 grid joins the block at its west and east
-edges.
+Each partition routes its signals on Metal1 to Metal5, and the top routes up
+to TopMetal1 in the strips and channels and carries power on TopMetal2
+across the die. The 3% IR-drop limit is shared as 1.5% at each level,
+because the drops of the two levels add. The supply is fed where the chip's
+TopMetal2 grid joins the block at its west and east edges.
+
+Supply grid
+~~~~~~~~~~~
+
+A partition's grid is a mesh of Metal5 straps along the rows and TopMetal1
+straps up the column over the whole core, the memories included. The
+TopMetal1 straps are the partition's supply pins, which the top joins from
+its TopMetal2 straps.
+
+.. list-table:: Partition grid
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width
+     - Pitch of each net
+     - First strap
+     - Joined to
+   * - Metal1 rails
+     - horizontal
+     - 0.44 um
+     - 7.56 um
+     - every row boundary
+     - the cells
+   * - Metal5
+     - horizontal
+     - 1.60 um
+     - 37.80 um
+     - VSS 9.45 um above the core's south edge, VDD 18.90 um above it
+     - TopMetal1, the memories' Metal4 rails
+   * - TopMetal1
+     - vertical
+     - 2.20 um
+     - 37.80 um
+     - VSS 9.00 um east of the core's west edge, VDD 18.90 um east of it
+     - Metal1 rails by via stacks, Metal5, the top's TopMetal2
+
+Each Metal5 strap runs along the middle of a row. The rails' via stacks
+under each TopMetal1 strap then pass beside it, so the rails reach the
+Metal5 straps through TopMetal1. A strap laid on a rail would cut that
+rail's stacks. The memories' Metal4 rails meet a Metal5 strap of each net
+every 37.8 um.
+
+The width follows from the current and the pitch from the tracks. A
+partition draws 20.06 mW at typical activity (sign-off, run port-10), 16.7 mA
+at 1.2 V, over 0.84 mm2. One Metal5 strap carries the lateral current of its
+37.8 by 37.8 um mesh cell, about 0.03 mA, against the 3.2 mA that the
+layer's DC limit of 2 mA/um allows at 1.6 um, so the width is set by the via
+arrays at the TopMetal1 crossings (two cuts) rather than by current. The
+pitch is that of TopMetal1, so that the mesh is square. With its 0.24 um
+wide-metal spacing each strap covers six of the 0.42 um Metal5 tracks, so
+the 43 straps take 258 of the 1,952 tracks, 13.2% (floorplan check, run
+port-11). Where the partition is most crowded, in the east column under the
+pin field, the global route of port-10 used at most 29% of the Metal5
+tracks in any 100 um square, so the straps leave more than half of them
+free there. The global route of port-11 has no overflow, with Metal5 at
+11.5% of its capacity.
+
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry clusters of spare cells, so that a change after tape-out
+can be made in metal and vias alone. Each cluster holds the cells below, and
+its tie cells: one sg13g2_tielo for each eight inputs held low and one
+sg13g2_tiehi. Every input is tied, every output is open, and the cells are
+placed on no scan chain. All but the flip-flops are dont_touch, with their
+tie nets, so that no repair resizes, buffers or removes them. The
+flip-flops are left free, because the clock tree builder stops on a
+dont_touch flip-flop, and with a tied clock no repair sees them.
+
+.. list-table:: Cluster contents
+   :header-rows: 1
+
+   * - Cell
+     - Kind
+     - Count
+     - Inputs
+   * - sg13g2_sdfbbp_1
+     - dff
+     - 2
+     - CLK, D, SCD, SCE and RESET_B low, SET_B high (held in reset)
+   * - sg13g2_nand2_1
+     - nand2
+     - 4
+     - low
+   * - sg13g2_nor2_1
+     - nor2
+     - 4
+     - low
+   * - sg13g2_inv_1
+     - inv
+     - 4
+     - low
+   * - sg13g2_mux2_1
+     - mux2
+     - 2
+     - low
+   * - sg13g2_a21o_1
+     - ao21
+     - 2
+     - low
+   * - sg13g2_buf_2
+     - buf
+     - 2
+     - low
+   * - sg13g2_tielo, sg13g2_tiehi
+     - tielo, tiehi
+     - 6, 1
+     - 
+
+The scan flip-flop with set and reset serves either kind of register. A
+cluster is placed at the centre of the cells of the unit that it serves, once
+global placement has placed them, and detailed placement legalizes it there.
+The clusters are named in the flow's settings (``SPARE_CLUSTERS``), and their
+places are given by the flow's log (FLW-0964) and in the run records.
+
+.. list-table:: Clusters
+   :header-rows: 1
+
+   * - Level
+     - Cluster
+     - Unit
+   * - egr_port
+     - regs, intake
+     - register block, descriptor intake
+   * - egr_port
+     - scheduler, queues, fetch
+     - scheduler, queue control and fetch in the logic band
+   * - egr_port
+     - transmit, verify
+     - transmitter, verify state machine
+   * - egr_port
+     - tx
+     - tx FIFO read side in the tx corner
+   * - egr_top
+     - regs, access, dispatch
+     - top registers, APB bridge, descriptor dispatch at the centre
+   * - egr_top
+     - stats0, stats1
+     - each statistics engine
+   * - egr_top
+     - arbiter
+     - packet-buffer arbiter
+
+Eight clusters of 27 cells give a partition 216 spare cells and six give the
+top 162, between 1% and 2% of each level's cells. The floorplan check counts
+them, checks each cluster, input and output, and counts them as cells in the
+utilization.
+
+Every spare is named ``spare_CLUSTER_KIND_N`` and its tie cells
+``spare_CLUSTER_tielo_N`` and ``spare_CLUSTER_tiehi_0``. A metal-only change
+finds the free spares nearest a point in an openroad session on the routed
+database::
+
+    source flow/lib/spares.tcl
+    spares::nearest 640.0 450.0 nand2
+
+which lists the spares of that kind whose outputs drive nothing, nearest
+first, with their masters and places (``get_cells spare_*`` in a timing
+session lists them all). The change then clears dont_touch on the chosen cell
+and on the tie net of each input that it takes, moves those inputs from the
+tie net to the new nets, and routes only the nets that it touched.
 
 core_clk enters at the centre of the south edge and runs east and west along
 the south strip as a balanced trunk to each partition's clock pin and to the

@@ -29,6 +29,7 @@ set sinks [all_registers -clock_pins]
 set macro_pins 0
 set unclocked {}
 set scan_only 0
+set tied 0
 array set arrivals {}
 foreach pin $sinks {
   set cell [get_property [get_cells -of_objects $pin] ref_name]
@@ -39,6 +40,11 @@ foreach pin $sinks {
   if {[llength $clocks] == 0 && $flat_mode eq "func" && $cell eq "sg13g2_dllrq_1"
       && [string match scan_lockup* [get_full_name [get_cells -of_objects $pin]]]} {
     incr scan_only
+    continue
+  }
+  # spare flip-flops have their clock tied low
+  if {[llength $clocks] == 0 && [sta::pin_sim_logic_value $pin] in {0 1}} {
+    incr tied
     continue
   }
   if {[llength $clocks] == 0} {
@@ -180,6 +186,9 @@ lappend lines "limit: insertion / skew. Rows marked report are figures without a
 if {$flat_mode eq "shift"} {
   lappend lines "In shift every clock mux selects scan_clk, so core_clk and tx_clk carry no edge."
   lappend lines "Their limits are judged in func only, and scan_clk's figures are reported, not judged."
+}
+if {$tied} {
+  lappend lines "$tied register clock pins are tied (spare flip-flops) and carry no clock."
 }
 if {$scan_only} {
   lappend lines "$scan_only lockup latches on scan_clk alone are judged in shift only."
