@@ -17,7 +17,8 @@ include ci.mk
 
 # sign-off
 # every level from its sources to GDS, then the sign-off command at each level
-# and the project's own checks on what both runs wrote; every step runs, and any
+# and the project's own checks on what both runs wrote, then the worst paths
+# and the interface tables for the run records; every step runs, and any
 # failure fails the target
 SIGNOFF_OUT = build/signoff
 # The runs stand on a line of their own, without $(MAKE), so that make -n
@@ -35,6 +36,9 @@ signoff: views
 	  CHECK_PORT_SIGNOFF=$(SIGNOFF_OUT)/egr_port CHECK_TOP_SIGNOFF=$(SIGNOFF_OUT)/egr_top || failed=1; \
 	$(MAKE) --no-print-directory floorplan-check floorplan-check-bad || failed=1; \
 	$(MAKE) --no-print-directory views-check views-check-bad VIEWS_SIGNOFF=$(SIGNOFF_OUT) || failed=1; \
+	$(MAKE) --no-print-directory worst-paths worst-paths-bad \
+	  CHECK_PORT_SIGNOFF=$(SIGNOFF_OUT)/egr_port CHECK_TOP_SIGNOFF=$(SIGNOFF_OUT)/egr_top || failed=1; \
+	$(MAKE) --no-print-directory interface-paths interface-paths-bad || failed=1; \
 	if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: the run failed at $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; failed=1; fi; \
 	exit $$failed
 

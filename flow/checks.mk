@@ -260,3 +260,37 @@ restart-bad:
 	  { echo "FAIL restart-bad: the unchanged RTL fails the restart run (log $(RESTART_CHECK)/good.log)"; exit 1; }
 	@grep '^restart' $(RESTART_CHECK)/good.log
 	@$(EXPECT_FAILURE) $(RESTART_CHECK)/bad.log "with no suspended frame" sh -c "$(call restart_run,$(RESTART_CHECK)/bad)"
+
+# worst setup and hold path of each level, mode and corner, excerpted from
+# sign-off's own timing reports as an .rst fragment for the run records
+RECORDS = build/records
+RECORDS_PORT_RUN ?=
+RECORDS_TOP_RUN ?=
+RECORDS_MODES = func shift
+RECORDS_CORNERS = slow typ fast
+WORST_PATHS = python3 scripts/timing_paths.py worst --modes $(RECORDS_MODES) --corners $(RECORDS_CORNERS)
+.PHONY: worst-paths worst-paths-bad
+worst-paths:
+	@failed=0; \
+	$(WORST_PATHS) --level egr_port --signoff $(CHECK_PORT_SIGNOFF) --run "$(RECORDS_PORT_RUN)" \
+	  --out $(RECORDS)/worst_paths_egr_port.rst || failed=1; \
+	$(WORST_PATHS) --level egr_top --signoff $(CHECK_TOP_SIGNOFF) --run "$(RECORDS_TOP_RUN)" \
+	  --out $(RECORDS)/worst_paths_egr_top.rst || failed=1; \
+	exit $$failed
+
+# the top's reports linked into a copy, then its func slow setup report cut
+# before its last slack line, and its shift fast folder taken away
+RECORDS_BAD = $(RECORDS)/bad
+worst-paths-bad:
+	@rm -rf $(RECORDS_BAD)/signoff && mkdir -p $(RECORDS_BAD)/signoff
+	@cp -rs $(abspath $(CHECK_TOP_SIGNOFF))/timing $(RECORDS_BAD)/signoff/timing
+	@ln -s $(abspath $(CHECK_TOP_SIGNOFF))/report.json $(RECORDS_BAD)/signoff/report.json
+	@report=$$(ls -d $(RECORDS_BAD)/signoff/timing/func/slow_*)/setup.rpt; \
+	  rm $$report && head -n -5 $(CHECK_TOP_SIGNOFF)/timing/func/slow_*/setup.rpt > $$report
+	@$(EXPECT_FAILURE) $(RECORDS_BAD)/worst_cut_report.log \
+	  "FAIL worst_paths egr_top func slow setup: .*no data required time or no slack" \
+	  $(WORST_PATHS) --level egr_top --signoff $(RECORDS_BAD)/signoff --out $(RECORDS_BAD)/worst_paths_cut.rst
+	@rm -rf $(RECORDS_BAD)/signoff/timing/shift/fast_*
+	@$(EXPECT_FAILURE) $(RECORDS_BAD)/worst_no_corner.log \
+	  "FAIL worst_paths egr_top shift fast setup: no single timing folder for shift fast" \
+	  $(WORST_PATHS) --level egr_top --signoff $(RECORDS_BAD)/signoff --out $(RECORDS_BAD)/worst_paths_corner.rst

@@ -128,3 +128,49 @@ views-check-bad:
 	@$(EXPECT_FAILURE) $(VIEWS_BAD)/cell_in_partition.log "FAIL views_place: placement is not legal" \
 	  env CHECK_HANDOFF=$(VIEWS_BAD)/place CHECK_SIGNOFF=$(VIEWS_SIGNOFF)/egr_top \
 	  openroad -no_init -no_splash -threads 1 -exit scripts/views_place.tcl
+
+# interfaces of each level on the hand-off views
+# For each interface, the worst path between its pins and the registers, the
+# logic on every pin's path, its budget from the constraints and its worst
+# setup and hold slack, one sta session a level, mode and corner (a few
+# seconds each), then one .rst fragment a level.
+INTERFACE_HANDOFF ?= $(HANDOFF)
+INTERFACE_MODES = func shift
+INTERFACE_CORNERS = slow fast
+INTERFACE_REPORTS = $(RECORDS)/interfaces
+INTERFACE_STA = sta -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/interface_paths.tcl
+INTERFACE_TABLE = python3 scripts/timing_paths.py interfaces --modes $(INTERFACE_MODES) --corners $(INTERFACE_CORNERS)
+.PHONY: interface-paths interface-paths-bad
+interface-paths:
+	@mkdir -p $(INTERFACE_REPORTS)
+	@start=$$(date +%s); failed=0; \
+	for level in $(HANDOFF_LEVELS); do for mode in $(INTERFACE_MODES); do for corner in $(INTERFACE_CORNERS); do \
+	  result=$(INTERFACE_REPORTS)/$$level.$$mode.$$corner; rm -f $$result.rpt; \
+	  CHECK_LEVEL=$$level CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_HANDOFF=$(INTERFACE_HANDOFF) \
+	    CHECK_REPORT=$$result.rpt $(INTERFACE_STA) > $$result.log 2>&1 || \
+	    { grep '^FAIL' $$result.log || echo "FAIL interface_paths $$level $$mode $$corner (log $$result.log)"; failed=1; }; \
+	done; done; done; \
+	$(INTERFACE_TABLE) --level egr_port --reports $(INTERFACE_REPORTS) --handoff $(INTERFACE_HANDOFF) \
+	  --run "$(RECORDS_PORT_RUN)" --out $(RECORDS)/interface_paths_egr_port.rst || failed=1; \
+	$(INTERFACE_TABLE) --level egr_top --reports $(INTERFACE_REPORTS) --handoff $(INTERFACE_HANDOFF) \
+	  --run "$(RECORDS_TOP_RUN)" --out $(RECORDS)/interface_paths_egr_top.rst || failed=1; \
+	echo "interface-paths: $$(( $$(date +%s) - start )) s, reports in $(INTERFACE_REPORTS)"; \
+	exit $$failed
+
+# views without the partition's parasitics, and a report of the partition
+# cut short
+interface-paths-bad:
+	@rm -rf $(RECORDS_BAD)/interfaces && mkdir -p $(RECORDS_BAD)/interfaces/handoff/egr_port $(RECORDS_BAD)/interfaces/whole
+	@for file in egr_port.v egr_port.func.slow.sdc; do \
+	  ln -s $(abspath $(INTERFACE_HANDOFF))/egr_port/$$file $(RECORDS_BAD)/interfaces/handoff/egr_port/$$file; done
+	@$(EXPECT_FAILURE) $(RECORDS_BAD)/interfaces_no_parasitics.log "FAIL interface_paths: parasitics is missing" \
+	  env CHECK_LEVEL=egr_port CHECK_HANDOFF=$(RECORDS_BAD)/interfaces/handoff \
+	  CHECK_REPORT=$(RECORDS_BAD)/interfaces/egr_port.func.slow.rpt $(INTERFACE_STA)
+	@CHECK_LEVEL=egr_port CHECK_MODE=func CHECK_CORNER=slow CHECK_HANDOFF=$(INTERFACE_HANDOFF) \
+	  CHECK_REPORT=$(RECORDS_BAD)/interfaces/whole/egr_port.func.slow.rpt $(INTERFACE_STA) \
+	  > $(RECORDS_BAD)/interfaces/whole/egr_port.func.slow.log 2>&1 || \
+	  { echo "FAIL interface-paths-bad: the whole views fail (log $(RECORDS_BAD)/interfaces/whole/egr_port.func.slow.log)"; exit 1; }
+	@head -n -20 $(RECORDS_BAD)/interfaces/whole/egr_port.func.slow.rpt > $(RECORDS_BAD)/interfaces/egr_port.func.slow.rpt
+	@$(EXPECT_FAILURE) $(RECORDS_BAD)/interfaces_cut_report.log "FAIL interface_paths egr_port func slow: .* is cut short" \
+	  python3 scripts/timing_paths.py interfaces --modes func --corners slow --level egr_port \
+	  --reports $(RECORDS_BAD)/interfaces --handoff $(INTERFACE_HANDOFF) --out $(RECORDS_BAD)/interface_paths_cut.rst
