@@ -119,9 +119,11 @@ at a pitch of 37.8 um, the first centred 24.40 um above the block's origin
 (run top-11), so that a whole strap of each net lies over the north strip.
 These straps are the block's supply pins, and they reach the west and east
 die edges, where the chip's TopMetal2 grid joins them. Inside the block, TopMetal1 straps tie the strips'
-cell rows to TopMetal2, and each partition's own grid (Metal5 and TopMetal1
-straps, with its TopMetal1 straps as its supply pins) is joined to TopMetal2
-by vias only.
+cell rows to TopMetal2. Each partition's own grid is a mesh of Metal5 straps
+1.6 um wide along its rows and TopMetal1 straps 2.2 um wide up its column,
+each net every 37.8 um, over the memories too (specification, Supply grid).
+Its TopMetal1 straps are its supply pins, and the top joins them to
+TopMetal2 by vias only.
 
 The requirement's 3% static IR drop per rail is shared as 1.5% for each level,
 because the drops of the two levels add. The figures are in the table of
@@ -562,6 +564,19 @@ on Metal5 and TopMetal1, and the top routes up to TopMetal1 in the strips and
 channels, with TopMetal2 reserved for the supply. The chip's own halo around
 the block is not constrained by the block, but the west and east supply
 joins must stay free for the chip's TopMetal2 straps.
+
+Spare cells
+-----------
+
+Both levels carry spare cells for a change in metal and vias alone: eight
+clusters in each partition and six at the top, 27 cells each, with
+flip-flops with set and reset, NAND2, NOR2, inverters, a 2-input mux, an
+AND-OR and buffers (specification, Spare cells). Their inputs are tied low or
+high through tie cells of the cluster, their outputs are open, they are on no
+scan chain, and they are part of every netlist and view of the hand-off. A
+spare flip-flop's clock is tied, so timing reports list it as unclocked.
+Spares inside a partition are reached only by a new route of that
+partition.
 
 Antenna diodes
 --------------

@@ -706,9 +706,13 @@ Timing budget
      - 1.03 ns (data) less about 0.3 ns clock to output, so about 0.75 ns of
        delay cells on a data input
    * - packet-buffer input to the first register
-     - 8.0 - 3.2 - 0.25 = 4.55 ns, register at the pins
+     - 8.0 - 3.2 - 0.25 = 4.55 ns; the read response and the request ready
+       pass logic before their first register (integration notes, Port
+       budgets)
    * - forwarding-engine input to the first register
-     - 8.0 - 4.4 - 0.25 = 3.35 ns, register at the pins
+     - 8.0 - 4.4 - 0.25 = 3.35 ns; the descriptors pass up to eight logic
+       levels of decode before their first register, hold, verify and
+       respond are registered at the pins
    * - APB input to the first register
      - 20.0 - 9.0 - 0.6 = 10.4 ns, register at the pins
    * - centre of the south strip to the farthest partition pin (1.4 mm)
