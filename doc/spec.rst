@@ -545,6 +545,12 @@ its TopMetal2 straps.
      - VSS 9.00 um east of the core's west edge, VDD 18.90 um east of it
      - Metal1 rails by via stacks, Metal5, the top's TopMetal2
 
+.. figure:: egr_port_grid.png
+
+   The partition's Metal5 (red) and TopMetal1 (cyan) straps in run port-11,
+   the queue memory at the north-west and the fragment buffer at the
+   south-west (``make doc-grid-picture``).
+
 Each Metal5 strap runs along the middle of a row. The rails' via stacks
 under each TopMetal1 strap then pass beside it, so the rails reach the
 Metal5 straps through TopMetal1. A strap laid on a rail would cut that
