@@ -47,13 +47,22 @@ $(eval $(call flow_stage,$(1),route,grt,$(2),do-5_2_route do-5_3_fillcell do-5_r
 # a timing and electrical repair on the routed database, read with
 # sign-off's parasitics, and a new detailed route; it always starts from the
 # flow's own routed database, so that a change to it is not applied twice
+# A level with flow/LEVEL/eco_rounds runs the round again on its own output,
+# up to that many times, while the last one ends with a setup or hold miss.
 .PHONY: $(1)-eco
 $(1)-eco: $(1)-route
-	@$(FLOW_STAMP) build/$(1)/stamps/eco build/$(1)/stamps/route $(2) flow/lib/eco.tcl -- \
+	@$(FLOW_STAMP) build/$(1)/stamps/eco build/$(1)/stamps/route $(2) flow/lib/eco.tcl $(wildcard flow/$(1)/eco_rounds) -- \
 	  bash -c 'cp build/$(1)/route.odb $(call flow_results,$(1))/5_route.odb && \
 	  $(call flow_run,$(1),eco.tcl,5_4_eco) && \
-	  cp $(call flow_results,$(1))/5_route.odb build/$(1)/eco.odb && \
-	  cp $(call flow_logs,$(1))/5_4_eco.log build/$(1)/eco.log'
+	  cp $(call flow_logs,$(1))/5_4_eco.log build/$(1)/eco.log && \
+	  last=$(call flow_logs,$(1))/5_4_eco.log; rounds=$$$$(cat flow/$(1)/eco_rounds 2>/dev/null || echo 1); round=1; \
+	  while [ $$$$round -lt $$$$rounds ] && ! { grep -qx "ECO after setup_violating_endpoints 0" $$$$last && \
+	      grep -qx "ECO after hold_violating_endpoints 0" $$$$last; }; do \
+	    round=$$$$((round + 1)); \
+	    $(call flow_run,$(1),eco.tcl,5_4_eco_$$$$round) || exit 1; \
+	    last=$(call flow_logs,$(1))/5_4_eco_$$$$round.log; cat $$$$last >> build/$(1)/eco.log; \
+	  done && \
+	  cp $(call flow_results,$(1))/5_route.odb build/$(1)/eco.odb'
 
 .PHONY: $(1)-final $(1)-gds
 $(1)-final: $(1)-eco
