@@ -260,3 +260,25 @@ restart-bad:
 	  { echo "FAIL restart-bad: the unchanged RTL fails the restart run (log $(RESTART_CHECK)/good.log)"; exit 1; }
 	@grep '^restart' $(RESTART_CHECK)/good.log
 	@$(EXPECT_FAILURE) $(RESTART_CHECK)/bad.log "with no suspended frame" sh -c "$(call restart_run,$(RESTART_CHECK)/bad)"
+
+# restart run at several seeds on one build of the RTL, a line each with the
+# cycles and the worst clock-valid to preamble time of each port
+RESTART_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16
+RESTART_SEEDS_OUT = $(CHECK_OUT)/restart_seeds
+
+.PHONY: restart-seeds
+restart-seeds:
+	@rm -rf $(RESTART_SEEDS_OUT) && mkdir -p $(RESTART_SEEDS_OUT)/rtl
+	cp rtl/*.sv $(RESTART_SEEDS_OUT)/rtl/
+	$(call restart_build,$(RESTART_SEEDS_OUT))
+	@failed=0; \
+	for seed in $(RESTART_SEEDS); do \
+	  log=$(RESTART_SEEDS_OUT)/seed$$seed.log; \
+	  $(RESTART_SEEDS_OUT)/obj/bench +test=restart +period_ns=8 +seed=$$seed > $$log 2>&1; \
+	  verdict=FAIL; tail -n 20 $$log | grep -qx 'BENCH PASS' && verdict=PASS; \
+	  [ $$verdict = PASS ] || failed=1; \
+	  echo "seed $$seed $$verdict: $$(grep -h '^restart run:' $$log || echo 'no cycle count'); worst ns by port:" \
+	    "$$(sed -n 's/.*worst clock-valid to preamble \([0-9.]*\) ns.*/\1/p' $$log | tr '\n' ' ')"; \
+	  [ $$verdict = PASS ] || grep -m3 '^BENCH FAIL' $$log; \
+	done; \
+	exit $$failed
