@@ -42,18 +42,171 @@ lane stops included), and when a port has fewer than 40 stops in a state, a
 restart with no frame waiting, a worst time over 2,000 ns, or the whole run
 over 50,000 core cycles. Two further bounds are the bench's own, not the
 specification's: at least 80 frames checked whole and 40 stops with a
-suspended frame on each port.
+suspended frame on each port. The seed is given as ``+seed=N`` (1 when it is
+absent) and drives the bench's own generator. The cycle count is core cycles
+from time 0 to the end of the final register checks.
 
-On the RTL (``signoff run signoff/egr_top.toml --only bench``, 21 of 21
-items, and the partition's configuration alike):
+Schedule
+--------
 
-.. code-block:: text
+Each port keeps five frames waiting. A frame that a stop may have dropped
+unseen counts toward the five, and at least two other frames always wait,
+so that every restart is timed. Once a port's last restart is timed its
+traffic ends and it drains while the other ports finish their stops.
 
-   restart port 0: stops 40 mid-mPacket, 40 mid-hold, 40 mid-verify, 0 other (25 with clock-valid kept high); 123 frames checked in 285 packets; 40 suspended frames, 361 lane discards counted (361 to 361 expected); worst clock-valid to preamble 798.4 ns over 120 restarts
-   restart port 1: stops 40 mid-mPacket, 40 mid-hold, 40 mid-verify, 0 other (32 with clock-valid kept high); 138 frames checked in 299 packets; 40 suspended frames, 367 lane discards counted (365 to 367 expected); worst clock-valid to preamble 798.7 ns over 120 restarts
-   restart port 2: stops 40 mid-mPacket, 40 mid-hold, 40 mid-verify, 0 other (32 with clock-valid kept high); 134 frames checked in 297 packets; 40 suspended frames, 362 lane discards counted (361 to 362 expected); worst clock-valid to preamble 796.9 ns over 120 restarts
-   restart port 3: stops 40 mid-mPacket, 40 mid-hold, 40 mid-verify, 0 other (26 with clock-valid kept high); 121 frames checked in 282 packets; 40 suspended frames, 366 lane discards counted (364 to 366 expected); worst clock-valid to preamble 798.3 ns over 120 restarts
-   restart run: 48785 cycles, 50000 allowed
+A temporary print of each stop's phases (not committed) gave these means
+over seeds 1 to 8 of the earlier schedule:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Core cycles
+   * - restart to the first mPacket, then 0 to 30 cycles into it
+     - 208 to 229
+   * - the same, then hold until the split and 0 to 40 cycles
+     - 282 to 300
+   * - restart to a stop in verification
+     - 51 to 63
+   * - clock stopped
+     - 31 to 33
+   * - clock-valid to the first SFD or SMD-S
+     - 104
+   * - bring-up before the first stop
+     - 510 to 535
+   * - final drain and wait
+     - 2,692 to 7,024
+   * - counter, interrupt and status reads at the end
+     - about 3,350
+
+So 120 stops take about 39,000 cycles a port and fit. A restart always
+begins with a verify mPacket, and the frame that follows it goes out as an
+ordinary frame because the respond comes after it has started, so an
+mPacket can be reached only after that frame. The drain was the part that
+varied. Frames marked as possibly dropped did not count as waiting, so the
+generator replaced each of them, and most of them were later sent from low
+classes. The backlog grew to about 28 frames on one port (seed 3), and its
+drain alone took 7,000 cycles.
+
+A shorter backlog showed a fault in the bench's own model of a lane stop.
+It took as handed over unseen only the frame that was first in priority
+order at the stop. The port had handed over a frame that was first when it
+was handed over and that a frame accepted later outranked, so the next frame
+of that class was reported as read out of order (seeds 23, 25 and 38 with
+the earlier schedule, seeds 3 and 5 with the shorter backlog). The bench now records, every
+cycle, the first frame of each stream in priority order. At a stop it takes
+as possibly dropped every frame that was first since the last frame of the
+stream started, and every frame accepted up to two cycles after the stop
+(at most two a stream) that becomes first before the port sees the stop.
+The discard counter is still checked against each frame resolved, so a frame
+the port loses without counting it still fails the run.
+
+Results
+-------
+
+``make restart-seeds`` (``flow/checks.mk``) builds the bench as
+``make restart-bad`` does and runs it at each seed in ``RESTART_SEEDS``, 1
+to 16 by default:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Result
+     - Cycles
+     - Worst clock-valid to preamble, ports 0 to 3 (ns)
+   * - 1
+     - pass
+     - 45,165
+     - 796.1, 797.7, 797.3, 793.1
+   * - 2
+     - pass
+     - 44,890
+     - 797.6, 798.3, 798.4, 798.4
+   * - 3
+     - pass
+     - 44,670
+     - 797.8, 798.5, 796.8, 798.2
+   * - 4
+     - pass
+     - 44,450
+     - 798.4, 798.8, 798.9, 798.0
+   * - 5
+     - pass
+     - 45,040
+     - 794.9, 800.0, 796.8, 797.3
+   * - 6
+     - pass
+     - 44,605
+     - 796.2, 796.3, 796.0, 798.8
+   * - 7
+     - pass
+     - 45,915
+     - 798.8, 794.7, 798.7, 798.5
+   * - 8
+     - pass
+     - 44,745
+     - 797.3, 798.3, 795.8, 798.2
+   * - 9
+     - pass
+     - 45,290
+     - 797.7, 798.2, 796.1, 796.4
+   * - 10
+     - pass
+     - 44,415
+     - 795.6, 798.6, 798.3, 795.8
+   * - 11
+     - pass
+     - 45,895
+     - 797.5, 799.9, 798.2, 794.1
+   * - 12
+     - pass
+     - 45,120
+     - 796.7, 800.0, 798.6, 797.9
+   * - 13
+     - pass
+     - 44,790
+     - 798.7, 794.5, 797.8, 798.5
+   * - 14
+     - pass
+     - 44,850
+     - 797.5, 798.6, 798.6, 798.0
+   * - 15
+     - pass
+     - 45,740
+     - 794.4, 796.6, 797.7, 798.3
+   * - 16
+     - pass
+     - 45,240
+     - 798.1, 797.6, 798.7, 798.4
+
+Seeds 1 to 48 all pass, at 43,620 to 48,655 cycles (median 45,120). The
+highest is seed 42, whose last port ended its stops at cycle 42,632. The
+worst time over all 48 seeds is 800.0 ns. Seed 1 at the RTL, before and
+after:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - cycles, seed 1
+     - 48,785
+     - 45,165
+   * - cycles, worst of seeds 1 to 8
+     - 50,385 (seed 3, failed)
+     - 45,915 (seed 7)
+   * - failed seeds
+     - 3 and 19 over the bound, 23, 25 and 38 on the model (of 1 to 8, 19, 23, 25, 38 run)
+     - none of 1 to 48
+   * - stops per port in each state
+     - 40
+     - 40
+
+The partition's bench group passed after the change
+(``signoff run signoff/egr_port.toml --only bench``, 17 of 17 items). The
+top's configuration was not run.
 
 The worst time, about 798 ns, is the verify mPacket that a restarted port
 sends first, with its gap, plus the restart itself.
@@ -62,15 +215,23 @@ sends first, with its gap, plus the restart itself.
 with ``mm_transmit`` keeping its suspended frame through a lane flush. The
 unchanged copy must pass, and the edited one failed as required::
 
-   BENCH FAIL t=13348.229ns cycle=1669 port 3: continuation of 173 bytes with no suspended frame
+   BENCH FAIL t=9693.087ns cycle=1212 port 2: continuation of 166 bytes with no suspended frame
 
-Its first restart after a hold split also missed the 2 us bound (2,996.1 ns).
+Its next restart on that port also missed the 2 us bound (2,989.0 ns).
 
 Open and weak points:
 
-- Only seed 1 is run by ``signoff``, at 48,785 cycles. Of six seeds tried
-  by hand, seed 3 took 50,385 cycles and failed the 50,000-cycle bound; the
-  others took 47,775 to 49,390.
+- ``signoff`` runs seed 1 alone. Other seeds are run by
+  ``make restart-seeds`` outside sign-off.
+- The margin is thin at some seeds: 1,345 cycles at seed 42. A stop can
+  take up to about 900 cycles to reach its state when no preemptable frame
+  waits or express frames cut the mPacket. Forcing a preemptable frame to
+  wait shortened the worst seed to 46,050 cycles but brought back the
+  out-of-order report at 3 of 48 seeds, so it was not kept, and the model of
+  frames handed over unseen may still miss a case.
+- That model is loose. Any frame that was first of its stream since the
+  stream's last start may vanish at a stop. Only the discard counter, not
+  each frame, holds the port to two frames a stream.
 - Every port runs with verification enabled, so no restart is timed with
   it off. Clock-valid falling while the clock keeps running is covered by
   ``+test=lane_restart`` alone.
