@@ -204,9 +204,9 @@ after:
      - 40
      - 40
 
-The partition's bench group passed after the change
-(``signoff run signoff/egr_port.toml --only bench``, 17 of 17 items). The
-top's configuration was not run.
+The bench group passed after the change at both levels
+(``signoff run signoff/egr_port.toml --only bench``, 17 of 17 items, and
+``signoff/egr_top.toml``, 21 of 21). Gatesim on the netlists was not run.
 
 The worst time, about 798 ns, is the verify mPacket that a restarted port
 sends first, with its gap, plus the restart itself.
