@@ -294,3 +294,25 @@ worst-paths-bad:
 	@$(EXPECT_FAILURE) $(RECORDS_BAD)/worst_no_corner.log \
 	  "FAIL worst_paths egr_top shift fast setup: no single timing folder for shift fast" \
 	  $(WORST_PATHS) --level egr_top --signoff $(RECORDS_BAD)/signoff --out $(RECORDS_BAD)/worst_paths_corner.rst
+
+# restart run at several seeds on one build of the RTL, a line each with the
+# cycles and the worst clock-valid to preamble time of each port
+RESTART_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16
+RESTART_SEEDS_OUT = $(CHECK_OUT)/restart_seeds
+
+.PHONY: restart-seeds
+restart-seeds:
+	@rm -rf $(RESTART_SEEDS_OUT) && mkdir -p $(RESTART_SEEDS_OUT)/rtl
+	cp rtl/*.sv $(RESTART_SEEDS_OUT)/rtl/
+	$(call restart_build,$(RESTART_SEEDS_OUT))
+	@failed=0; \
+	for seed in $(RESTART_SEEDS); do \
+	  log=$(RESTART_SEEDS_OUT)/seed$$seed.log; \
+	  $(RESTART_SEEDS_OUT)/obj/bench +test=restart +period_ns=8 +seed=$$seed > $$log 2>&1; \
+	  verdict=FAIL; tail -n 20 $$log | grep -qx 'BENCH PASS' && verdict=PASS; \
+	  [ $$verdict = PASS ] || failed=1; \
+	  echo "seed $$seed $$verdict: $$(grep -h '^restart run:' $$log || echo 'no cycle count'); worst ns by port:" \
+	    "$$(sed -n 's/.*worst clock-valid to preamble \([0-9.]*\) ns.*/\1/p' $$log | tr '\n' ' ')"; \
+	  [ $$verdict = PASS ] || grep -m3 '^BENCH FAIL' $$log; \
+	done; \
+	exit $$failed
