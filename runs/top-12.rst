@@ -71,3 +71,5 @@ the top's own regions at 33.1% at the start of placement.
 latches and the partitions' scan_clk pins unclocked, at placement), so the
 placed report of this level was not written. The cause was not found in
 this run, and it is listed open.
+
+.. include:: top-12-paths.inc
