@@ -64,10 +64,14 @@ $(1)-eco: $(1)-route
 	  done && \
 	  cp $(call flow_results,$(1))/5_route.odb build/$(1)/eco.odb'
 
-.PHONY: $(1)-final $(1)-gds
-$(1)-final: $(1)-eco
-	@$(FLOW_STAMP) build/$(1)/stamps/final build/$(1)/stamps/eco $(2) -- \
-	  bash -c '$(call flow_orfs,$(1),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report) && \
+.PHONY: $(1)-final $(1)-gds $(1)-fill-rules
+$(1)-fill-rules:
+	@mkdir -p build/$(1)
+	@python3 flow/lib/fill_rules.py $(FILL_SKIP_$(1)) < $(FLOW_HOME)/platforms/ihp-sg13g2/fill.json > build/$(1)/fill.json
+
+$(1)-final: $(1)-eco $(1)-fill-rules
+	@$(FLOW_STAMP) build/$(1)/stamps/final build/$(1)/stamps/eco $(2) build/$(1)/fill.json -- \
+	  bash -c '$(call flow_orfs,$(1),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report FILL_CONFIG=$(CURDIR)/build/$(1)/fill.json) && \
 	  cp $(call flow_results,$(1))/6_final.odb build/$(1)/final.odb && \
 	  cp $(call flow_results,$(1))/6_final.v build/$(1)/final.v && \
 	  for corner in slow typ fast; do cp $(call flow_results,$(1))/6_final.spef build/$(1)/final.$$$$corner.spef; done && \
@@ -75,7 +79,7 @@ $(1)-final: $(1)-eco
 
 $(1)-gds: $(1)-final
 	@$(FLOW_STAMP) build/$(1)/stamps/gds build/$(1)/stamps/final -- \
-	  bash -c '$(call flow_orfs,$(1),do-gds) && cp $(call flow_results,$(1))/6_final.gds build/$(1)/final.gds && \
+	  bash -c '$(call flow_orfs,$(1),do-gds FILL_CONFIG=$(CURDIR)/build/$(1)/fill.json) && cp $(call flow_results,$(1))/6_final.gds build/$(1)/final.gds && \
 	  $(call flow_image,$(1),final)'
 endef
 
@@ -114,6 +118,11 @@ endef
 flow: egr_port-gds egr_port-views egr_top-gds
 
 # partition
+# TopMetal2 over the partitions carries the top's supply straps, so the
+# partition leaves it unfilled; its own fill there stood within 3 um of
+# those straps (TM2Fil.c), which the top's sign-off does not see, since it
+# takes a signed-off partition's stream as judged
+FILL_SKIP_egr_port = TopMetal2
 PORT_RTL = $(filter-out rtl/egr_top.sv,$(sort $(wildcard rtl/*.sv)))
 PORT_CONFIG = flow/egr_port/config.mk constraints/egr_port.flow.sdc $(FLOW_TCL)
 
