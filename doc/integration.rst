@@ -561,7 +561,8 @@ The block's LEF obstructs every layer from Metal1 to TopMetal2 over the whole
 outline. The kit has no layer above TopMetal2, so no chip wire crosses
 the block. Inside, the partitions route on Metal1 to Metal5 with their grid
 on Metal5 and TopMetal1, and the top routes up to TopMetal1 in the strips and
-channels, with TopMetal2 reserved for the supply. The chip's own halo around
+channels, with TopMetal2 reserved for the supply. The partitions' metal fill
+stops at TopMetal1, and the top fills TopMetal2 around its own straps. The chip's own halo around
 the block is not constrained by the block, but the west and east supply
 joins must stay free for the chip's TopMetal2 straps.
 

@@ -557,6 +557,11 @@ Metal5 straps through TopMetal1. A strap laid on a rail would cut that
 rail's stacks. The memories' Metal4 rails meet a Metal5 strap of each net
 every 37.8 um.
 
+The partition's metal fill covers Metal1 to TopMetal1 only. TopMetal2 over
+the partitions carries the top's supply straps, and fill of the partition's
+own on it would stand within the 3 um that the kit's rules ask between fill
+and other TopMetal2 (TM2Fil.c).
+
 The width follows from the current and the pitch from the tracks. A
 partition draws 20.06 mW at typical activity (sign-off, run port-10), 16.7 mA
 at 1.2 V, over 0.84 mm2. One Metal5 strap carries the lateral current of its
