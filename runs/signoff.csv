@@ -19,17 +19,17 @@ egr_port,wire_length_um,834417
 egr_top,bench_cycles,33390
 egr_top,bench_desc_to_preamble_cycles,17
 egr_top,bench_line_busy_pct,99.99
-egr_top,cell_area_um2,215429
+egr_top,cell_area_um2,218652
 egr_top,core_area_um2,4.54457e+06
 egr_top,die_area_um2,4.59844e+06
 egr_top,die_aspect_ratio,3.99016
-egr_top,excepted_endpoints,273
+egr_top,excepted_endpoints,267
 egr_top,exceptions,20
-egr_top,hold_slack_ns,0.036256
+egr_top,hold_slack_ns,0.030701
 egr_top,max_delays_ns,14
 egr_top,period_ns,8
-egr_top,power_mw,101.01
-egr_top,setup_slack_ns,0.011641
+egr_top,power_mw,101.687
+egr_top,setup_slack_ns,0.137887
 egr_top,synth_cells,6536
-egr_top,timed_endpoints,10755
-egr_top,wire_length_um,1.49086e+06
+egr_top,timed_endpoints,10749
+egr_top,wire_length_um,1.49637e+06
