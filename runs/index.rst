@@ -305,6 +305,61 @@ and at the top over the core less the four partitions.
      - 0
      - 215,429
      - 35.8%
+   * - :doc:`port-11`
+     - egr_port
+     - 17,256
+     - GDS with ECO, SIGNOFF PASS
+     - +0.041
+     - 0
+     - +0.141
+     - 0
+     - 0
+     - 317,230
+     - 67.1%
+   * - :doc:`top-12`
+     - egr_top
+     - 12,095
+     - GDS with ECO, SIGNOFF FAIL (slack)
+     - -0.065
+     - -0.065
+     - +0.054
+     - 0
+     - 0
+     - 216,897
+     - -
+   * - :doc:`top-13`
+     - egr_top
+     - 12,241
+     - GDS with two ECO rounds, SIGNOFF FAIL (drc, lvs, levels)
+     - +0.138
+     - 0
+     - +0.031
+     - 0
+     - 11,164
+     - 218,652
+     - 36.0%
+   * - :doc:`port-12`
+     - egr_port
+     - 17,256
+     - GDS with ECO, SIGNOFF PASS
+     - +0.041
+     - 0
+     - +0.141
+     - 0
+     - 0
+     - 317,230
+     - 67.1%
+   * - :doc:`top-14`
+     - egr_top
+     - 12,241
+     - GDS with two ECO rounds, SIGNOFF PASS
+     - +0.138
+     - 0
+     - +0.031
+     - 0
+     - 0
+     - 218,652
+     - 36.0%
 
 A run record that changed something gives its rows in the order of its runs,
 before and after each fix. Hold is the worst hold slack with ideal clocks,
@@ -351,3 +406,14 @@ top-11 mends, and has no row. port-10 and top-11 give SIGNOFF PASS at both
 levels. The restart acceptance run is in :doc:`restart`, and the reset
 releases of the signed-off layouts in :doc:`resets`. Release 1.0 is in
 :doc:`release-1.0`.
+
+port-11 to top-14 are release 1.1: the partition's Metal5 and TopMetal1
+mesh and the spare cells at both levels, on the same RTL. top-12 ended one
+arbiter path short after the ECO round's new route, and the top's round now
+runs a second time while the last one ends with a miss. top-13's sign-off
+ran beside a partition run, and its flat check of the partition's stream
+showed the partition's TopMetal2 fill against the top's straps (its DRC
+column counts those markers); port-12 leaves TopMetal2 unfilled. port-12
+and top-14 give SIGNOFF PASS at both levels. Their records give the worst
+setup and hold path of every mode and corner. Release 1.1 is in
+:doc:`release-1.1`.
