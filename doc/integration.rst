@@ -164,9 +164,12 @@ from a partition's registered output through buffers, but not every input is
 registered at the pins. The packet-buffer read response and request ready
 and the descriptors pass logic before their first register, in the arbiter
 and in the descriptor dispatch. The top's worst setup path runs from
-``fe_desc_data[27]`` through 13 cells, 7 of them logic, in 2.572 ns into
-``u_desc_dispatch/desc_addr[13]`` and meets its 4.4 ns budget by 0.012 ns
-at the slow corner (run top-11).
+``fe_desc_valid`` through 10 cells, among them a hold delay cell of 0.69 ns
+and two fanout buffers, into the descriptor dispatch's priority registers,
+and meets its 4.4 ns budget by 0.138 ns at the slow corner (run top-14).
+The descriptor bits pass up to eight logic cells of decode, and
+``fe_desc_data[27]`` meets the budget by 0.145 ns. In release 1.0 the same
+inputs met it by 0.012 ns (run top-11).
 
 The table gives for each interface what lies between its pins and the first
 register, or the last register and its pins, and its worst slack over all
@@ -177,10 +180,9 @@ the mean arrival, and a bound is the ``set_max_delay`` of the interface's
 worst path, which has no hold check. ``make interface-paths`` generates this table from the hand-off
 views, with the worst path of each interface, into
 ``build/records/interface_paths_egr_top.rst``. The figures here are those of
-release 1.0 (commit 442f0ba, runs port-10 and top-11, whose views the clean
-rebuild reproduced), and the next release regenerates them.
+release 1.1's hand-off views (runs port-12 and top-14).
 
-.. list-table:: Interfaces of egr_top in func (ns, run top-11)
+.. list-table:: Interfaces of egr_top in func (ns, run top-14)
    :header-rows: 1
 
    * - Interface
@@ -195,128 +197,128 @@ rebuild reproduced), and the next release regenerates them.
      - ``pb_rd_req_addr[15:0]``, ``pb_rd_req_tag[2:0]``, ``pb_rd_req_valid``
      - output 3.200, least 0.000
      - registered at the pins (at most 2 buffers)
-     - +2.8501
-     - +3.9194
-     - +0.6139
-     - +0.1994
+     - +3.0646
+     - +3.9951
+     - +0.5724
+     - +0.1832
    * - packet buffer, request ready
      - ``pb_rd_req_ready``
      - input 3.200, least 0.000
      - not registered at the pins: logic on 1 of 1 pins, deepest 7 logic cells of 15 (``pb_rd_req_ready``)
-     - +0.5765
-     - +3.0453
-     - +0.7785
-     - +0.2636
+     - +0.4964
+     - +3.0263
+     - +0.9015
+     - +0.3105
    * - packet buffer, read response
      - ``pb_rd_rsp_data[63:0]``, ``pb_rd_rsp_miss``, ``pb_rd_rsp_tag[2:0]``, ``pb_rd_rsp_valid``
      - input 3.200, least 0.000
      - not registered at the pins: logic on 69 of 69 pins, deepest 4 logic cells of 10 (``pb_rd_rsp_valid``)
-     - +0.3646
-     - +2.9956
-     - +0.4660
-     - +0.1170
+     - +0.4002
+     - +3.0121
+     - +0.4727
+     - +0.1195
    * - forwarding engine, descriptors
      - ``fe_desc_data[63:0]``, ``fe_desc_valid``
      - input 4.400, least 0.000
-     - not registered at the pins: logic on 33 of 33 pins, deepest 8 logic cells of 15 (``fe_desc_data[27]``), and ``fe_desc_data[63:32]`` without a timed path
-     - +0.0116
-     - +2.0655
-     - +0.4863
-     - +0.1571
+     - not registered at the pins: logic on 33 of 33 pins, deepest 8 logic cells of 16 (``fe_desc_data[27]``), and ``fe_desc_data[63:32]`` without a timed path
+     - +0.1379
+     - +2.0668
+     - +0.5436
+     - +0.1775
    * - forwarding engine, hold, verify and respond
      - ``fe_hold_req[3:0]``, ``fe_respond_rx[3:0]``, ``fe_verify_rx[3:0]``
      - input 4.400, least 0.000
      - registered at the pins (at most 2 buffers)
-     - +1.7961
-     - +2.7226
-     - +0.5061
-     - +0.1859
+     - +1.7934
+     - +2.7205
+     - +0.5418
+     - +0.2023
    * - forwarding engine, descriptor ready
      - ``fe_desc_ready[31:0]``
      - output 4.400, least 0.000
      - registered at the pins (at most 2 buffers)
-     - +2.0249
-     - +2.8248
-     - +0.5526
-     - +0.1797
+     - +2.0178
+     - +2.8176
+     - +0.5382
+     - +0.1680
    * - APB, inputs
      - ``apb_paddr[11:0]``, ``apb_penable``, ``apb_psel``, ``apb_pwdata[31:0]``, ``apb_pwrite``
      - input 9.000, least 0.000
      - registered at the pins (at most 4 buffers), and ``apb_paddr[1:0]``, ``apb_penable`` without a timed path
-     - +6.6127
-     - +8.9920
-     - +1.3452
-     - +0.5059
+     - +6.8989
+     - +9.1021
+     - +1.2560
+     - +0.4738
    * - APB, outputs
      - ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr``, ``irq``
      - output 9.000, least 0.000
      - registered at the pins (at most 2 buffers)
-     - +8.6565
-     - +9.7404
-     - +0.7827
-     - +0.2745
+     - +8.6950
+     - +9.7458
+     - +0.7875
+     - +0.2763
    * - GMII, port 0
      - ``gmii0_tx_en``, ``gmii0_tx_er``, ``gmii0_txd[7:0]``
      - output 3.999, least -0.400
      - buffers only, from the partition pins (at most 1 buffer)
-     - +0.9608
-     - +2.6038
-     - +1.8112
-     - +0.5120
+     - +0.9991
+     - +2.6190
+     - +1.8272
+     - +0.5175
    * - GMII, port 1
      - ``gmii1_tx_en``, ``gmii1_tx_er``, ``gmii1_txd[7:0]``
      - output 3.999, least -0.400
      - buffers only, from the partition pins (at most 1 buffer)
-     - +0.9552
-     - +2.6022
-     - +1.8073
-     - +0.5108
+     - +0.9942
+     - +2.6175
+     - +1.8303
+     - +0.5183
    * - GMII, port 2
      - ``gmii2_tx_en``, ``gmii2_tx_er``, ``gmii2_txd[7:0]``
      - output 3.999, least -0.400
      - buffers only, from the partition pins (at most 1 buffer)
-     - +0.9563
-     - +2.6025
-     - +1.8087
-     - +0.5111
+     - +0.9981
+     - +2.6187
+     - +1.8258
+     - +0.5171
    * - GMII, port 3
      - ``gmii3_tx_en``, ``gmii3_tx_er``, ``gmii3_txd[7:0]``
      - output 3.999, least -0.400
      - buffers only, from the partition pins (at most 1 buffer)
-     - +0.9547
-     - +2.6020
-     - +1.8117
-     - +0.5119
+     - +0.9972
+     - +2.6185
+     - +1.8318
+     - +0.5188
    * - resets
      - ``apb_rst_n``, ``core_rst_n``
      - bound 4.000
-     - buffers only, to registers and partition pins (at most 3 buffers)
-     - +0.9408
-     - +2.7393
+     - buffers only, to registers and partition pins (at most 4 buffers)
+     - +1.5027
+     - +3.0405
      - no check
      - no check
    * - clock valid
      - ``tx_clk_valid0``, ``tx_clk_valid1``, ``tx_clk_valid2``, ``tx_clk_valid3``
      - bound 2.000
      - buffers only, to the partition pins (at most 2 buffers)
-     - +1.6014
-     - +1.9359
+     - +1.5096
+     - +1.8909
      - no check
      - no check
    * - scan inputs
      - ``scan_in[7:0]``
      - bound 8.000
      - registered at the pins (at most 2 buffers)
-     - +6.2967
-     - +7.1986
+     - +6.2758
+     - +7.1810
      - no check
      - no check
    * - scan outputs
      - ``scan_out[7:0]``
      - bound 8.000
      - registered at the pins (at most 3 buffers)
-     - +5.0863
-     - +6.9240
+     - +5.7392
+     - +6.9661
      - no check
      - no check
 
@@ -326,11 +328,11 @@ The top's paths that end at a partition pin (resets, clock-valid and scan
 inputs) end on the partition's Liberty view, and the GMII outputs start on
 it. What lies behind those pins is in the partition's own table, made by the
 same target into ``build/records/interface_paths_egr_port.rst`` from run
-port-10's views. Inside the partition the descriptors, hold requests, read
+port-12's views. Inside the partition the descriptors, hold requests, read
 responses and register accesses are registered at its pins, but the read
 request ready and the statistics ready pass up to 17 and 18 logic cells.
 
-.. list-table:: Interfaces of egr_port in func (ns, run port-10)
+.. list-table:: Interfaces of egr_port in func (ns, run port-12)
    :header-rows: 1
 
    * - Interface
@@ -345,120 +347,120 @@ request ready and the statistics ready pass up to 17 and 18 logic cells.
      - ``desc_addr[15:0]``, ``desc_length[10:0]``, ``desc_priority[2:0]``, ``desc_valid``
      - input 4.000, least 0.000
      - registered at the pins (at most 2 buffers)
-     - +1.5496
-     - +2.9298
-     - +0.5894
-     - +0.1578
+     - +1.5186
+     - +2.9082
+     - +0.5754
+     - +0.1614
    * - descriptor ready
      - ``desc_ready[7:0]``
      - output 4.000, least 0.000
      - registered at the pins (at most 1 buffer)
-     - +3.0322
-     - +3.4672
-     - +0.4638
-     - +0.1642
+     - +3.0551
+     - +3.4793
+     - +0.4628
+     - +0.1574
    * - hold, verify and respond
      - ``hold_req``, ``respond_rx``, ``verify_rx``
      - input 4.000, least 0.000
      - registered at the pins (at most 2 buffers)
-     - +1.9694
-     - +3.0829
-     - +0.6641
-     - +0.2380
+     - +2.1021
+     - +3.1144
+     - +0.6540
+     - +0.2394
    * - read request
      - ``rd_req_addr[15:0]``, ``rd_req_express``, ``rd_req_valid``
      - output 4.000, least 0.000
      - registered at the pins (at most 1 buffer)
-     - +2.4057
-     - +3.2589
-     - +0.7850
-     - +0.2737
+     - +2.2858
+     - +3.2192
+     - +0.7570
+     - +0.2623
    * - read request ready
      - ``rd_req_ready``
      - input 4.000, least 0.000
      - not registered at the pins: logic on 1 of 1 pins, deepest 17 logic cells of 18 (``rd_req_ready``)
-     - +0.1600
-     - +2.4252
-     - +0.5478
-     - +0.1608
+     - +0.3048
+     - +2.4149
+     - +0.5587
+     - +0.1776
    * - read response
      - ``rd_rsp_data[63:0]``, ``rd_rsp_express``, ``rd_rsp_miss``, ``rd_rsp_valid``
      - input 4.000, least 0.000
      - registered at the pins (at most 2 buffers)
-     - +1.7730
-     - +3.0136
-     - +0.5574
-     - +0.1308
+     - +1.7357
+     - +2.9977
+     - +0.6341
+     - +0.1579
    * - statistics, outputs
      - ``stat_amount[10:0]``, ``stat_counter[4:0]``, ``stat_valid``
      - output 4.000, least 0.000
      - registered at the pins (at most 1 buffer)
-     - +2.6599
-     - +3.3354
-     - +0.5525
-     - +0.1960
+     - +2.6906
+     - +3.3493
+     - +0.5447
+     - +0.1890
    * - statistics, ready
      - ``stat_ready``
      - input 4.000, least 0.000
      - not registered at the pins: logic on 1 of 1 pins, deepest 18 logic cells of 22 (``stat_ready``)
-     - +0.2466
-     - +2.3470
-     - +0.6142
-     - +0.2070
+     - +0.0412
+     - +2.2785
+     - +0.5947
+     - +0.2116
    * - registers, inputs
      - ``reg_addr[3:0]``, ``reg_valid``, ``reg_wdata[31:0]``, ``reg_write``
      - input 4.000, least 0.000
      - registered at the pins (at most 2 buffers)
-     - +2.2099
-     - +3.1541
-     - +0.6736
-     - +0.2431
+     - +2.2875
+     - +3.1738
+     - +0.6698
+     - +0.2466
    * - registers, outputs
      - ``irq[3:0]``, ``reg_rdata[31:0]``, ``reg_rvalid``
      - output 4.000, least 0.000
      - registered at the pins (at most 1 buffer)
-     - +2.7723
-     - +3.3765
-     - +0.4882
-     - +0.1712
+     - +2.7193
+     - +3.3638
+     - +0.4674
+     - +0.1614
    * - GMII
      - ``gmii_tx_en``, ``gmii_tx_er``, ``gmii_txd[7:0]``
      - output 4.399, least -0.400
      - registered at the pins (at most 3 buffers)
-     - +0.6340
-     - +2.2359
-     - +1.7336
-     - +0.4772
+     - +0.6790
+     - +2.2524
+     - +1.7404
+     - +0.4810
    * - reset
      - ``core_rst_n``
      - bound 4.000
      - registered at the pins (at most 2 buffers)
-     - +2.6363
-     - +3.4519
+     - +2.6172
+     - +3.4446
      - no check
      - no check
    * - clock valid
      - ``tx_clk_valid``
      - bound 6.000
      - registered at the pins (at most 2 buffers)
-     - +4.6667
-     - +5.4801
+     - +4.5929
+     - +5.4577
      - no check
      - no check
    * - scan inputs
      - ``scan_in[1:0]``
      - bound 8.000
      - registered at the pins (at most 2 buffers)
-     - +6.3452
-     - +7.3828
+     - +6.3986
+     - +7.3997
      - no check
      - no check
    * - scan outputs
      - ``scan_out[1:0]``
      - bound 8.000
      - registered at the pins (at most 3 buffers)
-     - +5.7179
-     - +7.0896
+     - +5.6331
+     - +7.0529
      - no check
      - no check
 
