@@ -163,7 +163,7 @@ results are those of the bench on the RTL of this commit.
      - The activity bit is outside the lane's tx reset. The port restarts only
        when clock-valid is high and the bit is seen to change.
      - bench run ``test=lane_restart`` (stops with clock-valid kept high)
-     - covered: ``test=lane_restart`` passes, stops with clock-valid kept high included; the restart acceptance run ``test=restart`` passes on the RTL and in gatesim on the routed netlists (run top-11)
+     - covered: ``test=lane_restart`` passes, stops with clock-valid kept high included; the restart acceptance run ``test=restart`` passes on the RTL and in gatesim on the routed netlists (runs port-12 and top-14), and on the RTL at seeds 1 to 48
    * - S5
      - medium
      - A continuation that resumes with four bytes buffered runs dry before

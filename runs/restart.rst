@@ -206,7 +206,9 @@ after:
 
 The bench group passed after the change at both levels
 (``signoff run signoff/egr_port.toml --only bench``, 17 of 17 items, and
-``signoff/egr_top.toml``, 21 of 21). Gatesim on the netlists was not run.
+``signoff/egr_top.toml``, 21 of 21). The whole sign-off runs port-12 and
+top-14 then passed it in bench and in gatesim on the synthesized and routed
+netlists (24 of 24 gatesim items at each level), at seed 1.
 
 The worst time, about 798 ns, is the verify mPacket that a restarted port
 sends first, with its gap, plus the restart itself.
