@@ -38,7 +38,7 @@ top's own logic and the two statistics memories, and under a thin north
 strip, which holds the top's buffers for each lane. The supply enters at the
 west and east edges (see Power).
 
-.. list-table:: Outline (run top-11)
+.. list-table:: Outline (run top-14)
    :header-rows: 1
 
    * - Figure
@@ -116,7 +116,7 @@ Power
 The top carries the supply on TopMetal2 straps that run east to west across
 the whole block: 10.0 um wide, VDD and VSS alternating every 18.9 um, each net
 at a pitch of 37.8 um, the first centred 24.40 um above the block's origin
-(run top-11), so that a whole strap of each net lies over the north strip.
+(run top-14), so that a whole strap of each net lies over the north strip.
 These straps are the block's supply pins, and they reach the west and east
 die edges, where the chip's TopMetal2 grid joins them. Inside the block, TopMetal1 straps tie the strips'
 cell rows to TopMetal2. Each partition's own grid is a mesh of Metal5 straps
@@ -528,7 +528,7 @@ output, clocked from that partition's scan_clk pin, between the top's apb_clk
 and core_clk flip-flops where a chain holds both, and inside the partition
 where chain 1 passes into the tx domain.
 
-.. list-table:: Chains (run top-11)
+.. list-table:: Chains (run top-14)
    :header-rows: 1
 
    * - Chain
@@ -604,7 +604,8 @@ Measured figures
 ----------------
 
 Insertion delays and skew are the project's own clock check, and mean
-arrivals the sign-off runs', both on sign-off's extraction.
+arrivals the sign-off runs', both on sign-off's extraction, from the clean
+rebuild of release 1.1 (runs port-12 and top-14).
 
 .. list-table::
    :header-rows: 1
@@ -615,60 +616,60 @@ arrivals the sign-off runs', both on sign-off's extraction.
      - Fast
      - Run
    * - core_clk insertion delay, both levels, from the pin (least to most)
-     - 2.871 to 3.369 ns
-     - 1.826 to 2.101 ns
-     - 1.246 to 1.413 ns
-     - port-10, top-11
+     - 2.894 to 3.418 ns
+     - 1.838 to 2.144 ns
+     - 1.254 to 1.448 ns
+     - port-12, top-14
    * - core_clk skew over both levels
-     - 0.498 ns
-     - 0.274 ns
-     - 0.167 ns
-     - port-10, top-11
+     - 0.524 ns
+     - 0.306 ns
+     - 0.194 ns
+     - port-12, top-14
    * - core_clk mean arrival at the top's registers
-     - 3.143 ns
-     - 1.963 ns
-     - 1.321 ns
-     - top-11
+     - 3.161 ns
+     - 1.976 ns
+     - 1.329 ns
+     - top-14
    * - core_clk mean arrival in a partition, from its pin
-     - 1.878 ns
-     - 1.188 ns
-     - 0.798 ns
-     - port-10
+     - 1.820 ns
+     - 1.153 ns
+     - 0.776 ns
+     - port-12
    * - tx_clk insertion delay in a partition, from its pin
-     - 0.587 to 0.595 ns
-     - 0.400 ns (mean)
-     - 0.269 ns (mean)
-     - port-10, top-11
+     - 0.608 to 0.618 ns
+     - 0.411 ns (mean)
+     - 0.274 ns (mean)
+     - port-12, top-14
    * - apb_clk mean arrival
-     - 1.301 ns
-     - 0.824 ns
-     - 0.555 ns
-     - top-11
+     - 1.452 ns
+     - 0.908 ns
+     - 0.606 ns
+     - top-14
    * - scan_clk mean arrival at the top's registers
-     - 4.424 ns
-     - 2.775 ns
-     - 1.881 ns
-     - top-11
+     - 4.444 ns
+     - 2.788 ns
+     - 1.891 ns
+     - top-14
    * - static IR drop, partition, VSS and VDD
      -
-     - 0.072% and 0.051%
+     - 0.051% and 0.054%
      -
-     - port-10
+     - port-12
    * - static IR drop, top, VSS and VDD
      -
-     - 0.071% and 0.068%
+     - 0.063% and 0.073%
      -
-     - top-11
+     - top-14
    * - antenna diodes, partition
-     - 67
+     - 81
      -
      -
-     - port-10
-   * - antenna diodes, top: at partition pins, on other nets
-     - 956, 314
+     - port-12
+   * - antenna diodes, top, all nets
+     - 1,322
      -
      -
-     - top-11
+     - top-14
 
 Figures that rest on estimates
 ------------------------------

@@ -50,3 +50,22 @@ Worst rows (ns), from ``build/checks/final/resets/report.txt``:
 The smallest recovery slack is 0.941 ns, on the bound of ``core_rst_n`` into
 port 0 (func, slow), and the smallest removal slack 0.240 ns, at each lane's
 activity synchronizer (func, fast).
+
+Release 1.1
+-----------
+
+The clean rebuild of release 1.1 (runs port-12 and top-14) passed the same
+report at every level, mode and corner, with all 3,600 register reset pins
+of the flat design covered (7,251 pins tied to a constant, the spare
+flip-flops' among them). The worst recovery slack is 1.503 ns, on the bound
+of ``core_rst_n`` into port 1 (func, slow), where top-11 had 0.941 ns into
+port 0, because the top's first ECO round repaired those bounds. The worst
+removal slack is 0.224 ns, at the lane activity synchronizer (func, fast).
+Excerpt of the table:
+
+.. code-block:: text
+
+   design   mode  corn release                                    kind             endpoints  recovery   removal  domain
+   egr_port func  fast u_lane/u_activity_reset                    synchronizer             3     7.427     0.224  tx_clk
+   egr_top  func  slow core_rst_n to u_port1/core_rst_n           partition, bound         1     1.503     false  -
+   flat     func  fast u_port0/u_lane/u_activity_reset            synchronizer             3     7.427     0.224  tx_clk0

@@ -17,11 +17,11 @@ GMII pins of each partition on the north edge.
 
 ## Status
 
-Both levels are signed off in release 1.1, commit {{COMMIT}}, on the layouts of
+Both levels are signed off in release 1.1, commit 600eba7, on the layouts of
 runs port-12 and top-14: `signoff run` gives `SIGNOFF PASS egr_port` (28
 checks passed, the record written) and `SIGNOFF PASS egr_top` (30 passed),
 and `signoff run --release` gives SIGNOFF PASS at both levels at the release
-commit (runs/release-1.1.rst, with the hand-off manifest). {{CLEAN}}
+commit (runs/release-1.1.rst, with the hand-off manifest). `make signoff` on a clean checkout of commit db1ca37, which differs from the release only in README, documents and records, rebuilt both levels and passed whole in 92 minutes: SIGNOFF PASS at both levels, and every own check and bad case as in the table. Its netlists, DEF, LEF, pin order and constraints are byte for byte those of runs port-12 and top-14.
 `signoff/pending` holds no row. Figures name the run behind them
 (runs/index.rst for the flow, the bench runs by their plusargs).
 
@@ -37,13 +37,13 @@ port-10 and top-11) stays buildable from its own commit.
 | setup, slow corner, OCV, egr_port | slack >= 0 | +0.041 ns (func), sign-off | port-12 |
 | setup, slow corner, OCV, egr_top | slack >= 0 | +0.138 ns (func), sign-off | top-14 |
 | hold, slow and fast, both modes | slack >= 0 | egr_port +0.141 ns (fast), egr_top +0.031 ns (shift, fast) | port-12, top-14 |
-| flat timing across the hierarchy | slack >= 0 | {{FLAT}} | port-12, top-14 |
-| recovery and removal of every reset release | slack >= 0 | {{RESETS}} | port-12, top-14 |
+| flat timing across the hierarchy | slack >= 0 | func setup +0.120 ns at slow, shift hold +0.029 ns at fast (an `fe_desc_ready` output), every mode and corner met; own check on sign-off's extraction | port-12, top-14 |
+| recovery and removal of every reset release | slack >= 0 | met at each level alone and flat, in both modes at slow and fast: worst recovery 1.503 ns (`core_rst_n` bound into port 1, func, slow), worst removal 0.224 ns (lane activity synchronizer, func, fast); all 3,600 reset pins covered (runs/resets.rst) | port-12, top-14 |
 | lane restart acceptance | 40 stops a clock in each of three states, no corrupt frame, next frame within 2 us, at most 50,000 cycles | 40/40/40 stops on every port; seeds 1 to 48 pass at 43,620 to 48,655 cycles, worst 800.0 ns (runs/restart.rst); seed 1 passes on the RTL and in gatesim on the routed netlists | bench `+test=restart`, port-12, top-14 |
 | idle-port latency | at most 18 cycles + L | 17 | bench `+test=latency` |
 | line rate under preemption | at least 99.0% | 99.99% | bench `+test=workload` |
-| core_clk insertion and skew | 5.1 ns, 0.8 ns | {{CORECLK}} | port-12, top-14 |
-| tx_clk insertion and skew | 2.7 ns, 0.5 ns | {{TXCLK}} | port-12, top-14 |
+| core_clk insertion and skew | 5.1 ns, 0.8 ns | 2.89 to 3.42 ns, skew 0.524 ns (slow); 1.25 to 1.45 ns, skew 0.194 ns (fast), on sign-off's extraction | port-12, top-14 |
+| tx_clk insertion and skew | 2.7 ns, 0.5 ns | 0.608 to 0.618 ns, skew 0.010 ns (slow) | port-12, top-14 |
 | placed cells | about 70,000 | 81,265 with fill left out (4 x 17,256 + 12,241), of which 1,026 spares | port-12, top-14 |
 | spare cells | 1 to 2% of each level | 216 in each partition (1.26% after routing), 162 at the top (1.48%) | port-12, top-14 |
 | SRAM macros | 10 | 10 | |
@@ -52,8 +52,8 @@ port-10 and top-11) stays buildable from its own commit.
 | partition supply grid | Metal5 and TopMetal1 | Metal5 1.6 um and TopMetal1 2.2 um straps, each net every 37.8 um, over the whole core; Metal5 straps take 13.2% of its tracks | port-12 |
 | static IR drop | 1.5% each level | egr_port 0.054% (VDD), 0.051% (VSS); egr_top 0.073% (VDD), 0.063% (VSS); supplies at the pins | port-12, top-14 |
 | DRC, LVS | clean | 0 markers and LVS clean at both levels (the kit's extra rules left out, as at a release of over 10,000 cells, and density not checked) | port-12, top-14 |
-| scan shift simulation | every chain | {{SCAN}} | port-12, top-14 |
-| four-state simulation | no unknown control output after reset | {{XPROP}} | top-14 |
+| scan shift simulation | every chain | passes: 2 chains of 1,128 and 1,127 (egr_port), 8 chains of 1,335 and 1,336 (egr_top); the spares are on no chain | port-12, top-14 |
+| four-state simulation | no unknown control output after reset | passes on the routed netlists (267 core cycles) | top-14 |
 | floorplan check | utilization, keep-outs, pin sides, orientations, chains, layers, channels, the partition's mesh, spares | passes at placement and after routing at both levels | port-12, top-14 |
 | testbench | every run passes | 12 of 12 at both levels; coverage 100% lines, 99.71% branches (egr_port), 99.79% (egr_top); mutants 90% and 100% | port-12, top-14 |
 
