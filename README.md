@@ -93,7 +93,7 @@ Open and weak points:
   holding the port to its limit (runs/restart.rst).
 - The spare flip-flops are not dont_touch (the clock tree builder stops on
   one), and timing reports list them as unclocked.
-- CI takes about 7 minutes, over the 3 minutes once asked of it.
+- CI takes about 6 minutes (5 minutes 50 seconds on a clean clone of 763dbfc), over the 3 minutes once asked of it.
 
 ## RTL freeze
 
@@ -136,7 +136,7 @@ Python 3.11 with pytest, and rumur (Debian package) for `make model`. Only
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: `signoff` lock, design, bench, coverage and mutants at both levels, the reference model's tests, the partition through global placement with the flow's checks, `signoff --early` at both levels, and the floorplan and scan check with its bad case; the top's synthesis and its early check read the views of the placed partition, so CI routes nothing; a clean clone took 6 minutes 11 seconds with the default `CI_CORES` (5 on this machine) |
+| `make ci` | the test command: `signoff` lock, design, bench, coverage and mutants at both levels, the reference model's tests, the partition through global placement with the flow's checks, `signoff --early` at both levels, and the floorplan and scan check with its bad case; the top's synthesis and its early check read the views of the placed partition, so CI routes nothing; a clean clone of commit 763dbfc took 5 minutes 50 seconds with the default `CI_CORES` (5 on this machine) |
 | `make model` | the two Murphi models and their planted faults (about 8 minutes, outside CI) |
 | `make flow` | both levels to GDS, with the partition's views |
 | `make egr_port-gds`, `make egr_top-gds` | one level to GDS, with its ECO round (`flow/lib/eco.tcl`) and its picture |
