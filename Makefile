@@ -8,6 +8,7 @@ help:
 
 include model/model.mk
 include flow/flow.mk
+include flow/eco.mk
 include flow/scan.mk
 include flow/checks.mk
 include flow/rc.mk
