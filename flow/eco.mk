@@ -16,8 +16,9 @@ eco_results = $(ECO_TREE)/$(1)/orfs/results/ihp-sg13g2/$(1)/base
 eco_logs = $(ECO_TREE)/$(1)/orfs/logs/ihp-sg13g2/$(1)/base
 
 # the top is built on the changed partition's views and stream
+ECO_TOP_SRAMS = $(shell sed -n 's/^export SRAMS = //p' flow/egr_top/config.mk)
 ECO_SETTINGS_egr_top = PORT_VIEWS=$(CURDIR)/$(ECO_TREE)/egr_port/views \
-  'ADDITIONAL_GDS=$$(SRAM_DIR)/gds/$$(SRAMS).gds $(CURDIR)/$(ECO_TREE)/egr_port/final.gds'
+  "ADDITIONAL_GDS=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(ECO_TOP_SRAMS).gds $(CURDIR)/$(ECO_TREE)/egr_port/final.gds"
 
 # release 1.1 as built here against its manifest's netlists and DEF
 .PHONY: eco-base-check
@@ -71,3 +72,18 @@ ECO_TOP_RTL = $(filter-out %/egr_port.sv,$(addprefix $(CURDIR)/$(ECO_TREE)/src/,
 $(eval $(call eco_synth,egr_port,,$(PORT_CONFIG),$(ECO_PORT_RTL)))
 $(eval $(call eco_synth,egr_top,egr_port-eco-views build/egr_top/egr_port_ports.sv,$(TOP_CONFIG) \
   $(ECO_TREE)/egr_port/views/egr_port_slow.lib,$(ECO_TOP_RTL)))
+
+# the changed partition's parasitics and views, one session a corner, as
+# flow.mk writes release 1.1's
+.PHONY: egr_port-eco-views
+egr_port-eco-views: egr_port-metal-eco
+	@$(FLOW_STAMP) $(ECO_TREE)/egr_port/stamps/views $(ECO_TREE)/egr_port/stamps/metal-eco flow/lib/extract.tcl \
+	  flow/lib/cut_resistance.tcl flow/lib/views.tcl constraints/egr_port.flow.sdc constraints/egr_port.func.sdc -- bash -c '\
+	  out=$(CURDIR)/$(ECO_TREE)/egr_port && mkdir -p $$out/extracted $$out/views && \
+	  $(call eco_run,egr_port,extract.tcl,7_6_extract,FLOW_DB=$$out/final.odb FLOW_EXTRACTED=$$out/extracted) && \
+	  sed "/^set_driving_cell /d" constraints/egr_port.func.sdc > $$out/views/egr_port.views.sdc && \
+	  for corner in slow typ fast; do \
+	    $(call eco_run,egr_port,views.tcl,7_7_views_$$corner,FLOW_DB=$$out/final.odb \
+	      FLOW_SPEF=$$out/extracted/egr_port.$$corner.spef FLOW_SDC=$(CURDIR)/constraints/egr_port.flow.sdc \
+	      FLOW_FUNC_SDC=$$out/views/egr_port.views.sdc FLOW_VIEWS=$$out/views CORNERS=$$corner) || exit 1; \
+	  done'

@@ -30,6 +30,14 @@ proc metal_eco::pin {inst_name pin_name} {
   return $iterm
 }
 
+proc metal_eco::net {name} {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net eq "NULL"} {
+    utl::error FLW 960 "metal ECO: no net $name"
+  }
+  return $net
+}
+
 proc metal_eco::touch {net} {
   variable changed
   if {[$net getName] ni $changed} {
