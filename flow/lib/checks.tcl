@@ -8,15 +8,72 @@ set failures {}
 # the scan inputs of the flip-flops stay open until the chains are stitched,
 # and a spare flip-flop's clock is tied, so both are counted apart from the
 # other unconstrained endpoints and unclocked pins
+# An input that the mode holds by case analysis and defines no clock on, such
+# as scan_clk in func, leaves the partitions' scan_clk checks disabled, and
+# check_setup still lists every pin with such a check as unconstrained. These
+# pins count apart when every other check into them is timed.
+set clock_sources {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_sources [get_full_name $source]
+  }
+}
+set held_ports {}
+foreach port [all_inputs] {
+  if {[sta::pin_case_logic_value [sta::get_port_pin $port]] in {0 1} && [get_full_name $port] ni $clock_sources} {
+    lappend held_ports [get_full_name $port]
+  }
+}
+
+proc on_held_port {pin} {
+  set net [$pin net]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach port [get_ports -quiet -of_objects $net] {
+    if {[get_full_name $port] in $::held_ports} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc checked_against_held {pin} {
+  set held 0
+  set clocked 0
+  foreach edge [get_timing_edges -to $pin] {
+    if {[$edge role] ne "setup"} continue
+    set clock_pin [$edge from_pin]
+    if {[llength [get_property $clock_pin clocks]]} {
+      set clocked 1
+    } elseif {[$edge is_disabled_constant] && [on_held_port $clock_pin]} {
+      set held 1
+    } else {
+      return 0
+    }
+  }
+  if {$clocked && [llength [find_timing_paths -to $pin -path_delay max]] == 0} {
+    return 0
+  }
+  return $held
+}
+
 sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
 set setup_report [sta::redirect_string_end]
 set open_scan 0
 set tied_clocks 0
+set held_clocks 0
+set held_ends 0
+set section ""
 set findings {}
 foreach line [split $setup_report "\n"] {
   set line [string trim $line]
-  if {$line eq "" || [string match "Warning:*" $line]} continue
+  if {$line eq ""} continue
+  if {[string match "Warning:*" $line]} {
+    set section $line
+    continue
+  }
   set pin [sta::find_pin $line]
   if {$pin ne "NULL" && $pin ne "" && [file tail $line] in {SCD SCE} && [$pin net] eq "NULL"} {
     incr open_scan
@@ -26,10 +83,21 @@ foreach line [split $setup_report "\n"] {
     incr tied_clocks
     continue
   }
+  if {$pin ne "NULL" && $pin ne "" && [string match "*unclocked*" $section] && [on_held_port $pin]} {
+    incr held_clocks
+    continue
+  }
+  if {$pin ne "NULL" && $pin ne "" && [string match "*unconstrained endpoint*" $section] && [checked_against_held $pin]} {
+    incr held_ends
+    continue
+  }
   lappend findings $line
 }
 puts "unstitched scan inputs: $open_scan"
 puts "flip-flops with a tied clock (spares): $tied_clocks"
+puts "inputs held by case analysis with no clock: [join $held_ports]"
+puts "clock pins on those inputs: $held_clocks"
+puts "endpoints with setup checks against those clock pins: $held_ends"
 if {$findings ne {}} {
   puts [join [lrange $findings 0 40] "\n"]
   lappend failures "check_setup: [llength $findings] lines of unconstrained or unclocked logic"
