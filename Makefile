@@ -4,7 +4,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 help:
-	@echo "targets: ci model flow views views-check signoff"
+	@echo "targets: ci model flow views views-check signoff drc-flat density extra-rules"
 
 include model/model.mk
 include flow/flow.mk
@@ -13,6 +13,7 @@ include flow/checks.mk
 include flow/rc.mk
 include flow/handoff.mk
 include flow/bench.mk
+include flow/decks.mk
 include ci.mk
 
 # sign-off
