@@ -568,6 +568,60 @@ stops at TopMetal1, and the top fills TopMetal2 around its own straps. The chip'
 the block is not constrained by the block, but the west and east supply
 joins must stay free for the chip's TopMetal2 straps.
 
+Density and fill
+----------------
+
+The kit's density rules hold for the whole die, so the block is not held to
+them alone. Over its own outline it meets every maximum, the GatPoly and
+TopMetal1 minimums, every Activ window and the Metal1 and Metal5 windows.
+Its TopMetal2 stands at 52.52%, because the top's supply straps run over the
+partitions, whose own TopMetal2 is empty. It holds no Activ or GatPoly fill.
+The table gives the layers under the kit's minimum (run drc-1.1, release
+1.1), against 35% over the die and 25% in any window of 800 x 800 um.
+
+.. list-table:: Layers under the kit's minimum density over the block
+   :header-rows: 1
+
+   * - Layer
+     - Over the block
+     - Short of 35% by (um2)
+     - Windows under 25%
+   * - Activ
+     - 32.01%
+     - 137,397
+     - none
+   * - Metal1
+     - 29.10%
+     - 271,368
+     - none
+   * - Metal2
+     - 24.05%
+     - 503,479
+     - 17, lowest 18.25%
+   * - Metal3
+     - 28.12%
+     - 316,414
+     - 4, lowest 23.62%
+   * - Metal4
+     - 29.59%
+     - 248,800
+     - 2, lowest 23.04%
+   * - Metal5
+     - 31.87%
+     - 144,130
+     - none
+
+The chip's own areas and fill must make up the shortfall of Activ and of
+Metal1 to Metal5 over the die. The block takes no fill from the chip inside
+its outline, where its LEF obstructs every metal, and it needs no TopMetal2
+from the chip. Activ and GatPoly fill inside the outline can come only from
+the block, and release 1.1 has none. Activ and GatPoly are base layers, which
+cannot change in a metal-only release, so the block's front-end fill waits
+for a full-mask release. The windows under 25% lie inside the block, because
+it is 1,073.52 um high, so only denser metal fill in the block mends them.
+That changes the masks of Metal2 to Metal4, and a release that redoes fill
+only around its own new wires keeps them.
+
 Spare cells
 -----------
 

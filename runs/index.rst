@@ -417,3 +417,10 @@ column counts those markers); port-12 leaves TopMetal2 unfilled. port-12
 and top-14 give SIGNOFF PASS at both levels. Their records give the worst
 setup and hold path of every mode and corner. Release 1.1 is in
 :doc:`release-1.1`.
+
+:doc:`drc-1.1` reads the layouts of port-12 and top-14 again with sign-off's
+drc alone. The whole block checked flat, with the partitions inside the
+top's stream, and the partition under the kit's extra rules have no marker.
+The density rules, run at both levels, find the block under the kit's
+minimum on Activ and on Metal1 to Metal5. The record has no row in the
+table, because it builds no layout.
