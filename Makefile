@@ -12,6 +12,7 @@ include flow/scan.mk
 include flow/checks.mk
 include flow/rc.mk
 include flow/handoff.mk
+include flow/eco_checks.mk
 include flow/bench.mk
 include ci.mk
 

@@ -189,17 +189,24 @@ xprop-bad:
 	  XPROP_WORK=$(CHECK_OUT)/xprop_bad scripts/xprop/run.sh
 
 # floorplan of both levels at the start of placement and after routing
+# A metal-only ECO's tree has its routed databases alone, and the spares that
+# its script names at each level are checked as used.
 FLOORPLAN_CHECK = openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/check_floorplan.tcl
+FLOORPLAN_TREE = build
+FLOORPLAN_STAGES = detail final
+FLOORPLAN_PORT_SPARES =
+FLOORPLAN_TOP_SPARES =
 .PHONY: floorplan-check floorplan-check-bad
 floorplan-check:
 	@mkdir -p $(CHECK_OUT)/floorplan
 	@failed=0; \
 	for level in egr_port egr_top; do \
-	  for stage in detail final; do \
-	    db=build/$$level/$$( [ $$stage = detail ] && echo placed || echo final ).odb; \
+	  spares=$$( [ $$level = egr_port ] && echo "$(FLOORPLAN_PORT_SPARES)" || echo "$(FLOORPLAN_TOP_SPARES)" ); \
+	  for stage in $(FLOORPLAN_STAGES); do \
+	    db=$(FLOORPLAN_TREE)/$$level/$$( [ $$stage = detail ] && echo placed || echo final ).odb; \
 	    FLOORPLAN_LEVEL=$$level FLOORPLAN_CONFIG=flow/$$level/config.mk FLOORPLAN_DB=$$db FLOORPLAN_STAGE=$$stage \
-	      $(FLOORPLAN_CHECK) > $(CHECK_OUT)/floorplan/$$level.$$stage.log 2>&1 || failed=1; \
-	    grep '^\(PASS\|FAIL\|PENDING\|measured\|not judged\|floorplan check\)' $(CHECK_OUT)/floorplan/$$level.$$stage.log | sed "s/^/$$stage: /"; \
+	      FLOORPLAN_SPARES_USED=$$spares $(FLOORPLAN_CHECK) > $(CHECK_OUT)/floorplan/$$level.$$stage.log 2>&1 || failed=1; \
+	    grep '^\(PASS\|FAIL\|PENDING\|measured\|not judged\|spare names\|floorplan check\)' $(CHECK_OUT)/floorplan/$$level.$$stage.log | sed "s/^/$$stage: /"; \
 	    grep -q '^floorplan check of' $(CHECK_OUT)/floorplan/$$level.$$stage.log || \
 	      { echo "FAIL floorplan $$level $$stage: no verdict (log $(CHECK_OUT)/floorplan/$$level.$$stage.log)"; failed=1; }; \
 	  done; \

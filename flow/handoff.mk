@@ -5,6 +5,24 @@ HANDOFF_LEVELS = egr_port egr_top
 HANDOFF_MODES = func shift
 HANDOFF_CORNERS = slow typ fast
 
+# the level folders that the views are copied from
+# A metal-only ECO's tree (HANDOFF_METAL_ECO = yes) has no stamps, so each
+# copy waits for its file, and it holds its netlist and DEF beside its
+# database. Its flow sessions keep their logs in the tree, and its top reads
+# the tree's partition views.
+HANDOFF_TREE = build
+HANDOFF_METAL_ECO =
+HANDOFF_FLOW = egr_port-gds egr_top-gds egr_port-views egr_top-views
+ifeq ($(HANDOFF_METAL_ECO),yes)
+handoff_after = $(HANDOFF_TREE)/$(1)/$(3)
+handoff_netlist = $(HANDOFF_TREE)/$(1)/final.$(2)
+handoff_settings = WORK_HOME=$(CURDIR)/$(HANDOFF_TREE)/$(1)/orfs PORT_VIEWS=$(CURDIR)/$(HANDOFF_TREE)/egr_port/views
+else
+handoff_after = $(HANDOFF_TREE)/$(1)/stamps/$(2)
+handoff_netlist = $(HANDOFF_TREE)/$(1)/extracted/$(1).$(2)
+handoff_settings =
+endif
+
 # files of one level
 handoff_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .v .def .lef .pins.csv \
   $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib .$(corner).spef) \
@@ -13,38 +31,43 @@ HANDOFF_FILES = $(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,$(level))
 
 # copies LEVEL
 define handoff_copies
-$(HANDOFF)/$(1)/$(1).gds: build/$(1)/stamps/gds
+$(HANDOFF)/$(1)/$(1).gds: $(call handoff_after,$(1),gds,final.gds)
 	@mkdir -p $$(dir $$@)
-	cp build/$(1)/final.gds $$@
+	cp $(HANDOFF_TREE)/$(1)/final.gds $$@
 
-$(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1).def $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1).$(corner).spef): \
-  $(HANDOFF)/$(1)/%: build/$(1)/stamps/extract
+$(foreach kind,v def,$(HANDOFF)/$(1)/$(1).$(kind)): $(HANDOFF)/$(1)/$(1).%: $(call handoff_after,$(1),extract,final.%)
 	@mkdir -p $$(dir $$@)
-	cp build/$(1)/extracted/$$* $$@
+	cp $(call handoff_netlist,$(1),$$*) $$@
+
+$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1).$(corner).spef): \
+  $(HANDOFF)/$(1)/%: $(call handoff_after,$(1),extract,extracted/%)
+	@mkdir -p $$(dir $$@)
+	cp $(HANDOFF_TREE)/$(1)/extracted/$$* $$@
 
 $(HANDOFF)/$(1)/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib): \
-  $(HANDOFF)/$(1)/%: build/$(1)/stamps/views
+  $(HANDOFF)/$(1)/%: $(call handoff_after,$(1),views,views/%)
 	@mkdir -p $$(dir $$@)
-	cp build/$(1)/views/$$* $$@
+	cp $(HANDOFF_TREE)/$(1)/views/$$* $$@
 
-$(HANDOFF)/$(1)/$(1).pins.csv: build/$(1)/stamps/final flow/lib/pin_order.tcl
+$(HANDOFF)/$(1)/$(1).pins.csv: $(call handoff_after,$(1),final,final.odb) flow/lib/pin_order.tcl
 	@mkdir -p $$(dir $$@)
-	@$(call flow_run,$(1),pin_order.tcl,6_9_pin_order,FLOW_DB=$(CURDIR)/build/$(1)/final.odb FLOW_PIN_ORDER=$(CURDIR)/$$@) \
-	  > build/$(1)/pin_order.log 2>&1 || { tail -n 5 build/$(1)/pin_order.log; exit 1; }
-	@grep edge: build/$(1)/pin_order.log
+	@$(call flow_run,$(1),pin_order.tcl,6_9_pin_order,FLOW_DB=$(CURDIR)/$(HANDOFF_TREE)/$(1)/final.odb \
+	  FLOW_PIN_ORDER=$(CURDIR)/$$@ $(call handoff_settings,$(1))) \
+	  > $(HANDOFF_TREE)/$(1)/pin_order.log 2>&1 || { tail -n 5 $(HANDOFF_TREE)/$(1)/pin_order.log; exit 1; }
+	@grep edge: $(HANDOFF_TREE)/$(1)/pin_order.log
 endef
 
 # constraints LEVEL MODE CORNER: the committed constraints as sign-off reads
 # them on the routed level, with every port budget written out as a number
 define handoff_sdc
-$(HANDOFF)/$(1)/$(1).$(2).$(3).sdc: build/$(1)/stamps/extract build/$(1)/stamps/views constraints/$(1).$(2).sdc \
-  flow/lib/handoff_sdc.tcl
+$(HANDOFF)/$(1)/$(1).$(2).$(3).sdc: $(call handoff_after,$(1),extract,extracted/$(1).$(3).spef) \
+  $(call handoff_after,$(1),views,final.odb) constraints/$(1).$(2).sdc flow/lib/handoff_sdc.tcl
 	@mkdir -p $$(dir $$@)
-	@$(call flow_run,$(1),handoff_sdc.tcl,6_9_sdc_$(2)_$(3),FLOW_DB=$(CURDIR)/build/$(1)/final.odb \
-	  FLOW_EXTRACTED=$(CURDIR)/build/$(1)/extracted FLOW_MODE=$(2) FLOW_CORNER=$(3) FLOW_PROJECT=$(CURDIR) \
-	  FLOW_HANDOFF_SDC=$(CURDIR)/$$@) > build/$(1)/handoff_sdc_$(2)_$(3).log 2>&1 || \
-	  { rm -f $$@; tail -n 5 build/$(1)/handoff_sdc_$(2)_$(3).log; exit 1; }
-	@echo "$$@: $$$$(grep -h '^worst slack' build/$(1)/handoff_sdc_$(2)_$(3).log | tr '\n' ' ')"
+	@$(call flow_run,$(1),handoff_sdc.tcl,6_9_sdc_$(2)_$(3),FLOW_DB=$(CURDIR)/$(HANDOFF_TREE)/$(1)/final.odb \
+	  FLOW_EXTRACTED=$(CURDIR)/$(HANDOFF_TREE)/$(1)/extracted FLOW_MODE=$(2) FLOW_CORNER=$(3) FLOW_PROJECT=$(CURDIR) \
+	  FLOW_HANDOFF_SDC=$(CURDIR)/$$@ $(call handoff_settings,$(1))) > $(HANDOFF_TREE)/$(1)/handoff_sdc_$(2)_$(3).log 2>&1 || \
+	  { rm -f $$@; tail -n 5 $(HANDOFF_TREE)/$(1)/handoff_sdc_$(2)_$(3).log; exit 1; }
+	@echo "$$@: $$$$(grep -h '^worst slack' $(HANDOFF_TREE)/$(1)/handoff_sdc_$(2)_$(3).log | tr '\n' ' ')"
 endef
 
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_copies,$(level))))
@@ -53,7 +76,7 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corn
 
 # the manifest names the commit and any change to it that the checkout held
 .PHONY: views
-views: egr_port-gds egr_top-gds egr_port-views egr_top-views
+views: $(HANDOFF_FLOW)
 	@$(MAKE) --no-print-directory $(HANDOFF_FILES)
 	@find $(HANDOFF) -type f $(foreach file,$(HANDOFF_FILES) $(HANDOFF)/MANIFEST,! -path $(file)) -print -delete
 	@{ echo "commit $$(git rev-parse HEAD)"; \
@@ -67,8 +90,10 @@ views: egr_port-gds egr_top-gds egr_port-views egr_top-views
 # must give sign-off's worst setup and hold slack at every mode and corner,
 # the top with the partitions by their Liberty. The top is then placed from
 # its DEF on the partition's LEF, checked for legality and pin agreement, and
-# timed again. Sign-off's reports are read from VIEWS_SIGNOFF/LEVEL.
+# timed again. Sign-off's reports are read from VIEWS_SIGNOFF/LEVEL, with
+# VIEWS_SIGNOFF_SUFFIX after the level's name where its run has one.
 VIEWS_SIGNOFF ?= build/signoff
+VIEWS_SIGNOFF_SUFFIX =
 VIEWS_CHECK = build/handoff_check
 VIEWS_STA = sta -no_init -no_splash -exit
 .PHONY: views-check views-check-bad
@@ -78,13 +103,13 @@ views-check:
 	for level in $(HANDOFF_LEVELS); do for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
 	  log=$(VIEWS_CHECK)/$$level.$$mode.$$corner.log; \
 	  CHECK_LEVEL=$$level CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_HANDOFF=$(HANDOFF) \
-	    CHECK_SIGNOFF=$(VIEWS_SIGNOFF)/$$level $(VIEWS_STA) scripts/views_timing.tcl > $$log 2>&1 || failed=1; \
+	    CHECK_SIGNOFF=$(VIEWS_SIGNOFF)/$${level}$(VIEWS_SIGNOFF_SUFFIX) $(VIEWS_STA) scripts/views_timing.tcl > $$log 2>&1 || failed=1; \
 	  grep -q '^\(PASS\|FAIL\) views_timing .* hold' $$log || \
 	    { grep '^FAIL' $$log || echo "FAIL views_timing $$level $$mode $$corner: no verdict (log $$log)"; failed=1; continue; }; \
 	  grep '^\(PASS\|FAIL\) views_timing' $$log; \
 	done; done; done; \
 	log=$(VIEWS_CHECK)/place.log; \
-	CHECK_HANDOFF=$(HANDOFF) CHECK_SIGNOFF=$(VIEWS_SIGNOFF)/egr_top \
+	CHECK_HANDOFF=$(HANDOFF) CHECK_SIGNOFF=$(VIEWS_SIGNOFF)/egr_top$(VIEWS_SIGNOFF_SUFFIX) \
 	  openroad -no_init -no_splash -threads 1 -exit scripts/views_place.tcl > $$log 2>&1 || failed=1; \
 	grep -q '^\(PASS\|FAIL\) views_place' $$log || { echo "FAIL views_place: no verdict (log $$log)"; failed=1; }; \
 	grep '^\(PASS\|FAIL\) views_place' $$log; \
@@ -96,21 +121,24 @@ views-check:
 # place of sign-off's extraction, parasitics with one net left out, a
 # partition LEF with core_clk moved by one track, and a top DEF with one cell
 # moved into port 0
+# A tree without the flow's own parasitics takes another corner's extraction
+# as the wrong parasitics (VIEWS_WRONG_SPEF).
 VIEWS_BAD = $(VIEWS_CHECK)/bad
+VIEWS_WRONG_SPEF = build/egr_port/final.slow.spef
 views-check-bad:
 	@rm -rf $(VIEWS_BAD) && mkdir -p $(VIEWS_BAD)/egr_port
 	@cp $(HANDOFF)/egr_port/egr_port.v $(HANDOFF)/egr_port/egr_port.slow.spef $(VIEWS_BAD)/egr_port/
 	@cp constraints/egr_port.func.sdc $(VIEWS_BAD)/egr_port/egr_port.func.slow.sdc
 	@$(EXPECT_FAILURE) $(VIEWS_BAD)/committed_sdc.log "FAIL views_timing egr_port func slow: .* reads another file" \
-	  env CHECK_HANDOFF=$(VIEWS_BAD) CHECK_SIGNOFF=$(VIEWS_SIGNOFF)/egr_port $(VIEWS_STA) scripts/views_timing.tcl
+	  env CHECK_HANDOFF=$(VIEWS_BAD) CHECK_SIGNOFF=$(VIEWS_SIGNOFF)/egr_port$(VIEWS_SIGNOFF_SUFFIX) $(VIEWS_STA) scripts/views_timing.tcl
 	@cp $(HANDOFF)/egr_port/egr_port.func.slow.sdc $(VIEWS_BAD)/egr_port/
-	@cp build/egr_port/final.slow.spef $(VIEWS_BAD)/egr_port/egr_port.slow.spef
+	@cp $(VIEWS_WRONG_SPEF) $(VIEWS_BAD)/egr_port/egr_port.slow.spef
 	@$(EXPECT_FAILURE) $(VIEWS_BAD)/flow_parasitics.log "FAIL views_timing egr_port func slow setup" \
-	  env CHECK_HANDOFF=$(VIEWS_BAD) CHECK_SIGNOFF=$(VIEWS_SIGNOFF)/egr_port $(VIEWS_STA) scripts/views_timing.tcl
+	  env CHECK_HANDOFF=$(VIEWS_BAD) CHECK_SIGNOFF=$(VIEWS_SIGNOFF)/egr_port$(VIEWS_SIGNOFF_SUFFIX) $(VIEWS_STA) scripts/views_timing.tcl
 	@awk '/^\*D_NET/ && !done { skip = 1 } !skip { print } skip && /^\*END/ { skip = 0; done = 1 }' \
 	  $(HANDOFF)/egr_port/egr_port.slow.spef > $(VIEWS_BAD)/egr_port/egr_port.slow.spef
 	@$(EXPECT_FAILURE) $(VIEWS_BAD)/missing_net.log "FAIL views_timing egr_port func slow: 1 loaded nets without parasitics" \
-	  env CHECK_HANDOFF=$(VIEWS_BAD) CHECK_SIGNOFF=$(VIEWS_SIGNOFF)/egr_port $(VIEWS_STA) scripts/views_timing.tcl
+	  env CHECK_HANDOFF=$(VIEWS_BAD) CHECK_SIGNOFF=$(VIEWS_SIGNOFF)/egr_port$(VIEWS_SIGNOFF_SUFFIX) $(VIEWS_STA) scripts/views_timing.tcl
 	@mkdir -p $(VIEWS_BAD)/place/egr_port $(VIEWS_BAD)/place/egr_top
 	@for file in egr_port/egr_port.pins.csv egr_port/egr_port_slow.lib egr_top/egr_top.def egr_top/egr_top.func.slow.sdc \
 	  egr_top/egr_top.slow.spef; do ln -sf $(CURDIR)/$(HANDOFF)/$$file $(VIEWS_BAD)/place/$$file; done
@@ -118,7 +146,7 @@ views-check-bad:
 	@awk '/^  PIN core_clk$$/ { moved = 1 } moved && $$1 == "RECT" { $$2 += 0.48; $$4 += 0.48; moved = 0 } { print }' \
 	  $(HANDOFF)/egr_port/egr_port.lef > $(VIEWS_BAD)/place/egr_port/egr_port.lef
 	@$(EXPECT_FAILURE) $(VIEWS_BAD)/moved_pin.log "FAIL views_place: 1 of [0-9]* LEF pins differ from the pin order" \
-	  env CHECK_HANDOFF=$(VIEWS_BAD)/place CHECK_SIGNOFF=$(VIEWS_SIGNOFF)/egr_top \
+	  env CHECK_HANDOFF=$(VIEWS_BAD)/place CHECK_SIGNOFF=$(VIEWS_SIGNOFF)/egr_top$(VIEWS_SIGNOFF_SUFFIX) \
 	  openroad -no_init -no_splash -threads 1 -exit scripts/views_place.tcl
 	@ln -sf $(CURDIR)/$(HANDOFF)/egr_port/egr_port.lef $(VIEWS_BAD)/place/egr_port/egr_port.lef
 	@rm -f $(VIEWS_BAD)/place/egr_top/egr_top.def
@@ -126,7 +154,7 @@ views-check-bad:
 	  !moved && $$1 == "-" && $$3 ~ /^sg13g2_buf_/ && / PLACED / { sub(/PLACED \( [0-9]+ [0-9]+ \)/, "PLACED ( " x " " y " )"); moved = 1 } { print }' \
 	  $(HANDOFF)/egr_top/egr_top.def $(HANDOFF)/egr_top/egr_top.def > $(VIEWS_BAD)/place/egr_top/egr_top.def
 	@$(EXPECT_FAILURE) $(VIEWS_BAD)/cell_in_partition.log "FAIL views_place: placement is not legal" \
-	  env CHECK_HANDOFF=$(VIEWS_BAD)/place CHECK_SIGNOFF=$(VIEWS_SIGNOFF)/egr_top \
+	  env CHECK_HANDOFF=$(VIEWS_BAD)/place CHECK_SIGNOFF=$(VIEWS_SIGNOFF)/egr_top$(VIEWS_SIGNOFF_SUFFIX) \
 	  openroad -no_init -no_splash -threads 1 -exit scripts/views_place.tcl
 
 # interfaces of each level on the hand-off views

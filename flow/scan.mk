@@ -7,18 +7,23 @@ SCAN_SIM = python3 scripts/scan_shift.py
 scan_report = build/$(1)/orfs/reports/ihp-sg13g2/$(1)/base/scan_chains.rpt
 
 # netlist LEVEL: the final netlist, where the simulation reads it
+# A metal-only ECO keeps the chains, so its tree is simulated against the
+# flow's chain reports, with the ECO's netlists in place of the flow's.
+SCAN_TREE = build
+SCAN_PORT_STAGE = egr_port-final
+SCAN_TOP_STAGE = egr_top-final
 define scan_netlist
 @mkdir -p $(SCAN_OUT)/$(1)
-cp build/$(1)/final.v $(SCAN_OUT)/$(1)/stitched.v
+cp $(SCAN_TREE)/$(1)/final.v $(SCAN_OUT)/$(1)/stitched.v
 endef
 
 .PHONY: scan-sim egr_port-scan-netlist egr_top-scan-netlist egr_port-scan-sim egr_top-scan-sim egr_port-scan-bad
 scan-sim: egr_port-scan-sim egr_top-scan-sim egr_port-scan-bad
 
-egr_port-scan-netlist: egr_port-final
+egr_port-scan-netlist: $(SCAN_PORT_STAGE)
 	$(call scan_netlist,egr_port)
 
-egr_top-scan-netlist: egr_top-final egr_port-scan-netlist
+egr_top-scan-netlist: $(SCAN_TOP_STAGE) egr_port-scan-netlist
 	$(call scan_netlist,egr_top)
 
 egr_port-scan-sim: egr_port-scan-netlist

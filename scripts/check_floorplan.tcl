@@ -173,21 +173,89 @@ proc flop_count {block} {
   return $count
 }
 
+# spares that a metal-only ECO uses, by the instance names in its script
+# (FLOORPLAN_SPARES_USED), comment lines left out
+proc used_spares {} {
+  if {![info exists ::env(FLOORPLAN_SPARES_USED)] || $::env(FLOORPLAN_SPARES_USED) eq ""} {
+    return {}
+  }
+  set path $::env(FLOORPLAN_SPARES_USED)
+  if {![file isfile $path]} {
+    error "the ECO script $path is missing"
+  }
+  set handle [open $path]
+  set text [read $handle]
+  close $handle
+  set names {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*#} $line]} continue
+    lappend names {*}[regexp -all -inline {\mspare_[a-z0-9]+_[a-z0-9]+_[0-9]+\M} $line]
+  }
+  set names [lsort -unique $names]
+  if {$names eq {}} {
+    error "the ECO script $path names no spare cell"
+  }
+  puts "spare names in the ECO script $path: [join $names {, }]"
+  return $names
+}
+
+# a spare that the ECO uses drives a load and has no open input, and not
+# every input is still tied
+proc check_used_spare {inst} {
+  set faults {}
+  set inputs 0
+  set tied 0
+  set loads 0
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+    if {[$iterm isInputSignal]} {
+      incr inputs
+      if {[$iterm getNet] eq "NULL"} {
+        lappend faults "$pin is open"
+      } elseif {[tied_net [$iterm getNet]]} {
+        incr tied
+      }
+    }
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} {
+      incr loads
+    }
+  }
+  if {$inputs && $tied == $inputs} {
+    lappend faults "[$inst getName] is used by the ECO but every input is tied"
+  }
+  if {!$loads} {
+    lappend faults "[$inst getName] is used by the ECO but drives no load"
+  }
+  return $faults
+}
+
 # spare clusters: the clusters that the flow's settings name, each with its
 # cells, every input tied, every output open, and all but the flip-flops
-# dont_touch, at 1 to 2% of the level's cells
+# dont_touch, at 1 to 2% of the level's cells; the spares that an ECO uses
+# are held to check_used_spare instead
 proc check_spares {block} {
   set expected [dict keys [setting SPARE_CLUSTERS]]
   set clusters [dict create]
   set faults {}
   set cells 0
   set spares 0
+  if {[catch {used_spares} used]} {
+    result spares 0 "no spares read" $used
+    return
+  }
+  set found_used {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master getType] in {CORE CORE_TIEHIGH CORE_TIELOW}} { incr cells }
     if {![regexp {^spare_([a-z0-9]+)_(\S+)$} [$inst getName] -> cluster part]} continue
     incr spares
     dict incr clusters $cluster
+    if {[$inst getName] in $used} {
+      lappend found_used [$inst getName]
+      lappend faults {*}[check_used_spare $inst]
+      continue
+    }
     if {[tie_master $master]} continue
     foreach iterm [$inst getITerms] {
       if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
@@ -202,6 +270,15 @@ proc check_spares {block} {
       lappend faults "[$inst getName] is not dont_touch"
     }
   }
+  # a name that is a net, not a cell, is a cluster's tie net
+  foreach name $used {
+    if {$name in $found_used} continue
+    if {[$block findInst $name] eq "NULL" && [$block findNet $name] ne "NULL"} {
+      puts "$name in the ECO script is a net, not a spare cell"
+      continue
+    }
+    lappend faults "$name, which the ECO uses, is not a spare here"
+  }
   foreach name $expected {
     if {![dict exists $clusters $name]} { lappend faults "no cluster $name" }
   }
@@ -212,9 +289,11 @@ proc check_spares {block} {
   if {![within $share 1.0 2.0]} {
     lappend faults [format "%.2f%% of the cells, not 1 to 2%%" $share]
   }
-  result spares [expr {$faults eq {}}] \
-    [format "%d clusters, %d cells of %d (%.2f%%)" [dict size $clusters] $spares $cells $share] \
-    [join [lrange $faults 0 4] {, }]
+  set figure [format "%d clusters, %d cells of %d (%.2f%%)" [dict size $clusters] $spares $cells $share]
+  if {$used ne {}} {
+    append figure ", [llength $found_used] used by the ECO"
+  }
+  result spares [expr {$faults eq {}}] $figure [join [lrange $faults 0 4] {, }]
 }
 
 proc scan_flop_count {block} {
