@@ -13,6 +13,7 @@ include flow/scan.mk
 include flow/checks.mk
 include flow/rc.mk
 include flow/handoff.mk
+include flow/eco_checks.mk
 include flow/bench.mk
 include flow/decks.mk
 include ci.mk
