@@ -73,17 +73,21 @@ $(eval $(call eco_synth,egr_port,,$(PORT_CONFIG),$(ECO_PORT_RTL)))
 $(eval $(call eco_synth,egr_top,egr_port-eco-views build/egr_top/egr_port_ports.sv,$(TOP_CONFIG) \
   $(ECO_TREE)/egr_port/views/egr_port_slow.lib,$(ECO_TOP_RTL)))
 
-# the changed partition's parasitics and views, one session a corner, as
+# the changed level's parasitics and views, one session a corner, as
 # flow.mk writes release 1.1's
-.PHONY: egr_port-eco-views
-egr_port-eco-views: egr_port-metal-eco
-	@$(FLOW_STAMP) $(ECO_TREE)/egr_port/stamps/views $(ECO_TREE)/egr_port/stamps/metal-eco flow/lib/extract.tcl \
-	  flow/lib/cut_resistance.tcl flow/lib/views.tcl constraints/egr_port.flow.sdc constraints/egr_port.func.sdc -- bash -c '\
-	  out=$(CURDIR)/$(ECO_TREE)/egr_port && mkdir -p $$out/extracted $$out/views && \
-	  $(call eco_run,egr_port,extract.tcl,7_6_extract,FLOW_DB=$$out/final.odb FLOW_EXTRACTED=$$out/extracted) && \
-	  sed "/^set_driving_cell /d" constraints/egr_port.func.sdc > $$out/views/egr_port.views.sdc && \
+define eco_views
+.PHONY: $(1)-eco-views
+$(1)-eco-views: $(1)-metal-eco
+	@$$(FLOW_STAMP) $(ECO_TREE)/$(1)/stamps/views $(ECO_TREE)/$(1)/stamps/metal-eco flow/lib/extract.tcl \
+	  flow/lib/cut_resistance.tcl flow/lib/views.tcl constraints/$(1).flow.sdc constraints/$(1).func.sdc -- bash -c '\
+	  out=$(CURDIR)/$(ECO_TREE)/$(1) && mkdir -p $$$$out/extracted $$$$out/views && \
+	  $$(call eco_run,$(1),extract.tcl,7_6_extract,FLOW_DB=$$$$out/final.odb FLOW_EXTRACTED=$$$$out/extracted) && \
+	  sed "/^set_driving_cell /d" constraints/$(1).func.sdc > $$$$out/views/$(1).views.sdc && \
 	  for corner in slow typ fast; do \
-	    $(call eco_run,egr_port,views.tcl,7_7_views_$$corner,FLOW_DB=$$out/final.odb \
-	      FLOW_SPEF=$$out/extracted/egr_port.$$corner.spef FLOW_SDC=$(CURDIR)/constraints/egr_port.flow.sdc \
-	      FLOW_FUNC_SDC=$$out/views/egr_port.views.sdc FLOW_VIEWS=$$out/views CORNERS=$$corner) || exit 1; \
+	    $$(call eco_run,$(1),views.tcl,7_7_views_$$$$corner,FLOW_DB=$$$$out/final.odb \
+	      FLOW_SPEF=$$$$out/extracted/$(1).$$$$corner.spef FLOW_SDC=$(CURDIR)/constraints/$(1).flow.sdc \
+	      FLOW_FUNC_SDC=$$$$out/views/$(1).views.sdc FLOW_VIEWS=$$$$out/views CORNERS=$$$$corner) || exit 1; \
 	  done'
+endef
+
+$(foreach level,$(ECO_LEVELS),$(eval $(call eco_views,$(level))))

@@ -1,6 +1,5 @@
 # own checks of the metal-only ECO's tree
 
-ECO_TREE = build/eco
 ECO_BASE = build
 ECO_SIGNOFF = build/signoff
 ECO_PORT_SIGNOFF = $(ECO_SIGNOFF)/egr_port_eco
@@ -94,7 +93,7 @@ SLACK_COMPARE = python3 scripts/slack_compare.py --levels $(ECO_SLACK_LEVELS) --
 
 # inputs of TREE (base or eco) and LEVEL: netlist, extraction, partition views
 slack_folder = $(if $(filter eco,$(1)),$(ECO_TREE),$(ECO_BASE))/$(2)
-slack_netlist = $(if $(filter eco,$(1)),$(ECO_TREE)/$(2)/final.v,$(ECO_BASE)/$(2)/extracted/$(2).v)
+slack_netlist = $(call slack_folder,$(1),$(2))/extracted/$(2).v
 slack_inputs = CHECK_PORT_NETLIST=$(call slack_netlist,$(1),egr_port) CHECK_TOP_NETLIST=$(call slack_netlist,$(1),egr_top) \
   CHECK_PORT_SPEF=$(call slack_folder,$(1),egr_port)/extracted/egr_port.$(2).spef \
   CHECK_TOP_SPEF=$(call slack_folder,$(1),egr_top)/extracted/egr_top.$(2).spef \
