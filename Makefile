@@ -18,17 +18,48 @@ include flow/bench.mk
 include flow/decks.mk
 include ci.mk
 
-# sign-off
-# every level from its sources to GDS, then the sign-off command at each level
-# and the project's own checks on what both runs wrote, then the worst paths
-# and the interface tables for the run records; every step runs, and any
-# failure fails the target
+# sign-off of release 1.2
+# Release 1.1 is rebuilt from its own sources and checked against its
+# manifest, the metal-only change is made on its final databases, and the
+# sign-off command then judges each level under its change configuration,
+# the partition first, since the top's run reads the partition's. The
+# project's own checks follow on what both runs wrote, with the flat DRC of
+# the whole block, the worst paths and the interface tables for the run
+# records. Every step runs, and any failure fails the target.
 SIGNOFF_OUT = build/signoff
 # The runs stand on a line of their own, without $(MAKE), so that make -n
 # prints them and does not start them (a run empties its folder).
 SIGNOFF_FAILED = $(SIGNOFF_OUT)/runs_failed
-.PHONY: signoff
-signoff: views
+ECO_RECORDS = HANDOFF=$(ECO_TREE)/handoff RECORDS=$(ECO_TREE)/records \
+  CHECK_PORT_SIGNOFF=$(SIGNOFF_OUT)/egr_port_eco CHECK_TOP_SIGNOFF=$(SIGNOFF_OUT)/egr_top_eco
+.PHONY: signoff eco
+eco: eco-base-check egr_port-eco-views egr_top-eco-views egr_port-eco-synth egr_top-eco-synth eco-src
+	@$(MAKE) --no-print-directory eco-views
+
+signoff: eco
+	@mkdir -p $(SIGNOFF_OUT); rm -f $(SIGNOFF_FAILED); \
+	for level in egr_port egr_top; do \
+	  signoff run signoff/$${level}_eco.toml --out $(SIGNOFF_OUT)/$${level}_eco || echo $${level}_eco >> $(SIGNOFF_FAILED); \
+	done
+	@failed=0; \
+	$(MAKE) --no-print-directory eco-base-check-bad || failed=1; \
+	$(MAKE) --no-print-directory eco-checks || failed=1; \
+	$(MAKE) --no-print-directory eco-floorplan-check eco-floorplan-check-bad || failed=1; \
+	$(MAKE) --no-print-directory eco-stream-check eco-stream-check-bad || failed=1; \
+	$(MAKE) --no-print-directory eco-slack-compare eco-slack-compare-bad || failed=1; \
+	$(MAKE) --no-print-directory eco-views-check eco-views-check-bad || failed=1; \
+	$(MAKE) --no-print-directory eco-gatesim eco-gatesim-bad eco-bench-bad || failed=1; \
+	$(MAKE) --no-print-directory drc-flat TREE=$(ECO_TREE) || failed=1; \
+	$(MAKE) --no-print-directory worst-paths worst-paths-bad $(ECO_RECORDS) || failed=1; \
+	$(MAKE) --no-print-directory interface-paths interface-paths-bad $(ECO_RECORDS) || failed=1; \
+	if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: the run failed at $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; failed=1; fi; \
+	exit $$failed
+
+# sign-off of release 1.1 as it was released: every level from its sources
+# to GDS, the sign-off command under the release configurations and the
+# project's own checks
+.PHONY: signoff-1.1
+signoff-1.1: views
 	@mkdir -p $(SIGNOFF_OUT); rm -f $(SIGNOFF_FAILED); \
 	for level in egr_port egr_top; do \
 	  signoff run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level || echo $$level >> $(SIGNOFF_FAILED); \
@@ -42,7 +73,7 @@ signoff: views
 	$(MAKE) --no-print-directory worst-paths worst-paths-bad \
 	  CHECK_PORT_SIGNOFF=$(SIGNOFF_OUT)/egr_port CHECK_TOP_SIGNOFF=$(SIGNOFF_OUT)/egr_top || failed=1; \
 	$(MAKE) --no-print-directory interface-paths interface-paths-bad || failed=1; \
-	if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: the run failed at $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; failed=1; fi; \
+	if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff-1.1: the run failed at $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; failed=1; fi; \
 	exit $$failed
 
 # the partition's supply mesh, Metal5 and TopMetal1 alone, from its routed

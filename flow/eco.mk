@@ -21,8 +21,11 @@ ECO_SETTINGS_egr_top = PORT_VIEWS=$(CURDIR)/$(ECO_TREE)/egr_port/views \
   "ADDITIONAL_GDS=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(ECO_TOP_SRAMS).gds $(CURDIR)/$(ECO_TREE)/egr_port/final.gds"
 
 # release 1.1 as built here against its manifest's netlists and DEF
-.PHONY: eco-base-check
+.PHONY: eco-base-check eco-base-compare eco-base-check-bad
 eco-base-check: egr_port-extract egr_top-extract
+	@$(MAKE) --no-print-directory eco-base-compare
+
+eco-base-compare:
 	@failed=0; for level in $(ECO_LEVELS); do for kind in v def; do \
 	  file=$$level/$$level.$$kind; \
 	  expected=$$(grep -E "^ +[0-9a-f]{64}  $$file\$$" $(ECO_MANIFEST) | awk '{print $$1}'); \
@@ -31,6 +34,15 @@ eco-base-check: egr_port-extract egr_top-extract
 	  elif [ "$$expected" != "$$built" ]; then echo "FAIL eco-base-check: $$file is $$built, the release has $$expected"; failed=1; \
 	  else echo "PASS eco-base-check: $$file $$built"; fi; \
 	done; done; exit $$failed
+
+# a manifest whose top DEF checksum has its first digit changed
+eco-base-check-bad:
+	@mkdir -p $(ECO_TREE)/bad
+	@awk '$$2 == "egr_top/egr_top.def" { digit = index("0123456789abcdef", substr($$1, 1, 1)) % 16; \
+	  sub(/[0-9a-f]/, substr("0123456789abcdef", digit + 1, 1)) } { print }' $(ECO_MANIFEST) > $(ECO_TREE)/bad/manifest.rst
+	@! cmp -s $(ECO_MANIFEST) $(ECO_TREE)/bad/manifest.rst
+	@$(EXPECT_FAILURE) $(ECO_TREE)/bad/manifest.log "FAIL eco-base-check: egr_top/egr_top.def is [0-9a-f]*, the release has [0-9a-f]*" \
+	  $(MAKE) --no-print-directory eco-base-compare ECO_MANIFEST=$(ECO_TREE)/bad/manifest.rst
 
 # the change LEVEL: edits, routing of the changed nets, fill, final netlist
 # and stream

@@ -7,15 +7,14 @@ HANDOFF_CORNERS = slow typ fast
 
 # the level folders that the views are copied from
 # A metal-only ECO's tree (HANDOFF_METAL_ECO = yes) has no stamps, so each
-# copy waits for its file, and it holds its netlist and DEF beside its
-# database. Its flow sessions keep their logs in the tree, and its top reads
-# the tree's partition views.
+# copy waits for its file. Its flow sessions keep their logs in the tree,
+# and its top reads the tree's partition views.
 HANDOFF_TREE = build
 HANDOFF_METAL_ECO =
 HANDOFF_FLOW = egr_port-gds egr_top-gds egr_port-views egr_top-views
 ifeq ($(HANDOFF_METAL_ECO),yes)
 handoff_after = $(HANDOFF_TREE)/$(1)/$(3)
-handoff_netlist = $(HANDOFF_TREE)/$(1)/final.$(2)
+handoff_netlist = $(HANDOFF_TREE)/$(1)/extracted/$(1).$(2)
 handoff_settings = WORK_HOME=$(CURDIR)/$(HANDOFF_TREE)/$(1)/orfs PORT_VIEWS=$(CURDIR)/$(HANDOFF_TREE)/egr_port/views
 else
 handoff_after = $(HANDOFF_TREE)/$(1)/stamps/$(2)
@@ -35,7 +34,7 @@ $(HANDOFF)/$(1)/$(1).gds: $(call handoff_after,$(1),gds,final.gds)
 	@mkdir -p $$(dir $$@)
 	cp $(HANDOFF_TREE)/$(1)/final.gds $$@
 
-$(foreach kind,v def,$(HANDOFF)/$(1)/$(1).$(kind)): $(HANDOFF)/$(1)/$(1).%: $(call handoff_after,$(1),extract,final.%)
+$(foreach kind,v def,$(HANDOFF)/$(1)/$(1).$(kind)): $(HANDOFF)/$(1)/$(1).%: $(call handoff_after,$(1),extract,extracted/$(1).%)
 	@mkdir -p $$(dir $$@)
 	cp $(call handoff_netlist,$(1),$$*) $$@
 
