@@ -682,6 +682,95 @@ session lists them all). The change then clears dont_touch on the chosen cell
 and on the tie net of each input that it takes, moves those inputs from the
 tie net to the new nets, and routes only the nets that it touched.
 
+Metal-only change of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 is release 1.1 with three changes made in metal and vias alone,
+on 1.1's routed databases (``make eco``, ``flow/eco.mk``). ``CLASS_MAP`` and
+the map in use reset to 0x00FA_C681, so that priority 0 maps to class 1 and
+priority 1 to class 0, and ``ID`` carries the metal revision 1 in bits [7:4].
+Only bits 0 and 3 of both maps and bit 4 of ``ID`` change. The interface
+manual gives both releases' values.
+
+A register bit that resets to 1 is a reset flip-flop holding the inverse,
+because the kit's only flip-flop with a set is the scan cell with set and
+reset. The stored polarity of each bit was therefore read from 1.1's
+netlist.
+
+.. list-table:: Changed register bits
+   :header-rows: 1
+
+   * - Bit
+     - 1.1 flip-flop
+     - Stored in 1.1
+     - Reset value 1.1 / 1.2
+     - Spares at D / at Q's loads
+   * - ``u_regs/class_map[0]``
+     - sg13g2_sdfrbpq_1 (``$_DFFE_PN0P_``)
+     - the value
+     - 0 / 1
+     - ``spare_regs_nor2_1/A`` / ``spare_regs_inv_1/A``
+   * - ``u_regs/class_map[3]``
+     - sg13g2_sdfrbpq_1 (``$_DFFE_PN1P_``)
+     - the inverse
+     - 1 / 0
+     - ``spare_regs_nor2_0/A`` / ``spare_regs_inv_2/A``
+   * - ``u_intake/active_map[0]``
+     - sg13g2_sdfrbpq_1 (``$_DFFE_PN0P_``)
+     - the value
+     - 0 / 1
+     - ``spare_intake_nor2_0/A`` / ``spare_intake_inv_0/A``
+   * - ``u_intake/active_map[3]``
+     - sg13g2_sdfrbpq_1 (``$_DFFE_PN1P_``)
+     - the inverse
+     - 1 / 0
+     - ``spare_intake_nor2_1/B`` / ``spare_intake_inv_2/A``
+
+Each of these bits keeps its flip-flop, which still resets to 0, and stores
+the inverse of what it stored before, so its reset value flips. One inverting
+spare drives D from the old D net, and the other takes every functional load
+of Q. A NOR2 gate serves as an inverter with its other input left on its
+tie-low net. The next scan input stays on Q, so that every chain keeps its
+order and shifts out after reset the values that it shifted out in 1.1. No
+load is added to a clock, reset or scan-enable net. Synthesis of the new RTL
+(``build/eco/LEVEL/synth.v``) maps bit 0 of each map to a flip-flop that
+holds the inverse and bit 3 to one that holds the value, as the changed
+layout does, so equivalence matches them register by register.
+
+At the top, ``ack_rdata[4]`` loads ``finish_rdata[4]`` while its load enable
+(``_0308_``) is high, and ``finish_rdata`` takes the reply data while
+``state[3]`` (WAIT_REPLY) is high and the local read data otherwise. Its D
+becomes the old D or (load enable and not ``state[3]`` and ``hit_id``), the
+term that synthesis of the new RTL builds for this bit in every state of the
+one-hot register. A spare inverter makes ``hit_id`` from its inverse
+(``_0517_``), a spare NOR2 makes the first two factors from the inverted load
+enable (``_0375_``) and ``state[3]``, and a spare A21O joins them with the old
+D (``spare_regs_inv_0``, ``spare_regs_nor2_0`` and ``spare_regs_ao21_0``). A
+first form of the term with ``hit_id`` and ``state[1]`` (ISSUE) failed
+equivalence, because it differs from the new RTL's logic in states that the
+one-hot register never reaches.
+
+A spare input that the change takes leaves its tie net. The tie net keeps its
+wires less the branch to that input, which is cut back to the first wire
+that the pins staying on the net need (``flow/lib/metal_eco_trim.py``).
+Only inputs that end a branch of their tie net are taken, since where the
+net's trunk passes over the pin the new net cannot reach it. Every input of
+every spare stays driven: a taken input by its new net, and the others by
+their tie cells.
+
+The nets whose pins change are then routed alone on Metal2 to Metal4, in a
+scratch database read from the edited DEF, in which every other net is
+special and its wires and patches are held as special shapes
+(``flow/lib/metal_eco_route.py``). Their new wires are copied into the
+edited database path by path, and every other wire stays as it was
+(``flow/lib/metal_eco_merge.py``). The change adds no cell, repairs nothing,
+adds no diode and removes no filler. Metal fill within the fill rules' 1.0 um
+of a new wire is taken out and placed again at the nearest place, within
+4 um, that keeps 1.2 um to other fill and 1.0 um to other metal, with each
+level's own fill rules, so the partition's TopMetal2 stays empty. The change
+needs the masks of Metal1 to Metal4 and Via1 to Via3, and the sign-off
+configurations hold every other layer frozen.
+
 core_clk enters at the centre of the south edge and runs east and west along
 the south strip as a balanced trunk to each partition's clock pin and to the
 top's register groups. The pins stand in mirrored pairs about the centre, so

@@ -70,15 +70,22 @@ for name, pins in freed.items():
                     todo.append(other)
         return all(any(index in seen for index in anchor) for anchor in anchors)
 
+    # A patch carries no connection but may hold a kept wire's minimum area,
+    # so it goes only once no kept wire touches it.
+    patch = [len(path["patches"]) > 0 and sum(kind == "point" for kind, _, _ in path["ops"]) == 1
+             for path in paths]
     protected = {index for anchor in anchors for index in anchor}
     alive = set(range(len(paths)))
     front = [index for index in range(len(paths)) if any(touch(paths[index]["shapes"], pin) for pin in freed_pins)]
     while front:
         index = front.pop(0)
-        if index not in alive or index in protected or not joined(alive - {index}):
+        if index not in alive or index in protected or patch[index] or not joined(alive - {index}):
             continue
         alive.discard(index)
         front += [other for other in touching[index] if other in alive]
+    for index in range(len(paths)):
+        if patch[index] and not any(other in alive and not patch[other] for other in touching[index]):
+            alive.discard(index)
 
     # what stays must leave the freed pins and join every pin that stays
     kept = [paths[index]["shapes"] for index in sorted(alive)]
