@@ -4,7 +4,9 @@ Design review
 The plan was reviewed against the requirements before design work started.
 Each finding below gives the failing case, its severity, the fix that the
 plan took or the reason for none, and the test or run that covers it. A
-second review of the plan added cases S1 to S6. The status column says
+second review of the plan added cases S1 to S6, and the review of the plan
+for release 1.2, a metal-only change of release 1.1, added E1 to E5. The
+status column says
 whether the covering test or run has been made and what it showed. Bench
 results are those of the bench on the RTL of this commit.
 
@@ -184,3 +186,67 @@ results are those of the bench on the RTL of this commit.
      - every bench run checks every GMII gap for at least 12 bytes;
        ``test=clocks``; pipeline model
      - covered: the gap check in every run found no short gap; ``test=clocks`` passes
+   * - E1
+     - high
+     - The only stage that works on a routed database, the timing ECO
+       round, removes fillers, repairs and resizes, adds antenna diodes and
+       destroys every signal wire. Used for a metal-only change it fails the
+       frozen base layers and re-extracts every path, as top-12's new route
+       left an arbiter path at -0.065 ns, on margins of +0.041 ns (partition
+       setup) and +0.031 ns (top hold).
+     - A metal-only stage that routes only the nets whose pins change and
+       holds every other wire, with no repair, filler removal or diode; fill
+       redone only around the new wires; every endpoint's slack compared
+       with port-12 and top-14.
+     - [frozen] figures in ``signoff``; ``make eco-slack-compare`` at both
+       corners; SIGNOFF PASS of the change configurations
+     - STATUS_E1
+   * - E2
+     - high
+     - A register bit that resets to 1 is most likely a reset flip-flop
+       holding the inverse, since the kit's only flip-flop with a set is the
+       scan cell with set and reset. A spare flip-flop swapped in as the RTL
+       reads leaves ``CLASS_MAP`` at 0x00FA_C689, adds clock, reset and
+       scan-enable loads beyond a fanout of 8, and changes the values that
+       the scan simulation expects after reset.
+     - Polarity read from the 1.1 netlist. Spare inverting gates around the
+       existing flip-flop (at D and at the functional loads of Q, the next
+       scan input left on Q), and no load added to a clock, reset or scan
+       enable.
+     - scan shift simulation of every chain on the changed layouts; equiv and
+       rtl against the patched RTL; clock check; the patched testbench in
+       gate simulation
+     - STATUS_E2
+   * - E3
+     - high
+     - The top's scripts and configuration read the partition from 1.1's
+       paths, so the top's changed stream would hold four partitions with
+       the old reset value, and the top's drc, which takes a signed-off
+       partition's stream as judged, would not notice.
+     - The change in a build tree of its own, with every top stage,
+       configuration and own check pointed at the changed partition, and a
+       comparison of the partition cell in the top's stream with the changed
+       partition's stream.
+     - ``make eco-stream-check``; ``make eco-gatesim``, which reads ``ID``
+       and every port's ``CLASS_MAP`` on the changed netlists
+     - STATUS_E3
+   * - E4
+     - medium
+     - The kit's density rules want front-end fill (Activ, GatPoly) and
+       TopMetal2, which the partition leaves empty by design. Fixing such
+       misses in this release changes base layers and fails [frozen].
+     - Density is run on release 1.1 and recorded, the integration notes say
+       what the chip's fill must add, and changes of base layers wait for a
+       full-mask release.
+     - density runs of release 1.1 at both levels (``make density``)
+     - STATUS_E4
+   * - E5
+     - medium
+     - Mending ``make egr_top-place`` through the top's flow or hand-off
+       constraints rebuilds 1.1's top from synthesis, so the change would
+       start from a database that was never released.
+     - The fix only where 1.1's databases still equal the manifest,
+       otherwise listed for the next full-layout release.
+     - ``make eco-base-check``, which holds the rebuilt 1.1 netlists and DEF
+       to the release manifest before the change
+     - STATUS_E5

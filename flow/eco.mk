@@ -73,7 +73,7 @@ define eco_synth
 .PHONY: $(1)-eco-synth
 $(1)-eco-synth: eco-src $(2)
 	@mkdir -p $(ECO_TREE)/$(1)
-	@$(FLOW_STAMP) $(ECO_TREE)/$(1)/stamps/synth $(ECO_TREE)/src/stamp $(3) -- bash -c '\
+	@$(FLOW_STAMP) $(ECO_TREE)/$(1)/stamps/synth $(ECO_TREE)/stamps/src $(3) -- bash -c '\
 	  $(call eco_orfs,$(1),do-yosys-canonicalize do-yosys do-1_synth VERILOG_FILES="$(4)") && \
 	  cp $(call eco_results,$(1))/1_2_yosys.v $(ECO_TREE)/$(1)/synth.v'
 endef

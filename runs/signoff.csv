@@ -16,6 +16,23 @@ egr_port,setup_slack_ns,0.041231
 egr_port,synth_cells,11818
 egr_port,timed_endpoints,13373
 egr_port,wire_length_um,834417
+egr_port_eco,bench_cycles,33245
+egr_port_eco,bench_desc_to_preamble_cycles,17
+egr_port_eco,bench_line_busy_pct,99.99
+egr_port_eco,cell_area_um2,317230
+egr_port_eco,core_area_um2,840267
+egr_port_eco,die_area_um2,855958
+egr_port_eco,excepted_endpoints,243
+egr_port_eco,exceptions,19
+egr_port_eco,hold_slack_ns,0.140996
+egr_port_eco,max_delays_ns,25.999
+egr_port_eco,multicycles,3
+egr_port_eco,period_ns,8
+egr_port_eco,power_mw,19.7519
+egr_port_eco,setup_slack_ns,0.038562
+egr_port_eco,synth_cells,11818
+egr_port_eco,timed_endpoints,13373
+egr_port_eco,wire_length_um,836039
 egr_top,bench_cycles,33390
 egr_top,bench_desc_to_preamble_cycles,17
 egr_top,bench_line_busy_pct,99.99
