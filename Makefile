@@ -14,6 +14,7 @@ include flow/rc.mk
 include flow/handoff.mk
 include flow/bench.mk
 include ci.mk
+include eco/src.mk
 
 # sign-off
 # every level from its sources to GDS, then the sign-off command at each level

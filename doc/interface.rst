@@ -493,8 +493,9 @@ and ignore writes.
    * - 0x000
      - ID
      - RO
-     - 0x4547_0108
-     - Block identifier. Bits ``[3:0]`` give ``TRAFFIC_CLASSES`` (8 here).
+     - 0x4547_0118
+     - Block identifier. Bits ``[3:0]`` give ``TRAFFIC_CLASSES`` (8 here) and
+       bits ``[7:4]`` the metal revision.
    * - 0x008
      - IRQ_STATUS
      - W1C
@@ -515,9 +516,9 @@ and ignore writes.
    * - 0x104 + 0x40p
      - CLASS_MAP
      - RW
-     - 0x00FA_C688
-     - ``[3q+2:3q]``: class of priority q. The reset value maps priority q to
-       class q.
+     - 0x00FA_C681
+     - ``[3q+2:3q]``: class of priority q. The reset value maps priority 0 to
+       class 1, priority 1 to class 0 and every other priority q to class q.
    * - 0x108 + 0x40p
      - EXPRESS_MAP
      - RW
@@ -545,10 +546,31 @@ and ignore writes.
      - 0
      - Counter k of port p (table below). A write sets the counter.
 
-A class map value at or above ``TRAFFIC_CLASSES`` selects the highest class.
-A write of ``PORT_CTRL`` takes effect at the next packet boundary at which no
+The reset value of ``CLASS_MAP`` is the recommended priority to traffic class
+mapping of IEEE 802.1Q for eight classes, in which background traffic
+(priority 1) ranks below best effort (priority 0). A port that is never
+configured therefore sends a waiting priority 0 frame ahead of a priority 1
+frame. A class map value at or above ``TRAFFIC_CLASSES`` selects the highest
+class. A write of ``PORT_CTRL`` takes effect at the next packet boundary at which no
 preemptable frame of that port is suspended. A write of ``PORT_CTRL`` that
 sets PREEMPT and VERIFY starts verification again.
+
+The register map gives release 1.2. Release 1.1 differs in two values alone,
+and software tells the two apart by the metal revision in ``ID``.
+
+.. list-table:: Values of release 1.1
+   :header-rows: 1
+
+   * - Register
+     - Release 1.1
+     - Meaning
+   * - ID
+     - 0x4547_0108
+     - Metal revision 0.
+   * - CLASS_MAP reset
+     - 0x00FA_C688
+     - Priority q to class q, so an unconfigured port sends a waiting
+       priority 1 frame ahead of a priority 0 frame.
 
 .. list-table:: Counters (32 bits, wrapping)
    :header-rows: 1

@@ -925,6 +925,12 @@ before the readies fell is at the pins by cycle w+6, and the first one granted
 after they rise arrives after cycle w+9. A further write within the eight
 cycles starts them again, and only its value is used.
 
+The register (``class_map`` in ``port_regs``) and the map in use
+(``active_map`` in ``desc_intake``) reset to the same value, the reset value
+of ``CLASS_MAP`` in the interface manual, each from a constant
+``CLASS_MAP_RESET`` of its own module. The two therefore agree after every
+core reset, also one that ends a class map change.
+
 Traffic-class queues
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -1521,6 +1527,13 @@ of 1. A set in the cycle of the clearing write wins. The OR of
 again for the ``irq`` pin. After an APB reset ``irq`` therefore shows the
 status again at the first ``apb_clk`` edge after ``u_apb_reset_sync``
 releases.
+
+``ID`` is the constant ``BLOCK_ID`` of ``top_regs``. Bits ``[31:8]`` are
+0x4547_01, bits ``[7:4]`` are ``METAL_REVISION`` and bits ``[3:0]`` are
+``TRAFFIC_CLASSES``. The metal revision counts the releases that change the
+design in metal and vias alone on the base layers of one full-mask release.
+It is 0 in release 1.1 and 1 in release 1.2, which keeps release 1.1's base
+layers.
 
 Statistics engines
 ~~~~~~~~~~~~~~~~~~
