@@ -17,6 +17,7 @@ include flow/eco_checks.mk
 include flow/bench.mk
 include flow/decks.mk
 include ci.mk
+include eco/src.mk
 
 # sign-off of release 1.2
 # Release 1.1 is rebuilt from its own sources and checked against its
