@@ -1,6 +1,6 @@
 # release 1.2, the metal-only ECO of release 1.1
 
-ECO_OUT = build/eco
+ECO_OUT = $(ECO_TREE)
 ECO_SRC = $(ECO_OUT)/src
 ECO_BAD = $(ECO_OUT)/bad
 ECO_PATCHES = eco/rtl.patch eco/tb.patch eco/model.patch
