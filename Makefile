@@ -37,11 +37,16 @@ ECO_RECORDS = HANDOFF=$(ECO_TREE)/handoff RECORDS=$(ECO_TREE)/records \
 eco: eco-base-check egr_port-eco-views egr_top-eco-views egr_port-eco-synth egr_top-eco-synth eco-src
 	@$(MAKE) --no-print-directory eco-views
 
+# The whole block's flat DRC reads only the change's streams and runs beside
+# the two levels' runs.
 signoff: eco
 	@mkdir -p $(SIGNOFF_OUT); rm -f $(SIGNOFF_FAILED); \
+	$(MAKE) --no-print-directory drc-flat TREE=$(ECO_TREE) DRC_FLAT_CORES=6 > $(SIGNOFF_OUT)/drc_flat.log 2>&1 & flat=$$!; \
 	for level in egr_port egr_top; do \
-	  signoff run signoff/$${level}_eco.toml --out $(SIGNOFF_OUT)/$${level}_eco || echo $${level}_eco >> $(SIGNOFF_FAILED); \
-	done
+	  signoff run signoff/$${level}_eco.toml -j 8 --out $(SIGNOFF_OUT)/$${level}_eco || echo $${level}_eco >> $(SIGNOFF_FAILED); \
+	done; \
+	wait $$flat || echo drc-flat >> $(SIGNOFF_FAILED); \
+	tail -n 5 $(SIGNOFF_OUT)/drc_flat.log
 	@failed=0; \
 	$(MAKE) --no-print-directory eco-base-check-bad || failed=1; \
 	$(MAKE) --no-print-directory eco-checks || failed=1; \
@@ -49,8 +54,7 @@ signoff: eco
 	$(MAKE) --no-print-directory eco-stream-check eco-stream-check-bad || failed=1; \
 	$(MAKE) --no-print-directory eco-slack-compare eco-slack-compare-bad || failed=1; \
 	$(MAKE) --no-print-directory eco-views-check eco-views-check-bad || failed=1; \
-	$(MAKE) --no-print-directory eco-gatesim eco-gatesim-bad eco-bench-bad || failed=1; \
-	$(MAKE) --no-print-directory drc-flat TREE=$(ECO_TREE) || failed=1; \
+	$(MAKE) --no-print-directory eco-gatesim eco-gatesim-bad eco-bench-bad eco-model eco-model-bad || failed=1; \
 	$(MAKE) --no-print-directory worst-paths worst-paths-bad $(ECO_RECORDS) || failed=1; \
 	$(MAKE) --no-print-directory interface-paths interface-paths-bad $(ECO_RECORDS) || failed=1; \
 	if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: the run failed at $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; failed=1; fi; \
