@@ -50,3 +50,20 @@ egr_top,setup_slack_ns,0.137887
 egr_top,synth_cells,6536
 egr_top,timed_endpoints,10749
 egr_top,wire_length_um,1.49637e+06
+egr_top_eco,bench_cycles,33245
+egr_top_eco,bench_desc_to_preamble_cycles,17
+egr_top_eco,bench_line_busy_pct,99.99
+egr_top_eco,cell_area_um2,218652
+egr_top_eco,core_area_um2,4.54457e+06
+egr_top_eco,die_area_um2,4.59844e+06
+egr_top_eco,die_aspect_ratio,3.99016
+egr_top_eco,excepted_endpoints,267
+egr_top_eco,exceptions,20
+egr_top_eco,hold_slack_ns,0.031429
+egr_top_eco,max_delays_ns,14
+egr_top_eco,period_ns,8
+egr_top_eco,power_mw,99.8117
+egr_top_eco,setup_slack_ns,0.137457
+egr_top_eco,synth_cells,6537
+egr_top_eco,timed_endpoints,10749
+egr_top_eco,wire_length_um,1.49692e+06
