@@ -179,12 +179,15 @@ xprop:
 	echo "xprop: $$(( $$(date +%s) - start )) s on $(XPROP_TOP) and $(XPROP_PORT)"; \
 	exit $$status
 
+# Unknown class 0 counters leave unknown the ready of the priority that the
+# reset class map gives to class 0 (priority 0 in release 1.1).
+XPROP_BAD_OUTPUT ?= fe_desc_ready\[0\]
 xprop-bad:
 	@mkdir -p $(CHECK_OUT)/xprop_bad
 	@sed -f $(CHECK_CASES)/xprop/unreset_class_count.sed $(XPROP_PORT) > $(CHECK_OUT)/xprop_bad/egr_port.v
 	@! cmp -s $(XPROP_PORT) $(CHECK_OUT)/xprop_bad/egr_port.v || \
 	  { echo "FAIL xprop-bad: the edit matched nothing in $(XPROP_PORT)"; exit 1; }
-	@$(EXPECT_FAILURE) $(CHECK_OUT)/xprop_bad/run_bad.log "fe_desc_ready\[0\] is x" \
+	@$(EXPECT_FAILURE) $(CHECK_OUT)/xprop_bad/run_bad.log "$(XPROP_BAD_OUTPUT) is x" \
 	  env XPROP_TOP_NETLIST=$(XPROP_TOP) XPROP_PORT_NETLIST=$(CHECK_OUT)/xprop_bad/egr_port.v \
 	  XPROP_WORK=$(CHECK_OUT)/xprop_bad scripts/xprop/run.sh
 

@@ -9,6 +9,8 @@ ECO_PORT_SCRIPT = flow/egr_port/metal_eco.tcl
 ECO_TOP_SCRIPT = flow/egr_top/metal_eco.tcl
 
 # scan, clock, flat timing, reset and four-state checks with their bad cases
+# Release 1.2's reset class map gives class 0 to priority 1, so the
+# four-state bad case's unknown class 0 counters show at fe_desc_ready[1].
 # The chains are the flow's, and every netlist, extraction and partition view
 # is the ECO's. Every step runs, and any failure fails the target.
 .PHONY: eco-checks
@@ -18,7 +20,7 @@ eco-checks:
 	  SCAN_PORT_STAGE=$(ECO_TREE)/egr_port/final.v SCAN_TOP_STAGE=$(ECO_TREE)/egr_top/final.v || failed=1; \
 	$(MAKE) --no-print-directory checks checks-bad CHECK_STAGE=final XPROP_STAGE=final CHECK_OUT=$(ECO_CHECKS) \
 	  CHECK_PORT_SIGNOFF=$(ECO_PORT_SIGNOFF) CHECK_TOP_SIGNOFF=$(ECO_TOP_SIGNOFF) \
-	  CHECK_PORT_VIEWS=$(ECO_TREE)/egr_port/views || failed=1; \
+	  CHECK_PORT_VIEWS=$(ECO_TREE)/egr_port/views XPROP_BAD_OUTPUT='fe_desc_ready\[1\]' || failed=1; \
 	echo "eco-checks: $$(( $$(date +%s) - start )) s, $$( [ $$failed = 0 ] && echo passed || echo failed )"; \
 	exit $$failed
 
