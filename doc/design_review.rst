@@ -200,7 +200,7 @@ results are those of the bench on the RTL of this commit.
        with port-12 and top-14.
      - [frozen] figures in ``signoff``; ``make eco-slack-compare`` at both
        corners; SIGNOFF PASS of the change configurations
-     - STATUS_E1
+     - covered: the metal-only stage (``flow/lib/metal_eco*``) routes 16 nets in the partition and 7 at the top with every other wire held; sign-off's frozen check passes at both levels with 0 cells added, removed, resized or moved and Metal5 to TopMetal2 unchanged; ``eco-slack-compare`` finds no negative slack and no lost endpoint against port-12 and top-14 at slow and fast; SIGNOFF PASS of both change configurations (port-13, top-15)
    * - E2
      - high
      - A register bit that resets to 1 is most likely a reset flip-flop
@@ -216,7 +216,7 @@ results are those of the bench on the RTL of this commit.
      - scan shift simulation of every chain on the changed layouts; equiv and
        rtl against the patched RTL; clock check; the patched testbench in
        gate simulation
-     - STATUS_E2
+     - covered: the stored polarity was read from 1.1's netlist (bits 0 store the value, bits 3 the inverse); the scan shift simulation passes on every chain of the changed netlists; equiv and rtl pass against the patched RTL at both levels; the clock check passes; sign-off's gatesim runs the patched bench on the changed netlists and passes (port-13, top-15)
    * - E3
      - high
      - The top's scripts and configuration read the partition from 1.1's
@@ -229,7 +229,7 @@ results are those of the bench on the RTL of this commit.
        partition's stream.
      - ``make eco-stream-check``; ``make eco-gatesim``, which reads ``ID``
        and every port's ``CLASS_MAP`` on the changed netlists
-     - STATUS_E3
+     - covered: the change builds in build/eco, and the top's stage, configuration and own checks read the changed partition; ``eco-stream-check`` finds the top's partition cell equal to port-13's stream and fails release 1.1's top; ``eco-gatesim`` reads 0x4547_0118 and 0x00FA_C681 at all four ports, and fails on release 1.1's netlists (port-13, top-15)
    * - E4
      - medium
      - The kit's density rules want front-end fill (Activ, GatPoly) and
@@ -239,7 +239,7 @@ results are those of the bench on the RTL of this commit.
        what the chip's fill must add, and changes of base layers wait for a
        full-mask release.
      - density runs of release 1.1 at both levels (``make density``)
-     - STATUS_E4
+     - covered: density run on release 1.1 at both levels, misses recorded by layer in runs/drc-1.1.rst and as pending rows of the density configurations; the integration notes say what the chip's fill must make up
    * - E5
      - medium
      - Mending ``make egr_top-place`` through the top's flow or hand-off
@@ -249,4 +249,4 @@ results are those of the bench on the RTL of this commit.
        otherwise listed for the next full-layout release.
      - ``make eco-base-check``, which holds the rebuilt 1.1 netlists and DEF
        to the release manifest before the change
-     - STATUS_E5
+     - covered: the cause lay in the flow's placement checks, which no database stage reads, and was mended there (runs/top-place-checks.rst); ``eco-base-check`` then still found 1.1's rebuilt netlists and DEF equal to the manifest, and ``eco-base-check-bad`` fails on a changed checksum

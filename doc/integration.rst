@@ -64,6 +64,17 @@ Hand-off views
 SHA-256 checksum and the commit it was built from. ``make views-check`` reads
 them back (see Read-back).
 
+Release 1.2 is a metal-only change of release 1.1 (runs port-13 and top-15).
+``make eco-views`` writes its views the same way into ``build/eco/handoff``
+and ``make eco-views-check`` reads them back. Its pins, pin order, outline,
+LEF, cells and every layer from Metal5 up are those of release 1.1, so the
+chip's floorplan, supply and routing above the block do not change. Its
+stream, DEF, netlist, parasitics and Liberty views must replace release
+1.1's, since the partition inside the top's stream is the changed one. The
+figures of these notes are release 1.1's where they are not given for 1.2:
+the change moves no port budget slack by more than 3 ps, and
+``make interface-paths`` on release 1.2's views gives its tables.
+
 .. list-table::
    :header-rows: 1
 

@@ -360,6 +360,28 @@ and at the top over the core less the four partitions.
      - 0
      - 218,652
      - 36.0%
+   * - :doc:`port-13`
+     - egr_port
+     - 17,256
+     - metal-only change of port-12, SIGNOFF PASS
+     - +0.039
+     - 0
+     - +0.141
+     - 0
+     - 0
+     - 317,230
+     - 67.1%
+   * - :doc:`top-15`
+     - egr_top
+     - 12,241
+     - metal-only change of top-14, SIGNOFF PASS
+     - +0.137
+     - 0
+     - +0.031
+     - 0
+     - 0
+     - 218,652
+     - 36.0%
 
 A run record that changed something gives its rows in the order of its runs,
 before and after each fix. Hold is the worst hold slack with ideal clocks,
@@ -424,3 +446,12 @@ top's stream, and the partition under the kit's extra rules have no marker.
 The density rules, run at both levels, find the block under the kit's
 minimum on Activ and on Metal1 to Metal5. The record has no row in the
 table, because it builds no layout.
+
+port-13 and top-15 are release 1.2, a metal-only change of port-12 and
+top-14 (``make eco``): the new reset value of ``CLASS_MAP`` and the metal
+revision in ``ID``, from spare cells and new wires on Metal1 to Metal4. Their
+sign-off runs are under the change configurations, with frozen passing, and
+their records give the spares taken, the frozen figures, the slack
+comparison with port-12 and top-14 and the worst paths. :doc:`top-place-checks`
+finds the cause of the top's placement check findings. Release 1.2 is in
+:doc:`release-1.2`.
