@@ -72,8 +72,9 @@ chip's floorplan, supply and routing above the block do not change. Its
 stream, DEF, netlist, parasitics and Liberty views must replace release
 1.1's, since the partition inside the top's stream is the changed one. The
 figures of these notes are release 1.1's where they are not given for 1.2:
-the change moves no port budget slack by more than 3 ps, and
-``make interface-paths`` on release 1.2's views gives its tables.
+``make interface-paths`` on release 1.2's views moves the slacks of the
+interface tables by at most 0.017 ns (an input with 3.04 ns left), and
+the smallest of them by under 0.003 ns.
 
 .. list-table::
    :header-rows: 1

@@ -17,45 +17,54 @@ GMII pins of each partition on the north edge.
 
 ## Status
 
-Both levels are signed off in release 1.1, commit 600eba7, on the layouts of
-runs port-12 and top-14: `signoff run` gives `SIGNOFF PASS egr_port` (28
-checks passed, the record written) and `SIGNOFF PASS egr_top` (30 passed),
-and `signoff run --release` gives SIGNOFF PASS at both levels at the release
-commit (runs/release-1.1.rst, with the hand-off manifest). `make signoff` on a clean checkout of commit db1ca37, which differs from the release only in README, documents and records, rebuilt both levels and passed whole in 92 minutes: SIGNOFF PASS at both levels, and every own check and bad case as in the table. Its netlists, DEF, LEF, pin order and constraints are byte for byte those of runs port-12 and top-14.
-`signoff/pending` holds no row. Figures name the run behind them
-(runs/index.rst for the flow, the bench runs by their plusargs).
+Release 1.2 is release 1.1 changed in metal and vias alone: `CLASS_MAP` and
+the map in use reset to 0x00FA_C681 (IEEE 802.1Q's default order of
+priorities 0 and 1), and `ID` reads 0x4547_0118, with the metal revision 1
+in bits [7:4]. The change reuses spare cells of both levels and new wires on
+Metal1 to Metal4 (specification, Metal-only change of release 1.2), on the
+layouts of runs port-13 and top-15. Under their change configurations
+`signoff run` gives `SIGNOFF PASS egr_port_eco` (30 checks passed, frozen
+among them, the record written) and `SIGNOFF PASS egr_top_eco` (31 passed).
+RELEASE_STATUS
+`signoff/pending` holds rows only for the density configurations, whose
+misses wait for a full-mask release (runs/drc-1.1.rst). Figures name the
+run behind them (runs/index.rst for the flow, the bench runs by their
+plusargs).
 
-Release 1.1 adds the partition's Metal5 and TopMetal1 supply mesh, spare
-cell clusters at both levels, a partition stream without TopMetal2 fill, a
-second ECO round at the top, records of the worst paths of every mode and
-corner, interface tables from the hand-off views, and a restart acceptance
-run within its bound at every seed. Release 1.0 (commit 442f0ba, runs
-port-10 and top-11) stays buildable from its own commit.
+Release 1.1 (commit 600eba7, runs port-12 and top-14) is the start of the
+change and stays as it was released. `make eco-base-check` rebuilds its
+final databases from the unchanged sources and holds their netlists and DEF
+to its manifest in runs/release-1.1.rst, `make signoff-1.1` signs it off
+under its own configurations, and `make views` writes its hand-off. Release
+1.0 (commit 442f0ba, runs port-10 and top-11) stays buildable from its own
+commit.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| setup, slow corner, OCV, egr_port | slack >= 0 | +0.041 ns (func), sign-off | port-12 |
-| setup, slow corner, OCV, egr_top | slack >= 0 | +0.138 ns (func), sign-off | top-14 |
-| hold, slow and fast, both modes | slack >= 0 | egr_port +0.141 ns (fast), egr_top +0.031 ns (shift, fast) | port-12, top-14 |
-| flat timing across the hierarchy | slack >= 0 | func setup +0.120 ns at slow, shift hold +0.029 ns at fast (an `fe_desc_ready` output), every mode and corner met; own check on sign-off's extraction | port-12, top-14 |
-| recovery and removal of every reset release | slack >= 0 | met at each level alone and flat, in both modes at slow and fast: worst recovery 1.503 ns (`core_rst_n` bound into port 1, func, slow), worst removal 0.224 ns (lane activity synchronizer, func, fast); all 3,600 reset pins covered (runs/resets.rst) | port-12, top-14 |
-| lane restart acceptance | 40 stops a clock in each of three states, no corrupt frame, next frame within 2 us, at most 50,000 cycles | 40/40/40 stops on every port; seeds 1 to 48 pass at 43,620 to 48,655 cycles, worst 800.0 ns (runs/restart.rst); seed 1 passes on the RTL and in gatesim on the routed netlists | bench `+test=restart`, port-12, top-14 |
+| setup, slow corner, OCV, egr_port | slack >= 0 | +0.039 ns (func), sign-off | port-13 |
+| setup, slow corner, OCV, egr_top | slack >= 0 | +0.137 ns (func), sign-off | top-15 |
+| hold, slow and fast, both modes | slack >= 0 | egr_port +0.141 ns (fast), egr_top +0.031 ns (shift, fast) | port-13, top-15 |
+| metal-only change | no cell added, removed, moved or resized; base layers, pins, outline and the layers above Metal4 unchanged | sign-off's frozen check passes at both levels: 0 cells added, removed, resized or moved, 21 and 11 nets rerouted; every endpoint's slack within release 1.1's sign (`make eco-slack-compare`) | port-13, top-15 |
+| flat timing across the hierarchy | slack >= 0 | func setup +0.120 ns at slow, shift hold +0.029 ns at fast (an `fe_desc_ready` output), every mode and corner met; own check on sign-off's extraction | port-13, top-15 |
+| recovery and removal of every reset release | slack >= 0 | met at each level alone and flat, in both modes at slow and fast: worst recovery 1.502 ns (`core_rst_n` bound into port 1, func, slow), worst removal 0.224 ns (lane activity synchronizer, func, fast); all 3,600 reset pins covered (`make reset-report` on the change's tree) | port-13, top-15 |
+| lane restart acceptance | 40 stops a clock in each of three states, no corrupt frame, next frame within 2 us, at most 50,000 cycles | seed 1 passes on the patched RTL and in gatesim on the changed netlists (sign-off's bench, port-13 and top-15); seeds 1 to 48 passed on release 1.1's RTL at 43,620 to 48,655 cycles (runs/restart.rst) | bench `+test=restart`, port-13, top-15 |
 | idle-port latency | at most 18 cycles + L | 17 | bench `+test=latency` |
 | line rate under preemption | at least 99.0% | 99.99% | bench `+test=workload` |
-| core_clk insertion and skew | 5.1 ns, 0.8 ns | 2.89 to 3.42 ns, skew 0.524 ns (slow); 1.25 to 1.45 ns, skew 0.194 ns (fast), on sign-off's extraction | port-12, top-14 |
-| tx_clk insertion and skew | 2.7 ns, 0.5 ns | 0.608 to 0.618 ns, skew 0.010 ns (slow) | port-12, top-14 |
-| placed cells | about 70,000 | 81,265 with fill left out (4 x 17,256 + 12,241), of which 1,026 spares | port-12, top-14 |
-| spare cells | 1 to 2% of each level | 216 in each partition (1.26% after routing), 162 at the top (1.48%) | port-12, top-14 |
+| core_clk insertion and skew | 5.1 ns, 0.8 ns | 2.90 to 3.42 ns, skew 0.523 ns (slow); 1.26 to 1.45 ns, skew 0.193 ns (fast), on sign-off's extraction | port-13, top-15 |
+| tx_clk insertion and skew | 2.7 ns, 0.5 ns | 0.608 to 0.618 ns, skew 0.010 ns (slow) | port-13, top-15 |
+| placed cells | about 70,000 | 81,265 with fill left out (4 x 17,256 + 12,241), of which 1,026 spares, 11 of them used by release 1.2 | port-13, top-15 |
+| spare cells | 1 to 2% of each level | 216 in each partition (1.26% after routing), 8 used; 162 at the top (1.48%), 3 used | port-13, top-15 |
 | SRAM macros | 10 | 10 | |
-| outline | about 4:1 from 52% at RTL freeze; die at most 4,600,000 um2, 3.8 to 4.2 | die 4,283.52 x 1,073.52 um, 4,598,443 um2, 3.99 to 1; 52.05% at the start of placement | top-14 |
-| channels between partitions | at most 30 um | 29.76 um | top-14 |
-| partition supply grid | Metal5 and TopMetal1 | Metal5 1.6 um and TopMetal1 2.2 um straps, each net every 37.8 um, over the whole core; Metal5 straps take 13.2% of its tracks | port-12 |
-| static IR drop | 1.5% each level | egr_port 0.054% (VDD), 0.051% (VSS); egr_top 0.073% (VDD), 0.063% (VSS); supplies at the pins | port-12, top-14 |
-| DRC, LVS | clean | 0 markers and LVS clean at both levels (the kit's extra rules left out, as at a release of over 10,000 cells, and density not checked) | port-12, top-14 |
-| scan shift simulation | every chain | passes: 2 chains of 1,128 and 1,127 (egr_port), 8 chains of 1,335 and 1,336 (egr_top); the spares are on no chain | port-12, top-14 |
-| four-state simulation | no unknown control output after reset | passes on the routed netlists (267 core cycles) | top-14 |
-| floorplan check | utilization, keep-outs, pin sides, orientations, chains, layers, channels, the partition's mesh, spares | passes at placement and after routing at both levels | port-12, top-14 |
-| testbench | every run passes | 12 of 12 at both levels; coverage 100% lines, 99.71% branches (egr_port), 99.79% (egr_top); mutants 90% and 100% | port-12, top-14 |
+| outline | about 4:1 from 52% at RTL freeze; die at most 4,600,000 um2, 3.8 to 4.2 | die 4,283.52 x 1,073.52 um, 4,598,443 um2, 3.99 to 1 | top-15 |
+| channels between partitions | at most 30 um | 29.76 um | top-15 |
+| partition supply grid | Metal5 and TopMetal1 | Metal5 1.6 um and TopMetal1 2.2 um straps, each net every 37.8 um, over the whole core; Metal5 straps take 13.2% of its tracks | port-13 |
+| static IR drop | 1.5% each level | egr_port 0.054% (VDD), 0.050% (VSS); egr_top 0.073% (VDD), 0.064% (VSS); supplies at the pins | port-13, top-15 |
+| DRC, LVS | clean | 0 markers and LVS clean at both levels; the whole block flat, with the partitions checked inside the top's stream, 0 markers (release 1.1 and 1.2); the partition under the kit's extra rules 0 markers (release 1.1); density misses the kit's minimum on Activ and Metal1 to Metal5 (release 1.1, pending) | port-13, top-15, drc-1.1 |
+| scan shift simulation | every chain | passes on the changed netlists: 2 chains of 1,128 and 1,127 (egr_port), 8 chains of 1,335 and 1,336 (egr_top), in the order of release 1.1; the spares are on no chain | port-13, top-15 |
+| four-state simulation | no unknown control output after reset | passes on the changed netlists (267 core cycles) | top-15 |
+| gate simulation of the change | `ID` and every port's `CLASS_MAP` after reset | 0x4547_0118 and 0x00FA_C681 at all four ports on the changed netlists in 426 core cycles; release 1.1's netlists fail it (`make eco-gatesim`) | port-13, top-15 |
+| floorplan check | utilization, keep-outs, pin sides, orientations, chains, layers, channels, the partition's mesh, spares | passes after the change at both levels, with the spares used named by the change's scripts | port-13, top-15 |
+| testbench | every run passes | 12 of 12 at both levels on the patched sources; coverage 100% lines, 99.71% branches (egr_port), 99.79% (egr_top); mutants 90% and 100%; each new check fails on release 1.1's RTL (`make eco-bench-bad`) | port-13, top-15 |
 
 The project's own clock check, flat timing and reset report read what
 `signoff` timed: each level's `layout/final.v` and `parasitics/CORNER.spef`
@@ -66,34 +75,42 @@ estimates are fitted to sign-off's extraction (runs/parasitics.rst).
 
 Open and weak points:
 
-- The kit's extra DRC rules were not run on either level, and sign-off's
-  drc did not check density.
-- Sign-off's top-level drc takes a signed-off partition's stream as judged,
-  so a fault between the levels shows only in a flat check. Release 1.0's
-  partition stream holds TopMetal2 fill within 3 um of the top's supply
-  straps (run top-13), which release 1.1 removes; no flat DRC of the whole
-  block was run on release 1.1.
+- Density misses the kit's minimum over the block on Activ (32.01%) and on
+  Metal1 to Metal5, and on Metal2 to Metal4 in some windows of 800 um
+  (runs/drc-1.1.rst). A metal-only release cannot add front-end fill or
+  change base layers, so these wait for a full-mask release, and the
+  integration notes say what the chip's fill must make up.
+- The kit's extra DRC rules were run on release 1.1's partition only (0
+  markers), not on the whole block nor on release 1.2.
+- Sign-off's top-level drc takes a signed-off partition's stream as judged.
+  The whole block's flat DRC (`make drc-flat`) covers that for releases 1.1
+  and 1.2, and release 1.0's partition stream still holds TopMetal2 fill
+  within 3 um of the top's supply straps (run top-13).
+- The change takes only spare inputs that end a branch of their tie net,
+  since a tie net's trunk over a taken pin blocks the new net. Of each
+  cluster's inverting inputs, release 1.2 found four such in each cluster it
+  used; a larger change may need a tie net routed again.
 - The forwarding engine's inputs pass logic before their first register:
-  `fe_desc_valid` meets its 4.4 ns budget by 0.138 ns and the descriptor
-  bits by 0.145 ns (top-14; 0.012 ns in release 1.0). The packet-buffer
-  read response and request ready, and inside the partition the read
-  request ready and the statistics ready (+0.041 ns, the partition's worst
-  path), pass logic too (integration notes, Port budgets).
-- The top needs a second ECO round: the first round's new route of every
-  net left one arbiter path at -0.065 ns (top-12).
+  `fe_desc_valid` meets its 4.4 ns budget by 0.137 ns (top-15). The
+  packet-buffer read response and request ready, and inside the partition
+  the read request ready and the statistics ready (+0.039 ns, the
+  partition's worst path), pass logic too (integration notes, Port budgets).
+- The top's release 1.1 layout needed a second timing ECO round (top-12).
 - The flow's estimates at the 20 worst endpoints miss the 50 ps aim at
   global route (runs/parasitics.rst).
-- `make egr_top-place` stops in its flow checks on 600 lines of
-  `check_setup` at the top's placement (runs/top-12.rst), so the top's
-  placed report is not written; its cause was not found.
-- The restart run's highest seed (42) ends 1,345 cycles inside the bound,
-  sign-off runs seed 1 only, and every port runs with verification on. The
-  bench's model now lets any frame that was first in its stream since the
-  stream's last start vanish at a stop, with only the discard counter
-  holding the port to its limit (runs/restart.rst).
+- The flow's placement checks count the top's pins on `scan_clk`, which the
+  functional constraints hold, apart from `check_setup`'s findings
+  (runs/top-place-checks.rst). Their bad cases at the top run by hand, not
+  in make, and a held clock pin counts apart only on the held input's own
+  net.
+- The restart run's highest seed (42) ended 1,345 cycles inside the bound on
+  release 1.1's RTL, only seed 1 runs on release 1.2, and every port runs
+  with verification on. The bench's model lets any frame that was first in
+  its stream since the stream's last start vanish at a stop, with only the
+  discard counter holding the port to its limit (runs/restart.rst).
 - The spare flip-flops are not dont_touch (the clock tree builder stops on
   one), and timing reports list them as unclocked.
-- CI takes about 6 minutes (5 minutes 50 seconds on a clean clone of 763dbfc), over the 3 minutes once asked of it.
+- CI takes about CI_TIME, over the 3 minutes once asked of it.
 
 ## RTL freeze
 
@@ -136,7 +153,7 @@ Python 3.11 with pytest, and rumur (Debian package) for `make model`. Only
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: `signoff` lock, design, bench, coverage and mutants at both levels, the reference model's tests, the partition through global placement with the flow's checks, `signoff --early` at both levels, and the floorplan and scan check with its bad case; the top's synthesis and its early check read the views of the placed partition, so CI routes nothing; a clean clone of commit 763dbfc took 5 minutes 50 seconds with the default `CI_CORES` (5 on this machine) |
+| `make ci` | the test command: `signoff` lock, design, bench, coverage and mutants at both levels under release 1.1's and the change's configurations, the patched model's tests and their bad case, the reference model's tests, the partition through global placement with the flow's checks, `signoff --early` at both levels, and the floorplan and scan check with its bad case; the top's synthesis and its early check read the views of the placed partition, so CI routes nothing; a clean clone of commit 763dbfc took 5 minutes 50 seconds with the default `CI_CORES` (5 on this machine) |
 | `make model` | the two Murphi models and their planted faults (about 8 minutes, outside CI) |
 | `make flow` | both levels to GDS, with the partition's views |
 | `make egr_port-gds`, `make egr_top-gds` | one level to GDS, with its ECO round (`flow/lib/eco.tcl`) and its picture |
@@ -149,7 +166,10 @@ Python 3.11 with pytest, and rumur (Debian package) for `make model`. Only
 | `make floorplan-check`, `make floorplan-check-bad` | the floorplan of both levels at detailed placement and after routing: outline, utilization, keep-outs, memory and partition places and orientations, channels, pin sides, routing layers, the partition's Metal5 and TopMetal1 mesh, scan chains and spare clusters; the bad case is a top with a wide channel, an unmirrored port and a lane pin off its place (CI's bad partition adds a turned memory, a misplaced pin, no VDD Metal5 straps and an untied spare) |
 | `make restart-seeds` | the restart acceptance run at each seed in `RESTART_SEEDS` (1 to 16), a line each with its cycles and worst clock-valid to preamble time by port |
 | `make doc-grid-picture` | doc/egr_port_grid.png, the partition's Metal5 and TopMetal1 straps from its routed database |
-| `make signoff` | every level from a clean checkout to GDS with its ECO round, then `signoff` whole at each level, the scan simulation, the own checks with their bad cases, the floorplan check, the views read-back, the worst paths and the interface tables (hours, outside CI) |
+| `make eco` | release 1.2: release 1.1 rebuilt and held to its manifest (`eco-base-check`, with `eco-base-check-bad`), the metal-only change of both levels (`egr_port-metal-eco`, `egr_top-metal-eco`: the edits of `flow/LEVEL/metal_eco.tcl`, the changed nets routed with every other wire held, fill redone beside them), their views, the patched sources (`eco-src`) and their synthesis, and the hand-off in build/eco/handoff |
+| `make signoff` | release 1.2 from a clean checkout: `make eco`, then `signoff` whole under both change configurations with the whole block's flat DRC beside them, and the own checks with their bad cases on the change's tree: `eco-checks` (scan shift simulation, clock check, flat timing, reset report, four-state simulation), `eco-floorplan-check`, `eco-stream-check`, `eco-slack-compare`, `eco-views-check`, `eco-gatesim`, `eco-bench-bad`, `eco-model`, the worst paths and the interface tables (hours, outside CI) |
+| `make signoff-1.1` | release 1.1 as it was released: every level to GDS with its ECO round, `signoff` whole under the release configurations, and its own checks |
+| `make drc-flat TREE=build/eco`, `make density`, `make extra-rules` | sign-off's drc alone: the whole block flat with the partitions inside the top's stream (`TREE=build` for release 1.1), the kit's density rules at both levels, and the kit's extra rules on the partition, each in its own folder (runs/drc-1.1.rst) |
 | `make mutant-proofs` | the proof that the scheduler's capture-enable survivor of the mutant draw changes no output of a port (SBY and Yosys, about 10 s); `mutant-proofs-bad` shows each of its three parts failing on a bad input |
 | `make bench-bad` | the RTL testbench with GMII driven busy during the first core reset, which it must reject (one Verilator build of about 30 minutes on one core, outside CI) |
 | `make scan-sim` | the scan shift simulation of every chain at both levels (Icarus), and its bad case |
