@@ -13,7 +13,8 @@ The routed top of run top-14: the four partitions as columns above the south
 strip, ports 2 and 3 mirrored so that every partition's pin field faces the
 centre, the two statistics memories at the ends of the strip, the
 packet-buffer and descriptor pins at the centre of the south edge, and the
-GMII pins of each partition on the north edge.
+GMII pins of each partition on the north edge. Release 1.2's top-15 differs
+from it only by a few wires on Metal1 to Metal4.
 
 ## Status
 
@@ -25,7 +26,11 @@ Metal1 to Metal4 (specification, Metal-only change of release 1.2), on the
 layouts of runs port-13 and top-15. Under their change configurations
 `signoff run` gives `SIGNOFF PASS egr_port_eco` (30 checks passed, frozen
 among them, the record written) and `SIGNOFF PASS egr_top_eco` (31 passed).
-RELEASE_STATUS
+`make signoff` on a clean checkout of commit 9023508 rebuilt release 1.1,
+found its netlists and DEF equal to the release manifest, made the change,
+and gave SIGNOFF PASS under both change configurations (31 and 32 checks
+passed, the record compared) and the whole block's flat DRC clean; the
+records of that run and of the release run are in runs/release-1.2.rst.
 `signoff/pending` holds rows only for the density configurations, whose
 misses wait for a full-mask release (runs/drc-1.1.rst). Figures name the
 run behind them (runs/index.rst for the flow, the bench runs by their
@@ -110,7 +115,7 @@ Open and weak points:
   discard counter holding the port to its limit (runs/restart.rst).
 - The spare flip-flops are not dont_touch (the clock tree builder stops on
   one), and timing reports list them as unclocked.
-- CI takes about CI_TIME, over the 3 minutes once asked of it.
+- CI took 19 minutes 27 seconds on a clean clone of commit 9023508, with `CI_CORES=3` beside other runs, since the function checks now run under both releases' configurations: close to its 20-minute aim and over the 3 minutes once asked of it.
 
 ## RTL freeze
 
@@ -153,7 +158,7 @@ Python 3.11 with pytest, and rumur (Debian package) for `make model`. Only
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: `signoff` lock, design, bench, coverage and mutants at both levels under release 1.1's and the change's configurations, the patched model's tests and their bad case, the reference model's tests, the partition through global placement with the flow's checks, `signoff --early` at both levels, and the floorplan and scan check with its bad case; the top's synthesis and its early check read the views of the placed partition, so CI routes nothing; a clean clone of commit 763dbfc took 5 minutes 50 seconds with the default `CI_CORES` (5 on this machine) |
+| `make ci` | the test command: `signoff` lock, design, bench, coverage and mutants at both levels under release 1.1's and the change's configurations, the patched model's tests and their bad case, the reference model's tests, the partition through global placement with the flow's checks, `signoff --early` at both levels, and the floorplan and scan check with its bad case; the top's synthesis and its early check read the views of the placed partition, so CI routes nothing; a clean clone of commit 9023508 passed its 13 steps in 19 minutes 27 seconds with `CI_CORES=3` beside other runs |
 | `make model` | the two Murphi models and their planted faults (about 8 minutes, outside CI) |
 | `make flow` | both levels to GDS, with the partition's views |
 | `make egr_port-gds`, `make egr_top-gds` | one level to GDS, with its ECO round (`flow/lib/eco.tcl`) and its picture |
