@@ -20,10 +20,11 @@ include ci.mk
 include eco/src.mk
 
 # sign-off of release 1.2
-# Release 1.1 is rebuilt from its own sources and checked against its
-# manifest, the metal-only change is made on its final databases, and the
-# sign-off command then judges each level under its change configuration,
-# the partition first, since the top's run reads the partition's. The
+# Release 1.1 is rebuilt from its own sources, streams included, and checked
+# against its manifest, the metal-only change is made on its final
+# databases, and the sign-off command then judges each level under its
+# change configuration, the partition first, since the top's run reads the
+# partition's. The
 # project's own checks follow on what both runs wrote, with the flat DRC of
 # the whole block, the worst paths and the interface tables for the run
 # records. Every step runs, and any failure fails the target.
@@ -34,7 +35,7 @@ SIGNOFF_FAILED = $(SIGNOFF_OUT)/runs_failed
 ECO_RECORDS = HANDOFF=$(ECO_TREE)/handoff RECORDS=$(ECO_TREE)/records \
   CHECK_PORT_SIGNOFF=$(SIGNOFF_OUT)/egr_port_eco CHECK_TOP_SIGNOFF=$(SIGNOFF_OUT)/egr_top_eco
 .PHONY: signoff eco
-eco: eco-base-check egr_port-eco-views egr_top-eco-views egr_port-eco-synth egr_top-eco-synth eco-src
+eco: eco-base-check egr_port-gds egr_top-gds egr_port-eco-views egr_top-eco-views egr_port-eco-synth egr_top-eco-synth eco-src
 	@$(MAKE) --no-print-directory eco-views
 
 # The whole block's flat DRC reads only the change's streams and runs beside
