@@ -26,11 +26,14 @@ Metal1 to Metal4 (specification, Metal-only change of release 1.2), on the
 layouts of runs port-13 and top-15. Under their change configurations
 `signoff run` gives `SIGNOFF PASS egr_port_eco` (30 checks passed, frozen
 among them, the record written) and `SIGNOFF PASS egr_top_eco` (31 passed).
-`make signoff` on a clean checkout of commit 9023508 rebuilt release 1.1,
-found its netlists and DEF equal to the release manifest, made the change,
-and gave SIGNOFF PASS under both change configurations (31 and 32 checks
-passed, the record compared) and the whole block's flat DRC clean; the
-records of that run and of the release run are in runs/release-1.2.rst.
+Release 1.2 is commit 6b29028, at which `signoff run --release` gives
+SIGNOFF PASS at both levels. `make signoff` on a clean checkout of commit
+9023508 rebuilt release 1.1, found its netlists and DEF equal to the release
+manifest, made the change and gave SIGNOFF PASS under both change
+configurations (31 and 32 checks passed, the record compared), with the
+whole block's flat DRC clean. Only one bad case failed to run, for want of
+release 1.1's top stream. Commit 6b29028 builds that stream, and a second
+`make signoff` in the same clone passed whole (runs/release-1.2.rst).
 `signoff/pending` holds rows only for the density configurations, whose
 misses wait for a full-mask release (runs/drc-1.1.rst). Figures name the
 run behind them (runs/index.rst for the flow, the bench runs by their
