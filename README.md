@@ -118,7 +118,7 @@ Open and weak points:
   discard counter holding the port to its limit (runs/restart.rst).
 - The spare flip-flops are not dont_touch (the clock tree builder stops on
   one), and timing reports list them as unclocked.
-- CI took 19 minutes 27 seconds on a clean clone of commit 9023508, with `CI_CORES=3` beside other runs, since the function checks now run under both releases' configurations: close to its 20-minute aim and over the 3 minutes once asked of it.
+- CI takes about 13 minutes (12 minutes 49 seconds on a clean clone of commit c7b00ce with the default `CI_CORES`), since the function checks now run under both releases' configurations: within its 20-minute aim, and over the 3 minutes once asked of it.
 
 ## RTL freeze
 
@@ -161,7 +161,7 @@ Python 3.11 with pytest, and rumur (Debian package) for `make model`. Only
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: `signoff` lock, design, bench, coverage and mutants at both levels under release 1.1's and the change's configurations, the patched model's tests and their bad case, the reference model's tests, the partition through global placement with the flow's checks, `signoff --early` at both levels, and the floorplan and scan check with its bad case; the top's synthesis and its early check read the views of the placed partition, so CI routes nothing; a clean clone of commit 9023508 passed its 13 steps in 19 minutes 27 seconds with `CI_CORES=3` beside other runs |
+| `make ci` | the test command: `signoff` lock, design, bench, coverage and mutants at both levels under release 1.1's and the change's configurations, the patched model's tests and their bad case, the reference model's tests, the partition through global placement with the flow's checks, `signoff --early` at both levels, and the floorplan and scan check with its bad case; the top's synthesis and its early check read the views of the placed partition, so CI routes nothing; a clean clone of commit c7b00ce passed its 13 steps in 12 minutes 49 seconds with the default `CI_CORES` (5 on this machine) |
 | `make model` | the two Murphi models and their planted faults (about 8 minutes, outside CI) |
 | `make flow` | both levels to GDS, with the partition's views |
 | `make egr_port-gds`, `make egr_top-gds` | one level to GDS, with its ECO round (`flow/lib/eco.tcl`) and its picture |
