@@ -8,78 +8,49 @@ help:
 
 include model/model.mk
 include flow/flow.mk
-include flow/eco.mk
 include flow/scan.mk
 include flow/checks.mk
 include flow/rc.mk
 include flow/handoff.mk
-include flow/eco_checks.mk
 include flow/bench.mk
 include flow/decks.mk
 include ci.mk
-include eco/src.mk
 
-# sign-off of release 1.2
-# Release 1.1 is rebuilt from its own sources, streams included, and checked
-# against its manifest, the metal-only change is made on its final
-# databases, and the sign-off command then judges each level under its
-# change configuration, the partition first, since the top's run reads the
-# partition's. The
-# project's own checks follow on what both runs wrote, with the flat DRC of
-# the whole block, the worst paths and the interface tables for the run
-# records. Every step runs, and any failure fails the target.
+# sign-off of the release: every level from its sources to GDS and its
+# hand-off views, the sign-off command at each level, the partition first,
+# since the top's run reads the partition's, and beside them the whole
+# block's flat DRC. The density configurations follow on the same streams,
+# then the project's own checks with their bad cases and the worst paths
+# and interface tables for the run records. Every step runs, and any failure
+# fails the target.
 SIGNOFF_OUT = build/signoff
 # The runs stand on a line of their own, without $(MAKE), so that make -n
 # prints them and does not start them (a run empties its folder).
 SIGNOFF_FAILED = $(SIGNOFF_OUT)/runs_failed
-ECO_RECORDS = HANDOFF=$(ECO_TREE)/handoff RECORDS=$(ECO_TREE)/records \
-  CHECK_PORT_SIGNOFF=$(SIGNOFF_OUT)/egr_port_eco CHECK_TOP_SIGNOFF=$(SIGNOFF_OUT)/egr_top_eco
-.PHONY: signoff eco
-eco: eco-base-check egr_port-gds egr_top-gds egr_port-eco-views egr_top-eco-views egr_port-eco-synth egr_top-eco-synth eco-src
-	@$(MAKE) --no-print-directory eco-views
-
-# The whole block's flat DRC reads only the change's streams and runs beside
-# the two levels' runs.
-signoff: eco
+SIGNOFF_CHECKS = CHECK_PORT_SIGNOFF=$(SIGNOFF_OUT)/egr_port CHECK_TOP_SIGNOFF=$(SIGNOFF_OUT)/egr_top
+.PHONY: signoff
+signoff: views
 	@mkdir -p $(SIGNOFF_OUT); rm -f $(SIGNOFF_FAILED); \
-	$(MAKE) --no-print-directory drc-flat TREE=$(ECO_TREE) DRC_FLAT_CORES=6 > $(SIGNOFF_OUT)/drc_flat.log 2>&1 & flat=$$!; \
+	$(MAKE) --no-print-directory drc-flat DRC_FLAT_CORES=6 > $(SIGNOFF_OUT)/drc_flat.log 2>&1 & flat=$$!; \
 	for level in egr_port egr_top; do \
-	  signoff run signoff/$${level}_eco.toml -j 8 --out $(SIGNOFF_OUT)/$${level}_eco || echo $${level}_eco >> $(SIGNOFF_FAILED); \
+	  signoff run signoff/$$level.toml -j 8 --out $(SIGNOFF_OUT)/$$level || echo $$level >> $(SIGNOFF_FAILED); \
 	done; \
 	wait $$flat || echo drc-flat >> $(SIGNOFF_FAILED); \
-	tail -n 5 $(SIGNOFF_OUT)/drc_flat.log
-	@failed=0; \
-	$(MAKE) --no-print-directory eco-base-check-bad || failed=1; \
-	$(MAKE) --no-print-directory eco-checks || failed=1; \
-	$(MAKE) --no-print-directory eco-floorplan-check eco-floorplan-check-bad || failed=1; \
-	$(MAKE) --no-print-directory eco-stream-check eco-stream-check-bad || failed=1; \
-	$(MAKE) --no-print-directory eco-slack-compare eco-slack-compare-bad || failed=1; \
-	$(MAKE) --no-print-directory eco-views-check eco-views-check-bad || failed=1; \
-	$(MAKE) --no-print-directory eco-gatesim eco-gatesim-bad eco-bench-bad eco-model eco-model-bad || failed=1; \
-	$(MAKE) --no-print-directory worst-paths worst-paths-bad $(ECO_RECORDS) || failed=1; \
-	$(MAKE) --no-print-directory interface-paths interface-paths-bad $(ECO_RECORDS) || failed=1; \
-	if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: the run failed at $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; failed=1; fi; \
-	exit $$failed
-
-# sign-off of release 1.1 as it was released: every level from its sources
-# to GDS, the sign-off command under the release configurations and the
-# project's own checks
-.PHONY: signoff-1.1
-signoff-1.1: views
-	@mkdir -p $(SIGNOFF_OUT); rm -f $(SIGNOFF_FAILED); \
+	tail -n 5 $(SIGNOFF_OUT)/drc_flat.log; \
 	for level in egr_port egr_top; do \
-	  signoff run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level || echo $$level >> $(SIGNOFF_FAILED); \
+	  signoff run signoff/$${level}_density.toml --only drc -j 8 --out build/decks/$${level}_density || \
+	    echo $${level}_density >> $(SIGNOFF_FAILED); \
 	done
 	@failed=0; \
 	$(MAKE) --no-print-directory scan-sim || failed=1; \
-	$(MAKE) --no-print-directory checks checks-bad XPROP_STAGE=final \
-	  CHECK_PORT_SIGNOFF=$(SIGNOFF_OUT)/egr_port CHECK_TOP_SIGNOFF=$(SIGNOFF_OUT)/egr_top || failed=1; \
+	$(MAKE) --no-print-directory checks checks-bad XPROP_STAGE=final $(SIGNOFF_CHECKS) || failed=1; \
 	$(MAKE) --no-print-directory floorplan-check floorplan-check-bad || failed=1; \
+	$(MAKE) --no-print-directory place-checks-bad || failed=1; \
+	$(MAKE) --no-print-directory stream-check stream-check-bad || failed=1; \
 	$(MAKE) --no-print-directory views-check views-check-bad VIEWS_SIGNOFF=$(SIGNOFF_OUT) || failed=1; \
-	$(MAKE) --no-print-directory worst-paths worst-paths-bad \
-	  CHECK_PORT_SIGNOFF=$(SIGNOFF_OUT)/egr_port CHECK_TOP_SIGNOFF=$(SIGNOFF_OUT)/egr_top || failed=1; \
+	$(MAKE) --no-print-directory worst-paths worst-paths-bad $(SIGNOFF_CHECKS) || failed=1; \
 	$(MAKE) --no-print-directory interface-paths interface-paths-bad || failed=1; \
-	if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff-1.1: the run failed at $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; failed=1; fi; \
+	if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: the run failed at $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; failed=1; fi; \
 	exit $$failed
 
 # the partition's supply mesh, Metal5 and TopMetal1 alone, from its routed

@@ -26,8 +26,7 @@ define ci_step
 endef
 
 .PHONY: ci ci-steps ci-function-top ci-function-port ci-model ci-gpl ci-early-port \
-  ci-top-synth ci-early-top ci-floorplan ci-floorplan-bad ci-eco-src ci-function-eco-top ci-function-eco-port \
-  ci-eco-model
+  ci-top-synth ci-early-top ci-floorplan ci-floorplan-bad
 
 ci:
 	@rm -rf $(CI_OUT) && mkdir -p $(CI_OUT)
@@ -39,7 +38,7 @@ ci:
 	exit $$status
 
 ci-steps: ci-function-top ci-function-port ci-model ci-gpl ci-early-port ci-top-synth ci-early-top \
-  ci-floorplan ci-floorplan-bad ci-function-eco-top ci-function-eco-port ci-eco-model
+  ci-floorplan ci-floorplan-bad
 
 # function checks
 ci-function-top:
@@ -50,20 +49,6 @@ ci-function-port:
 
 ci-model:
 	$(call ci_step,model,python3 -m pytest -q tests/model)
-
-# release 1.2: the same checks on the patched copy of the sources, and the
-# patched model tests, which release 1.1's model must fail
-ci-eco-src:
-	$(call ci_step,eco-src,$(MAKE) --no-print-directory eco-src)
-
-ci-function-eco-top: ci-eco-src
-	$(call ci_step,function-eco-top,signoff run signoff/egr_top_eco.toml --only $(CI_FUNCTION_CHECKS) -j $(CI_CORES) --out $(CI_OUT)/egr_top_eco.function)
-
-ci-function-eco-port: ci-eco-src
-	$(call ci_step,function-eco-port,signoff run signoff/egr_port_eco.toml --only $(CI_FUNCTION_CHECKS) -j $(CI_CORES) --out $(CI_OUT)/egr_port_eco.function)
-
-ci-eco-model: ci-eco-src
-	$(call ci_step,eco-model,$(MAKE) --no-print-directory eco-model eco-model-bad)
 
 # partition through global placement, with the flow's own checks; the flow's
 # stages run one after another, so its make gets no share of the job slots

@@ -180,8 +180,8 @@ xprop:
 	exit $$status
 
 # Unknown class 0 counters leave unknown the ready of the priority that the
-# reset class map gives to class 0 (priority 0 in release 1.1).
-XPROP_BAD_OUTPUT ?= fe_desc_ready\[0\]
+# reset class map gives to class 0 (priority 1 since release 1.2).
+XPROP_BAD_OUTPUT ?= fe_desc_ready\[1\]
 xprop-bad:
 	@mkdir -p $(CHECK_OUT)/xprop_bad
 	@sed -f $(CHECK_CASES)/xprop/unreset_class_count.sed $(XPROP_PORT) > $(CHECK_OUT)/xprop_bad/egr_port.v
@@ -326,3 +326,20 @@ restart-seeds:
 	  [ $$verdict = PASS ] || grep -m3 '^BENCH FAIL' $$log; \
 	done; \
 	exit $$failed
+
+# the partition cell in the top's stream against the partition's own stream,
+# and the top against a partition stream with one wire taken out
+STREAM_OUT = $(CHECK_OUT)/stream
+STREAM_COMPARE = $(or $(PYTHON_EXE),python3) scripts/stream_compare.py
+.PHONY: stream-check stream-check-bad
+stream-check:
+	@mkdir -p $(STREAM_OUT)
+	@$(STREAM_COMPARE) --top build/egr_top/final.gds --partition build/egr_port/final.gds --report $(STREAM_OUT)/compare.rpt
+
+stream-check-bad:
+	@mkdir -p $(STREAM_OUT)/bad
+	@$(or $(PYTHON_EXE),python3) tests/cases/stream/remove_shape.py build/egr_port/final.gds \
+	  $(STREAM_OUT)/bad/egr_port.gds > $(STREAM_OUT)/bad/remove_shape.log 2>&1 || { cat $(STREAM_OUT)/bad/remove_shape.log; exit 1; }
+	@$(EXPECT_FAILURE) $(STREAM_OUT)/bad/removed_wire.log "^FAIL [0-9]* [a-z]* in the top's copy only, in egr_port on 10/0" \
+	  $(STREAM_COMPARE) --top build/egr_top/final.gds --partition $(STREAM_OUT)/bad/egr_port.gds \
+	  --report $(STREAM_OUT)/bad/removed_wire.rpt

@@ -1,8 +1,7 @@
 # the whole block's flat drc, density and the kit's extra rules, outside ci
 # and the sign-off target
 
-# TREE is the folder that holds both levels' final databases: build for
-# release 1.1, build/eco for the ECO
+# TREE is the folder that holds both levels' final databases
 TREE ?= build
 DECKS_OUT ?= $(TREE)/decks
 DRC_FLAT_CORES ?= 8

@@ -51,6 +51,9 @@ COUNTERS = 32
 
 END_COUNTER = {"express": END_EXPRESS, "hold": END_HOLD, "underrun": END_UNDERRUN}
 
+# class of each priority after reset, with background (1) below best effort (0)
+RESET_CLASS_MAP = (1, 0, 2, 3, 4, 5, 6, 7)
+
 # one byte time on the wire as (txd, tx_en, tx_er)
 IDLE = (0x00, 0, 0)
 
@@ -196,7 +199,7 @@ class Port:
     def __init__(self, control=None, class_map=None, express_map=0, traffic_classes=8):
         self.control = control or PortControl()
         self.traffic_classes = traffic_classes
-        self.class_map = list(class_map if class_map is not None else range(8))
+        self.class_map = list(class_map if class_map is not None else RESET_CLASS_MAP)
         self.express_map = express_map
         self.time = 0
         self.wire = []

@@ -25,7 +25,9 @@ module desc_intake
   localparam int READY_ROOM = 9;
   localparam logic [COUNT_BITS-1:0] READY_LIMIT = COUNT_BITS'(QUEUE_DEPTH - READY_ROOM);
 
-  localparam logic [23:0] CLASS_MAP_RESET = 24'hFAC688;
+  // IEEE 802.1Q recommended mapping for eight classes, with background
+  // (priority 1) below best effort (priority 0)
+  localparam logic [23:0] CLASS_MAP_RESET = 24'hFAC681;
 
   logic [23:0]           active_map;
   logic [2:0]            hold_count;

@@ -44,7 +44,9 @@ module port_regs
   localparam logic [3:0] ADDR_QUEUE_LEVEL0 = 4'd4;
   localparam logic [3:0] ADDR_QUEUE_LEVEL1 = 4'd5;
 
-  localparam logic [23:0] CLASS_MAP_RESET = 24'hFAC688;
+  // IEEE 802.1Q recommended mapping for eight classes, with background
+  // (priority 1) below best effort (priority 0)
+  localparam logic [23:0] CLASS_MAP_RESET = 24'hFAC681;
 
   logic                       write_ctrl;
   logic                       ctrl_pending;

@@ -30,7 +30,9 @@ module top_regs
   input  logic [1:0][31:0] counter_rdata
 );
 
-  localparam logic [31:0] BLOCK_ID = {28'h4547_010, 4'(TRAFFIC_CLASSES)};
+  // metal-only revision on the same base layers
+  localparam logic [3:0] METAL_REVISION = 4'd1;
+  localparam logic [31:0] BLOCK_ID = {24'h4547_01, METAL_REVISION, 4'(TRAFFIC_CLASSES)};
 
   typedef enum logic [1:0] {
     RELEASE,

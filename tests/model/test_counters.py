@@ -20,11 +20,20 @@ def test_counter_table():
         ("smd_c", "long", "fcs"), ("smd_s", "slow", "express"), ("respond", "", None),
         ("smd_c", "slow", "underrun"), ("sfd", "dry", "abort"), ("smd_c", "slow", "fcs")]
     expected = {
-        0: 1, 3: 1, 7: 1, 8: 1000, 11: 1000, 15: 60,
+        1: 1, 3: 1, 7: 1, 9: 1000, 11: 1000, 15: 60,
         16: 4, 17: 1, 18: 2, 19: 4, 20: 2, 21: 1, 22: 1, 23: 1, 25: 1, 28: 1, 29: 1, 30: 1,
     }
     assert port.counters == [None if index == READ_MISSES else expected.get(index, 0) for index in range(32)]
     assert receive(port).error_codes() == ["abort"]
+
+
+def test_reset_class_map_sends_best_effort_first():
+    port = Port(PortControl())
+    port.add_frame(Frame(frame_data(60, 1), priority=1, name="background"))
+    port.add_frame(Frame(frame_data(60, 2), priority=0, name="best effort"))
+    port.run_until_idle()
+    assert [record.name for record in port.packets] == ["best effort", "background"]
+    assert port.counters[0] == 1 and port.counters[1] == 1
 
 
 def test_hold_ignored_without_preemption():
