@@ -4,7 +4,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 help:
-	@echo "targets: ci model flow views views-check signoff drc-flat density extra-rules"
+	@echo "targets: ci model flow views views-check signoff drc-flat density extra-rules power-record"
 
 include model/model.mk
 include flow/flow.mk
@@ -14,6 +14,7 @@ include flow/rc.mk
 include flow/handoff.mk
 include flow/bench.mk
 include flow/decks.mk
+include flow/power.mk
 include ci.mk
 
 # sign-off of the release: every level from its sources to GDS and its
