@@ -382,6 +382,17 @@ and at the top over the core less the four partitions.
      - 0
      - 218,652
      - 36.0%
+   * - :doc:`power-1.2`
+     - both
+     - 17,256 and 12,241
+     - power of port-13 and top-15 read, no layout built
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 A run record that changed something gives its rows in the order of its runs,
 before and after each fix. Hold is the worst hold slack with ideal clocks,
@@ -455,3 +466,10 @@ their records give the spares taken, the frozen figures, the slack
 comparison with port-12 and top-14 and the worst paths. :doc:`top-place-checks`
 finds the cause of the top's placement check findings. Release 1.2 is in
 :doc:`release-1.2`.
+
+:doc:`power-1.2` breaks the power of port-13 and top-15, 19.75 mW a
+partition and 99.81 mW for the block, down by group, unit, clock and
+register bank from sign-off's own figures (``make power-record``), counts
+every clock tree's cells with their loads and wires, and budgets each means
+of the power release. Its row gives the cells of the layouts read, since it
+builds none.
