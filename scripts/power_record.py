@@ -428,7 +428,7 @@ def inventory_rows(level):
             power = [level.instances[name] for name in names if name in level.instances]
             depths = [row["depth"] for row in members]
             result.append({
-                "clock": clock, "part": part, "builder": builder or "pin", "level": label,
+                "clock": clock, "part": part, "builder": builder, "level": label,
                 "master": master or ", ".join(sorted({row["master"] for row in members if row["master"]})),
                 "cells": len(names), "depth": (min(depths), max(depths)),
                 "sinks": sum(row["register_sinks"] for row in members),
