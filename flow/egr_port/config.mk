@@ -55,10 +55,16 @@ export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 
 # clock tree
-# the kit's fanout limit of 8 binds the leaves too
+# The kit's fanout limit of 8 binds the leaves too. Left to itself the
+# builder makes every tree cell a buf_16, which took half of the partition's
+# power in release 1.2, so buf_8 drives the upper levels and buf_4 the leaf
+# clusters.
 export CTS_CLUSTER_SIZE = 8
-export CTS_CLUSTER_DIAMETER = 45
-export CTS_BUF_DISTANCE = 100
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 150
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) -distance_between_buffers $(CTS_BUF_DISTANCE) \
+  -buf_list sg13g2_buf_8 -root_buf sg13g2_buf_8 -sink_clustering_buffer sg13g2_buf_4
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(BLOCK_DIR)/clock.tcl
 export FLOW_SDC_FILE = $(SDC_FILE)

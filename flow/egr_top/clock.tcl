@@ -8,9 +8,11 @@ clock_tree_synthesis -clk_nets $::core_clock_taps \
   -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
-  -distance_between_buffers $::env(CTS_BUF_DISTANCE)
+  -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
+  -buf_list sg13g2_buf_8 -root_buf sg13g2_buf_8 -sink_clustering_buffer sg13g2_buf_4
 estimate_parasitics -placement
 detailed_placement
+balance_clocks 4
 
 # constraints again on the built tree
 # with propagated clocks the port budgets count from the mean arrival at the

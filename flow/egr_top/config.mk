@@ -70,14 +70,18 @@ export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 
 # clock tree
-# the kit's fanout limit of 8 binds the leaves too
+# The kit's fanout limit of 8 binds the leaves too. buf_8 drives the upper
+# levels and buf_4 the leaf clusters, as in the partition.
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 150
 # The stock step builds apb_clk alone, and without clock net repair, which
-# would buffer core_clk as a plain net. core_clk gets its trunk in the hook.
+# would buffer core_clk as a plain net. core_clk gets its trunk in the hook,
+# with tap delays from the partition's mean register arrival in its views.
+export FLOW_PORT_VIEWS = $(PORT_VIEWS)
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_size $(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) -distance_between_buffers $(CTS_BUF_DISTANCE) \
+  -buf_list sg13g2_buf_8 -root_buf sg13g2_buf_8 -sink_clustering_buffer sg13g2_buf_4 \
   -clk_nets apb_clock
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(BLOCK_DIR)/clock.tcl

@@ -1,11 +1,10 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set trunk_master [[ord::get_db] findMaster sg13g2_buf_16]
-set delay_master [[ord::get_db] findMaster sg13g2_buf_4]
+set trunk_master [[ord::get_db] findMaster sg13g2_buf_8]
 
 # a chain of buffers evenly spaced along an L from one point to another, the
 # last on the end point, going first along x or first along y
-proc ::clock_chain {input x0 y0 x1 y1 stages master name {order x}} {
+proc ::clock_chain {input x0 y0 x1 y1 stages master name {order x} {output ""}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set dx [expr {abs($x1 - $x0)}]
@@ -27,8 +26,12 @@ proc ::clock_chain {input x0 y0 x1 y1 stages master name {order x}} {
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $net
     # nets and instances share one name space in the netlist
-    set net [odb::dbNet_create $block ${name}_out_$stage]
-    $net setSigType CLOCK
+    if {$stage == $stages && $output ne ""} {
+      set net $output
+    } else {
+      set net [odb::dbNet_create $block ${name}_out_$stage]
+      $net setSigType CLOCK
+    }
     [$inst findITerm X] connect $net
     [$inst findITerm VDD] connect [$block findNet VDD]
     [$inst findITerm VSS] connect [$block findNet VSS]
@@ -131,12 +134,59 @@ foreach iterm $register_pins xy $register_xy {
   dict lappend groups $group [list $iterm {*}$xy]
 }
 
-# delay stages of each tap
-# Set from the arrivals at the slow corner, so that every tap's registers come
-# about 1.77 ns after the partition pins. A stage adds about 0.15 ns there, and
-# the counts follow the partition's latency in its timing views.
-set delay_stages {column0 6 column1 8 column2 8 column3 8 channel0 11 channel1 9 channel2 11 memory0 12 memory1 12}
+# delay lines
+# A line ends on a net of its own, so that it can be built again with another
+# count of stages while its loads stay.
+set ::clock_lines [dict create]
+proc ::delay_line {input x0 y0 x1 y1 stages name order} {
+  set output [odb::dbNet_create [ord::get_db_block] ${name}_tap]
+  $output setSigType CLOCK
+  clock_chain $input $x0 $y0 $x1 $y1 $stages [[ord::get_db] findMaster sg13g2_buf_4] $name $order $output
+  dict set ::clock_lines $name [dict create input $input start [list $x0 $y0] end [list $x1 $y1] \
+    order $order stages $stages output $output]
+  return $output
+}
+
+proc ::rebuild_line {name stages} {
+  set block [ord::get_db_block]
+  set line [dict get $::clock_lines $name]
+  set old [dict get $line stages]
+  for {set stage 1} {$stage <= $old} {incr stage} {
+    odb::dbInst_destroy [$block findInst ${name}_$stage]
+    if {$stage < $old} {
+      odb::dbNet_destroy [$block findNet ${name}_out_$stage]
+    }
+  }
+  lassign [dict get $line start] x0 y0
+  lassign [dict get $line end] x1 y1
+  clock_chain [dict get $line input] $x0 $y0 $x1 $y1 $stages [[ord::get_db] findMaster sg13g2_buf_4] \
+    $name [dict get $line order] [dict get $line output]
+  dict set ::clock_lines $name stages $stages
+}
+
+# partition's mean register arrival, from its slow view
+proc ::port_clock_latency {clock} {
+  set file [file join $::env(FLOW_PORT_VIEWS) $::env(PARTITION)_slow.clock]
+  set channel [open $file]
+  set latency ""
+  while {[gets $channel line] >= 0} {
+    if {[lindex $line 0] eq $clock} { set latency [lindex $line 1] }
+  }
+  close $channel
+  if {![string is double -strict $latency]} {
+    utl::error FLW 990 "$file gives no mean arrival of $clock."
+  }
+  return $latency
+}
+
+# core_clk taps
+# Every tap's registers are to be clocked at the partition's mean register
+# arrival behind the nearest partition pin. The first count takes a stage as
+# 0.15 ns and a tap's own tree as 0.6 ns, and balance_clocks corrects both
+# once the taps' trees are built.
+set ::core_clock_groups [dict create]
 set ::core_clock_taps {}
+set core_latency [port_clock_latency core_clk]
 set memory_index 0
 foreach group [lsort [dict keys $groups]] {
   lassign $group kind key column
@@ -165,13 +215,17 @@ foreach group [lsort [dict keys $groups]] {
     }
   }
   set name $kind$key
-  set stages [dict get $delay_stages $name]
+  set tree [expr {$kind eq "memory" ? 0.0 : 0.6}]
+  set stages [expr {max(1, round(($core_latency - $tree) / 0.15))}]
   set order [expr {$kind eq "memory" ? "y" : "x"}]
-  set tap [clock_chain [lindex $leaves $column] [lindex $pin_x $column 0] $trunk_y $tap_x $tap_y \
-    $stages $delay_master core_clock_$name $order]
+  set tap [delay_line [lindex $leaves $column] [lindex $pin_x $column 0] $trunk_y $tap_x $tap_y \
+    $stages core_clock_$name $order]
+  set sinks {}
   foreach member $members {
     [lindex $member 0] connect $tap
+    lappend sinks [[lindex $member 0] getName]
   }
+  dict set ::core_clock_groups core_clock_$name [dict create sinks $sinks port [[lindex $pin_x $column 2] getName]]
   if {$kind ne "memory"} {
     lappend ::core_clock_taps [$tap getName]
   }
@@ -180,26 +234,27 @@ foreach group [lsort [dict keys $groups]] {
 
 # scan_clk to the partitions and the clock muxes
 # In shift the top's registers see scan_clk through the core_clk trunk, so the
-# partition pins get a delay line ahead of their own h-tree, and the pins then
-# lead the top's registers by about the partition's internal latency. The
-# apb_clk mux gets a delay line too, because in shift its registers feed core
-# registers on the same clock, and its own tree is 2.5 ns shorter.
+# partition pins get a delay line ahead of their own h-tree, which
+# balance_clocks sets so that the partitions' registers are clocked with the
+# top's. The apb_clk mux gets a delay line too, because in shift its
+# registers feed core registers on the same clock, and its own tree is
+# shorter. Both first counts are those of release 1.2.
 set scan_net [[$block findBTerm scan_clk] getNet]
-set scan_pins {}
+set ::scan_clock_pins {}
 set scan_mux_pin [$mux findITerm A1]
 set apb_mux_pin [[$block findInst u_apb_clock_mux/u_cell] findITerm A1]
 foreach iterm [$scan_net getITerms] {
   if {[[[$iterm getInst] getMaster] getName] eq $::env(PARTITION)} {
-    lappend scan_pins $iterm
+    lappend ::scan_clock_pins $iterm
   }
 }
-if {[llength $scan_pins] != 4} {
-  utl::error FLW 993 "scan_clk reaches [llength $scan_pins] partition pins, not 4."
+if {[llength $::scan_clock_pins] != 4} {
+  utl::error FLW 993 "scan_clk reaches [llength $::scan_clock_pins] partition pins, not 4."
 }
+set scan_pins $::scan_clock_pins
+set ::scan_clock_pins [lmap iterm $scan_pins {$iterm getName}]
 # it runs along the strip's south band, under the statistics memory at the west end
 set scan_y 40.0
-set scan_delay_stages 5
-set apb_delay_stages 30
 set edge_x [expr {[[$block getCoreArea] xMin] / double($dbu) + 6.0}]
 set bterm_box [[$block findBTerm scan_clk] getBBox]
 set scan_start [clock_chain $scan_net $edge_x [expr {[$bterm_box yMin] / double($dbu)}] $edge_x $scan_y 1 \
@@ -207,8 +262,7 @@ set scan_start [clock_chain $scan_net $edge_x [expr {[$bterm_box yMin] / double(
 $scan_mux_pin disconnect
 $scan_mux_pin connect [clock_chain $scan_start $edge_x $scan_y [expr {$mux_x / double($dbu)}] \
   [expr {$mux_y / double($dbu) + 8.0}] 8 $trunk_master scan_clock_mux]
-set scan_delay [clock_chain $scan_start $edge_x $scan_y [expr {$edge_x + 60.0}] $scan_y \
-  $scan_delay_stages $delay_master scan_clock_delay]
+set scan_delay [delay_line $scan_start $edge_x $scan_y [expr {$edge_x + 60.0}] $scan_y 5 scan_clock_delay x]
 set scan_pin_x [lsort -real [lmap iterm $scan_pins {expr {[lindex [$iterm getAvgXY] 1] / double($dbu)}}]]
 set scan_leaves [clock_h_tree $scan_delay [expr {$edge_x + 60.0}] $scan_y $scan_pins $scan_y 8 $trunk_master scan_clock]
 
@@ -233,9 +287,68 @@ foreach iterm [$scan_net getITerms] {
 utl::info FLW 995 "$lockups lockup latches moved to the partitions' scan_clk leaves."
 
 # the apb_clk mux lies under the statistics memory, so its line runs below it
+set ::apb_clock_sinks [lmap pin [all_registers -clock apb_clk -clock_pins] {get_full_name $pin}]
 lassign [[$apb_mux_pin getInst] getLocation] apb_x apb_y
 set apb_y [expr {$apb_y / double($dbu) + 16.0}]
 $apb_mux_pin disconnect
-$apb_mux_pin connect [clock_chain $scan_net $edge_x $apb_y [expr {$edge_x + 120.0}] $apb_y \
-  $apb_delay_stages $delay_master scan_clock_apb]
-utl::info FLW 994 "scan_clk: partition pins after $scan_delay_stages delay stages, apb_clk mux after $apb_delay_stages"
+$apb_mux_pin connect [delay_line $scan_net $edge_x $apb_y [expr {$edge_x + 120.0}] $apb_y 30 scan_clock_apb x]
+utl::info FLW 994 "scan_clk: [llength $::apb_clock_sinks] apb_clk registers behind the apb_clk mux"
+
+# balancing once the taps' trees are built
+# The flow's constraints leave test_mode free, so that core_clk and scan_clk
+# reach the same pins through the clock muxes. Each is timed here with
+# test_mode held, core_clk at 0 and scan_clk at 1, at the slow corner.
+proc ::clock_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set arrival [get_property [get_pins $pin] arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+      utl::error FLW 989 "$pin has no clock arrival."
+    }
+    set sum [expr {$sum + $arrival}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+proc ::balance_line {name round arrival target} {
+  set stages [dict get $::clock_lines $name stages]
+  set line_start [clock_arrival ${name}_1/A]
+  set line_end [clock_arrival ${name}_$stages/X]
+  set stage_delay [expr {max(0.05, ($line_end - $line_start) / $stages)}]
+  set wanted [expr {max(1, $stages + round(($target - $arrival) / $stage_delay))}]
+  utl::info FLW 988 [format "%s round %d: %d stages of %.3f ns, mean arrival %.3f ns, target %.3f ns" \
+    $name $round $stages $stage_delay $arrival $target]
+  if {$wanted == $stages} {
+    return 0
+  }
+  rebuild_line $name $wanted
+  return 1
+}
+
+proc ::balance_clocks {rounds} {
+  set core_latency [port_clock_latency core_clk]
+  set scan_latency [port_clock_latency scan_clk]
+  for {set round 1} {$round <= $rounds} {incr round} {
+    estimate_parasitics -placement
+    set changed 0
+    set_case_analysis 0 [get_ports test_mode]
+    set top_sinks {}
+    dict for {name group} $::core_clock_groups {
+      set target [expr {[clock_arrival [dict get $group port]] + $core_latency}]
+      incr changed [balance_line $name $round [clock_arrival [dict get $group sinks]] $target]
+      lappend top_sinks {*}[dict get $group sinks]
+    }
+    set_case_analysis 1 [get_ports test_mode]
+    set top [clock_arrival $top_sinks]
+    set partitions [expr {[clock_arrival $::scan_clock_pins] + $scan_latency}]
+    incr changed [balance_line scan_clock_delay $round $partitions $top]
+    incr changed [balance_line scan_clock_apb $round [clock_arrival $::apb_clock_sinks] $top]
+    unset_case_analysis [get_ports test_mode]
+    if {!$changed} break
+    detailed_placement
+  }
+  estimate_parasitics -placement
+  dict for {name line} $::clock_lines {
+    utl::info FLW 987 "$name: [dict get $line stages] delay stages"
+  }
+}
