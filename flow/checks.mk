@@ -305,27 +305,45 @@ worst-paths-bad:
 	  "FAIL worst_paths egr_top shift fast setup: no single timing folder for shift fast" \
 	  $(WORST_PATHS) --level egr_top --signoff $(RECORDS_BAD)/signoff --out $(RECORDS_BAD)/worst_paths_corner.rst
 
-# restart run at several seeds on one build of the RTL, a line each with the
-# cycles and the worst clock-valid to preamble time of each port
-RESTART_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16
+# restart run at several seeds on one build of the RTL, each seed under a
+# time-out, and a table of verdicts, cycles and the worst clock-valid to
+# preamble time of each port (seeds 1 to 48 are the acceptance set)
+# A seed without BENCH PASS near the end of its log, a crash, a time-out or
+# a line the table cannot read fails the target.
+RESTART_SEEDS ?= $(shell seq 1 48)
+RESTART_JOBS ?= $(RESTART_THREADS)
+RESTART_SECONDS ?= 300
 RESTART_SEEDS_OUT = $(CHECK_OUT)/restart_seeds
+RESTART_RTL_COMMIT = $$(git log -1 --format=%h -- rtl)$$(git diff --quiet HEAD -- rtl || echo ' with uncommitted changes')
 
 .PHONY: restart-seeds
 restart-seeds:
 	@rm -rf $(RESTART_SEEDS_OUT) && mkdir -p $(RESTART_SEEDS_OUT)/rtl
 	cp rtl/*.sv $(RESTART_SEEDS_OUT)/rtl/
 	$(call restart_build,$(RESTART_SEEDS_OUT))
-	@failed=0; \
-	for seed in $(RESTART_SEEDS); do \
-	  log=$(RESTART_SEEDS_OUT)/seed$$seed.log; \
-	  $(RESTART_SEEDS_OUT)/obj/bench +test=restart +period_ns=8 +seed=$$seed > $$log 2>&1; \
-	  verdict=FAIL; tail -n 20 $$log | grep -qx 'BENCH PASS' && verdict=PASS; \
-	  [ $$verdict = PASS ] || failed=1; \
-	  echo "seed $$seed $$verdict: $$(grep -h '^restart run:' $$log || echo 'no cycle count'); worst ns by port:" \
-	    "$$(sed -n 's/.*worst clock-valid to preamble \([0-9.]*\) ns.*/\1/p' $$log | tr '\n' ' ')"; \
-	  [ $$verdict = PASS ] || grep -m3 '^BENCH FAIL' $$log; \
-	done; \
-	exit $$failed
+	@printf '%s\n' $(RESTART_SEEDS) | xargs -P $(RESTART_JOBS) -I SEED sh -c \
+	  'timeout $(RESTART_SECONDS) $(RESTART_SEEDS_OUT)/obj/bench +test=restart +period_ns=8 +seed=SEED \
+	  > $(RESTART_SEEDS_OUT)/seedSEED.log 2>&1; echo $$? > $(RESTART_SEEDS_OUT)/seedSEED.status'
+	@python3 scripts/restart_seeds.py --folder $(RESTART_SEEDS_OUT) --seeds $(RESTART_SEEDS) \
+	  --rtl "$(RESTART_RTL_COMMIT)" --table $(RESTART_SEEDS_OUT)/seeds.rst
+
+# the table on a seed cut off by its time-out, and on a passing log without
+# its cycle count, from the bench and seed 1 of make restart-seeds
+RESTART_SEEDS_BAD = $(CHECK_OUT)/restart_seeds_bad
+RESTART_TABLE = python3 scripts/restart_seeds.py --folder $(RESTART_SEEDS_BAD)
+
+.PHONY: restart-seeds-bad
+restart-seeds-bad:
+	@[ -x $(RESTART_SEEDS_OUT)/obj/bench ] && tail -n 20 $(RESTART_SEEDS_OUT)/seed1.log | grep -qx 'BENCH PASS' || \
+	  { echo "FAIL restart-seeds-bad: no bench or passing seed 1 from make restart-seeds in $(RESTART_SEEDS_OUT)"; exit 1; }
+	@rm -rf $(RESTART_SEEDS_BAD) && mkdir -p $(RESTART_SEEDS_BAD)
+	@timeout 2 $(RESTART_SEEDS_OUT)/obj/bench +test=restart +period_ns=8 +seed=1 > $(RESTART_SEEDS_BAD)/seed1.log 2>&1; \
+	  echo $$? > $(RESTART_SEEDS_BAD)/seed1.status
+	@grep -v '^restart run:' $(RESTART_SEEDS_OUT)/seed1.log > $(RESTART_SEEDS_BAD)/seed2.log; echo 0 > $(RESTART_SEEDS_BAD)/seed2.status
+	@$(EXPECT_FAILURE) $(RESTART_SEEDS_BAD)/seeds_timeout.log "seed 1 FAIL (time-out" \
+	  $(RESTART_TABLE) --seeds 1 --table $(RESTART_SEEDS_BAD)/timeout.rst
+	@$(EXPECT_FAILURE) $(RESTART_SEEDS_BAD)/seeds_no_cycles.log "seed 2 FAIL (no cycle count)" \
+	  $(RESTART_TABLE) --seeds 2 --table $(RESTART_SEEDS_BAD)/no_cycles.rst
 
 # the partition cell in the top's stream against the partition's own stream,
 # and the top against a partition stream with one wire taken out

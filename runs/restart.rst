@@ -101,12 +101,12 @@ stream started, and every frame accepted up to two cycles after the stop
 The discard counter is still checked against each frame resolved, so a frame
 the port loses without counting it still fails the run.
 
-Results
--------
+Results on release 1.1's RTL
+----------------------------
 
 ``make restart-seeds`` (``flow/checks.mk``) builds the bench as
-``make restart-bad`` does and runs it at each seed in ``RESTART_SEEDS``, 1
-to 16 by default:
+``make restart-bad`` does and runs it at each seed in ``RESTART_SEEDS``, then
+1 to 16 by default:
 
 .. list-table::
    :header-rows: 1
@@ -221,11 +221,83 @@ unchanged copy must pass, and the edited one failed as required::
 
 Its next restart on that port also missed the 2 us bound (2,989.0 ns).
 
+Seeds 1 to 48 on the RTL of commit e93be91
+------------------------------------------
+
+The head's RTL is release 1.2's function, folded into ``rtl/`` at commit
+e93be91, and the bench is release 1.2's. It differs from release 1.1's RTL
+only in the reset value of ``CLASS_MAP`` in ``desc_intake`` and
+``port_regs`` and in ``ID``. ``make restart-seeds`` now runs seeds 1 to 48
+by default, each under a time-out of ``RESTART_SECONDS`` (300 s), up to
+``RESTART_JOBS`` at once, and ``scripts/restart_seeds.py`` writes a table of
+the logs. A seed fails without a ``BENCH PASS`` line among the last 20 of its
+log, on a crash or a time-out, or when its cycle count or a port's worst time
+is missing. The run::
+
+   make restart-seeds RESTART_THREADS=4 CHECK_OUT=<folder>
+
+built the bench with 4 jobs and ran four seeds at a time, in 3 minutes
+27 seconds. It printed:
+
+.. code-block:: text
+
+   48 of 48 seeds pass on the RTL of commit e93be91.
+   Cycles run from 43,715 (seed 26) to 46,770 (seed 11), median 45,350, against 50,000 allowed, 3,230 inside the bound at the highest.
+   The worst clock-valid to preamble time is 800.0 ns, at 12 seeds (first seed 3, port 0), against 2,000 ns allowed.
+
+Every port made its 40 stops in each state at every seed, as the bench
+requires for a pass. Against the earlier run on release 1.1's RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1's RTL (94263e8)
+     - RTL of e93be91
+   * - seeds passed of 1 to 48
+     - 48
+     - 48
+   * - lowest cycles
+     - 43,620
+     - 43,715 (seed 26)
+   * - highest cycles
+     - 48,655 (seed 42)
+     - 46,770 (seed 11)
+   * - median cycles
+     - 45,120
+     - 45,350
+   * - margin to 50,000 cycles at the highest
+     - 1,345
+     - 3,230
+   * - cycles, seed 1
+     - 45,165
+     - 45,100
+   * - worst clock-valid to preamble
+     - 800.0 ns
+     - 800.0 ns (2,000 ns allowed)
+
+The new reset map gives priorities 0 and 1 each other's class, so the same
+draws queue some frames in other classes and each seed's schedule changes.
+The cause of each seed's change in cycles was not traced. Seed 42, the
+highest before, now takes 44,870 cycles.
+
+``make restart-seeds-bad`` runs the table on two bad inputs, from the same
+build: seed 1 stopped by a time-out of 2 s, and seed 1's passing log with its
+cycle count taken out. Both were rejected::
+
+   seeds_timeout: rejected as expected (seed 1 FAIL (time-out, no BENCH PASS line, no cycle count, no worst time for every port): no cycle count; worst ns by port: none)
+   seeds_no_cycles: rejected as expected (seed 2 FAIL (no cycle count): no cycle count; worst ns by port: 798.8 798.8 795.0 798.2)
+
+The table by seed, as the target wrote it:
+
+.. include:: restart-e93be91.inc
+
 Open and weak points:
 
 - ``signoff`` runs seed 1 alone. Other seeds are run by
   ``make restart-seeds`` outside sign-off.
-- The margin is thin at some seeds: 1,345 cycles at seed 42. A stop can
+- The margin was thin at some seeds on release 1.1's RTL (1,345 cycles at
+  seed 42) and is 3,230 cycles at seed 11 on the RTL of e93be91. A stop can
   take up to about 900 cycles to reach its state when no preemptable frame
   waits or express frames cut the mPacket. Forcing a preemptable frame to
   wait shortened the worst seed to 46,050 cycles but brought back the
