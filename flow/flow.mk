@@ -167,6 +167,53 @@ egr_port-gpl-bad: egr_port-global-place
 	@flow/lib/expect_failure.sh $(FLOW_BAD)/supply.log "FAIL 1 supply pins are not connected" \
 	  $(call flow_run,egr_port,checks.tcl,bad_supply,FLOW_DB=$(FLOW_BAD)/supply.odb FLOW_STAGE=global FLOW_SDC=$(CURDIR)/$(call flow_sdc,egr_port))
 
+# the checks of LEVEL-place on each level's placed database: its own
+# constraints must pass first, so that each failure is the bad input's, and
+# then each bad input must fail with its own finding
+# At the top three inputs change one line of the functional constraints
+# around the inputs held by case analysis, which the checks count apart:
+# tx_clk0 held too, scan_clk left free, and a false path onto partition pins.
+PLACE_BAD = $(CURDIR)/build/place_checks
+PLACE_BAD_PORT_DB ?= $(CURDIR)/build/egr_port/placed.odb
+PLACE_BAD_TOP_DB ?= $(CURDIR)/build/egr_top/placed.odb
+place_check = $(call flow_run,$(1),checks.tcl,$(2),FLOW_DB=$(3) FLOW_STAGE=detail FLOW_SDC=$(4))
+place_expect = flow/lib/expect_failure.sh $(PLACE_BAD)/$(1)_$(2).log $(3) $(call place_check,$(1),place_bad_$(2),$(4),$(5))
+
+# place_bad LEVEL DATABASE UNMATCHED UNCONSTRAINED: the cases of both levels
+define place_bad
+@mkdir -p $(PLACE_BAD)
+@[ -s $(2) ] || { echo "FAIL place-checks-bad: no placed database $(2)"; exit 1; }
+@$(call place_check,$(1),place_good,$(2),$(CURDIR)/$(call flow_sdc,$(1))) > $(PLACE_BAD)/$(1)_good.log 2>&1 || \
+  { echo "FAIL place-checks-bad: the checks fail $(1) with its own constraints (log $(PLACE_BAD)/$(1)_good.log)"; exit 1; }
+@echo "$(1): $$(grep -m1 '^flow checks passed' $(PLACE_BAD)/$(1)_good.log)"
+@$(call place_expect,$(1),unmatched,"get_ports desc_index matches nothing",$(2),$(FLOW_CASES)/$(3))
+@$(call place_expect,$(1),unconstrained,"FAIL check_setup",$(2),$(FLOW_CASES)/$(4))
+@for fault in macro supply; do \
+  FLOW_GOOD=$(2) FLOW_BAD=$(PLACE_BAD)/$(1)_$$fault.odb FLOW_FAULT=$$fault \
+    openroad -no_init -no_splash -exit $(FLOW_CASES)/break.tcl > $(PLACE_BAD)/$(1)_break_$$fault.log 2>&1 || \
+    { echo "FAIL place-checks-bad: break.tcl did not write $(1)'s $$fault case"; exit 1; }; \
+  done
+@$(call place_expect,$(1),macro,"FAIL macro .* off the manufacturing grid",$(PLACE_BAD)/$(1)_macro.odb,$(CURDIR)/$(call flow_sdc,$(1)))
+@$(call place_expect,$(1),supply,"FAIL 1 supply pins are not connected",$(PLACE_BAD)/$(1)_supply.odb,$(CURDIR)/$(call flow_sdc,$(1)))
+endef
+
+# each held-input case must name its own pins among the findings
+define place_named
+@grep -q -- $(2) $(PLACE_BAD)/egr_top_$(1).log || \
+  { echo "FAIL place-checks-bad: $(1) failed without listing $(2)"; exit 1; }
+endef
+
+.PHONY: place-checks-bad
+place-checks-bad:
+	$(call place_bad,egr_port,$(PLACE_BAD_PORT_DB),unmatched.sdc,unconstrained.sdc)
+	$(call place_bad,egr_top,$(PLACE_BAD_TOP_DB),top_unmatched.sdc,top_unconstrained.sdc)
+	@$(call place_expect,egr_top,held_clock,"FAIL check_setup",$(PLACE_BAD_TOP_DB),$(FLOW_CASES)/top_held_clock.sdc)
+	$(call place_named,held_clock,'^gmii0_tx_en$$')
+	@$(call place_expect,egr_top,free_scan_clk,"FAIL check_setup",$(PLACE_BAD_TOP_DB),$(FLOW_CASES)/top_free_scan_clk.sdc)
+	$(call place_named,free_scan_clk,'^u_port0/scan_clk')
+	@$(call place_expect,egr_top,false_path,"FAIL check_setup",$(PLACE_BAD_TOP_DB),$(FLOW_CASES)/top_false_path.sdc)
+	$(call place_named,false_path,'^u_port0/desc_addr\[0\]')
+
 # views from the placed partition, with placement parasitics, in the same
 # folder, which lets a clean checkout synthesize the top and check its
 # constraints before routing without routing the partition (CI)

@@ -128,12 +128,92 @@ the partition's placement checks, which write logs, a report and a picture.
 ``flow/lib/load.tcl`` stayed as it is, because ``flow/lib/views.tcl``
 sources it for the hand-off Liberty views.
 
+Bad cases from make
+-------------------
+
+``make place-checks-bad`` (``flow/flow.mk``), which ``make signoff`` calls,
+runs the checks of ``make LEVEL-place`` on each level's placed database. Each
+level first runs with its own functional constraints, which must pass, so
+that a failure after it belongs to the bad input. Each bad input must then
+fail with its own finding (``flow/lib/expect_failure.sh``), and at the top
+each of the three held-input cases must also list a pin of its own. The bad
+inputs are in ``tests/cases/flow``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - Levels
+     - Expected finding
+   * - ``unmatched.sdc``, ``top_unmatched.sdc``: the functional constraints
+       and a false path from a port that does not exist
+     - egr_port, egr_top
+     - ``get_ports desc_index matches nothing``
+   * - ``unconstrained.sdc``, ``top_unconstrained.sdc``: clocks and case
+       analysis alone
+     - egr_port, egr_top
+     - ``FAIL check_setup``
+   * - ``break.tcl`` macro: the first macro turned and moved off the grid
+     - egr_port, egr_top
+     - ``FAIL macro .* off the manufacturing grid``
+   * - ``break.tcl`` supply: one cell cut from VDD
+     - egr_port, egr_top
+     - ``FAIL 1 supply pins are not connected``
+   * - ``top_held_clock.sdc``: ``set_case_analysis 0 [get_ports tx_clk0]``
+       added
+     - egr_top
+     - ``FAIL check_setup``, with ``gmii0_tx_en`` listed
+   * - ``top_free_scan_clk.sdc``: ``unset_case_analysis [get_ports scan_clk]``
+       added, which takes out the held ``scan_clk``
+     - egr_top
+     - ``FAIL check_setup``, with ``u_port0/scan_clk`` listed
+   * - ``top_false_path.sdc``: ``set_false_path -setup -to [get_pins
+       u_port0/desc_addr*]`` added
+     - egr_top
+     - ``FAIL check_setup``, with ``u_port0/desc_addr[0]`` listed
+
+The partition's cases are those of ``make egr_port-gpl-bad``, here at
+detailed placement, where ``check_placement`` runs as well. The target ran
+with 4 threads in 1 minute 53 seconds on the placed databases of release
+1.1's clean rebuild, the same as above, read in place and with the partition
+views of that rebuild. The bad databases were written to the target's own
+folder. It printed:
+
+.. code-block:: text
+
+   egr_port: flow checks passed on /var/cache/limestone-egr/build/egr_port/placed.odb
+   egr_port_unmatched: rejected as expected ([ERROR FLW-0920] get_ports desc_index matches nothing)
+   egr_port_unconstrained: rejected as expected (FAIL check_setup: 234 lines of unconstrained or unclocked logic)
+   egr_port_macro: rejected as expected (FAIL macro u_frag_buffer/u_frag_ram/u_macro is off the manufacturing grid)
+   egr_port_supply: rejected as expected (FAIL 1 supply pins are not connected)
+   egr_top: flow checks passed on /var/cache/limestone-egr/build/egr_top/placed.odb
+   egr_top_unmatched: rejected as expected ([ERROR FLW-0920] get_ports desc_index matches nothing)
+   egr_top_unconstrained: rejected as expected (FAIL check_setup: 207 lines of unconstrained or unclocked logic)
+   egr_top_macro: rejected as expected (FAIL macro u_port0 is off the manufacturing grid)
+   egr_top_supply: rejected as expected (FAIL 1 supply pins are not connected)
+   egr_top_held_clock: rejected as expected (FAIL check_setup: 12 lines of unconstrained or unclocked logic)
+   egr_top_free_scan_clk: rejected as expected (FAIL check_setup: 608 lines of unconstrained or unclocked logic)
+   egr_top_false_path: rejected as expected (FAIL check_setup: 16 lines of unconstrained or unclocked logic)
+
+The three held-input cases give the counts of the runs by hand. With its own
+constraints the top counted 12 clock pins on held inputs and 588 endpoints
+checked against them, as in the table above, and the partition 16 spare
+flip-flops with a tied clock. The top's macro case also fails on the other
+findings of the moved partition (not fixed, outside the core, turned, over
+a statistics memory, and the supply grid broken), which the target does not
+print.
+
 Not run or unchecked
 --------------------
 
 - ``make egr_top-place`` itself was not run, and its three commands ran by
-  hand with 4 threads. The bad inputs at the top ran by hand, and no make
-  target runs them.
+  hand with 4 threads. ``make place-checks-bad`` runs its checks but not
+  its report and picture.
+- The bad cases from make ran only on release 1.1's placed databases. The
+  head's RTL has not been placed here, so they have not run on a database
+  of release 1.2's function.
+- ``make egr_port-gpl-bad`` still runs the partition's cases at global
+  placement, and neither CI nor ``make signoff`` calls it.
 - A held clock pin counts apart only on the held input's own net. At
   placement ``scan_clk`` drives its 14 loads unbuffered, and a buffer there
   would make these pins findings again.

@@ -1,5 +1,5 @@
-# writes a copy of a placed partition with one fault: a memory turned and off
-# the grid, or a cell cut from its supply
+# writes a copy of a placed level with one fault: its first macro turned and
+# off the grid, or a cell cut from its supply
 read_db $::env(FLOW_GOOD)
 set block [ord::get_db_block]
 
