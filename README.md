@@ -55,7 +55,7 @@ commit.
 | metal-only change | no cell added, removed, moved or resized; base layers, pins, outline and the layers above Metal4 unchanged | sign-off's frozen check passes at both levels: 0 cells added, removed, resized or moved, 21 and 11 nets rerouted; every endpoint's slack within release 1.1's sign (`make eco-slack-compare`) | port-13, top-15 |
 | flat timing across the hierarchy | slack >= 0 | func setup +0.120 ns at slow, shift hold +0.029 ns at fast (an `fe_desc_ready` output), every mode and corner met; own check on sign-off's extraction | port-13, top-15 |
 | recovery and removal of every reset release | slack >= 0 | met at each level alone and flat, in both modes at slow and fast: worst recovery 1.502 ns (`core_rst_n` bound into port 1, func, slow), worst removal 0.224 ns (lane activity synchronizer, func, fast); all 3,600 reset pins covered (`make reset-report` on the change's tree) | port-13, top-15 |
-| lane restart acceptance | 40 stops a clock in each of three states, no corrupt frame, next frame within 2 us, at most 50,000 cycles | seed 1 passes on the patched RTL and in gatesim on the changed netlists (sign-off's bench, port-13 and top-15); seeds 1 to 48 passed on release 1.1's RTL at 43,620 to 48,655 cycles (runs/restart.rst) | bench `+test=restart`, port-13, top-15 |
+| lane restart acceptance | 40 stops a clock in each of three states, no corrupt frame, next frame within 2 us, at most 50,000 cycles | seed 1 passes on the patched RTL and in gatesim on the changed netlists (sign-off's bench, port-13 and top-15); seeds 1 to 48 pass on the head's RTL (commit e93be91) at 43,715 to 46,770 cycles, worst 800.0 ns, and passed on release 1.1's RTL at 43,620 to 48,655 cycles (`make restart-seeds`, runs/restart.rst) | bench `+test=restart`, port-13, top-15 |
 | idle-port latency | at most 18 cycles + L | 17 | bench `+test=latency` |
 | line rate under preemption | at least 99.0% | 99.99% | bench `+test=workload` |
 | core_clk insertion and skew | 5.1 ns, 0.8 ns | 2.90 to 3.42 ns, skew 0.523 ns (slow); 1.26 to 1.45 ns, skew 0.193 ns (fast), on sign-off's extraction | port-13, top-15 |
@@ -108,12 +108,12 @@ Open and weak points:
   global route (runs/parasitics.rst).
 - The flow's placement checks count the top's pins on `scan_clk`, which the
   functional constraints hold, apart from `check_setup`'s findings
-  (runs/top-place-checks.rst). Their bad cases at the top run by hand, not
-  in make, and a held clock pin counts apart only on the held input's own
-  net.
-- The restart run's highest seed (42) ended 1,345 cycles inside the bound on
-  release 1.1's RTL, only seed 1 runs on release 1.2, and every port runs
-  with verification on. The bench's model lets any frame that was first in
+  (runs/top-place-checks.rst). A held clock pin counts apart only on the
+  held input's own net. Their bad cases at both levels run from make
+  (`make place-checks-bad`), so far only on release 1.1's placed databases.
+- The restart run's highest seed ends 3,230 cycles inside the bound on the
+  head's RTL (seed 11) and ended 1,345 inside it on release 1.1's (seed 42).
+  Sign-off runs seed 1 alone, and every port runs with verification on. The bench's model lets any frame that was first in
   its stream since the stream's last start vanish at a stop, with only the
   discard counter holding the port to its limit (runs/restart.rst).
 - The spare flip-flops are not dont_touch (the clock tree builder stops on
@@ -172,7 +172,7 @@ Python 3.11 with pytest, and rumur (Debian package) for `make model`. Only
 | `make worst-paths`, `make worst-paths-bad` | the worst setup and hold path of each level, mode and corner, excerpted from sign-off's own timing reports (`CHECK_PORT_SIGNOFF`, `CHECK_TOP_SIGNOFF`) into build/records/worst_paths_LEVEL.rst for the run records, with each worst slack held to sign-off's report.json; the bad case is a cut report and a missing corner |
 | `make interface-paths`, `make interface-paths-bad` | each interface of both levels on the hand-off views in `sta`, func and shift at slow and fast: what lies between its pins and the registers, its budget and its worst setup and hold slack, into build/records/interface_paths_LEVEL.rst (about 80 s); the tables in the integration notes come from it; the bad case is views without parasitics and a cut report |
 | `make floorplan-check`, `make floorplan-check-bad` | the floorplan of both levels at detailed placement and after routing: outline, utilization, keep-outs, memory and partition places and orientations, channels, pin sides, routing layers, the partition's Metal5 and TopMetal1 mesh, scan chains and spare clusters; the bad case is a top with a wide channel, an unmirrored port and a lane pin off its place (CI's bad partition adds a turned memory, a misplaced pin, no VDD Metal5 straps and an untied spare) |
-| `make restart-seeds` | the restart acceptance run at each seed in `RESTART_SEEDS` (1 to 16), a line each with its cycles and worst clock-valid to preamble time by port |
+| `make restart-seeds`, `make restart-seeds-bad` | the restart acceptance run at each seed in `RESTART_SEEDS` (1 to 48), each under a time-out, `RESTART_JOBS` at a time, with a table of verdicts, cycles and worst clock-valid to preamble time by port in build/checks/restart_seeds/seeds.rst; any seed without BENCH PASS, a crash or a time-out fails it; the bad case is a timed-out seed and a log without its cycle count |
 | `make doc-grid-picture` | doc/egr_port_grid.png, the partition's Metal5 and TopMetal1 straps from its routed database |
 | `make eco` | release 1.2: release 1.1 rebuilt and held to its manifest (`eco-base-check`, with `eco-base-check-bad`), the metal-only change of both levels (`egr_port-metal-eco`, `egr_top-metal-eco`: the edits of `flow/LEVEL/metal_eco.tcl`, the changed nets routed with every other wire held, fill redone beside them), their views, the patched sources (`eco-src`) and their synthesis, and the hand-off in build/eco/handoff |
 | `make signoff` | release 1.2 from a clean checkout: `make eco`, then `signoff` whole under both change configurations with the whole block's flat DRC beside them, and the own checks with their bad cases on the change's tree: `eco-checks` (scan shift simulation, clock check, flat timing, reset report, four-state simulation), `eco-floorplan-check`, `eco-stream-check`, `eco-slack-compare`, `eco-views-check`, `eco-gatesim`, `eco-bench-bad`, `eco-model`, the worst paths and the interface tables (hours, outside CI) |
@@ -182,6 +182,7 @@ Python 3.11 with pytest, and rumur (Debian package) for `make model`. Only
 | `make bench-bad` | the RTL testbench with GMII driven busy during the first core reset, which it must reject (one Verilator build of about 30 minutes on one core, outside CI) |
 | `make scan-sim` | the scan shift simulation of every chain at both levels (Icarus), and its bad case |
 | `make egr_port-place`, `make egr_top-place` | one level through placement, with its timing report and picture |
+| `make place-checks-bad` | the placement checks of both levels on their placed databases (`PLACE_BAD_PORT_DB`, `PLACE_BAD_TOP_DB`): the functional constraints must pass, and each bad input of tests/cases/flow must fail with its own finding (about 2 minutes, called by `make signoff`) |
 | `make rc-correlation RC_LEVEL=egr_top RC_SIGNOFF=build/signoff/egr_top` | the flow's wire estimates, at placement and global route with the platform's values and with `flow/lib/rc.tcl`, against sign-off's extraction at its 20 worst endpoints (func, slow); `RC_DB` and `RC_ROUTED` compare a stage database against an extraction of the flow's routed one |
 | `make rc-fit` | `flow/lib/rc.tcl` again from both levels' sign-off output (`RC_PORT_SIGNOFF`, `RC_TOP_SIGNOFF`, `RC_SOURCE`) |
 | `python3 -m pytest -q tests/model` | the reference model's tests |
