@@ -77,8 +77,9 @@ ci-floorplan: ci-gpl ci-top-synth
 	  [ $$port -eq 0 ] && [ $$top -eq 0 ])
 
 # the check must fail on a partition with a turned memory, a misplaced pin,
-# signals up to TopMetal2, one scan chain, no Metal5 straps of VDD and an
-# untied spare, and name each of them
+# signals up to TopMetal2, one scan chain, no Metal5 straps of VDD, an untied
+# spare, two spare inputs on one tie net and a spare flip-flop out of reset,
+# and name each of them
 ci-floorplan-bad: ci-gpl
 	$(call ci_step,floorplan-bad,\
 	  FLOORPLAN_GOOD=$(CI_PORT_PLACED) FLOORPLAN_BAD=$(CI_OUT)/floorplan_bad.odb \
@@ -93,4 +94,6 @@ ci-floorplan-bad: ci-gpl
 	  grep -q "^FAIL floorplan.egr_port.layers.*TopMetal2" $(CI_OUT)/floorplan_bad.txt && \
 	  grep -q "^FAIL floorplan.egr_port.scan_setting" $(CI_OUT)/floorplan_bad.txt && \
 	  grep -q "^FAIL floorplan.egr_port.grid.*no Metal5 straps of VDD" $(CI_OUT)/floorplan_bad.txt && \
-	  grep -q "^FAIL floorplan.egr_port.spares.*spare_regs_nand2_0/A is not tied" $(CI_OUT)/floorplan_bad.txt)
+	  grep -q "^FAIL floorplan.egr_port.spares.*spare_regs_nand2_0/A is not tied" $(CI_OUT)/floorplan_bad.txt && \
+	  grep -q "^FAIL floorplan.egr_port.spares.*tie net spare_regs_nand2_1_a reaches 2 pins" $(CI_OUT)/floorplan_bad.txt && \
+	  grep -q "^FAIL floorplan.egr_port.spares.*spare_regs_dff_0/RESET_B is tied high" $(CI_OUT)/floorplan_bad.txt)

@@ -158,6 +158,17 @@ proc tied_net {net} {
   return 0
 }
 
+# the tie cell that drives a net, or NULL
+proc tie_driver {net} {
+  if {$net eq "NULL"} { return "NULL" }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [tie_master [[$iterm getInst] getMaster]]} {
+      return [$iterm getInst]
+    }
+  }
+  return "NULL"
+}
+
 # a spare flip-flop has its clock tied
 proc spare_flop {inst} {
   set clock [$inst findITerm CLK]
@@ -230,16 +241,37 @@ proc check_used_spare {inst} {
   return $faults
 }
 
+# the pins of a net other than its driver: inputs and ports
+proc net_sinks {net driver} {
+  if {$net eq "NULL"} { return {} }
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {$iterm ne $driver} {
+      lappend sinks "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    lappend sinks [$bterm getName]
+  }
+  return $sinks
+}
+
 # spare clusters: the clusters that the flow's settings name, each with its
-# cells, every input tied, every output open, and all but the flip-flops
-# dont_touch, at 1 to 2% of the level's cells; the spares that an ECO uses
-# are held to check_used_spare instead
+# cells, every output open, and all but the flip-flops dont_touch, at 1 to 2%
+# of the level's cells, the tie cells counted among the cells but not as
+# spares. Every input is tied by a spare tie cell whose net reaches that input
+# alone, so that no tie net's wire passes a pin that a metal change may free.
+# A flip-flop's SET_B is tied high and every other input low, which holds it
+# in reset with its clock stopped. The spares that an ECO uses are held to
+# check_used_spare instead, and their freed tie cells may drive nothing.
 proc check_spares {block} {
   set expected [dict keys [setting SPARE_CLUSTERS]]
+  set high_pins {SET_B}
   set clusters [dict create]
   set faults {}
   set cells 0
   set spares 0
+  set ties 0
   if {[catch {used_spares} used]} {
     result spares 0 "no spares read" $used
     return
@@ -249,25 +281,64 @@ proc check_spares {block} {
     set master [$inst getMaster]
     if {[$master getType] in {CORE CORE_TIEHIGH CORE_TIELOW}} { incr cells }
     if {![regexp {^spare_([a-z0-9]+)_(\S+)$} [$inst getName] -> cluster part]} continue
-    incr spares
     dict incr clusters $cluster
-    if {[$inst getName] in $used} {
-      lappend found_used [$inst getName]
+    set name [$inst getName]
+
+    # tie cells: one net each, with one sink
+    if {[tie_master $master]} {
+      incr ties
+      set output "NULL"
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { set output $iterm }
+      }
+      set net [expr {$output eq "NULL" ? "NULL" : [$output getNet]}]
+      set sinks [net_sinks $net $output]
+      set owner ""
+      regexp {^(spare_[a-z0-9]+_[a-z0-9]+_[0-9]+)_} $name -> owner
+      if {[llength $sinks] == 0 && $owner ni $used} {
+        lappend faults "$name drives no input"
+      } elseif {[llength $sinks] > 1} {
+        lappend faults "tie net [$net getName] reaches [llength $sinks] pins ([join $sinks {, }])"
+      }
+      if {![$inst isDoNotTouch]} {
+        lappend faults "$name is not dont_touch"
+      }
+      if {$net ne "NULL" && ![$net isDoNotTouch]} {
+        lappend faults "tie net [$net getName] is not dont_touch"
+      }
+      continue
+    }
+
+    incr spares
+    if {$name in $used} {
+      lappend found_used $name
       lappend faults {*}[check_used_spare $inst]
       continue
     }
-    if {[tie_master $master]} continue
     foreach iterm [$inst getITerms] {
       if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
-      if {[$iterm isInputSignal] && ![tied_net [$iterm getNet]]} {
-        lappend faults "[$inst getName]/[[$iterm getMTerm] getName] is not tied"
+      set pin [[$iterm getMTerm] getName]
+      if {[$iterm isInputSignal]} {
+        set tie [tie_driver [$iterm getNet]]
+        if {$tie eq "NULL"} {
+          lappend faults "$name/$pin is not tied"
+        } elseif {![string match spare_* [$tie getName]]} {
+          lappend faults "$name/$pin is tied by [$tie getName], which is no spare tie cell"
+        } elseif {[[$tie getMaster] getName] eq "sg13g2_tiehi" && $pin ni $high_pins} {
+          lappend faults "$name/$pin is tied high"
+        } elseif {[[$tie getMaster] getName] eq "sg13g2_tielo" && $pin in $high_pins} {
+          lappend faults "$name/$pin is tied low"
+        }
       }
       if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} {
-        lappend faults "[$inst getName]/[[$iterm getMTerm] getName] drives a load"
+        lappend faults "$name/$pin drives a load"
       }
     }
-    if {![$master isSequential] && ![$inst isDoNotTouch]} {
-      lappend faults "[$inst getName] is not dont_touch"
+    # a dont_touch flip-flop stops the clock tree builder
+    if {[$master isSequential] && [$inst isDoNotTouch]} {
+      lappend faults "$name is a dont_touch flip-flop"
+    } elseif {![$master isSequential] && ![$inst isDoNotTouch]} {
+      lappend faults "$name is not dont_touch"
     }
   }
   # a name that is a net, not a cell, is a cluster's tie net
@@ -287,13 +358,18 @@ proc check_spares {block} {
   }
   set share [expr {$cells ? 100.0 * $spares / $cells : 0.0}]
   if {![within $share 1.0 2.0]} {
-    lappend faults [format "%.2f%% of the cells, not 1 to 2%%" $share]
+    lappend faults [format "spare cells are %.2f%% of the cells, not 1 to 2%%" $share]
   }
-  set figure [format "%d clusters, %d cells of %d (%.2f%%)" [dict size $clusters] $spares $cells $share]
+  set figure [format "%d clusters, %d spare cells (%.2f%%) and %d tie cells of %d cells" \
+    [dict size $clusters] $spares $share $ties $cells]
   if {$used ne {}} {
     append figure ", [llength $found_used] used by the ECO"
   }
-  result spares [expr {$faults eq {}}] $figure [join [lrange $faults 0 4] {, }]
+  set reason [join [lrange $faults 0 9] {, }]
+  if {[llength $faults] > 10} {
+    append reason ", and [expr {[llength $faults] - 10}] more"
+  }
+  result spares [expr {$faults eq {}}] $figure $reason
 }
 
 proc scan_flop_count {block} {

@@ -1,28 +1,31 @@
 # spare cell clusters
-# Each cluster is placed at the centre of the cells that it serves. Inputs
-# are tied through tie cells of the cluster and outputs stay open. The cells
-# and their tie nets are dont_touch, so that no repair resizes, buffers or
-# removes them. The flip-flops are left free, since the clock tree builder
-# stops on a dont_touch flop (ODB-0370), and with a tied clock no repair
-# sees them.
+# Each cluster is placed at the centre of the cells that it serves, with
+# every input tied and every output open. Each input has a tie cell and a tie
+# net of its own, so that the router never runs a tie net's trunk over a
+# spare pin, and a metal change frees an input by removing its net whole.
+# The gates, the tie cells and the tie nets are dont_touch, so that no repair
+# resizes, buffers or removes them. The flip-flops are left free, since the
+# clock tree builder stops on a dont_touch flop (ODB-0370), and with a tied
+# clock no repair sees them.
 
 namespace eval spares {
-  # master, kind and count of a cluster's cells
+  # master, kind and count of a cluster's cells; a metal change takes the
+  # inverting gates most, so they come six to a cluster
   variable kinds {
     sg13g2_sdfbbp_1 dff 2
-    sg13g2_nand2_1 nand2 4
-    sg13g2_nor2_1 nor2 4
-    sg13g2_inv_1 inv 4
+    sg13g2_nand2_1 nand2 6
+    sg13g2_nor2_1 nor2 6
+    sg13g2_inv_1 inv 6
     sg13g2_mux2_1 mux2 2
     sg13g2_a21o_1 ao21 2
     sg13g2_buf_2 buf 2
   }
-  # the flip-flop is held in reset with its set released; every other input
-  # ties low
+  # the flip-flop is held in reset with its set released, and its clock is
+  # tied low; every other input ties low too
   variable high_pins {SET_B}
-  # the kit's fanout limit
-  variable tie_fanout 8
   variable prefix spare_
+  # rows of a cluster, about its anchor
+  variable rows 5
 }
 
 proc spares::microns {value} {
@@ -71,50 +74,57 @@ proc spares::create_cell {master_name name} {
   odb::dbInst_create $block $master $name
 }
 
+# a tie cell and a net of its own for one spare input: INSTANCE_PIN_tie
+# drives the net INSTANCE_PIN, which reaches that input alone
+proc spares::tie_input {iterm} {
+  variable high_pins
+  set block [ord::get_db_block]
+  set pin [[$iterm getMTerm] getName]
+  set name "[[$iterm getInst] getName]_[string tolower $pin]"
+  if {$pin in $high_pins} {
+    set tie [spares::create_cell sg13g2_tiehi ${name}_tie]
+    set output L_HI
+  } else {
+    set tie [spares::create_cell sg13g2_tielo ${name}_tie]
+    set output L_LO
+  }
+  if {[$block findNet $name] ne "NULL"} {
+    utl::error FLW 966 "spare cluster: net $name exists already"
+  }
+  set net [odb::dbNet_create $block $name]
+  [$tie findITerm $output] connect $net
+  $iterm connect $net
+  $net setDoNotTouch 1
+  return $tie
+}
+
 proc spares::insert_cluster {name pattern} {
   variable kinds
-  variable high_pins
-  variable tie_fanout
   variable prefix
+  variable rows
   set block [ord::get_db_block]
   set base $prefix$name
 
-  # cells
+  # cells, each followed by the tie cells of its inputs
   set cells {}
+  set ties {}
+  set order {}
   foreach {master kind count} $kinds {
     for {set index 0} {$index < $count} {incr index} {
-      lappend cells [spares::create_cell $master ${base}_${kind}_$index]
+      set inst [spares::create_cell $master ${base}_${kind}_$index]
+      lappend cells $inst
+      lappend order $inst
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set tie [spares::tie_input $iterm]
+        lappend ties $tie
+        lappend order $tie
+      }
     }
   }
 
-  # tie cells, one for each tie_fanout inputs
-  set low_pins {}
-  set high_list {}
-  foreach inst $cells {
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isInputSignal]} continue
-      if {[[$iterm getMTerm] getName] in $high_pins} {
-        lappend high_list $iterm
-      } else {
-        lappend low_pins $iterm
-      }
-    }
-  }
-  set ties {}
-  foreach {level pins master pin} [list lo $low_pins sg13g2_tielo L_LO hi $high_list sg13g2_tiehi L_HI] {
-    for {set first 0} {$first < [llength $pins]} {incr first $tie_fanout} {
-      set index [expr {$first / $tie_fanout}]
-      set tie [spares::create_cell $master ${base}_tie${level}_$index]
-      set net [odb::dbNet_create $block ${base}_${level}_$index]
-      [$tie findITerm $pin] connect $net
-      foreach iterm [lrange $pins $first [expr {$first + $tie_fanout - 1}]] {
-        $iterm connect $net
-      }
-      $net setDoNotTouch 1
-      lappend ties $tie
-    }
-  }
-  # places, in three rows about the anchor; detailed placement legalizes them
+  # places, in rows about the anchor and inside the core; detailed
+  # placement legalizes them
   lassign [spares::anchor $pattern] x y
   set row [spares::row_at $y]
   if {$row eq "NULL"} {
@@ -122,48 +132,56 @@ proc spares::insert_cluster {name pattern} {
   }
   set site_width [[$row getSite] getWidth]
   set row_height [[$row getSite] getHeight]
-  set all [concat $cells $ties]
   set width 0
-  foreach inst $all {
+  foreach inst $order {
     incr width [[$inst getMaster] getWidth]
   }
-  set row_width [expr {$width / 3 + $site_width}]
-  set left [expr {$x - $row_width / 2}]
-  set bottom [[$row getBBox] yMin]
+  set row_width [expr {$width / $rows + 4 * $site_width}]
+  set core [$block getCoreArea]
+  set left [expr {min(max($x - $row_width / 2, [$core xMin]), [$core xMax] - $row_width)}]
+  set first_line [expr {-($rows / 2)}]
+  set bottom [expr {min(max([[$row getBBox] yMin] + $first_line * $row_height, [$core yMin]), \
+    [$core yMax] - $rows * $row_height)}]
   set place_x $left
   set line 0
-  foreach inst $all {
-    if {$place_x - $left > $row_width} {
+  foreach inst $order {
+    set inst_width [[$inst getMaster] getWidth]
+    if {$place_x + $inst_width - $left > $row_width && $line < $rows - 1} {
       set place_x $left
       incr line
     }
-    set place_y [expr {$bottom + ($line - 1) * $row_height}]
-    set snapped [expr {(($place_x) / $site_width) * $site_width}]
+    set place_y [expr {$bottom + $line * $row_height}]
+    set snapped [expr {($place_x / $site_width) * $site_width}]
     set cell_row [spares::row_at $place_y]
     $inst setOrient [expr {$cell_row eq "NULL" ? "R0" : [$cell_row getOrient]}]
     $inst setLocation $snapped $place_y
     $inst setPlacementStatus PLACED
-    incr place_x [[$inst getMaster] getWidth]
+    incr place_x $inst_width
   }
   utl::info FLW 964 [format "spare cluster %s: %d cells and %d tie cells at (%.1f, %.1f) by %s" \
     $name [llength $cells] [llength $ties] [spares::microns $x] [spares::microns $y] $pattern]
-  return $all
+  return [list $cells $ties]
 }
 
 # every cluster of a list of name and pattern pairs
 # The supplies are joined first, since global_connect skips a dont_touch cell.
 proc spares::insert {clusters} {
   set cells {}
+  set ties {}
   foreach {name pattern} $clusters {
-    lappend cells {*}[spares::insert_cluster $name $pattern]
+    lassign [spares::insert_cluster $name $pattern] cluster_cells cluster_ties
+    lappend cells {*}$cluster_cells
+    lappend ties {*}$cluster_ties
   }
   global_connect
-  foreach inst $cells {
+
+  # gates and tie cells dont_touch, flip-flops free
+  foreach inst [concat $cells $ties] {
     if {![[$inst getMaster] isSequential]} {
       $inst setDoNotTouch 1
     }
   }
-  utl::info FLW 965 "[expr {[llength $clusters] / 2}] spare clusters, [llength $cells] cells."
+  utl::info FLW 965 "[expr {[llength $clusters] / 2}] spare clusters, [llength $cells] spare cells and [llength $ties] tie cells."
 }
 
 # a cell is free while its outputs drive nothing
