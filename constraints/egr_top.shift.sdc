@@ -7,6 +7,13 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
+# spare flip-flops
+# The spare flip-flops (spare_CLUSTER_dff_N) are held in reset with their
+# clocks tied low, so that they add no load to the clock trees. check_setup
+# lists their clock pins as unclocked, and a case analysis there does not
+# change that. No path starts or ends at them, because their inputs are tied
+# and their outputs open.
+
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
