@@ -260,7 +260,7 @@ proc net_sinks {net driver} {
 # cells, every output open, and all but the flip-flops dont_touch, at 1 to 2%
 # of the level's cells, the tie cells counted among the cells but not as
 # spares. Every input is tied by a spare tie cell whose net reaches that input
-# alone, so that no tie net's wire passes a pin that a metal change may free.
+# alone, so that a metal change frees any input by removing its net whole.
 # A flip-flop's SET_B is tied high and every other input low, which holds it
 # in reset with its clock stopped. The spares that an ECO uses are held to
 # check_used_spare instead, and their freed tie cells may drive nothing.
@@ -299,6 +299,8 @@ proc check_spares {block} {
         lappend faults "$name drives no input"
       } elseif {[llength $sinks] > 1} {
         lappend faults "tie net [$net getName] reaches [llength $sinks] pins ([join $sinks {, }])"
+      } elseif {[llength $sinks] == 1 && ![regexp {^spare_[^/]*/} [lindex $sinks 0]]} {
+        lappend faults "tie net [$net getName] reaches [lindex $sinks 0], which is no spare"
       }
       if {![$inst isDoNotTouch]} {
         lappend faults "$name is not dont_touch"
