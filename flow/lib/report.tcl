@@ -37,8 +37,9 @@ foreach inst [$block getInsts] {
   if {[string match sg13g2_fill* $name] || [string match sg13g2_decap* $name]} continue
   incr cells
   set cell_area [expr {$cell_area + $area}]
-  # spare cells count as cells, and again on their own
-  if {[string match spare_* [$inst getName]]} {
+  # spare cells count as cells, and again on their own; their tie cells
+  # count only as cells
+  if {[string match spare_* [$inst getName]] && ![string match *_tie [$inst getName]]} {
     incr spares
     set spare_area [expr {$spare_area + $area}]
     continue
