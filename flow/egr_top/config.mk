@@ -76,14 +76,15 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 150
 # The stock step builds apb_clk alone, and without clock net repair, which
-# would buffer core_clk as a plain net. Without that repair buf_4 leaves left
-# 11 apb_clk pins at 192 ps of slew (run top-16 trial, typical corner), so
-# its leaves are buf_8. core_clk gets its trunk in the hook, with tap delays
-# from the partition's mean register arrival in its views.
+# would buffer core_clk as a plain net. Without that repair the builder left
+# a buf_8 leaf net of 1.1 mm, from the APB bridge to apb_prdata near the
+# centre, with 192 ps of slew at its far end (run top-16, typical corner), so
+# apb_clk's leaves stay buf_16. core_clk gets its trunk in the hook, with tap
+# delays from the partition's mean register arrival in its views.
 export FLOW_PORT_VIEWS = $(PORT_VIEWS)
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_size $(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) -distance_between_buffers $(CTS_BUF_DISTANCE) \
-  -buf_list sg13g2_buf_8 -root_buf sg13g2_buf_8 -sink_clustering_buffer sg13g2_buf_8 \
+  -buf_list sg13g2_buf_8 -root_buf sg13g2_buf_8 -sink_clustering_buffer sg13g2_buf_16 \
   -clk_nets apb_clock
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(BLOCK_DIR)/clock.tcl

@@ -184,6 +184,12 @@ proc ::port_clock_latency {clock} {
 # arrival behind the nearest partition pin. The first count takes a stage as
 # 0.15 ns and a tap's own tree as 0.6 ns, and balance_clocks corrects both
 # once the taps' trees are built.
+# Balanced on placement estimates alone, the top's registers came 0.16 ns
+# before the partitions' in flat timing at slow (3.250 against 3.408 ns, run
+# top-16): routed, the tap trees read 0.06 ns faster and the trunk 0.03 ns
+# slower, and the partition's registers 0.05 ns later than its view gives.
+# The targets are set that much later.
+set ::core_clock_routed_offset 0.15
 set ::core_clock_groups [dict create]
 set ::core_clock_taps {}
 set core_latency [port_clock_latency core_clk]
@@ -334,7 +340,7 @@ proc ::balance_clocks {rounds} {
     set_case_analysis 0 [get_ports test_mode]
     set top_sinks {}
     dict for {name group} $::core_clock_groups {
-      set target [expr {[clock_arrival [dict get $group port]] + $core_latency}]
+      set target [expr {[clock_arrival [dict get $group port]] + $core_latency + $::core_clock_routed_offset}]
       incr changed [balance_line $name $round [clock_arrival [dict get $group sinks]] $target]
       lappend top_sinks {*}[dict get $group sinks]
     }
