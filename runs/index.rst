@@ -393,6 +393,28 @@ and at the top over the core less the four partitions.
      - -
      - -
      - -
+   * - :doc:`port-14 <trees-trial>`
+     - egr_port
+     - 16,874
+     - GDS with ECO, SIGNOFF FAIL (slack, record)
+     - -0.049
+     - -0.124
+     - +0.107
+     - not read
+     - 0
+     - 290,128
+     - 63.9%
+   * - :doc:`top-16 <trees-trial>`
+     - egr_top
+     - 11,974
+     - GDS with two ECO rounds, SIGNOFF FAIL (clocks, levels, record)
+     - +0.151
+     - 0
+     - +0.084
+     - 0
+     - 0
+     - 204,309
+     - -
 
 A run record that changed something gives its rows in the order of its runs,
 before and after each fix. Hold is the worst hold slack with ideal clocks,
@@ -473,3 +495,12 @@ register bank from sign-off's own figures (``make power-record``), counts
 every clock tree's cells with their loads and wires, and budgets each means
 of the power release. Its row gives the cells of the layouts read, since it
 builds none.
+
+port-14 and top-16 are the first trial of release 1.3 (:doc:`trees-trial`):
+release 1.2's function with the clock trees sized to their loads and the
+top's delay lines set by script, and nothing else changed. Both power goals
+are met, at 12.11 mW a partition and 64.20 mW for the block, but neither
+level signed off: the partition missed setup by 0.049 ns in its transmitter,
+and 11 of the top's apb_clk clock pins had too much slew. The partition's
+global route log was overwritten by a later run before it was read, so its
+overflow is not given.
