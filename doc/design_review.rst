@@ -4,9 +4,10 @@ Design review
 The plan was reviewed against the requirements before design work started.
 Each finding below gives the failing case, its severity, the fix that the
 plan took or the reason for none, and the test or run that covers it. A
-second review of the plan added cases S1 to S6, and the review of the plan
-for release 1.2, a metal-only change of release 1.1, added E1 to E5. The
-status column says
+second review of the plan added cases S1 to S6, the review of the plan
+for release 1.2, a metal-only change of release 1.1, added E1 to E5, and the
+review of the power release, which re-lays release 1.2's function, added P1
+to P5. The status column says
 whether the covering test or run has been made and what it showed. Bench
 results are those of the bench on the RTL of this commit.
 
@@ -200,7 +201,7 @@ results are those of the bench on the RTL of this commit.
        with port-12 and top-14.
      - [frozen] figures in ``signoff``; ``make eco-slack-compare`` at both
        corners; SIGNOFF PASS of the change configurations
-     - covered: the metal-only stage (``flow/lib/metal_eco*``) routes 16 nets in the partition and 7 at the top with every other wire held; sign-off's frozen check passes at both levels with 0 cells added, removed, resized or moved and Metal5 to TopMetal2 unchanged; ``eco-slack-compare`` finds no negative slack and no lost endpoint against port-12 and top-14 at slow and fast; SIGNOFF PASS of both change configurations (port-13, top-15)
+     - covered: the metal-only stage (``flow/lib/metal_eco*``) routes 16 nets in the partition and 7 at the top with every other wire held; sign-off's frozen check passes at both levels with 0 cells added, removed, resized or moved and Metal5 to TopMetal2 unchanged; ``eco-slack-compare`` finds no negative slack and no lost endpoint against port-12 and top-14 at slow and fast; SIGNOFF PASS of both change configurations (port-13, top-15). ``eco-slack-compare`` belongs to release 1.2's commit 6b29028 and is retired at the head
    * - E2
      - high
      - A register bit that resets to 1 is most likely a reset flip-flop
@@ -229,7 +230,7 @@ results are those of the bench on the RTL of this commit.
        partition's stream.
      - ``make eco-stream-check``; ``make eco-gatesim``, which reads ``ID``
        and every port's ``CLASS_MAP`` on the changed netlists
-     - covered: the change builds in build/eco, and the top's stage, configuration and own checks read the changed partition; ``eco-stream-check`` finds the top's partition cell equal to port-13's stream and fails release 1.1's top; ``eco-gatesim`` reads 0x4547_0118 and 0x00FA_C681 at all four ports, and fails on release 1.1's netlists (port-13, top-15)
+     - covered: the change builds in build/eco, and the top's stage, configuration and own checks read the changed partition; ``eco-stream-check`` finds the top's partition cell equal to port-13's stream and fails release 1.1's top; ``eco-gatesim`` reads 0x4547_0118 and 0x00FA_C681 at all four ports, and fails on release 1.1's netlists (port-13, top-15). ``eco-stream-check`` and ``eco-gatesim`` belong to release 1.2's commit 6b29028 and are retired at the head, where the stream comparison is kept as ``make stream-check`` on the head's own streams
    * - E4
      - medium
      - The kit's density rules want front-end fill (Activ, GatPoly) and
@@ -249,4 +250,74 @@ results are those of the bench on the RTL of this commit.
        otherwise listed for the next full-layout release.
      - ``make eco-base-check``, which holds the rebuilt 1.1 netlists and DEF
        to the release manifest before the change
-     - covered: the cause lay in the flow's placement checks, which no database stage reads, and was mended there (runs/top-place-checks.rst); ``eco-base-check`` then still found 1.1's rebuilt netlists and DEF equal to the manifest, and ``eco-base-check-bad`` fails on a changed checksum
+     - covered: the cause lay in the flow's placement checks, which no database stage reads, and was mended there (runs/top-place-checks.rst); ``eco-base-check`` then still found 1.1's rebuilt netlists and DEF equal to the manifest, and ``eco-base-check-bad`` fails on a changed checksum. Both targets belong to release 1.2's commit 6b29028 and are retired at the head
+   * - P1
+     - high
+     - The top builds trees only on its listed core_clk taps, so a new
+       gate's clock pin becomes a sink and the net behind it gets no tree.
+       One sg13g2_slgcp_1 drives about 35 fF at 150 ps, so a 30-flip-flop
+       bank sees about 0.42 ns of slew and a fanout over 8. Coarsely
+       balanced gated branches arrive 0.3 ns late, and with 40% of a port's
+       registers gated the mean arrival moves 0.12 ns, taking
+       ``stat_ready`` from +0.039 to about -0.08 ns.
+     - Every gated net gets its own tree, listed for the top's builder as
+       the taps are, balanced within about 0.15 ns of the ungated sinks.
+       Banks at partition ports and at the ``fe_`` and ``pb_`` pins are gated only
+       as a balanced group or left ungated.
+     - a trial to the clock tree at each level with the clock check and
+       ``signoff run --early``; each gate's clock slew and arrival against
+       its tap; the two thin paths
+     - no gate added: the power record's budget showed the trees alone
+       covering both goals, and the trees-only trial met them (runs/trees-trial.rst). The partition's 31 RTL gates in its FIFOs and fragment buffer are built by its tree builder as their own trees, 425 buf_8 in port-14; the clock check passes their sinks with the rest at every corner (core_clk 2.826 to 3.400 ns, skew 0.574 ns at slow) and sign-off's clocks check passes the partition's slew. Thin paths in port-14 and top-16: ``stat_ready`` +0.313 ns (was +0.039), the top's worst descriptor path +0.204 ns (was +0.137). ``signoff run --early`` and the per-gate slew and arrival were not run, since no gate is new
+   * - P2
+     - high
+     - The top's trunk delays each tap by a fixed 6 to 12 buf_4 stages
+       counted from the partition's old views. Resized partition trees
+       change its pin-to-register latency, and two stages of mismatch
+       (0.3 ns) exceed flat setup (+0.120 ns) and flat shift hold
+       (+0.029 ns). The derates take about 0.1 ns of a cross-level path per
+       ns of insertion.
+     - Tap delays derived from the new partition views by script, core_clk
+       insertion budgeted to about 4.5 ns, flat timing after every tree
+       change.
+     - flat timing and the clock check on each trial layout
+     - partly covered: ``balance_clocks`` sets every tap line and both scan_clk lines against the partition's mean register arrival from its slow view (1.683 ns), 42 core_clk and 25 scan_clk stages in top-16 (54 and 35 in top-15). On the trees-only trial the clock check passes at every corner, core_clk at most 3.400 ns at slow; flat timing fails at slow in func only on the partition's own -0.049 ns miss (three endpoints in each partition), with the top's own endpoints at +0.014 ns flat against +0.151 ns through the views and shift hold at +0.076 ns at fast. Open: both checks on the layouts with the partition's second ECO round and the top's new apb_clk leaves, not yet built
+   * - P3
+     - medium
+     - A gate driven by a register's load enable alone stays closed on a
+       synchronous clear, so a count loaded on ``write_accept`` but cleared
+       on ``lane_flush`` keeps stale entries after a lane restart. The
+       restart bench lets the first frame of a stream vanish at a stop, so
+       it may not see this.
+     - A gate's enable is the register's whole enable, every clear and load
+       included.
+     - an equivalence proof of each changed unit against release 1.2's RTL
+       with gates taken as enables; restart seeds 1 to 48; gate simulation
+     - not applicable as built: no gate or enable was added or changed, so no unit changed and no proof was run. Restart seeds 1 to 48 pass on the head's RTL (runs/restart.rst), and sign-off's gatesim passes the bench, the restart run included, on both levels' final netlists of port-14 and top-16
+   * - P4
+     - medium
+     - Fill is placed after the last repair. The partition's Metal2 must
+       rise from 23.47% to 35%, and a 1.2% slowdown seen by extraction takes
+       the +0.039 ns of the ``stat_ready`` path. The partition's TopMetal2 is
+       empty by design, so its density alone cannot pass, and TopMetal2 fill
+       in the partition gave 11,164 markers in run top-13.
+     - Fill at least one track from signal and clock wires, a keep-out band
+       at partition edges, about 0.1 ns of margin before fill; the
+       partition's TopMetal2 density judged on the whole block, its row
+       kept.
+     - timing and power with and without fill on one routed database;
+       ``make density``; ``make drc-flat``
+     - open: the fill is in another change. The trees-only trial carries release 1.2's fill, and neither ``make density`` nor ``make drc-flat`` was run on it
+   * - P5
+     - medium
+     - The SRAM wrappers already enable the memories only on an access, and
+       the read response and dispatch copies already load only for their
+       own port, so two of the four means save almost nothing. With every
+       port at 16.0 mW the top's own 20.81 mW must still fall to about
+       18 mW, and its 85 buf_4 delay stages were not counted.
+     - Each means budgeted from a measured breakdown first, a trees-only
+       trial measured before any RTL gating, the delay lines counted and
+       shortened if the partition's latency falls.
+     - the release 1.2 power record (runs/power-1.2.rst); sign-off's power
+       on the trees-only trial
+     - covered: the power record budgeted each means from sign-off's breakdown of port-13 and top-15 before any change, found 54 delay stages built (the script's table listed 85, 31 of them for channel taps that top-15 does not hold) and the memory enables and bus holds worth under 0.12 mW. The trees-only trial, measured first, gives 12.107 mW a partition and 64.199 mW for the block, the top's own cells 15.773 mW (20.804 in top-15), with the core_clk delay lines at 42 stages and 0.295 mW (0.376 mW)
