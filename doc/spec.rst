@@ -509,6 +509,57 @@ across the die. The 3% IR-drop limit is shared as 1.5% at each level,
 because the drops of the two levels add. The supply is fed where the chip's
 TopMetal2 grid joins the block at its west and east edges.
 
+Clock trees
+~~~~~~~~~~~
+
+core_clk enters at the centre of the south edge and runs east and west along
+the south strip as a balanced trunk of sg13g2_buf_8 cells to each
+partition's clock pin and to the top's register groups. The pins stand in
+mirrored pairs about the centre, so an H-tree from the centre gives each the
+same wire and buffers. The top's registers fall into four groups, one below
+each partition with its border halfway between the pins, and each
+statistics memory has a group of its own. Registers placed in a channel
+would take a group of their own too, and run top-16 has none. Each group hangs on a delay line
+of sg13g2_buf_4 stages from the trunk's leaf at the nearest partition pin,
+so that it is clocked with the partition's registers behind that pin, and
+the tree builder then builds the group's own tree.
+
+The tree builder of each level sizes its cells to their loads. The root and
+the upper levels are sg13g2_buf_8, leaf clusters hold at most eight sinks
+within 60 um and take a sg13g2_buf_4, and buffers stand at most 150 um
+apart. The kit's fanout limit of 8 binds the leaves too. The partition's
+builder gives each net behind the RTL's 31 clock gates a tree of its own.
+In the trees-only trial the ungated core_clk trees of both levels came out
+with sg13g2_buf_4 leaves (176 of 182 in port-14, 202 of 204 in top-16),
+while the gated trees, the tx_clk trees and the top's apb_clk tree came out
+with sg13g2_buf_8 leaves, which the top's flow now asks for in its apb_clk
+tree. A builder left to itself makes every tree cell a sg13g2_buf_16, as in
+release 1.2, where the clock took 11.58 of the partition's 19.75 mW (run
+port-13).
+
+The delay lines are set by script once the taps' trees are built
+(``balance_clocks`` in flow/egr_top/trunk.tcl). The partition's views step
+writes the mean register arrival of each clock behind its pin at each corner.
+The top reads it from the slow view and rebuilds each core_clk line until
+its registers' mean arrival at the slow corner equals the arrival at the
+nearest partition pin plus the partition's mean. The scan_clk lines to the
+partitions and to the apb_clk mux are balanced the same way in shift, so
+that the partitions' registers and the apb_clk registers are clocked with
+the top's. In the trees-only trial (runs port-14 and top-16) the
+partition's mean register arrival was 1.683 ns at slow, and the lines came
+to 4 to 6 stages below the partitions, 10 and 11 at the memories, 1 on
+scan_clk to the partitions and 24 to the apb_clk mux, against 6 to 8, 12,
+5 and 30 of fixed counts in release 1.2 (run top-15).
+
+core_clk insertion is budgeted at about 4.5 ns, because the 5% derates take
+about 0.1 ns of a cross-level path for each ns of insertion, within the limit
+of 5.1 ns and 0.8 ns of skew over every register and macro clock pin. The
+trees-only trial measured 2.826 to 3.400 ns at slow with 0.574 ns of skew
+(the project's clock check, runs port-14 and top-16). Each tx_clk enters
+above its port and reaches its tx domain in the north corner, planned at
+1.2 ns against the limit of 2.7 ns and measured at 0.520 to 0.535 ns from
+the partition pin at slow (run port-14).
+
 Supply grid
 ~~~~~~~~~~~
 
@@ -581,13 +632,16 @@ Spare cells
 ~~~~~~~~~~~
 
 Both levels carry clusters of spare cells, so that a change after tape-out
-can be made in metal and vias alone. Each cluster holds the cells below, and
-its tie cells: one sg13g2_tielo for each eight inputs held low and one
-sg13g2_tiehi. Every input is tied, every output is open, and the cells are
-placed on no scan chain. All but the flip-flops are dont_touch, with their
-tie nets, so that no repair resizes, buffers or removes them. The
-flip-flops are left free, because the clock tree builder stops on a
-dont_touch flip-flop, and with a tied clock no repair sees them.
+can be made in metal and vias alone. Each cluster holds the 26 cells below
+and a tie cell for each of their 56 inputs. Each tie cell drives a net of
+its own that reaches that one input, so a metal change frees any input by
+removing its net whole, and no other net's wire lies over a spare pin on
+that pin's layer. Every output is open, and no spare is on a scan chain.
+The gates, the tie cells and the tie nets are dont_touch, so that no repair
+resizes, buffers or removes them. The flip-flops are left free, because the
+clock tree builder stops on a dont_touch flip-flop, and with their clock
+tied no repair sees them. The constraints of both levels and modes say why
+those clocks are tied.
 
 .. list-table:: Cluster contents
    :header-rows: 1
@@ -595,45 +649,45 @@ dont_touch flip-flop, and with a tied clock no repair sees them.
    * - Cell
      - Kind
      - Count
-     - Inputs
+     - Inputs, each on a tie cell of its own
    * - sg13g2_sdfbbp_1
      - dff
      - 2
-     - CLK, D, SCD, SCE and RESET_B low, SET_B high (held in reset)
+     - CLK, D, SCD, SCE and RESET_B on sg13g2_tielo, SET_B on sg13g2_tiehi
+       (held in reset)
    * - sg13g2_nand2_1
      - nand2
-     - 4
-     - low
+     - 6
+     - A, B on sg13g2_tielo
    * - sg13g2_nor2_1
      - nor2
-     - 4
-     - low
+     - 6
+     - A, B on sg13g2_tielo
    * - sg13g2_inv_1
      - inv
-     - 4
-     - low
+     - 6
+     - A on sg13g2_tielo
    * - sg13g2_mux2_1
      - mux2
      - 2
-     - low
+     - A0, A1, S on sg13g2_tielo
    * - sg13g2_a21o_1
      - ao21
      - 2
-     - low
+     - A1, A2, B1 on sg13g2_tielo
    * - sg13g2_buf_2
      - buf
      - 2
-     - low
-   * - sg13g2_tielo, sg13g2_tiehi
-     - tielo, tiehi
-     - 6, 1
-     - 
+     - A on sg13g2_tielo
 
-The scan flip-flop with set and reset serves either kind of register. A
-cluster is placed at the centre of the cells of the unit that it serves, once
-global placement has placed them, and detailed placement legalizes it there.
-The clusters are named in the flow's settings (``SPARE_CLUSTERS``), and their
-places are given by the flow's log (FLW-0964) and in the run records.
+A cluster thus has 54 sg13g2_tielo and 2 sg13g2_tiehi cells. The inverting
+gates come six of a kind, because a metal change takes them most. The scan
+flip-flop with set and reset serves either kind of register. A cluster is
+placed at the centre of the cells of the unit that it serves, once global
+placement has placed them, in five rows about that point with each spare
+followed by its tie cells, and detailed placement legalizes it there. The
+clusters are named in the flow's settings (``SPARE_CLUSTERS``), and their
+places are given by the flow's log (FLW-0964).
 
 .. list-table:: Clusters
    :header-rows: 1
@@ -663,14 +717,19 @@ places are given by the flow's log (FLW-0964) and in the run records.
      - arbiter
      - packet-buffer arbiter
 
-Eight clusters of 27 cells give a partition 216 spare cells and six give the
-top 162, between 1% and 2% of each level's cells. The floorplan check counts
-them, checks each cluster, input and output, and counts them as cells in the
-utilization.
+Eight clusters give a partition 208 spare cells and 448 tie cells, and six
+give the top 156 spare cells and 336 tie cells. The floorplan check counts
+the tie cells among the level's cells but not as spares and holds the
+spares between 1% and 2% of the cells. It also holds every tie net to one
+sink, every spare input to a spare tie cell of its level with the
+polarity above, the gates and tie cells dont_touch and the flip-flops free.
 
-Every spare is named ``spare_CLUSTER_KIND_N`` and its tie cells
-``spare_CLUSTER_tielo_N`` and ``spare_CLUSTER_tiehi_0``. A metal-only change
-finds the free spares nearest a point in an openroad session on the routed
+Every spare is named ``spare_CLUSTER_KIND_N``. The tie net of its input PIN
+is named ``spare_CLUSTER_KIND_N_pin``, with the pin in lower case, and the
+tie cell that drives it ``spare_CLUSTER_KIND_N_pin_tie``: for example the
+net ``spare_regs_nand2_0_a`` from ``spare_regs_nand2_0_a_tie``, and
+``spare_regs_dff_0_set_b_tie``, a sg13g2_tiehi. A metal-only change finds
+the free spares nearest a point in an openroad session on the routed
 database::
 
     source flow/lib/spares.tcl
@@ -678,15 +737,27 @@ database::
 
 which lists the spares of that kind whose outputs drive nothing, nearest
 first, with their masters and places (``get_cells spare_*`` in a timing
-session lists them all). The change then clears dont_touch on the chosen cell
-and on the tie net of each input that it takes, moves those inputs from the
-tie net to the new nets, and routes only the nets that it touched.
+session lists them all, tie cells included). The change then clears
+dont_touch on the chosen cell, removes the tie net of each input that it
+takes, wires and all, connects the input to its new net and routes only the
+nets that it touched. The freed tie cell stays in place with its output
+open, which the floorplan check allows for a spare that the change names as
+used.
+
+Release 1.2's change was made on the earlier clusters of 27 cells, whose
+inputs shared one tie-low net for each eight inputs (below). The metal-only
+stage still trims such a shared net (``flow/lib/metal_eco_trim.py``), and it
+has to be changed to remove a one-sink tie net whole before the next
+metal-only change. That change is open.
 
 Metal-only change of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.2 is release 1.1 with three changes made in metal and vias alone,
-on 1.1's routed databases (``make eco``, ``flow/eco.mk``). ``CLASS_MAP`` and
+on 1.1's routed databases (``make eco``, ``flow/eco.mk``). The change's make
+targets and configurations are retired from the head, which keeps only the
+metal-only stage in ``flow/lib``, and release 1.2 is rebuilt and signed off
+at commit 6b29028. ``CLASS_MAP`` and
 the map in use reset to 0x00FA_C681, so that priority 0 maps to class 1 and
 priority 1 to class 0, and ``ID`` carries the metal revision 1 in bits [7:4].
 Only bits 0 and 3 of both maps and bit 4 of ``ID`` change. The interface
@@ -771,17 +842,8 @@ level's own fill rules, so the partition's TopMetal2 stays empty. The change
 needs the masks of Metal1 to Metal4 and Via1 to Via3, and the sign-off
 configurations hold every other layer frozen.
 
-core_clk enters at the centre of the south edge and runs east and west along
-the south strip as a balanced trunk to each partition's clock pin and to the
-top's register groups. The pins stand in mirrored pairs about the centre, so
-an H-tree from the centre gives each the same wire and buffers. Each group of
-the top's registers hangs on a delay line from the trunk's nearest leaf, so
-that it is clocked with the partition registers behind that pin. Its
-insertion delay is planned at 2.8 ns to the partition pins and 2.0 ns inside
-the partition, 4.8 ns against the limit of 5.1 ns, and its skew at 0.8 ns over
-every register and macro clock pin. Each tx_clk enters above its port and
-reaches its tx domain in the north corner, with an insertion delay planned at
-1.2 ns against the limit of 2.7 ns.
+Antenna diodes
+~~~~~~~~~~~~~~
 
 The memories' LEF views give an antenna gate area for every input pin, so the
 router's antenna repair sees the gates behind them and no diode is added at
