@@ -65,8 +65,9 @@ SHA-256 checksum and the commit it was built from. ``make views-check`` reads
 them back (see Read-back).
 
 Release 1.2 is a metal-only change of release 1.1 (runs port-13 and top-15).
-``make eco-views`` writes its views the same way into ``build/eco/handoff``
-and ``make eco-views-check`` reads them back. Its pins, pin order, outline,
+At its commit, 6b29028, ``make eco-views`` writes its views the same way into
+``build/eco/handoff`` and ``make eco-views-check`` reads them back. Both
+targets are retired at the head. Its pins, pin order, outline,
 LEF, cells and every layer from Metal5 up are those of release 1.1, so the
 chip's floorplan, supply and routing above the block do not change. Its
 stream, DEF, netlist, parasitics and Liberty views must replace release
@@ -638,14 +639,23 @@ Spare cells
 -----------
 
 Both levels carry spare cells for a change in metal and vias alone: eight
-clusters in each partition and six at the top, 27 cells each, with
+clusters in each partition and six at the top, 26 cells each, with
 flip-flops with set and reset, NAND2, NOR2, inverters, a 2-input mux, an
-AND-OR and buffers (specification, Spare cells). Their inputs are tied low or
-high through tie cells of the cluster, their outputs are open, they are on no
-scan chain, and they are part of every netlist and view of the hand-off. A
-spare flip-flop's clock is tied, so timing reports list it as unclocked.
-Spares inside a partition are reached only by a new route of that
-partition.
+AND-OR and buffers (specification, Spare cells). Each input is tied low or
+high by a tie cell of its own, on a net that reaches that input alone, so a
+partition carries 208 spares and 448 tie cells and the top 156 and 336.
+Their outputs are open, they are on no scan chain, and they are part of
+every netlist and view of the hand-off. A spare flip-flop is held in reset
+with its clock tied, so timing reports list it as unclocked, and the
+constraints say why. Spares inside a partition are reached only by a new
+route of that partition.
+
+The next metal-only change frees a spare input by removing its tie net whole
+and routing the input's new net, and only the tie cell, with its output
+open, stays behind. Release 1.2's change instead cut the taken inputs'
+branches from tie nets that several inputs shared. The flow's trimming
+step (``flow/lib/metal_eco_trim.py``) still works that way and must be
+changed before the next metal-only change. That is open.
 
 Antenna diodes
 --------------
