@@ -263,7 +263,7 @@ passed at every corner and mode:
      - 0.320 to 0.332, 0.012
      - 0.206 to 0.216, 0.010
      - 2.7, 0.5
-     - 0.608 to 0.618, 0.010
+     - 0.608 to 0.618, 0.010 (port-12)
    * - apb_clk
      - 1.350 to 1.552, 0.203
      - 0.833 to 0.961, 0.127
