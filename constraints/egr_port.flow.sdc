@@ -48,3 +48,10 @@ set_output_delay {*}$scan_outside -max 20.0 -add_delay $other_outputs
 set_output_delay {*}$scan_outside -min 0.0 -add_delay $other_outputs
 set_output_delay {*}$scan_outside -max 0.0 -add_delay $bounded_outputs
 set_output_delay {*}$scan_outside -min 0.0 -add_delay $bounded_outputs
+
+# data slew for the repairs
+# Left at the kit's limit, a transmitter CRC net reached 1.5 ns of slew (an
+# xor2_1 driving eight loads), and with the sized clock tree its path missed
+# by 0.05 ns after two timing rounds (run port-14). Sign-off keeps the kit's
+# limit.
+set_max_transition 0.75 [current_design]
