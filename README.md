@@ -161,7 +161,7 @@ Python 3.11 with pytest, and rumur (Debian package) for `make model`. Only
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: `signoff` lock, design, bench, coverage and mutants at both levels under release 1.1's and the change's configurations, the patched model's tests and their bad case, the reference model's tests, the partition through global placement with the flow's checks, `signoff --early` at both levels, and the floorplan and scan check with its bad case; the top's synthesis and its early check read the views of the placed partition, so CI routes nothing; a clean clone of commit c7b00ce passed its 13 steps in 12 minutes 49 seconds with the default `CI_CORES` (5 on this machine) |
+| `make ci` | the test command: `signoff` lock, design, bench, coverage and mutants at both levels, the reference model's tests, the partition through global placement with the flow's checks, `signoff --early` at both levels, and the floorplan and scan check with its bad case; the top's synthesis and its early check read the views of the placed partition, so CI routes nothing |
 | `make model` | the two Murphi models and their planted faults (about 8 minutes, outside CI) |
 | `make flow` | both levels to GDS, with the partition's views |
 | `make egr_port-gds`, `make egr_top-gds` | one level to GDS, with its ECO round (`flow/lib/eco.tcl`) and its picture |
@@ -175,12 +175,11 @@ Python 3.11 with pytest, and rumur (Debian package) for `make model`. Only
 | `make floorplan-check`, `make floorplan-check-bad` | the floorplan of both levels at detailed placement and after routing: outline, utilization, keep-outs, memory and partition places and orientations, channels, pin sides, routing layers, the partition's Metal5 and TopMetal1 mesh, scan chains and spare clusters; the bad case is a top with a wide channel, an unmirrored port and a lane pin off its place (CI's bad partition adds a turned memory, a misplaced pin, no VDD Metal5 straps and an untied spare) |
 | `make restart-seeds`, `make restart-seeds-bad` | the restart acceptance run at each seed in `RESTART_SEEDS` (1 to 48), each under a time-out, `RESTART_JOBS` at a time, with a table of verdicts, cycles and worst clock-valid to preamble time by port in build/checks/restart_seeds/seeds.rst; any seed without BENCH PASS, a crash or a time-out fails it; the bad case is a timed-out seed and a log without its cycle count |
 | `make doc-grid-picture` | doc/egr_port_grid.png, the partition's Metal5 and TopMetal1 straps from its routed database |
-| `make eco` | release 1.2: release 1.1 rebuilt and held to its manifest (`eco-base-check`, with `eco-base-check-bad`), the metal-only change of both levels (`egr_port-metal-eco`, `egr_top-metal-eco`: the edits of `flow/LEVEL/metal_eco.tcl`, the changed nets routed with every other wire held, fill redone beside them), their views, the patched sources (`eco-src`) and their synthesis, and the hand-off in build/eco/handoff |
-| `make signoff` | release 1.2 from a clean checkout: `make eco`, then `signoff` whole under both change configurations with the whole block's flat DRC beside them, and the own checks with their bad cases on the change's tree: `eco-checks` (scan shift simulation, clock check, flat timing, reset report, four-state simulation), `eco-floorplan-check`, `eco-stream-check`, `eco-slack-compare`, `eco-views-check`, `eco-gatesim`, `eco-bench-bad`, `eco-model`, the worst paths and the interface tables (hours, outside CI) |
-| `make signoff-1.1` | release 1.1 as it was released: every level to GDS with its ECO round, `signoff` whole under the release configurations, and its own checks |
-| `make drc-flat TREE=build/eco`, `make density`, `make extra-rules` | sign-off's drc alone: the whole block flat with the partitions inside the top's stream (`TREE=build` for release 1.1), the kit's density rules at both levels, and the kit's extra rules on the partition, each in its own folder (runs/drc-1.1.rst) |
+| `make signoff` | the release from a clean checkout: both levels to GDS with their ECO rounds and fill, the hand-off views, `signoff` whole at both levels with the whole block's flat DRC beside them, the density configurations, and the own checks with their bad cases: scan shift simulation, `checks` (clock check, flat timing, reset report, four-state simulation), `floorplan-check`, `place-checks-bad`, `stream-check`, `views-check`, the worst paths and the interface tables (hours, outside CI) |
+| `make drc-flat`, `make density`, `make extra-rules` | sign-off's drc alone: the whole block flat with the partitions inside the top's stream (`TREE` names another build folder), the kit's density rules at both levels, and the kit's extra rules on the partition, each in its own folder |
 | `make mutant-proofs` | the proof that the scheduler's capture-enable survivor of the mutant draw changes no output of a port (SBY and Yosys, about 10 s); `mutant-proofs-bad` shows each of its three parts failing on a bad input |
 | `make bench-bad` | the RTL testbench with GMII driven busy during the first core reset, which it must reject (one Verilator build of about 30 minutes on one core, outside CI) |
+| `make stream-check`, `make stream-check-bad` | the partition cell in the top's stream against the partition's own stream; the bad case is a partition stream with one wire taken out |
 | `make scan-sim` | the scan shift simulation of every chain at both levels (Icarus), and its bad case |
 | `make egr_port-place`, `make egr_top-place` | one level through placement, with its timing report and picture |
 | `make place-checks-bad` | the placement checks of both levels on their placed databases (`PLACE_BAD_PORT_DB`, `PLACE_BAD_TOP_DB`): the functional constraints must pass, and each bad input of tests/cases/flow must fail with its own finding (about 2 minutes, called by `make signoff`) |
