@@ -78,7 +78,7 @@ $(1)-final: $(1)-eco $(1)-fill-rules
 	  cp $(call flow_logs,$(1))/6_report.log build/$(1)/final_report.log'
 
 $(1)-gds: $(1)-final
-	@$(FLOW_STAMP) build/$(1)/stamps/gds build/$(1)/stamps/final -- \
+	@$(FLOW_STAMP) build/$(1)/stamps/gds build/$(1)/stamps/final $(GDS_INPUTS_$(1)) -- \
 	  bash -c '$(call flow_orfs,$(1),do-gds FILL_CONFIG=$(CURDIR)/build/$(1)/fill.json) && cp $(call flow_results,$(1))/6_final.gds build/$(1)/final.gds && \
 	  $(call flow_image,$(1),final)'
 endef
@@ -257,7 +257,10 @@ $(eval $(call flow_placed,egr_top))
 $(eval $(call flow_stage,egr_top,cts,detail-place,$(TOP_CONFIG) flow/egr_top/clock.tcl flow/egr_top/trunk.tcl,\
   do-4_1_cts do-4_cts,4_cts.odb,cts.odb))
 $(eval $(call flow_stage,egr_top,grt,cts,$(TOP_CONFIG) flow/egr_top/antennas.tcl,do-5_1_grt,5_1_grt.odb,global_route.odb))
+# the top's stream holds the partition's
+GDS_INPUTS_egr_top = build/egr_port/final.gds
 $(eval $(call flow_routed,egr_top,$(TOP_CONFIG)))
+egr_top-gds: egr_port-gds
 $(eval $(call flow_extract,egr_top))
 $(eval $(call flow_views,egr_top))
 
