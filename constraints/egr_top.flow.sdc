@@ -50,3 +50,10 @@ set_output_delay {*}$scan_outside -max 10.0 -add_delay $other_outputs
 set_output_delay {*}$scan_outside -min 0.0 -add_delay $other_outputs
 set_output_delay {*}$scan_outside -max 0.0 -add_delay $bounded_outputs
 set_output_delay {*}$scan_outside -min 0.0 -add_delay $bounded_outputs
+
+# data slew for the repairs
+# Left at the kit's limit, the statistics engine's address compare kept an
+# inv_1 driving 185 fF (0.95 ns of slew), and its path ended 0.031 ns inside
+# the period (second trial of the sized trees). Sign-off keeps the kit's
+# limit.
+set_max_transition 0.75 [current_design]
