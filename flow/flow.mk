@@ -38,9 +38,10 @@ $(1)-place: $(1)-detail-place
 	  $(call flow_image,$(1),placed)'
 endef
 
-# routed LEVEL: detailed route with cell fill, metal fill and the final
-# netlist and parasitics, then the stream; the kit gives one set of extraction
-# rules, so every corner reads the same parasitics
+# routed LEVEL: detailed route with cell fill, then after the last repair the
+# block's own fill (flow/lib/fill.tcl) in place of the stock metal fill, the
+# final netlist and parasitics, then the stream; the kit gives one set of
+# extraction rules, so every corner reads the same parasitics
 define flow_routed
 $(eval $(call flow_stage,$(1),route,grt,$(2),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,5_route.odb,route.odb))
 
@@ -70,8 +71,9 @@ $(1)-fill-rules:
 	@python3 flow/lib/fill_rules.py $(FILL_SKIP_$(1)) < $(FLOW_HOME)/platforms/ihp-sg13g2/fill.json > build/$(1)/fill.json
 
 $(1)-final: $(1)-eco $(1)-fill-rules
-	@$(FLOW_STAMP) build/$(1)/stamps/final build/$(1)/stamps/eco $(2) build/$(1)/fill.json -- \
-	  bash -c '$(call flow_orfs,$(1),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report FILL_CONFIG=$(CURDIR)/build/$(1)/fill.json) && \
+	@$(FLOW_STAMP) build/$(1)/stamps/final build/$(1)/stamps/eco $(2) build/$(1)/fill.json flow/lib/fill.tcl -- \
+	  bash -c '$(call flow_run,$(1),fill.tcl,6_1_fill,FLOW_FILL_RULES=$(CURDIR)/build/$(1)/fill.json) && \
+	  $(call flow_orfs,$(1),do-6_1_fill.sdc do-6_final.sdc do-6_report) && \
 	  cp $(call flow_results,$(1))/6_final.odb build/$(1)/final.odb && \
 	  cp $(call flow_results,$(1))/6_final.v build/$(1)/final.v && \
 	  for corner in slow typ fast; do cp $(call flow_results,$(1))/6_final.spef build/$(1)/final.$$$$corner.spef; done && \
