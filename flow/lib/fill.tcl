@@ -138,7 +138,6 @@ foreach box $boxes {
 # where the router had laid Metal1 through the fill, hence the check above.
 set decap [[ord::get_db] findMaster sg13g2_decap_4]
 set fill_4 [[ord::get_db] findMaster sg13g2_fill_4]
-set decaps 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {$master ni {sg13g2_fill_8 sg13g2_fill_4}} continue
@@ -164,12 +163,12 @@ foreach inst [$block getInsts] {
     $cell setOrient $orient
     $cell setLocation [expr {$x + 4 * $slot * $site_width}] $y
     $cell setPlacementStatus PLACED
-    if {[lindex $free $slot]} { incr decaps }
   }
 }
 global_connect
 check_placement
 
+# fill cells per master
 set counts [dict create]
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -197,18 +196,18 @@ fin::density_fill_cmd $::env(FLOW_FILL_RULES) [odb::Rect fill_box \
   [expr {[$core xMin] + $band}] [expr {[$core yMin] + $band}] \
   [expr {[$core xMax] - $band}] [expr {[$core yMax] - $band}]]
 
+# top metals out of their wider band
 set top_band [expr {round(5.0 * $dbu)}]
-set removed 0
 foreach fill [$block getFills] {
   if {![string match TopMetal* [[$fill getTechLayer] getName]]} continue
   set box [$fill getRect]
   if {[$box xMin] < [$core xMin] + $top_band || [$box yMin] < [$core yMin] + $top_band
       || [$box xMax] > [$core xMax] - $top_band || [$box yMax] > [$core yMax] - $top_band} {
     odb::dbFill_destroy $fill
-    incr removed
   }
 }
 
+# fill per layer
 set areas [dict create]
 foreach fill [$block getFills] {
   set box [$fill getRect]
