@@ -20,9 +20,9 @@ include ci.mk
 # sign-off of the release: every level from its sources to GDS and its
 # hand-off views, the sign-off command at each level, the partition first,
 # since the top's run reads the partition's, and beside them the whole
-# block's flat DRC. The density configurations follow on the same streams,
-# then the project's own checks with their bad cases and the worst paths
-# and interface tables for the run records. Every step runs, and any failure
+# block's flat DRC and the density configurations on the same streams, then
+# the project's own checks with their bad cases and the worst paths and
+# interface tables for the run records. Every step runs, and any failure
 # fails the target.
 SIGNOFF_OUT = build/signoff
 # The runs stand on a line of their own, without $(MAKE), so that make -n
@@ -32,16 +32,14 @@ SIGNOFF_CHECKS = CHECK_PORT_SIGNOFF=$(SIGNOFF_OUT)/egr_port CHECK_TOP_SIGNOFF=$(
 .PHONY: signoff
 signoff: views
 	@mkdir -p $(SIGNOFF_OUT); rm -f $(SIGNOFF_FAILED); \
-	$(MAKE) --no-print-directory drc-flat DRC_FLAT_CORES=6 > $(SIGNOFF_OUT)/drc_flat.log 2>&1 & flat=$$!; \
+	$(MAKE) --no-print-directory drc-flat DRC_FLAT_CORES=4 > $(SIGNOFF_OUT)/drc_flat.log 2>&1 & flat=$$!; \
+	$(MAKE) --no-print-directory -j 2 density DECKS_CORES=3 > $(SIGNOFF_OUT)/density.log 2>&1 & density=$$!; \
 	for level in egr_port egr_top; do \
 	  signoff run signoff/$$level.toml -j 8 --out $(SIGNOFF_OUT)/$$level || echo $$level >> $(SIGNOFF_FAILED); \
 	done; \
 	wait $$flat || echo drc-flat >> $(SIGNOFF_FAILED); \
-	tail -n 5 $(SIGNOFF_OUT)/drc_flat.log; \
-	for level in egr_port egr_top; do \
-	  signoff run signoff/$${level}_density.toml --only drc -j 8 --out build/decks/$${level}_density || \
-	    echo $${level}_density >> $(SIGNOFF_FAILED); \
-	done
+	wait $$density || echo density >> $(SIGNOFF_FAILED); \
+	tail -n 5 $(SIGNOFF_OUT)/drc_flat.log; grep '^SIGNOFF' $(SIGNOFF_OUT)/density.log
 	@failed=0; \
 	$(MAKE) --no-print-directory scan-sim || failed=1; \
 	$(MAKE) --no-print-directory checks checks-bad XPROP_STAGE=final $(SIGNOFF_CHECKS) || failed=1; \
