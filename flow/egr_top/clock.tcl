@@ -1,3 +1,42 @@
+# apb_clk leaf nets
+# The tree builder clusters the APB bridge's registers at the west end with
+# its read-data registers near the centre and puts each leaf buffer halfway
+# between, 650 um from its registers, which left 197 ps of slew at the far
+# pins (typical corner). Each far group of such a leaf gets a
+# buffer of its own at its centre.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set apb_split 0
+foreach net [$block getNets] {
+  if {![string match clknet_*_leaf_apb_clock [$net getName]]} continue
+  lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
+  set sides [dict create]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) < 150 * $dbu} continue
+    dict lappend sides [expr {$x < $driver_x ? "west" : "east"}] $iterm
+  }
+  dict for {side iterms} $sides {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $iterms {
+      lassign [[$iterm getInst] getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set center [list [expr {$sum_x / [llength $iterms] / $dbu}] [expr {$sum_y / [llength $iterms] / $dbu}]]
+    set name apb_clock_split_$apb_split
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [lmap iterm $iterms {get_pins [$iterm getName]}] \
+      -location $center -buffer_name $name -net_name $name
+    incr apb_split
+  }
+}
+foreach net [$block getNets] {
+  if {[string match apb_clock_split_* [$net getName]]} { $net setSigType CLOCK }
+}
+utl::info FLW 985 "$apb_split far groups of apb_clk leaves buffered apart"
+
 # core_clk trunk and the trees below its taps
 # The flow's own tree step has built apb_clk alone (CTS_ARGS). A second run of
 # the tree builder in one session fails characterization unless its settings
