@@ -382,6 +382,28 @@ and at the top over the core less the four partitions.
      - 0
      - 218,652
      - 36.0%
+   * - :doc:`fill`
+     - egr_port
+     - 17,256
+     - fill of port-13's database, stream, density and drc
+     - +0.039
+     - 0
+     - +0.141
+     -
+     - 0
+     - 317,230
+     - 67.1%
+   * - :doc:`fill`
+     - egr_top
+     - 12,241
+     - fill of top-15's database, stream, density and drc
+     - +0.137
+     - 0
+     - +0.031
+     -
+     - 0
+     - 218,652
+     - 36.0%
 
 A run record that changed something gives its rows in the order of its runs,
 before and after each fix. Hold is the worst hold slack with ideal clocks,
@@ -455,3 +477,11 @@ their records give the spares taken, the frozen figures, the slack
 comparison with port-12 and top-14 and the worst paths. :doc:`top-place-checks`
 finds the cause of the top's placement check findings. Release 1.2 is in
 :doc:`release-1.2`.
+
+:doc:`fill` runs release 1.3's fill step on copies of the final databases
+of port-13 and top-15 and streams them. Its rows give sign-off's slack on
+the filled databases, which equals port-13's and top-15's because sign-off's
+extraction does not see the fill, and the DRC column counts the main deck's
+markers. The density rules pass over the whole block, and the partition
+misses only TopMetal2, which it leaves to the top. Cells and area are those
+of port-13 and top-15, since fill cells and decaps are left out.
