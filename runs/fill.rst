@@ -4,7 +4,8 @@ fill: the block's fill on release 1.2's layouts
 The fill step of release 1.3 (``flow/lib/fill.tcl``, with the rules that
 ``flow/lib/fill_rules.py`` writes) was run on copies of release 1.2's final
 databases, those of port-13 and top-15, by the commands of the final and
-gds stages of ``flow/flow.mk`` on 4 threads. It took 1 min 33 s for the
+gds stages of ``flow/flow.mk`` on 4 threads, at commit edc7954 (the next
+commit changes only labels and unused counters of ``fill.tcl``). It took 1 min 33 s for the
 partition and 2 min 0 s for the top, fill, final report and stream
 together. The streams were then read by sign-off's drc under the density
 configurations and by the whole block's flat DRC, and the partition's
