@@ -608,11 +608,6 @@ Metal5 straps through TopMetal1. A strap laid on a rail would cut that
 rail's stacks. The memories' Metal4 rails meet a Metal5 strap of each net
 every 37.8 um.
 
-The partition's metal fill covers Metal1 to TopMetal1 only. TopMetal2 over
-the partitions carries the top's supply straps, and fill of the partition's
-own on it would stand within the 3 um that the kit's rules ask between fill
-and other TopMetal2 (TM2Fil.c).
-
 The width follows from the current and the pitch from the tracks. A
 partition draws 20.06 mW at typical activity (sign-off, run port-10), 16.7 mA
 at 1.2 V, over 0.84 mm2. One Metal5 strap carries the lateral current of its
@@ -627,6 +622,152 @@ pin field, the global route of port-10 used at most 29% of the Metal5
 tracks in any 100 um square, so the straps leave more than half of them
 free there. The global route of port-11 has no overflow, with Metal5 at
 11.5% of its capacity.
+
+Fill
+~~~~
+
+Each level places its own fill after its last repair, in place of the
+flow's stock metal fill, so that no later step moves a wire beside it
+(``flow/lib/fill.tcl``, the final stage of ``flow/flow.mk``). The fill is
+held in the database and the stream, as placed cells and as fill shapes.
+
+The front-end fill is made of cells. Every free site takes one of the
+kit's fill cells, the widest first, from ``sg13g2_fill_8`` down to
+``sg13g2_fill_1``, because a wider cell carries more Activ (37% of a
+``fill_8``, 24% of a ``fill_1``). Each four free sites of a ``fill_8`` or
+``fill_4`` then take a ``sg13g2_decap_4``, which carries 49%, where no
+signal wire, via or router patch on Metal1 comes within 0.3 um. A decap
+draws Metal1 over its whole height, and decaps placed where the router had
+laid Metal1 through the fill broke the kit's Metal1 spacing (M1.b). The
+technology LEF has no Activ layer, so no Activ or GatPoly fill shape is
+drawn, and the cells' own Activ and GatPoly are the block's whole
+front-end fill. The hand-off netlist leaves out the decaps with the fill
+cells, since it leaves out every cell without a signal pin.
+
+The metal fill is made of squares and bars of 1 to 5 um on Metal1 to
+Metal5, and of the platform's 5 by 10 um shapes on the top metals. The
+gaps on Metal1 to Metal5 are the block's own, written into the platform's
+fill rules by ``flow/lib/fill_rules.py``.
+
+.. list-table:: Metal fill
+   :header-rows: 1
+
+   * - Layer
+     - Shapes
+     - Gap to any other shape of the layer
+     - Gap between fill shapes
+   * - Metal1
+     - 1 to 5 um
+     - 0.65 um
+     - 0.42 um
+   * - Metal2
+     - 1 to 5 um
+     - 0.70 um
+     - 0.42 um
+   * - Metal3
+     - 1 to 5 um
+     - 0.80 um
+     - 0.42 um
+   * - Metal4
+     - 1 to 5 um
+     - 1.20 um
+     - 0.80 um
+   * - Metal5
+     - 1 to 5 um
+     - 1.20 um
+     - 1.20 um
+   * - TopMetal1
+     - 5 by 10 um
+     - 4.9 um
+     - 3.0 um
+   * - TopMetal2, top only
+     - 5 by 10 um
+     - 4.9 um
+     - 3.0 um
+
+A gap to a wire of at least one free routing track and its spacing, 0.42 +
+0.21 um on the horizontal layers (Metal1, Metal3, Metal5) and 0.48 + 0.21
+um on the vertical ones, keeps the fill off the wires' sides, where the kit
+asks only 0.42 um (MnFil.c). Metal3 to Metal5 carry the long wires and
+have density to spare, so their fill keeps farther away. With the fill
+taken as grounded metal, the wider gaps there lowered the estimated loss of
+the partition's worst path from 0.25 to 0.16 ns (run fill).
+
+Metal fill stays 1 um inside the core on Metal1 to Metal5 and 5 um inside
+it on the top metals. The partition's core lies 4.8 um inside its outline
+at the west and east edges and 3.78 um at the south and north edges, so its
+keep-out band is 5.8 and 4.78 um wide on Metal1 to Metal5 and 9.8 and 8.78
+um on TopMetal1. The band is there for the top's wires. The partition's
+abstract obstructs Metal1 to TopMetal1 only from x = 4.8 to 1038.72 um, so
+the top may route in the partition's side margins, and it reaches the pins
+from outside the south and north edges, where a wire may lie at the
+layer's spacing from the obstruction. The band keeps the partition's fill a
+track and its spacing from such a wire on Metal1 to Metal5, and more than
+the 3 um of TM1Fil.c from a TopMetal1 wire. The top's own fill keeps its
+gaps from the partition's obstruction, and the top keeps the same band at
+its outline for the chip's wires.
+
+The partition leaves TopMetal2 empty (``FILL_SKIP_egr_port`` in
+``flow/flow.mk``). The top's supply straps run over the partitions on
+TopMetal2, and the partition's own fill there stood within the 3 um that
+the kit asks between fill and other TopMetal2 (TM2Fil.c, run top-13), which
+the top's sign-off does not see, because it takes a signed-off partition's
+stream as judged. The partition's TopMetal2 density is therefore judged on
+the whole block, and its density configuration keeps a pending row for it.
+At the top the straps are 10 um wide every 18.9 um, and the 8.9 um between
+two straps holds no fill shape of at least 5 um that keeps 3 um from both,
+so the straps alone give the block its TopMetal2 density (52.16% in run
+fill).
+
+The kit's density rules hold over the die. Sign-off's density
+configurations judge each level over its outline, the whole block with the
+four partitions inside the top's stream (``make density``).
+
+.. list-table:: The kit's density limits
+   :header-rows: 1
+
+   * - Layer
+     - Over the outline
+     - Any window of 800 x 800 um
+     - Rules
+   * - Activ
+     - 35 to 55%
+     - 25 to 65%
+     - AFil.g, AFil.g1, AFil.g2, AFil.g3
+   * - GatPoly
+     - at least 15%
+     - no rule
+     - GFil.g
+   * - Metal1 to Metal5
+     - 35 to 60%
+     - 25 to 75%
+     - Mn.j, Mn.k, MnFil.h, MnFil.k
+   * - TopMetal1
+     - 25 to 70%
+     - no rule
+     - TM1.c, TM1.d
+   * - TopMetal2
+     - 25 to 70%
+     - no rule
+     - TM2.c, TM2.d
+
+On release 1.2's databases filled by this step, every layer of the whole
+block passes and the partition alone misses only TopMetal2 (run fill). The
+release layouts' density and flat DRC are run by ``make signoff``.
+
+Sign-off's extraction does not see the fill. It extracts the database's
+nets, and a fill shape belongs to none, so on one routed database the
+extractions with and without fill are equal net for net, and so are every
+slack and the switching power (run fill). Sign-off's power counts the
+decaps' leakage, 0.013 mW in the partition and 0.029 mW at the top on
+release 1.2's databases. Fill taken as grounded metal is an upper bound,
+since floating fill couples in series with the wires beside it. On
+port-13's database it put 5.7% more capacitance on the partition's wires
+and took 0.052 ns from ``stat_ready``, within the 0.1 ns of setup margin
+that the re-layout is to keep before fill on the thin paths, but up to
+0.158 ns from the express FIFO's paths to the transmit data, whose
+``buf_1`` fanout chains ran at 0.6 to 0.87 ns of slew (run fill). The top
+was not read with grounded fill, and no floating-fill extraction was run.
 
 Spare cells
 ~~~~~~~~~~~
@@ -889,6 +1030,15 @@ Timing budget
 Setup is met at the slow corner (1.08 V, 125 C) with 5% derate and the
 uncertainties of the requirements: 250 ps on core and tx clocks, 600 ps on
 apb_clk. Hold is met at the slow and fast corners with 50 ps of uncertainty.
+
+The flow's constraints of both levels hold data nets to 0.75 ns of slew for
+the repairs, while sign-off keeps the kit's limit. Left at the kit's limit,
+the repairs kept single slow stages on thin paths. A transmitter CRC net
+reached 1.5 ns of slew (an ``xor2_1`` driving eight loads), and its path
+missed by 0.05 ns under the sized clock tree (run port-14). At the top an
+``inv_1`` in a statistics engine's address compare drove 185 fF at 0.95 ns,
+and its path ended 0.031 ns inside the period, in a later trial of the
+sized trees that has no record of its own.
 
 The read bus carries one 64-bit response a grant, eight bytes, and each port
 sends one byte a cycle, so each port needs one grant in eight cycles and the
