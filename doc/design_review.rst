@@ -301,13 +301,18 @@ results are those of the bench on the RTL of this commit.
        the +0.039 ns of the ``stat_ready`` path. The partition's TopMetal2 is
        empty by design, so its density alone cannot pass, and TopMetal2 fill
        in the partition gave 11,164 markers in run top-13.
-     - Fill at least one track from signal and clock wires, a keep-out band
-       at partition edges, about 0.1 ns of margin before fill; the
-       partition's TopMetal2 density judged on the whole block, its row
-       kept.
-     - timing and power with and without fill on one routed database;
-       ``make density``; ``make drc-flat``
-     - open: the fill is in another change. The trees-only trial carries release 1.2's fill, and neither ``make density`` nor ``make drc-flat`` was run on it
+     - Fill after the last repair (``flow/lib/fill.tcl``), one track and
+       its spacing or more from every wire, 0.65 to 1.20 um by layer, and a
+       keep-out band at the outline, 1 um inside the core on Metal1 to
+       Metal5 and 5 um on the top metals. The partition's TopMetal2 left
+       empty and its density judged on the whole block, its row kept.
+       Timing and power read with and without fill on one routed database,
+       and the re-layout to keep about 0.1 ns of setup margin before fill
+       on the thin paths.
+     - timing and power with and without fill on one routed database (run
+       fill); ``make density``; ``make drc-flat``; both also run by
+       ``make signoff``
+     - partly covered: covered for release 1.2's databases in run fill, filled by this release's step. Every density rule of the whole block passes, the partition misses only TopMetal2, which its pending row leaves to the whole block, and the whole block's flat DRC finds 0 markers. On port-13's database sign-off's extraction, slacks and switching power are the same with and without fill (setup +0.039 ns), and the decaps add 0.013 mW of leakage. The density configurations and the flat DRC are run by ``make signoff`` on the release layouts, see the release record, and the first sign-off run of the partition's layout of port-15 gave +0.215 ns of setup. Open: fill taken as grounded metal, an upper bound, costs up to 0.158 ns on release 1.2's layout (0.052 ns on ``stat_ready``). Sign-off's extraction does not see fill at all, so no sign-off figure holds its coupling, and no floating-fill extraction was run
    * - P5
      - medium
      - The SRAM wrappers already enable the memories only on an access, and
