@@ -89,7 +89,7 @@ the smallest of them by under 0.003 ns.
    * - ``LEVEL_CORNER.lib``
      - timing model at the slow, typical and fast corner
    * - ``LEVEL.v``
-     - netlist, antenna diodes included, fill and tap cells left out
+     - netlist, antenna diodes included, fill, decap and tap cells left out
    * - ``LEVEL.CORNER.spef``
      - parasitics of the level's own nets at the corner
    * - ``LEVEL.MODE.CORNER.sdc``
@@ -577,63 +577,110 @@ outline. The kit has no layer above TopMetal2, so no chip wire crosses
 the block. Inside, the partitions route on Metal1 to Metal5 with their grid
 on Metal5 and TopMetal1, and the top routes up to TopMetal1 in the strips and
 channels, with TopMetal2 reserved for the supply. The partitions' metal fill
-stops at TopMetal1, and the top fills TopMetal2 around its own straps. The chip's own halo around
+stops at TopMetal1, and the top's straps leave no room for TopMetal2 fill
+(Density and fill). The chip's own halo around
 the block is not constrained by the block, but the west and east supply
 joins must stay free for the chip's TopMetal2 straps.
 
 Density and fill
 ----------------
 
-The kit's density rules hold for the whole die, so the block is not held to
-them alone. Over its own outline it meets every maximum, the GatPoly and
-TopMetal1 minimums, every Activ window and the Metal1 and Metal5 windows.
-Its TopMetal2 stands at 52.52%, because the top's supply straps run over the
-partitions, whose own TopMetal2 is empty. It holds no Activ or GatPoly fill.
-The table gives the layers under the kit's minimum (run drc-1.1, release
-1.1), against 35% over the die and 25% in any window of 800 x 800 um.
+The block carries its own fill, placed by each level after its last repair
+(specification, Fill). Every free site holds one of the kit's fill cells or
+a ``sg13g2_decap_4``, whose own Activ and GatPoly are the block's front-end
+fill, and metal fill covers Metal1 to TopMetal1 at both levels. On release
+1.2's databases the step placed 31,922 decaps in each partition and 74,177
+at the top (run fill). The decaps and fill cells are in the layout and the
+DEF, and the hand-off netlist leaves them out, since they have no signal
+pin. The kit's density rules hold for the whole die. Over its own outline,
+the four partitions inside the top's stream, the filled block meets every
+global rule, and no window of 800 x 800 um falls under a minimum (run
+fill). The release layouts' density and flat DRC are run by ``make
+signoff``, and the release record gives them.
 
-.. list-table:: Layers under the kit's minimum density over the block
+.. list-table:: Density over the block (run fill)
    :header-rows: 1
 
    * - Layer
-     - Over the block
-     - Short of 35% by (um2)
-     - Windows under 25%
+     - Limits
+     - Release 1.2
+     - Release 1.2 with this release's fill
    * - Activ
+     - 35 to 55%
      - 32.01%
-     - 137,397
-     - none
+     - 38.16%
+   * - GatPoly
+     - at least 15%
+     - 18.33%
+     - 22.12%
    * - Metal1
+     - 35 to 60%
      - 29.10%
-     - 271,368
-     - none
+     - 42.31%
    * - Metal2
+     - 35 to 60%
      - 24.05%
-     - 503,479
-     - 17, lowest 18.25%
+     - 40.01%
    * - Metal3
-     - 28.12%
-     - 316,414
-     - 4, lowest 23.62%
+     - 35 to 60%
+     - 28.14%
+     - 39.41%
    * - Metal4
+     - 35 to 60%
      - 29.59%
-     - 248,800
-     - 2, lowest 23.04%
+     - 40.45%
    * - Metal5
+     - 35 to 60%
      - 31.87%
-     - 144,130
-     - none
+     - 40.80%
+   * - TopMetal1
+     - 25 to 70%
+     - 29.59%
+     - 29.14%
+   * - TopMetal2
+     - 25 to 70%
+     - 52.52%
+     - 52.16%
 
-The chip's own areas and fill must make up the shortfall of Activ and of
-Metal1 to Metal5 over the die. The block takes no fill from the chip inside
-its outline, where its LEF obstructs every metal, and it needs no TopMetal2
-from the chip. Activ and GatPoly fill inside the outline can come only from
-the block, and release 1.1 has none. Activ and GatPoly are base layers, which
-cannot change in a metal-only release, so the block's front-end fill waits
-for a full-mask release. The windows under 25% lie inside the block, because
-it is 1,073.52 um high, so only denser metal fill in the block mends them.
-That changes the masks of Metal2 to Metal4, and a release that redoes fill
-only around its own new wires keeps them.
+Releases 1.1 and 1.2 left the chip to make up the shortfall of Activ and of
+Metal1 to Metal5 over the die, and they had windows under 25% on Metal2 to
+Metal4 inside the block, which only the block could mend (runs drc-1.1 and
+fill). The block now meets every minimum over its outline, so the chip's
+fill no longer makes up a shortfall of the block's. The windows of 800 um
+that take in the block's edge also take in the chip's area beside it, and
+are the chip's to check. The block still takes no fill from the chip
+inside its outline, where its LEF obstructs every metal, and Activ and
+GatPoly there come only from the block.
+
+The partition's TopMetal2 is empty, because the top's supply straps run
+over it, so the partition alone misses TopMetal2's minimum and its density
+is judged on the whole block. The top's straps, 10 um wide every 18.9 um,
+give the block its TopMetal2 density alone (52.16%). The 8.9 um between
+two straps leaves no room for a fill shape that keeps the kit's 3 um from
+both, so the block's TopMetal2 holds no fill, and the chip adds none over
+the block, whose LEF obstructs it.
+
+Metal fill keeps a band free at each level's edges for the wires of the
+level above. The partition's fill stays 5.8 um inside its outline at the
+west and east edges and 4.78 um at the south and north edges on Metal1 to
+Metal5, and 9.8 and 8.78 um on TopMetal1, where the top routes in the
+partition's side margins and reaches its pins from outside its south and
+north edges. The top's fill stays 1 um inside its core on Metal1 to Metal5
+and 5 um on the top metals, which is 11.08 um from the block's outline at
+the west and east edges and 4.78 um at the south and north edges on Metal1
+to Metal5, and 15.08 and 8.78 um on TopMetal1. A chip wire along the
+outline at the layer's spacing thus keeps more than the kit's spacing
+between fill and other metal from the block's fill.
+
+The block's extraction in the hand-off is sign-off's, which does not see
+the fill, since a fill shape belongs to no net. Its parasitics, and every
+slack and switching power computed from them, are those of the block
+without fill, while sign-off's power counts the decaps' leakage (0.013 mW
+in a partition and 0.029 mW at the top on release 1.2's databases, run
+fill). Fill taken as grounded metal, an upper bound, put 5.7% more
+capacitance on the partition's wires of release 1.2 and took up to 0.158 ns
+from a path. No floating-fill extraction was run, so the coupling of the
+block's fill is in no figure of these notes.
 
 Spare cells
 -----------
