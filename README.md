@@ -83,13 +83,18 @@ estimates are fitted to sign-off's extraction (runs/parasitics.rst).
 
 Open and weak points:
 
-- Density misses the kit's minimum over the block on Activ (32.01%) and on
-  Metal1 to Metal5, and on Metal2 to Metal4 in some windows of 800 um
-  (runs/drc-1.1.rst). A metal-only release cannot add front-end fill or
-  change base layers, so these wait for a full-mask release, and the
-  integration notes say what the chip's fill must make up.
+- The block now carries its own fill (specification, Fill). On release
+  1.2's databases with this fill every density rule of the whole block
+  passes, and the partition alone misses only TopMetal2, which it leaves
+  empty under the top's supply straps and which the whole block meets
+  (runs/fill.rst). That row is the only one left in `signoff/pending`, and
+  `make signoff` runs the density configurations on the release layouts.
+  Sign-off's extraction does not see the fill, so no slack holds its
+  coupling. Taken as grounded metal, an upper bound, the fill cost up to
+  0.158 ns on release 1.2's partition, and no floating-fill extraction was
+  run.
 - The kit's extra DRC rules were run on release 1.1's partition only (0
-  markers), not on the whole block nor on release 1.2.
+  markers), not on the whole block nor on the filled layouts.
 - Sign-off's top-level drc takes a signed-off partition's stream as judged.
   The whole block's flat DRC (`make drc-flat`) covers that for releases 1.1
   and 1.2, and release 1.0's partition stream still holds TopMetal2 fill
