@@ -23,7 +23,7 @@ egr_top,cell_area_um2,236006
 egr_top,core_area_um2,4.54457e+06
 egr_top,die_area_um2,4.59844e+06
 egr_top,die_aspect_ratio,3.99016
-egr_top,excepted_endpoints,265
+egr_top,excepted_endpoints,269
 egr_top,exceptions,20
 egr_top,hold_slack_ns,0.081291
 egr_top,max_delays_ns,14
