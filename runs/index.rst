@@ -437,6 +437,28 @@ and at the top over the core less the four partitions.
      - 0
      - 218,652
      - 36.0%
+   * - :doc:`port-15 <release-1.3>`
+     - egr_port
+     - 17,896
+     - GDS with ECO and fill, SIGNOFF PASS (release)
+     - +0.215
+     - 0
+     - +0.119
+     - 0
+     - 0
+     - 301,541
+     - 65.2%
+   * - :doc:`top-17 <release-1.3>`
+     - egr_top
+     - 13,732
+     - GDS with ECO and fill, SIGNOFF PASS (release)
+     - +0.191
+     - 0
+     - +0.110
+     - 0
+     - 0
+     - 235,850
+     - 37.7%
 
 A run record that changed something gives its rows in the order of its runs,
 before and after each fix. Hold is the worst hold slack with ideal clocks,
@@ -533,3 +555,11 @@ extraction does not see the fill, and the DRC column counts the main deck's
 markers. The density rules pass over the whole block, and the partition
 misses only TopMetal2, which it leaves to the top. Cells and area are those
 of port-13 and top-15, since fill cells and decaps are left out.
+
+port-15 and top-17 are release 1.3 (:doc:`release-1.3`): release 1.2's
+function with the clock trees sized to their loads, the top's delay lines
+set by script with the offset measured on top-16, an apb_clk leaf buffer
+for each far group, the data-slew limit of the flow's repairs, a tie cell
+for every spare input and the block's fill. Their WNS and hold columns are
+sign-off's worst setup and hold slack, their cells sign-off's placed cells
+and their utilization the floorplan check's after routing.

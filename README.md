@@ -9,70 +9,70 @@ GMII ports toward the SerDes row. The design has two levels: the partition
 
 ![egr_top routed](doc/egr_top_routed.png)
 
-The routed top of run top-14: the four partitions as columns above the south
+The routed top of run top-17: the four partitions as columns above the south
 strip, ports 2 and 3 mirrored so that every partition's pin field faces the
 centre, the two statistics memories at the ends of the strip, the
 packet-buffer and descriptor pins at the centre of the south edge, and the
-GMII pins of each partition on the north edge. Release 1.2's top-15 differs
-from it only by a few wires on Metal1 to Metal4.
+GMII pins of each partition on the north edge.
 
 ## Status
 
-Release 1.2 is release 1.1 changed in metal and vias alone: `CLASS_MAP` and
-the map in use reset to 0x00FA_C681 (IEEE 802.1Q's default order of
-priorities 0 and 1), and `ID` reads 0x4547_0118, with the metal revision 1
-in bits [7:4]. The change reuses spare cells of both levels and new wires on
-Metal1 to Metal4 (specification, Metal-only change of release 1.2), on the
-layouts of runs port-13 and top-15. Under their change configurations
-`signoff run` gives `SIGNOFF PASS egr_port_eco` (30 checks passed, frozen
-among them, the record written) and `SIGNOFF PASS egr_top_eco` (31 passed).
-Release 1.2 is commit 6b29028, at which `signoff run --release` gives
-SIGNOFF PASS at both levels. `make signoff` on a clean checkout of commit
-9023508 rebuilt release 1.1, found its netlists and DEF equal to the release
-manifest, made the change and gave SIGNOFF PASS under both change
-configurations (31 and 32 checks passed, the record compared), with the
-whole block's flat DRC clean. Only one bad case failed to run, for want of
-release 1.1's top stream. Commit 6b29028 builds that stream, and a second
-`make signoff` in the same clone passed whole (runs/release-1.2.rst).
-`signoff/pending` holds rows only for the density configurations, whose
-misses wait for a full-mask release (runs/drc-1.1.rst). Figures name the
-run behind them (runs/index.rst for the flow, the bench runs by their
-plusargs).
+Release 1.3 is a full re-layout of release 1.2's function for lower power
+(runs port-15 and top-17, commit dd9620e). Its clock trees are sized to their
+loads, with buf_8 for the upper levels and buf_4 for the leaf clusters where
+release 1.2 had buf_16 everywhere, and the top's tap delay lines are set by
+script from the partition's mean register arrival in its views
+(specification, Clock trees). The block carries its own fill (specification,
+Fill), every spare input has a tie cell of its own, and the RTL, bench and
+reference model are release 1.2's, folded into the sources. Sign-off's power
+on the locked workload is 12.275 mW for the partition and 65.339 mW for the
+whole block, against goals of 16.0 and 82.0 mW (release 1.2: 19.75 and 99.81
+mW). At commit dd9620e `signoff run --release` gives `SIGNOFF PASS egr_port`
+(30 checks passed) and `SIGNOFF PASS egr_top` (31 passed). `make signoff` on a clone of commit 4004e6a, whose earlier stages a clean
+clone had built, gave SIGNOFF PASS for egr_port and, for egr_top, every
+check but the record, whose count of excepted endpoints the top's last
+clock change had moved from 265 to 269 after the record was written. The
+flat DRC, both density configurations, every own check and all 30 bad cases
+passed in that run. Commit dd9620e renews that one figure, and
+`--release` then passed on the same build (runs/release-1.3.rst).
+`signoff/pending` holds one row, the partition's
+TopMetal2 density, which the whole block meets. Figures name the run behind
+them (runs/index.rst for the flow, the bench runs by their plusargs).
 
-Release 1.1 (commit 600eba7, runs port-12 and top-14) is the start of the
-change and stays as it was released. `make eco-base-check` rebuilds its
-final databases from the unchanged sources and holds their netlists and DEF
-to its manifest in runs/release-1.1.rst, `make signoff-1.1` signs it off
-under its own configurations, and `make views` writes its hand-off. Release
-1.0 (commit 442f0ba, runs port-10 and top-11) stays buildable from its own
-commit.
+Earlier releases are rebuilt from their own commits: release 1.2 by `make
+signoff` at commit 6b29028 in a checkout outside this project's workspace, so
+that sign-off's lock check does not hold it to this release's locked bench
+and limits (it rebuilds release 1.1 and makes the metal-only change), release 1.1 by `make
+signoff-1.1` at commit 6b29028, and release 1.0 from commit
+442f0ba. Release 1.2's change stays in the flow library (`flow/lib/metal_eco*`)
+for the next metal change; its make targets are retired at the head.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| setup, slow corner, OCV, egr_port | slack >= 0 | +0.039 ns (func), sign-off | port-13 |
-| setup, slow corner, OCV, egr_top | slack >= 0 | +0.137 ns (func), sign-off | top-15 |
-| hold, slow and fast, both modes | slack >= 0 | egr_port +0.141 ns (fast), egr_top +0.031 ns (shift, fast) | port-13, top-15 |
-| metal-only change | no cell added, removed, moved or resized; base layers, pins, outline and the layers above Metal4 unchanged | sign-off's frozen check passes at both levels: 0 cells added, removed, resized or moved, 21 and 11 nets rerouted; every endpoint's slack within release 1.1's sign (`make eco-slack-compare`) | port-13, top-15 |
-| flat timing across the hierarchy | slack >= 0 | func setup +0.120 ns at slow, shift hold +0.029 ns at fast (an `fe_desc_ready` output), every mode and corner met; own check on sign-off's extraction | port-13, top-15 |
-| recovery and removal of every reset release | slack >= 0 | met at each level alone and flat, in both modes at slow and fast: worst recovery 1.502 ns (`core_rst_n` bound into port 1, func, slow), worst removal 0.224 ns (lane activity synchronizer, func, fast); all 3,600 reset pins covered (`make reset-report` on the change's tree) | port-13, top-15 |
-| lane restart acceptance | 40 stops a clock in each of three states, no corrupt frame, next frame within 2 us, at most 50,000 cycles | seed 1 passes on the patched RTL and in gatesim on the changed netlists (sign-off's bench, port-13 and top-15); seeds 1 to 48 pass on the head's RTL (commit e93be91) at 43,715 to 46,770 cycles, worst 800.0 ns, and passed on release 1.1's RTL at 43,620 to 48,655 cycles (`make restart-seeds`, runs/restart.rst) | bench `+test=restart`, port-13, top-15 |
+| setup, slow corner, OCV, egr_port | slack >= 0, and no thinner than release 1.2's +0.039 ns | +0.215 ns (func), sign-off | port-15 |
+| setup, slow corner, OCV, egr_top | slack >= 0, and no thinner than release 1.2's +0.137 ns | +0.191 ns (func), sign-off | top-17 |
+| hold, slow and fast, both modes | slack >= 0, and at least +0.03 ns | egr_port +0.119 ns (fast), egr_top +0.110 ns (shift, fast) | port-15, top-17 |
+| power on the bench's workload | egr_port at most 16.0 mW, whole block at most 82.0 mW | 12.275 mW and 65.339 mW, sign-off (release 1.2: 19.752 and 99.812 mW); clock group 4.102 mW in the partition | port-15, top-17 |
+| flat timing across the hierarchy | slack >= 0 | func setup +0.199 ns at slow (`fe_desc_data[30]`), shift hold +0.110 ns at fast, every mode and corner met; own check on sign-off's extraction | port-15, top-17 |
+| recovery and removal of every reset release | slack >= 0 | met at each level alone and flat, in both modes at slow and fast (`make reset-report`) | port-15, top-17 |
+| lane restart acceptance | 40 stops a clock in each of three states, no corrupt frame, next frame within 2 us, at most 50,000 cycles | seeds 1 to 48 pass on this release's RTL at 43,715 to 46,770 cycles, worst 800.0 ns (`make restart-seeds`, runs/restart.rst); seed 1 in sign-off's gatesim on the final netlists | bench `+test=restart`, port-15, top-17 |
 | idle-port latency | at most 18 cycles + L | 17 | bench `+test=latency` |
 | line rate under preemption | at least 99.0% | 99.99% | bench `+test=workload` |
-| core_clk insertion and skew | 5.1 ns, 0.8 ns | 2.90 to 3.42 ns, skew 0.523 ns (slow); 1.26 to 1.45 ns, skew 0.193 ns (fast), on sign-off's extraction | port-13, top-15 |
-| tx_clk insertion and skew | 2.7 ns, 0.5 ns | 0.608 to 0.618 ns, skew 0.010 ns (slow) | port-13, top-15 |
-| placed cells | about 70,000 | 81,265 with fill left out (4 x 17,256 + 12,241), of which 1,026 spares, 11 of them used by release 1.2 | port-13, top-15 |
-| spare cells | 1 to 2% of each level | 216 in each partition (1.26% after routing), 8 used; 162 at the top (1.48%), 3 used | port-13, top-15 |
+| core_clk insertion and skew | 5.1 ns, 0.8 ns | 2.995 to 3.465 ns, skew 0.470 ns (slow); 1.191 to 1.407 ns, skew 0.215 ns (fast), on sign-off's extraction | port-15, top-17 |
+| tx_clk insertion and skew | 2.7 ns, 0.5 ns | 0.515 to 0.533 ns, skew 0.018 ns (slow) | port-15, top-17 |
+| placed cells | about 70,000 | 85,316 as sign-off counts placed cells (4 x 17,896 + 13,732) | port-15, top-17 |
+| spare cells | 1 to 2% of each level | 208 in each partition and 156 at the top, each input on a tie cell of its own (448 and 336 tie cells) | port-15, top-17 |
 | SRAM macros | 10 | 10 | |
-| outline | about 4:1 from 52% at RTL freeze; die at most 4,600,000 um2, 3.8 to 4.2 | die 4,283.52 x 1,073.52 um, 4,598,443 um2, 3.99 to 1 | top-15 |
-| channels between partitions | at most 30 um | 29.76 um | top-15 |
-| partition supply grid | Metal5 and TopMetal1 | Metal5 1.6 um and TopMetal1 2.2 um straps, each net every 37.8 um, over the whole core; Metal5 straps take 13.2% of its tracks | port-13 |
-| static IR drop | 1.5% each level | egr_port 0.054% (VDD), 0.050% (VSS); egr_top 0.073% (VDD), 0.064% (VSS); supplies at the pins | port-13, top-15 |
-| DRC, LVS | clean | 0 markers and LVS clean at both levels; the whole block flat, with the partitions checked inside the top's stream, 0 markers (release 1.1 and 1.2); the partition under the kit's extra rules 0 markers (release 1.1); density misses the kit's minimum on Activ and Metal1 to Metal5 (release 1.1, pending) | port-13, top-15, drc-1.1 |
-| scan shift simulation | every chain | passes on the changed netlists: 2 chains of 1,128 and 1,127 (egr_port), 8 chains of 1,335 and 1,336 (egr_top), in the order of release 1.1; the spares are on no chain | port-13, top-15 |
-| four-state simulation | no unknown control output after reset | passes on the changed netlists (267 core cycles) | top-15 |
-| gate simulation of the change | `ID` and every port's `CLASS_MAP` after reset | 0x4547_0118 and 0x00FA_C681 at all four ports on the changed netlists in 426 core cycles; release 1.1's netlists fail it (`make eco-gatesim`) | port-13, top-15 |
-| floorplan check | utilization, keep-outs, pin sides, orientations, chains, layers, channels, the partition's mesh, spares | passes after the change at both levels, with the spares used named by the change's scripts | port-13, top-15 |
-| testbench | every run passes | 12 of 12 at both levels on the patched sources; coverage 100% lines, 99.71% branches (egr_port), 99.79% (egr_top); mutants 90% and 100%; each new check fails on release 1.1's RTL (`make eco-bench-bad`) | port-13, top-15 |
+| outline | about 4:1 from 52% at RTL freeze; die at most 4,600,000 um2, 3.8 to 4.2 | die 4,283.52 x 1,073.52 um, 4,598,443 um2, 3.99 to 1 | top-17 |
+| channels between partitions | at most 30 um | 29.76 um | top-17 |
+| partition supply grid | Metal5 and TopMetal1 | Metal5 1.6 um and TopMetal1 2.2 um straps, each net every 37.8 um, over the whole core | port-15 |
+| static IR drop | 1.5% each level | egr_port 0.034%, egr_top 0.052% (worst rail); supplies at the pins | port-15, top-17 |
+| DRC, LVS | clean | 0 markers and LVS clean at both levels; the whole block flat, with the partitions checked inside the top's stream, clean (`make drc-flat`) | port-15, top-17 |
+| density | the kit's rules | every rule passes over the whole block (`egr_top_density`); the partition alone misses only TopMetal2, which it leaves to the top's straps (pending row) | port-15, top-17 |
+| scan shift simulation | every chain | passes on the final netlists: 2 chains of 1,128 and 1,127 (egr_port), 8 chains of 1,335 and 1,336 (egr_top); the spares are on no chain | port-15, top-17 |
+| four-state simulation | no unknown control output after reset | passes on the final netlists (267 core cycles) | top-17 |
+| floorplan check | utilization, keep-outs, pin sides, orientations, chains, layers, channels, the partition's mesh, spares | passes at detailed placement and after routing at both levels: egr_port 61.3% at placement and 65.2% after routing, the top's own regions 36.2% and 37.7%; 208 spares (1.30%) and 156 (1.33%) with every input on a tie net of one sink | port-15, top-17 |
+| testbench | every run passes | 12 of 12 at both levels on the locked bench; coverage and mutants pass at both levels | port-15, top-17 |
 
 The project's own clock check, flat timing and reset report read what
 `signoff` timed: each level's `layout/final.v` and `parasitics/CORNER.spef`
@@ -83,53 +83,56 @@ estimates are fitted to sign-off's extraction (runs/parasitics.rst).
 
 Open and weak points:
 
-- The block now carries its own fill (specification, Fill). On release
-  1.2's databases with this fill every density rule of the whole block
-  passes, and the partition alone misses only TopMetal2, which it leaves
-  empty under the top's supply straps and which the whole block meets
-  (runs/fill.rst). That row is the only one left in `signoff/pending`, and
-  `make signoff` runs the density configurations on the release layouts.
-  Sign-off's extraction does not see the fill, so no slack holds its
-  coupling. Taken as grounded metal, an upper bound, the fill cost up to
-  0.158 ns on release 1.2's partition, and no floating-fill extraction was
-  run.
+- Clock gating of the register banks was not done in this release. The
+  trees alone met both power goals, and the partition's 1,150 flip-flops on
+  its ungated core_clk tree still draw 5.71 mW (runs/power-1.2.rst budgets
+  the gating, runs/release-1.3.rst).
+- The partition leaves TopMetal2 empty under the top's supply straps, so its
+  own density configuration keeps one pending row, which the whole block
+  meets (runs/fill.rst). Sign-off's extraction does not see the fill, so no
+  slack holds its coupling. Taken as grounded metal, an upper bound, the
+  fill cost up to 0.158 ns on release 1.2's partition, and no floating-fill
+  extraction was run.
 - The kit's extra DRC rules were run on release 1.1's partition only (0
   markers), not on the whole block nor on the filled layouts.
 - Sign-off's top-level drc takes a signed-off partition's stream as judged.
-  The whole block's flat DRC (`make drc-flat`) covers that for releases 1.1
-  and 1.2, and release 1.0's partition stream still holds TopMetal2 fill
-  within 3 um of the top's supply straps (run top-13).
-- The change takes only spare inputs that end a branch of their tie net,
-  since a tie net's trunk over a taken pin blocks the new net. Of each
-  cluster's inverting inputs, release 1.2 found four such in each cluster it
-  used; a larger change may need a tie net routed again.
+  The whole block's flat DRC (`make drc-flat`, run by `make signoff`)
+  covers that.
+- The top's tap delay lines aim 0.15 ns later than the placement estimate
+  gives. That offset between routed and estimated arrivals was measured on
+  one layout (top-16), not at each run.
+- The metal-only stage's trim step (`flow/lib/metal_eco_trim.py`) expects
+  shared tie nets. With a tie net of one sink per spare input, the next
+  change must remove a taken input's tie net whole, and the step needs that
+  change first.
 - The forwarding engine's inputs pass logic before their first register:
-  `fe_desc_valid` meets its 4.4 ns budget by 0.137 ns (top-15). The
+  the descriptor budget is the top's worst path at +0.191 ns (top-17). The
   packet-buffer read response and request ready, and inside the partition
-  the read request ready and the statistics ready (+0.039 ns, the
-  partition's worst path), pass logic too (integration notes, Port budgets).
-- The top's release 1.1 layout needed a second timing ECO round (top-12).
+  the read request ready and the statistics ready, pass logic too
+  (integration notes, Port budgets).
 - The flow's estimates at the 20 worst endpoints miss the 50 ps aim at
   global route (runs/parasitics.rst).
 - The flow's placement checks count the top's pins on `scan_clk`, which the
   functional constraints hold, apart from `check_setup`'s findings
   (runs/top-place-checks.rst). A held clock pin counts apart only on the
-  held input's own net. Their bad cases at both levels run from make
-  (`make place-checks-bad`), so far only on release 1.1's placed databases.
-- The restart run's highest seed ends 3,230 cycles inside the bound on the
-  head's RTL (seed 11) and ended 1,345 inside it on release 1.1's (seed 42).
-  Sign-off runs seed 1 alone, and every port runs with verification on. The bench's model lets any frame that was first in
+  held input's own net.
+- The restart run's highest seed ends 3,230 cycles inside the bound on this
+  release's RTL (seed 11). Sign-off runs seed 1 alone, and every port runs
+  with verification on. The bench's model lets any frame that was first in
   its stream since the stream's last start vanish at a stop, with only the
   discard counter holding the port to its limit (runs/restart.rst).
-- The spare flip-flops are not dont_touch (the clock tree builder stops on
-  one), and timing reports list them as unclocked.
-- CI takes about 13 minutes (12 minutes 49 seconds on a clean clone of commit c7b00ce with the default `CI_CORES`), since the function checks now run under both releases' configurations: within its 20-minute aim, and over the 3 minutes once asked of it.
+- The spare flip-flops are held in reset with their clocks tied. The
+  constraints say why, and `check_setup` still lists their clock pins as
+  unclocked, since only a clock on those pins would take them off.
+- CI took 10 minutes 8 seconds on a clean clone of commit 4bb6a09 with
+  `CI_CORES=2` beside other runs.
 
 ## RTL freeze
 
-The RTL is frozen at commit 94263e8, the RTL of every run from port-08 and
-top-08 on. Later RTL changes need a reason from a report, a review or a
-failing test, and none was made.
+The RTL was frozen at commit 94263e8, the RTL of every run from port-08 and
+top-08 on. Release 1.2's change of `CLASS_MAP` and `ID` is the one RTL
+change since, folded into the sources for release 1.3; the cell areas below
+are release 1.1's.
 
 | Level | Cell area at placement | Cell area after routing | Macro area |
 |---|---|---|---|
