@@ -281,7 +281,7 @@ results are those of the bench on the RTL of this commit.
        insertion budgeted to about 4.5 ns, flat timing after every tree
        change.
      - flat timing and the clock check on each trial layout
-     - partly covered: ``balance_clocks`` sets every tap line and both scan_clk lines against the partition's mean register arrival from its slow view (1.683 ns), 42 core_clk and 25 scan_clk stages in top-16 (54 and 35 in top-15). On the trees-only trial the clock check passes at every corner, core_clk at most 3.400 ns at slow; flat timing fails at slow in func only on the partition's own -0.049 ns miss (three endpoints in each partition), with the top's own endpoints at +0.014 ns flat against +0.151 ns through the views and shift hold at +0.076 ns at fast. Open: both checks on the layouts with the partition's second ECO round and the top's new apb_clk leaves, not yet built
+     - covered, with one open point: ``balance_clocks`` sets every tap line and both scan_clk lines against the partition's mean register arrival from its slow view (1.683 ns), 42 core_clk and 25 scan_clk stages in top-16 (54 and 35 in top-15). On the trees-only trial the clock check passes at every corner, core_clk at most 3.400 ns at slow; flat timing fails at slow in func only on the partition's own -0.049 ns miss (three endpoints in each partition), with the top's own endpoints at +0.014 ns flat against +0.151 ns through the views and shift hold at +0.076 ns at fast. On the release layouts (port-15, top-17), built with the taps aimed 0.15 ns later as that trial measured, the clock check passes at every corner (core_clk 2.995 to 3.465 ns, skew 0.470 ns at slow) and flat timing passes every mode and corner (func setup +0.199 ns at slow, shift hold +0.110 ns at fast), with the top's own endpoints at +0.199 ns flat against +0.191 ns through the views (runs/release-1.3.rst). Open: the 0.15 ns offset is measured on one layout, not derived at each run
    * - P3
      - medium
      - A gate driven by a register's load enable alone stays closed on a
@@ -312,7 +312,7 @@ results are those of the bench on the RTL of this commit.
      - timing and power with and without fill on one routed database (run
        fill); ``make density``; ``make drc-flat``; both also run by
        ``make signoff``
-     - partly covered: covered for release 1.2's databases in run fill, filled by this release's step. Every density rule of the whole block passes, the partition misses only TopMetal2, which its pending row leaves to the whole block, and the whole block's flat DRC finds 0 markers. On port-13's database sign-off's extraction, slacks and switching power are the same with and without fill (setup +0.039 ns), and the decaps add 0.013 mW of leakage. The density configurations and the flat DRC are run by ``make signoff`` on the release layouts, see the release record, and the first sign-off run of the partition's layout of port-15 gave +0.215 ns of setup. Open: fill taken as grounded metal, an upper bound, costs up to 0.158 ns on release 1.2's layout (0.052 ns on ``stat_ready``). Sign-off's extraction does not see fill at all, so no sign-off figure holds its coupling, and no floating-fill extraction was run
+     - partly covered: covered for release 1.2's databases in run fill, filled by this release's step. Every density rule of the whole block passes, the partition misses only TopMetal2, which its pending row leaves to the whole block, and the whole block's flat DRC finds 0 markers. On port-13's database sign-off's extraction, slacks and switching power are the same with and without fill (setup +0.039 ns), and the decaps add 0.013 mW of leakage. The density configurations and the flat DRC are run by ``make signoff`` on the release layouts, see the release record, and the first sign-off run of the partition's layout of port-15 gave +0.215 ns of setup. Open: fill taken as grounded metal, an upper bound, costs up to 0.158 ns on release 1.2's layout (0.052 ns on ``stat_ready``). Sign-off's extraction does not see fill at all, so no sign-off figure holds its coupling, and no floating-fill extraction was run On the release layouts (port-15, top-17) ``make signoff`` ran both density configurations, the whole block passing every rule and the partition leaving only its pending TopMetal2 row open, and the flat DRC passed (runs/release-1.3.rst).
    * - P5
      - medium
      - The SRAM wrappers already enable the memories only on an access, and
