@@ -124,8 +124,9 @@ Open and weak points:
 - The spare flip-flops are held in reset with their clocks tied. The
   constraints say why, and `check_setup` still lists their clock pins as
   unclocked, since only a clock on those pins would take them off.
-- CI took 10 minutes 8 seconds on a clean clone of commit 4bb6a09 with
-  `CI_CORES=2` beside other runs.
+- CI took 5 minutes 20 seconds on a clean clone of commit 3a98c8c with the
+  default `CI_CORES` (5 on this machine), and 10 minutes 8 seconds on commit
+  4bb6a09 with `CI_CORES=2` beside other runs.
 
 ## RTL freeze
 
