@@ -2,9 +2,12 @@ include = "signoff/egr_port.limits.toml"
 design = "designs/egr_port.json"
 name = "egr_port_extra"
 
+[vars]
+tree = "build"
+
 [files]
-odb = "build/egr_port/final.odb"
-gds = "build/egr_port/final.gds"
+odb = "$tree/egr_port/final.odb"
+gds = "$tree/egr_port/final.gds"
 
 # The kit's extra rules on the partition as signed off. Run with --only drc.
 [decks]
