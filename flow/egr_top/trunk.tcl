@@ -74,10 +74,14 @@ set mux [$block findInst u_core_clock_mux/u_cell]
 set root_net [[$mux findITerm X] getNet]
 set partition_pins {}
 set register_pins {}
+set gate_pins {}
 foreach iterm [$root_net getITerms] {
   if {[$iterm isOutputSignal]} continue
-  if {[[[$iterm getInst] getMaster] getName] eq $::env(PARTITION)} {
+  set master_name [[[$iterm getInst] getMaster] getName]
+  if {$master_name eq $::env(PARTITION)} {
     lappend partition_pins $iterm
+  } elseif {$master_name eq "sg13g2_slgcp_1"} {
+    lappend gate_pins $iterm
   } else {
     lappend register_pins $iterm
   }
@@ -97,6 +101,12 @@ set register_xy {}
 foreach iterm $register_pins {
   lassign [$iterm getAvgXY] ok x y
   lappend register_xy [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  $iterm disconnect
+}
+set gate_xy {}
+foreach iterm $gate_pins {
+  lassign [$iterm getAvgXY] ok x y
+  lappend gate_xy [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
   $iterm disconnect
 }
 
@@ -238,6 +248,34 @@ foreach group [lsort [dict keys $groups]] {
   utl::info FLW 991 "core_clk $name: $count sinks on [$tap getName] after $stages delay stages"
 }
 
+# clock gates
+# A gate on a tap would be clocked with that tap's registers and its bank
+# 0.3 to 0.6 ns after them (CLK to GCLK and the tree below the gate). Each gate
+# hangs on a delay line of its own from its column's trunk leaf instead, which
+# balance_clocks sets from the mean arrival of the flip-flops behind the gate.
+# The first count allows 0.3 ns for the gate and 0.6 ns for its tree.
+set ::core_clock_gates [dict create]
+set gate_index 0
+foreach iterm $gate_pins xy $gate_xy {
+  lassign $xy gate_x gate_y
+  set column 0
+  while {$column < 3 && $gate_x > ([lindex $pin_x $column 0] + [lindex $pin_x [expr {$column + 1}] 0]) / 2.0} {
+    incr column
+  }
+  set stages [expr {max(1, round(($core_latency - 0.9) / 0.15))}]
+  set name core_clock_gate$gate_index
+  set line [delay_line [lindex $leaves $column] [lindex $pin_x $column 0] $trunk_y $gate_x $gate_y \
+    $stages $name x]
+  $iterm connect $line
+  set gate [$iterm getInst]
+  set gated_net [[$gate findITerm GCLK] getNet]
+  dict set ::core_clock_gates $name [dict create gate [$gate getName] net [$gated_net getName] \
+    port [[lindex $pin_x $column 2] getName]]
+  lappend ::core_clock_taps [$gated_net getName]
+  utl::info FLW 996 "core_clk gate [$gate getName]: [$gated_net getName] after $stages delay stages"
+  incr gate_index
+}
+
 # scan_clk to the partitions and the clock muxes
 # In shift the top's registers see scan_clk through the core_clk trunk, so the
 # partition pins get a delay line ahead of their own h-tree, which
@@ -331,6 +369,35 @@ proc ::balance_line {name round arrival target} {
   return 1
 }
 
+# flip-flop clock pins behind a gated net, through its tree
+proc ::gated_sinks {net_name} {
+  set sinks {}
+  set nets [list [[ord::get_db_block] findNet $net_name]]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isSequential]} {
+        lappend sinks [$iterm getName]
+        continue
+      }
+      set output [$inst findITerm X]
+      if {$output eq "NULL" || $output eq ""} {
+        set output [$inst findITerm Y]
+      }
+      if {$output ne "NULL" && $output ne "" && [$output getNet] ne "NULL"} {
+        lappend nets [$output getNet]
+      }
+    }
+  }
+  if {[llength $sinks] == 0} {
+    utl::error FLW 997 "No flip-flop is clocked behind $net_name."
+  }
+  return $sinks
+}
+
 proc ::balance_clocks {rounds} {
   set core_latency [port_clock_latency core_clk]
   set scan_latency [port_clock_latency scan_clk]
@@ -343,6 +410,12 @@ proc ::balance_clocks {rounds} {
       set target [expr {[clock_arrival [dict get $group port]] + $core_latency + $::core_clock_routed_offset}]
       incr changed [balance_line $name $round [clock_arrival [dict get $group sinks]] $target]
       lappend top_sinks {*}[dict get $group sinks]
+    }
+    dict for {name gate} $::core_clock_gates {
+      set target [expr {[clock_arrival [dict get $gate port]] + $core_latency + $::core_clock_routed_offset}]
+      set sinks [gated_sinks [dict get $gate net]]
+      incr changed [balance_line $name $round [clock_arrival $sinks] $target]
+      lappend top_sinks {*}$sinks
     }
     set_case_analysis 1 [get_ports test_mode]
     set top [clock_arrival $top_sinks]
