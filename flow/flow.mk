@@ -125,7 +125,9 @@ flow: egr_port-gds egr_port-views egr_top-gds
 # those straps (TM2Fil.c), which the top's sign-off does not see, since it
 # takes a signed-off partition's stream as judged
 FILL_SKIP_egr_port = TopMetal2
-PORT_RTL = $(filter-out rtl/egr_top.sv,$(sort $(wildcard rtl/*.sv)))
+# the partition's own sources, as its design file lists them, so that an edit
+# of the top's units leaves the partition built
+PORT_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/egr_port.json)
 PORT_CONFIG = flow/egr_port/config.mk constraints/egr_port.flow.sdc $(FLOW_TCL)
 
 $(eval $(call flow_stage,egr_port,synth,,$(PORT_CONFIG) $(PORT_RTL) $(call flow_sdc,egr_port),\

@@ -9,7 +9,8 @@ export FLOW_BLOCK_DIR = $(BLOCK_DIR)
 include $(FLOW_LIB)/kit.mk
 
 # sources and constraints
-export VERILOG_FILES = $(filter-out %/egr_top.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
+export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/,$(shell python3 -c \
+  'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_DIR)/designs/egr_port.json))
 # the flow repairs func and shift together, so it reads both in one file
 export SDC_FILE = $(PROJECT_DIR)/constraints/egr_port.flow.sdc
 export FLOW_FUNC_SDC = $(PROJECT_DIR)/constraints/egr_port.func.sdc
