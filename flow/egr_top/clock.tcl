@@ -43,7 +43,9 @@ utl::info FLW 985 "$apb_split far groups of apb_clk leaves buffered apart"
 # are reset, and crashes placing dummy loads, so it runs without them.
 source $::env(FLOW_BLOCK_DIR)/trunk.tcl
 reset_cts_config
-clock_tree_synthesis -clk_nets $::core_clock_taps \
+# the gated nets' names carry escaped brackets, which the tree builder reads
+# only from a plain string
+clock_tree_synthesis -clk_nets [join $::core_clock_taps " "] \
   -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
