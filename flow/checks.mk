@@ -63,7 +63,11 @@ checks-preroute:
 	  > $(CHECK_OUT)/preroute/egr_top.log 2>&1 || { tail -5 $(CHECK_OUT)/preroute/egr_top.log; exit 1; }
 
 # clock tree, every corner and mode, one session each
-# about 20 s a session on the stand-ins before routing
+# Each session also gives every gated net's arrival against its level's
+# ungated sinks, the gated share of the flip-flops and, in func, the taps'
+# offset, which it judges at slow after routing.
+# about 20 s a session on the stand-ins before routing and 45 s on the
+# sign-off outputs
 clock-check: $(CHECK_DEPENDS)
 	@mkdir -p $(CHECK_RESULTS)/clock
 	@start=$$(date +%s); failed=0; \
@@ -85,6 +89,17 @@ clock-check-bad: $(CHECK_DEPENDS)
 	@$(EXPECT_FAILURE) $(CHECK_RESULTS)/bad/clock_no_extraction.log "FAIL clock_check: partition extraction slow is missing" \
 	  env $(CHECK_NETLISTS) CHECK_PORT_SPEF=$(CHECK_CASES)/clock_check/absent.CORNER.spef \
 	  CHECK_REPORT=$(CHECK_RESULTS)/bad/clock_no_extraction.rpt $(CHECK_STA) scripts/clock_check.tcl
+	@$(EXPECT_FAILURE) $(CHECK_RESULTS)/bad/clock_late_gated_net.log \
+	  "^core_clk  u_port1  u_port1/u_frag_buffer/g_queue\[0\]\.u_gate/u_cell .* FAIL$$" \
+	  env $(CHECK_NETLISTS) CHECK_EDIT=$(CHECK_CASES)/clock_check/late_gated_net.tcl \
+	  CHECK_REPORT=$(CHECK_RESULTS)/bad/clock_late_gated_net.rpt $(CHECK_STA) scripts/clock_check.tcl
+ifeq ($(CHECK_STAGE),preroute)
+	@echo "clock_late_taps: not run on placement estimates, since the taps' offset is judged after routing"
+else
+	@$(EXPECT_FAILURE) $(CHECK_RESULTS)/bad/clock_late_taps.log "top less partitions +[0-9.]*: FAIL" \
+	  env $(CHECK_NETLISTS) CHECK_EDIT=$(CHECK_CASES)/clock_check/late_top_taps.tcl \
+	  CHECK_REPORT=$(CHECK_RESULTS)/bad/clock_late_taps.rpt $(CHECK_STA) scripts/clock_check.tcl
+endif
 
 # flat timing, with each level alone for comparison
 # about 30 s a corner and mode on the stand-ins before routing

@@ -59,10 +59,53 @@ foreach pin $sinks {
   foreach clock $clocks {
     lappend arrivals([get_name $clock]) [list [get_full_name $pin] $arrival]
   }
+  set flop([get_full_name $pin]) [string match sg13g2_*df* $cell]
 }
 set macro_count [llength [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"]]
 if {$macro_count == 0 || $macro_pins != 2 * $macro_count} {
   flat_fail "clock_check: $macro_pins macro clock pins among the sinks for $macro_count macros"
+}
+
+# gated nets
+# A clock gate's GCLK and the buffers and inverters below it form one gated
+# net. A gate behind another gate starts a gated net of its own.
+set gates [lsort [lmap cell [get_cells -quiet -hierarchical -filter "ref_name =~ sg13g2_slgcp*"] {get_full_name $cell}]]
+array set gate_of {}
+array set gate_other_loads {}
+foreach gate $gates {
+  set other_loads 0
+  set pending [list [sta::find_pin $gate/GCLK]]
+  while {[llength $pending]} {
+    set pending [lassign $pending driver]
+    set loads [$driver connected_pin_iterator]
+    while {[$loads has_next]} {
+      set load [$loads next]
+      if {[$load is_top_level_port] || [$load is_hierarchical] || [get_property $load direction] ne "input"} continue
+      set instance [$load instance]
+      set library_cell [$instance liberty_cell]
+      if {$library_cell ne "NULL" && ([$library_cell is_buffer] || [$library_cell is_inverter])} {
+        set pins [$instance pin_iterator]
+        while {[$pins has_next]} {
+          set pin [$pins next]
+          if {[get_property $pin direction] eq "output"} { lappend pending $pin }
+        }
+        $pins finish
+      } elseif {[get_property $load is_register_clock]} {
+        set gate_of([get_full_name $load]) $gate
+      } elseif {![string match sg13g2_slgcp* [get_property $instance ref_name]]} {
+        incr other_loads
+      }
+    }
+    $loads finish
+  }
+  set gate_other_loads($gate) $other_loads
+}
+
+proc level_of {pin} {
+  if {[regexp {^(u_port[0-3])/} $pin -> port]} {
+    return $port
+  }
+  return top
 }
 
 # references
@@ -133,14 +176,18 @@ proc in_scope {pin scope} {
 # table
 set failed 0
 set lines {}
+set gated_insertions [dict create]
+set ungated_insertions [dict create]
 lappend lines [format "clock tree, corner %s (%s), mode %s, parasitics: %s, arrivals without derates (ns)" \
   $flat_corner $flat_corner_name $flat_mode $flat_parasitics]
 if {$flat_estimate} {
   lappend lines "ESTIMATE: every figure here rests on $flat_parasitics, not on the sign-off extraction."
 }
 lappend lines [format "%-9s %-20s %6s %7s %7s %7s %11s %7s  %s" clock where sinks min max skew limit verdict "earliest and latest sinks"]
+set references [dict create]
 foreach row $rows {
   lassign $row clock where reference scope insertion_limit skew_limit
+  dict set references "$clock $scope" $reference
   set earliest ""
   set latest ""
   set latest_pin ""
@@ -193,6 +240,153 @@ if {$tied} {
 if {$scan_only} {
   lappend lines "$scan_only lockup latches on scan_clk alone are judged in shift only."
 }
+
+# gated nets against the ungated sinks of their level
+# Each gated net's mean arrival must lie within 0.15 ns of the mean of the
+# same clock's ungated sinks at its own level, counted from the same reference
+# as the rows above.
+set gated_limit 0.15
+foreach clock [lsort [array names arrivals]] {
+  foreach sink $arrivals($clock) {
+    lassign $sink pin arrival
+    set level [level_of $pin]
+    if {[dict exists $references "$clock $level"]} {
+      set reference [dict get $references "$clock $level"]
+    } elseif {[dict exists $references "$clock *"]} {
+      set reference [dict get $references "$clock *"]
+    } else {
+      flat_fail "clock_check: no reference arrival for $clock at $level"
+    }
+    set insertion [expr {$arrival - $reference}]
+    if {[info exists gate_of($pin)]} {
+      dict lappend gated_insertions [list $clock $gate_of($pin)] $insertion
+    } else {
+      dict lappend ungated_insertions "$clock $level" $insertion
+    }
+  }
+}
+
+proc mean {values} {
+  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+lappend lines ""
+lappend lines [format "gated nets, %d clock gates, each against its level's ungated sinks of the same clock (ns, limit %.2f)" \
+  [llength $gates] $gated_limit]
+lappend lines [format "%-9s %-8s %-48s %5s %7s %7s %7s %8s %7s %7s" clock where "clock gate" sinks mean min max ungated offset verdict]
+foreach gate $gates {
+  set found 0
+  foreach key [lsort [dict keys $gated_insertions]] {
+    lassign $key clock key_gate
+    if {$key_gate ne $gate} continue
+    set level [level_of $gate]
+    set values [dict get $gated_insertions $key]
+    set found 1
+    if {![dict exists $ungated_insertions "$clock $level"]} {
+      lappend lines [format "%-9s %-8s %-48s %5d %7.3f %7.3f %7.3f %8s %7s %7s" $clock $level $gate [llength $values] \
+        [mean $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] - - FAIL]
+      incr failed
+      continue
+    }
+    set ungated [mean [dict get $ungated_insertions "$clock $level"]]
+    set offset [expr {[mean $values] - $ungated}]
+    set verdict PASS
+    if {abs($offset) > $gated_limit} {
+      set verdict FAIL
+      incr failed
+    }
+    lappend lines [format "%-9s %-8s %-48s %5d %7.3f %7.3f %7.3f %8.3f %+7.3f %7s" $clock $level $gate [llength $values] \
+      [mean $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $ungated $offset $verdict]
+  }
+  if {!$found} {
+    lappend lines [format "%-9s %-8s %-48s %5d %7s %7s %7s %8s %7s %7s" - [level_of $gate] $gate 0 - - - - - FAIL]
+    incr failed
+  }
+  if {$gate_other_loads($gate)} {
+    lappend lines "FAIL $gate drives $gate_other_loads($gate) pins that are neither registers nor clock tree cells"
+    incr failed
+  }
+}
+if {![llength $gates]} {
+  lappend lines "The design has no clock gate."
+}
+
+# gated share of the flip-flops
+lappend lines ""
+lappend lines "flip-flops behind clock gates, by clock"
+lappend lines [format "%-9s %-12s %10s %7s %8s" clock where flip-flops gated fraction]
+foreach clock [lsort [array names arrivals]] {
+  array unset flops
+  array unset gated_flops
+  foreach sink $arrivals($clock) {
+    set pin [lindex $sink 0]
+    if {!$flop($pin)} continue
+    foreach where [list "both levels" [level_of $pin]] {
+      incr flops($where)
+      if {[info exists gate_of($pin)]} { incr gated_flops($where) }
+    }
+  }
+  foreach where [list "both levels" top {*}$flat_ports] {
+    if {![info exists flops($where)]} continue
+    set gated [expr {[info exists gated_flops($where)] ? $gated_flops($where) : 0}]
+    lappend lines [format "%-9s %-12s %10d %7d %7.1f%%" $clock $where $flops($where) $gated \
+      [expr {100.0 * $gated / $flops($where)}]]
+  }
+}
+
+# taps' offset
+# The top's taps aim at the partitions' mean register arrival plus the routed
+# offset that the trunk script assumes. After routing at slow, the mean of the
+# top's own core_clk sinks must lie within 0.05 ns of the partitions' mean in
+# flat timing. The partition's view gives a second figure for comparison.
+if {$flat_mode eq "func"} {
+  set tap_limit 0.05
+  set top_sinks {}
+  set partition_sinks {}
+  foreach sink $arrivals(core_clk) {
+    lassign $sink pin arrival
+    if {[level_of $pin] eq "top"} {
+      lappend top_sinks $arrival
+    } else {
+      lappend partition_sinks $arrival
+    }
+  }
+  set reference [port_arrival core_clk]
+  set top_mean [expr {[mean $top_sinks] - $reference}]
+  set partition_mean [expr {[mean $partition_sinks] - $reference}]
+  set tap_offset [expr {$top_mean - $partition_mean}]
+  set views [flat_setting CHECK_PORT_VIEWS build/egr_port/views]
+  set view_file [flat_require "partition clock view $flat_corner" $views/egr_port_$flat_corner.clock]
+  set view_latency ""
+  set channel [open $view_file]
+  while {[gets $channel line] >= 0} {
+    if {[lindex $line 0] eq "core_clk"} { set view_latency [lindex $line 1] }
+  }
+  close $channel
+  if {![string is double -strict $view_latency]} {
+    flat_fail "clock_check: $view_file gives no mean arrival of core_clk"
+  }
+  set view_arrivals [lmap port $flat_ports {expr {[partition_pin_arrival $port core_clk] - $reference + $view_latency}}]
+  set view_mean [mean $view_arrivals]
+  if {$flat_corner ne "slow"} {
+    set verdict "report (judged at slow)"
+  } elseif {$flat_estimate} {
+    set verdict "not judged (placement estimates, judged after routing)"
+  } elseif {abs($tap_offset) > $tap_limit} {
+    set verdict FAIL
+    incr failed
+  } else {
+    set verdict PASS
+  }
+  lappend lines ""
+  lappend lines [format "taps' offset, core_clk mean arrival (ns, limit %.2f)" $tap_limit]
+  lappend lines [format "  top's own sinks %.3f (%d), partitions' sinks %.3f (%d), top less partitions %+.3f: %s" \
+    $top_mean [llength $top_sinks] $partition_mean [llength $partition_sinks] $tap_offset $verdict]
+  lappend lines [format "  by the partition's view: pins %s plus %.3f gives %.3f, top less view %+.3f (report)" \
+    [join [lmap value $view_arrivals {format %.3f [expr {$value - $view_latency}]}] {, }] $view_latency $view_mean \
+    [expr {$top_mean - $view_mean}]]
+}
+
 if {[llength $unclocked]} {
   lappend lines "FAIL [llength $unclocked] register clock pins carry no clock: [join [lrange $unclocked 0 9] {, }]"
   incr failed
