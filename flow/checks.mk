@@ -320,6 +320,47 @@ worst-paths-bad:
 	  "FAIL worst_paths egr_top shift fast setup: no single timing folder for shift fast" \
 	  $(WORST_PATHS) --level egr_top --signoff $(RECORDS_BAD)/signoff --out $(RECORDS_BAD)/worst_paths_corner.rst
 
+# enable setup and hold slack and clock pin slew of every clock gate, each
+# level alone in func at slow and fast, from the sign-off folders' layouts
+# and extractions, as a TSV and an .rst fragment for the run records
+# (about 40 s a session on the sign-off outputs)
+GATE_TIMING_OUT = $(RECORDS)/gate_timing
+GATE_TIMING_TABLE = $(RECORDS)/gate_timing
+GATE_TIMING = openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/gate_timing.tcl
+.PHONY: gate-timing gate-timing-bad
+gate-timing:
+	@mkdir -p $(GATE_TIMING_OUT)
+	@start=$$(date +%s); failed=0; \
+	for level in egr_port egr_top; do for corner in slow fast; do \
+	  signoff=$$( [ $$level = egr_port ] && echo $(CHECK_PORT_SIGNOFF) || echo $(CHECK_TOP_SIGNOFF) ); \
+	  log=$(GATE_TIMING_OUT)/$$level.$$corner.log; rm -f $(GATE_TIMING_OUT)/$$level.$$corner.tsv; \
+	  $(CHECK_KIT) GATE_TIMING_LEVEL=$$level GATE_TIMING_CORNER=$$corner GATE_TIMING_SIGNOFF=$$signoff \
+	    GATE_TIMING_OUT=$(GATE_TIMING_OUT) $(GATE_TIMING) > $$log 2>&1 || failed=1; \
+	  grep '^\(PASS\|FAIL\) gate_timing' $$log || { echo "FAIL gate_timing $$level $$corner: no verdict (log $$log)"; failed=1; }; \
+	done; done; \
+	if [ $$failed = 0 ]; then \
+	  GATE_TIMING_TABLE=$(GATE_TIMING_TABLE) GATE_TIMING_OUT=$(GATE_TIMING_OUT) \
+	    GATE_TIMING_RUNS="$(strip $(RECORDS_PORT_RUN) $(RECORDS_TOP_RUN))" tclsh scripts/gate_timing.tcl || failed=1; \
+	fi; \
+	echo "gate-timing: $$(( $$(date +%s) - start )) s, table in $(GATE_TIMING_TABLE).tsv and .rst"; \
+	exit $$failed
+
+# a gate of the partition whose enable pin is cut from its net, and a table
+# read from a session file with a line cut short
+GATE_TIMING_BAD = $(RECORDS)/gate_timing_bad
+gate-timing-bad:
+	@rm -rf $(GATE_TIMING_BAD) && mkdir -p $(GATE_TIMING_BAD)
+	@$(EXPECT_FAILURE) $(GATE_TIMING_BAD)/untimed_enable.log "FAIL gate_timing egr_port slow: no timed enable at 1 of [0-9]* clock gates" \
+	  env $(CHECK_KIT) GATE_TIMING_LEVEL=egr_port GATE_TIMING_CORNER=slow GATE_TIMING_SIGNOFF=$(CHECK_PORT_SIGNOFF) \
+	  GATE_TIMING_OUT=$(GATE_TIMING_BAD) GATE_TIMING_EDIT=$(CHECK_CASES)/gate_timing/untimed_enable.tcl $(GATE_TIMING)
+	@for file in egr_port.slow egr_port.fast egr_top.slow egr_top.fast; do \
+	  [ -s $(GATE_TIMING_OUT)/$$file.tsv ] || { echo "FAIL gate-timing-bad: no $(GATE_TIMING_OUT)/$$file.tsv from make gate-timing"; exit 1; }; \
+	  cp $(GATE_TIMING_OUT)/$$file.tsv $(GATE_TIMING_BAD)/$$file.tsv; \
+	done
+	@sed -i '2s/\t[^\t]*$$//' $(GATE_TIMING_BAD)/egr_port.fast.tsv
+	@$(EXPECT_FAILURE) $(GATE_TIMING_BAD)/cut_line.log "FAIL gate_timing: unreadable line in $(GATE_TIMING_BAD)/egr_port.fast.tsv" \
+	  env GATE_TIMING_TABLE=$(GATE_TIMING_BAD)/gate_timing GATE_TIMING_OUT=$(GATE_TIMING_BAD) tclsh scripts/gate_timing.tcl
+
 # restart run at several seeds on one build of the RTL, each seed under a
 # time-out, and a table of verdicts, cycles and the worst clock-valid to
 # preamble time of each port (seeds 1 to 48 are the acceptance set)
