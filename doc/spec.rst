@@ -551,6 +551,13 @@ to 4 to 6 stages below the partitions, 10 and 11 at the memories, 1 on
 scan_clk to the partitions and 24 to the apb_clk mux, against 6 to 8, 12,
 5 and 30 of fixed counts in release 1.2 (run top-15).
 
+A gated net is a clock gate's output and the tree below it. Its sinks' mean
+arrival must lie within 0.15 ns of the mean of the same clock's ungated
+sinks at its level, at every corner and in both modes. After routing, the
+mean core_clk arrival of the top's own sinks must lie within 0.05 ns of the
+partitions' mean at slow in flat timing, which holds the taps' offset that
+the delay lines assume. The project's clock check judges both.
+
 core_clk insertion is budgeted at about 4.5 ns, because the 5% derates take
 about 0.1 ns of a cross-level path for each ns of insertion, within the limit
 of 5.1 ns and 0.8 ns of skew over every register and macro clock pin. The

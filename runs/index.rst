@@ -563,3 +563,11 @@ for each far group, the data-slew limit of the flow's repairs, a tie cell
 for every spare input and the block's fill. Their WNS and hold columns are
 sign-off's worst setup and hold slack, their cells sign-off's placed cells
 and their utilization the floorplan check's after routing.
+
+:doc:`clocks-1.3` reads the layouts of port-15 and top-17 again with the
+clock check's gated nets and taps' offset and with the gate timing report.
+Each partition's gated net of ``u_express_fifo/g_entry[3]`` arrives 0.154 ns
+before the ungated mean at slow, against the limit of 0.15 ns, so release
+1.3 fails that limit. The taps' offset passes at +0.008 ns, and every clock
+gate's enable has at least +2.390 ns of setup and +0.414 ns of hold. The
+record has no row in the table, because it builds no layout.

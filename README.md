@@ -100,7 +100,13 @@ Open and weak points:
   covers that.
 - The top's tap delay lines aim 0.15 ns later than the placement estimate
   gives. That offset between routed and estimated arrivals was measured on
-  one layout (top-16), not at each run.
+  one layout (top-16). The clock check now holds its result at each run: on
+  top-17 the top's mean core_clk arrival lies 0.008 ns after the
+  partitions' at slow, within 0.05 ns (runs/clocks-1.3.rst).
+- Release 1.3's layouts fail the clock check's gated-net limit at slow. The
+  gated net of `u_express_fifo/g_entry[3]` arrives 0.154 ns before its
+  partition's ungated mean, against 0.15 ns, and every gated net is early
+  by 0.020 to 0.154 ns (runs/clocks-1.3.rst).
 - The metal-only stage's trim step (`flow/lib/metal_eco_trim.py`) expects
   shared tie nets. With a tie net of one sink per spare input, the next
   change must remove a taken input's tie net whole, and the step needs that
@@ -174,17 +180,18 @@ Python 3.11 with pytest, and rumur (Debian package) for `make model`. Only
 | `make model` | the two Murphi models and their planted faults (about 8 minutes, outside CI) |
 | `make flow` | both levels to GDS, with the partition's views |
 | `make egr_port-gds`, `make egr_top-gds` | one level to GDS, with its ECO round (`flow/lib/eco.tcl`) and its picture |
-| `make checks XPROP_STAGE=final` | the project's own checks of both levels together on the outputs of both `signoff` runs (build/signoff/egr_port and build/signoff/egr_top): core_clk and tx_clk insertion and skew, flat timing in func and shift, the reset report, and a four-state simulation of the control outputs after reset; `checks-bad` shows each failing on its bad input. Not in CI |
+| `make checks XPROP_STAGE=final` | the project's own checks of both levels together on the outputs of both `signoff` runs (build/signoff/egr_port and build/signoff/egr_top): core_clk and tx_clk insertion and skew, every gated net's mean arrival within 0.15 ns of its level's ungated sinks, the gated share of the flip-flops, the taps' offset within 0.05 ns after routing at slow, flat timing in func and shift, the reset report, and a four-state simulation of the control outputs after reset; `checks-bad` shows each failing on its bad input. Not in CI |
 | `make reset-report` | recovery and removal of every reset release at each level alone and flat, in func and shift at slow and fast, as one table in build/checks/final/resets/report.txt; it fails on a negative slack, a release that releases nothing, or a reset pin without a recovery check, and `reset-report-bad` shows it failing on an unclocked release and a late one |
 | `make views` | the hand-off in build/handoff: GDS, LEF, DEF, Liberty (slow, typ, fast), netlist, sign-off-extracted SPEF per corner, numeric SDC per mode and corner, pin order and MANIFEST, for both levels |
 | `make views-check`, `make views-check-bad` | read the hand-off back against sign-off's worst slack and the partition LEF, and show it failing on five bad inputs |
 | `make worst-paths`, `make worst-paths-bad` | the worst setup and hold path of each level, mode and corner, excerpted from sign-off's own timing reports (`CHECK_PORT_SIGNOFF`, `CHECK_TOP_SIGNOFF`) into build/records/worst_paths_LEVEL.rst for the run records, with each worst slack held to sign-off's report.json; the bad case is a cut report and a missing corner |
+| `make gate-timing`, `make gate-timing-bad` | every clock gate's enable setup and hold slack and the slew at its clock pin, each level alone in func at slow and fast, from the sign-off folders' layouts and extractions (`CHECK_PORT_SIGNOFF`, `CHECK_TOP_SIGNOFF`), into build/records/gate_timing.tsv and a generated .rst fragment (about 30 s); a gate without a timed enable fails it; the bad case is an open enable pin and a session file with a line cut short |
 | `make interface-paths`, `make interface-paths-bad` | each interface of both levels on the hand-off views in `sta`, func and shift at slow and fast: what lies between its pins and the registers, its budget and its worst setup and hold slack, into build/records/interface_paths_LEVEL.rst (about 80 s); the tables in the integration notes come from it; the bad case is views without parasitics and a cut report |
 | `make power-record`, `make power-record-bad` | each level's power from its sign-off folder (`POWER_PORT_SIGNOFF`, `POWER_TOP_SIGNOFF`): sign-off's breakdown, each unit's share, the flip-flops by clock, every clock tree's cells by master and level with their load and wire (`scripts/clock_inventory.tcl` on the typical extraction), the register banks that a clock gate could stop, the memories and the read-data bus, as an .rst fragment (`POWER_RECORD`, about 12 s); the tables of runs/power-1.2.rst come from it; the bad case is an instances.tsv without a column, a report.json without `power_mw` and a folder without its extraction |
 | `make floorplan-check`, `make floorplan-check-bad` | the floorplan of both levels at detailed placement and after routing: outline, utilization, keep-outs, memory and partition places and orientations, channels, pin sides, routing layers, the partition's Metal5 and TopMetal1 mesh, scan chains and spare clusters; the bad case is a top with a wide channel, an unmirrored port and a lane pin off its place (CI's bad partition adds a turned memory, a misplaced pin, no VDD Metal5 straps and an untied spare) |
 | `make restart-seeds`, `make restart-seeds-bad` | the restart acceptance run at each seed in `RESTART_SEEDS` (1 to 48), each under a time-out, `RESTART_JOBS` at a time, with a table of verdicts, cycles and worst clock-valid to preamble time by port in build/checks/restart_seeds/seeds.rst; any seed without BENCH PASS, a crash or a time-out fails it; the bad case is a timed-out seed and a log without its cycle count |
 | `make doc-grid-picture` | doc/egr_port_grid.png, the partition's Metal5 and TopMetal1 straps from its routed database |
-| `make signoff` | the release from a clean checkout: both levels to GDS with their ECO rounds and fill, the hand-off views, `signoff` whole at both levels with the whole block's flat DRC beside them, the density configurations, and the own checks with their bad cases: scan shift simulation, `checks` (clock check, flat timing, reset report, four-state simulation), `floorplan-check`, `place-checks-bad`, `stream-check`, `views-check`, the worst paths and the interface tables (hours, outside CI) |
+| `make signoff` | the release from a clean checkout: both levels to GDS with their ECO rounds and fill, the hand-off views, `signoff` whole at both levels with the whole block's flat DRC beside them, the density configurations, and the own checks with their bad cases: scan shift simulation, `checks` (clock check, flat timing, reset report, four-state simulation), `floorplan-check`, `place-checks-bad`, `stream-check`, `views-check`, the worst paths, the gate timing and the interface tables (hours, outside CI) |
 | `make drc-flat`, `make density`, `make extra-rules` | sign-off's drc alone: the whole block flat with the partitions inside the top's stream (`TREE` names another build folder), the kit's density rules at both levels, and the kit's extra rules on the partition, each in its own folder |
 | `make mutant-proofs` | the proof that the scheduler's capture-enable survivor of the mutant draw changes no output of a port (SBY and Yosys, about 10 s); `mutant-proofs-bad` shows each of its three parts failing on a bad input |
 | `make bench-bad` | the RTL testbench with GMII driven busy during the first core reset, which it must reject (one Verilator build of about 30 minutes on one core, outside CI) |
