@@ -155,7 +155,8 @@ Bad cases and run times
    * - a session file of the gate timing with a line cut short
      - unreadable line, FAIL
 
-Because release 1.3 already fails the gated-net limit, the first bad case
-is judged by the row of the edited net, which the make target names. ``make clock-check`` took 230 s for
-its six sessions, ``make clock-check-bad`` 116 s, ``make gate-timing`` 29 s
-and ``make gate-timing-bad`` 8 s, with three threads on a shared machine.
+Because release 1.3 already fails the gated-net limit, the first bad case is
+judged by the row of the edited net, which the make target names. ``make
+clock-check`` took 204 to 230 s for its six sessions, ``make
+clock-check-bad`` 116 s, ``make gate-timing`` 29 s and ``make
+gate-timing-bad`` 8 s, with three threads on a shared machine.
