@@ -16,6 +16,7 @@ include flow/bench.mk
 include flow/decks.mk
 include flow/power.mk
 include flow/fill_timing.mk
+include flow/metal_eco.mk
 include ci.mk
 
 # sign-off of the release: every level from its sources to GDS and its

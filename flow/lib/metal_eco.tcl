@@ -2,8 +2,8 @@
 # placed spare cells, and every net that gains a pin or changes its driver
 # loses its wires, to be routed again on its own while every other wire is
 # held
-# A tie net only loses pins. It keeps its wires, and the branches to the
-# pins that left it are cut off afterwards (metal_eco_trim.py).
+# A tie net loses its one pin here and is removed whole, wires and all,
+# afterwards (metal_eco_trim.py).
 source $::env(FLOW_LIB_DIR)/spares.tcl
 
 namespace eval metal_eco {
