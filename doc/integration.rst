@@ -677,10 +677,10 @@ the fill, since a fill shape belongs to no net. Its parasitics, and every
 slack and switching power computed from them, are those of the block
 without fill, while sign-off's power counts the decaps' leakage (0.013 mW
 in a partition and 0.029 mW at the top on release 1.2's databases, run
-fill). Fill taken as grounded metal, an upper bound, put 5.7% more
-capacitance on the partition's wires of release 1.2 and took up to 0.158 ns
-from a path. No floating-fill extraction was run, so the coupling of the
-block's fill is in no figure of these notes.
+fill). Fill taken as grounded metal, an upper bound, leaves release 1.3's
+partition at +0.031 ns of setup and its top at +0.134 ns on OpenROAD's
+extraction (run fill-timing), but no floating-fill extraction was run, so
+the coupling of the block's fill is in no sign-off figure of these notes.
 
 Spare cells
 -----------
@@ -700,9 +700,9 @@ route of that partition.
 The next metal-only change frees a spare input by removing its tie net whole
 and routing the input's new net, and only the tie cell, with its output
 open, stays behind. Release 1.2's change instead cut the taken inputs'
-branches from tie nets that several inputs shared. The flow's trimming
-step (``flow/lib/metal_eco_trim.py``) still works that way and must be
-changed before the next metal-only change. That is open.
+branches from tie nets that several inputs shared. The flow's trimming step
+(``flow/lib/metal_eco_trim.py``) removes the net whole and refuses a tie net
+that still reaches another pin.
 
 Antenna diodes
 --------------

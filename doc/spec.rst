@@ -766,8 +766,17 @@ port-13's database it put 5.7% more capacitance on the partition's wires
 and took 0.052 ns from ``stat_ready``, within the 0.1 ns of setup margin
 that the re-layout is to keep before fill on the thin paths, but up to
 0.158 ns from the express FIFO's paths to the transmit data, whose
-``buf_1`` fanout chains ran at 0.6 to 0.87 ns of slew (run fill). The top
-was not read with grounded fill, and no floating-fill extraction was run.
+``buf_1`` fanout chains ran at 0.6 to 0.87 ns of slew (run fill).
+
+``make fill-timing`` holds each release layout to this bound. It extracts
+each level with the flow's own extraction on a copy of its database in
+which every fill shape is a VSS special wire, and again without that step,
+and times each level alone and both flat in func and shift at slow and
+fast. On release 1.3's layouts the fill put 6.1% more capacitance on the
+partition's wires and 5.1% on the top's, and every case passed. The
+partition's worst setup fell from +0.215 to +0.031 ns on
+``u_queues/head[39]`` and the top's from +0.197 to +0.134 ns
+(run fill-timing). No floating-fill extraction was run.
 
 Spare cells
 ~~~~~~~~~~~
@@ -886,10 +895,14 @@ open, which the floorplan check allows for a spare that the change names as
 used.
 
 Release 1.2's change was made on the earlier clusters of 27 cells, whose
-inputs shared one tie-low net for each eight inputs (below). The metal-only
-stage still trims such a shared net (``flow/lib/metal_eco_trim.py``), and it
-has to be changed to remove a one-sink tie net whole before the next
-metal-only change. That change is open.
+inputs shared one tie-low net for each eight inputs (below), and its trim
+step cut the taken inputs' branches from those nets. The metal-only stage's
+trim step (``flow/lib/metal_eco_trim.py``) now removes the tie net of each
+taken input whole, net and wire, and clears and sets again the tie cell's
+dont_touch around it, since the database refuses to disconnect a dont_touch
+cell. The tie cell itself stays, because a metal-only change keeps every
+cell and with them the base layers. The step refuses a tie net that still
+reaches another pin.
 
 Metal-only change of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

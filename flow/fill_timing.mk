@@ -6,6 +6,7 @@
 FILL_TIMING_PORT ?= build/egr_port
 FILL_TIMING_TOP ?= build/egr_top
 FILL_TIMING_OUT ?= build/fill_timing
+FILL_TIMING_SOURCE ?= $(FILL_TIMING_PORT) and $(FILL_TIMING_TOP)
 FILL_TIMING_LEVELS ?= egr_port egr_top flat
 FILL_TIMING_CORNERS = slow fast
 FILL_TIMING_MODES = func shift
@@ -61,7 +62,7 @@ fill-timing:
 	  wait; \
 	done; done; done; \
 	$(FILL_TIMING_TABLE) --folder $$out --levels $(FILL_TIMING_LEVELS) --corners $(FILL_TIMING_CORNERS) \
-	  --modes $(FILL_TIMING_MODES) --source "$(FILL_TIMING_PORT) and $(FILL_TIMING_TOP)" --table $$out/table.rst; \
+	  --modes $(FILL_TIMING_MODES) --source "$(FILL_TIMING_SOURCE)" --table $$out/table.rst; \
 	status=$$?; \
 	echo "fill-timing: $$(( $$(date +%s) - start )) s, figures in $$out"; \
 	exit $$status

@@ -563,3 +563,11 @@ for each far group, the data-slew limit of the flow's repairs, a tie cell
 for every spare input and the block's fill. Their WNS and hold columns are
 sign-off's worst setup and hold slack, their cells sign-off's placed cells
 and their utilization the floorplan check's after routing.
+
+:doc:`fill-timing` times release 1.3's layouts of port-15 and top-17 with
+every fill shape taken as grounded metal in OpenROAD's extraction, beside
+the same extraction without it. Every case passes, the partition's worst
+setup at +0.031 ns and the top's at +0.134 ns. :doc:`metal-trim` tries the
+metal-only stage's trim step, which now removes a taken input's one-sink
+tie net whole, on a small block and on a copy of port-15's database. Neither
+builds a layout, so neither has a row.

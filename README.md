@@ -90,9 +90,12 @@ Open and weak points:
 - The partition leaves TopMetal2 empty under the top's supply straps, so its
   own density configuration keeps one pending row, which the whole block
   meets (runs/fill.rst). Sign-off's extraction does not see the fill, so no
-  slack holds its coupling. Taken as grounded metal, an upper bound, the
-  fill cost up to 0.158 ns on release 1.2's partition, and no floating-fill
-  extraction was run.
+  sign-off slack holds its coupling. Taken as grounded metal, an upper
+  bound, the fill leaves the partition's worst setup at +0.031 ns (from
+  +0.215 ns) and the top's at +0.134 ns (from +0.197 ns) on OpenROAD's
+  extraction, and every case passes (`make fill-timing`, run fill-timing).
+  That margin is thin, no floating-fill extraction was run, and `make
+  signoff` does not run the check.
 - The kit's extra DRC rules were run on release 1.1's partition only (0
   markers), not on the whole block nor on the filled layouts.
 - Sign-off's top-level drc takes a signed-off partition's stream as judged.
@@ -101,10 +104,11 @@ Open and weak points:
 - The top's tap delay lines aim 0.15 ns later than the placement estimate
   gives. That offset between routed and estimated arrivals was measured on
   one layout (top-16), not at each run.
-- The metal-only stage's trim step (`flow/lib/metal_eco_trim.py`) expects
-  shared tie nets. With a tie net of one sink per spare input, the next
-  change must remove a taken input's tie net whole, and the step needs that
-  change first.
+- The metal-only stage's trim step (`flow/lib/metal_eco_trim.py`) now
+  removes a taken input's one-sink tie net whole and keeps its tie cell. It
+  was tested on a small block (`make metal-trim-test`) and tried once on a
+  copy of port-15's database (run metal-trim), but no metal-only change
+  has been routed and signed off with it.
 - The forwarding engine's inputs pass logic before their first register:
   the descriptor budget is the top's worst path at +0.191 ns (top-17). The
   packet-buffer read response and request ready, and inside the partition
@@ -183,6 +187,8 @@ Python 3.11 with pytest, and rumur (Debian package) for `make model`. Only
 | `make power-record`, `make power-record-bad` | each level's power from its sign-off folder (`POWER_PORT_SIGNOFF`, `POWER_TOP_SIGNOFF`): sign-off's breakdown, each unit's share, the flip-flops by clock, every clock tree's cells by master and level with their load and wire (`scripts/clock_inventory.tcl` on the typical extraction), the register banks that a clock gate could stop, the memories and the read-data bus, as an .rst fragment (`POWER_RECORD`, about 12 s); the tables of runs/power-1.2.rst come from it; the bad case is an instances.tsv without a column, a report.json without `power_mw` and a folder without its extraction |
 | `make floorplan-check`, `make floorplan-check-bad` | the floorplan of both levels at detailed placement and after routing: outline, utilization, keep-outs, memory and partition places and orientations, channels, pin sides, routing layers, the partition's Metal5 and TopMetal1 mesh, scan chains and spare clusters; the bad case is a top with a wide channel, an unmirrored port and a lane pin off its place (CI's bad partition adds a turned memory, a misplaced pin, no VDD Metal5 straps and an untied spare) |
 | `make restart-seeds`, `make restart-seeds-bad` | the restart acceptance run at each seed in `RESTART_SEEDS` (1 to 48), each under a time-out, `RESTART_JOBS` at a time, with a table of verdicts, cycles and worst clock-valid to preamble time by port in build/checks/restart_seeds/seeds.rst; any seed without BENCH PASS, a crash or a time-out fails it; the bad case is a timed-out seed and a log without its cycle count |
+| `make fill-timing`, `make fill-timing-bad` | each level alone and both flat, func and shift at slow and fast, on OpenROAD's extraction of the release layouts (`FILL_TIMING_PORT`, `FILL_TIMING_TOP`) with every fill shape on VSS, beside the same extraction without that step; fails on any negative slack (about 4 minutes); the bad case redraws the fill around the partition's worst path at the kit's spacing, and reads a tree without its database |
+| `make metal-trim-test`, `make metal-trim-test-bad` | the metal-only stage's edit and trim step on a small block built from the kit's views (about 2 s); the bad case is a shared tie net, which the step refuses, and an untrimmed block, which the test fails |
 | `make doc-grid-picture` | doc/egr_port_grid.png, the partition's Metal5 and TopMetal1 straps from its routed database |
 | `make signoff` | the release from a clean checkout: both levels to GDS with their ECO rounds and fill, the hand-off views, `signoff` whole at both levels with the whole block's flat DRC beside them, the density configurations, and the own checks with their bad cases: scan shift simulation, `checks` (clock check, flat timing, reset report, four-state simulation), `floorplan-check`, `place-checks-bad`, `stream-check`, `views-check`, the worst paths and the interface tables (hours, outside CI) |
 | `make drc-flat`, `make density`, `make extra-rules` | sign-off's drc alone: the whole block flat with the partitions inside the top's stream (`TREE` names another build folder), the kit's density rules at both levels, and the kit's extra rules on the partition, each in its own folder |
