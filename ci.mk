@@ -26,7 +26,7 @@ define ci_step
 endef
 
 .PHONY: ci ci-steps ci-function-top ci-function-port ci-model ci-gpl ci-early-port \
-  ci-top-synth ci-early-top ci-floorplan ci-floorplan-bad
+  ci-top-synth ci-early-top ci-floorplan ci-floorplan-bad ci-metal-trim
 
 ci:
 	@rm -rf $(CI_OUT) && mkdir -p $(CI_OUT)
@@ -38,7 +38,7 @@ ci:
 	exit $$status
 
 ci-steps: ci-function-top ci-function-port ci-model ci-gpl ci-early-port ci-top-synth ci-early-top \
-  ci-floorplan ci-floorplan-bad
+  ci-floorplan ci-floorplan-bad ci-metal-trim
 
 # function checks
 ci-function-top:
@@ -49,6 +49,10 @@ ci-function-port:
 
 ci-model:
 	$(call ci_step,model,python3 -m pytest -q tests/model)
+
+# the metal-only stage's trim step on its small block, and its bad case
+ci-metal-trim:
+	$(call ci_step,metal-trim,$(MAKE) --no-print-directory metal-trim-test metal-trim-test-bad)
 
 # partition through global placement, with the flow's own checks; the flow's
 # stages run one after another, so its make gets no share of the job slots

@@ -174,7 +174,7 @@ Python 3.11 with pytest, and rumur (Debian package) for `make model`. Only
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: `signoff` lock, design, bench, coverage and mutants at both levels, the reference model's tests, the partition through global placement with the flow's checks, `signoff --early` at both levels, and the floorplan and scan check with its bad case; the top's synthesis and its early check read the views of the placed partition, so CI routes nothing |
+| `make ci` | the test command: `signoff` lock, design, bench, coverage and mutants at both levels, the reference model's tests, the partition through global placement with the flow's checks, `signoff --early` at both levels, the floorplan and scan check with its bad case, and the metal-only trim step's test with its bad case; the top's synthesis and its early check read the views of the placed partition, so CI routes nothing |
 | `make model` | the two Murphi models and their planted faults (about 8 minutes, outside CI) |
 | `make flow` | both levels to GDS, with the partition's views |
 | `make egr_port-gds`, `make egr_top-gds` | one level to GDS, with its ECO round (`flow/lib/eco.tcl`) and its picture |
