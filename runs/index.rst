@@ -571,3 +571,11 @@ before the ungated mean at slow, against the limit of 0.15 ns, so release
 1.3 fails that limit. The taps' offset passes at +0.008 ns, and every clock
 gate's enable has at least +2.390 ns of setup and +0.414 ns of hold. The
 record has no row in the table, because it builds no layout.
+
+:doc:`fill-timing` times release 1.3's layouts of port-15 and top-17 with
+every fill shape taken as grounded metal in OpenROAD's extraction, beside
+the same extraction without it. Every case passes, the partition's worst
+setup at +0.031 ns and the top's at +0.134 ns. :doc:`metal-trim` tries the
+metal-only stage's trim step, which now removes a taken input's one-sink
+tie net whole, on a small block and on a copy of port-15's database. Neither
+builds a layout, so neither has a row.
