@@ -51,6 +51,7 @@ signoff: views
 	$(MAKE) --no-print-directory views-check views-check-bad VIEWS_SIGNOFF=$(SIGNOFF_OUT) || failed=1; \
 	$(MAKE) --no-print-directory worst-paths worst-paths-bad $(SIGNOFF_CHECKS) || failed=1; \
 	$(MAKE) --no-print-directory gate-timing gate-timing-bad $(SIGNOFF_CHECKS) || failed=1; \
+	$(MAKE) --no-print-directory fill-timing fill-timing-bad || failed=1; \
 	$(MAKE) --no-print-directory interface-paths interface-paths-bad || failed=1; \
 	if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: the run failed at $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; failed=1; fi; \
 	exit $$failed

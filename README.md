@@ -197,7 +197,7 @@ Python 3.11 with pytest, and rumur (Debian package) for `make model`. Only
 | `make fill-timing`, `make fill-timing-bad` | each level alone and both flat, func and shift at slow and fast, on OpenROAD's extraction of the release layouts (`FILL_TIMING_PORT`, `FILL_TIMING_TOP`) with every fill shape on VSS, beside the same extraction without that step; fails on any negative slack (about 4 minutes); the bad case redraws the fill around the partition's worst path at the kit's spacing, and reads a tree without its database |
 | `make metal-trim-test`, `make metal-trim-test-bad` | the metal-only stage's edit and trim step on a small block built from the kit's views (about 2 s); the bad case is a shared tie net, which the step refuses, and an untrimmed block, which the test fails |
 | `make doc-grid-picture` | doc/egr_port_grid.png, the partition's Metal5 and TopMetal1 straps from its routed database |
-| `make signoff` | the release from a clean checkout: both levels to GDS with their ECO rounds and fill, the hand-off views, `signoff` whole at both levels with the whole block's flat DRC beside them, the density configurations, and the own checks with their bad cases: scan shift simulation, `checks` (clock check, flat timing, reset report, four-state simulation), `floorplan-check`, `place-checks-bad`, `stream-check`, `views-check`, the worst paths, the gate timing and the interface tables (hours, outside CI) |
+| `make signoff` | the release from a clean checkout: both levels to GDS with their ECO rounds and fill, the hand-off views, `signoff` whole at both levels with the whole block's flat DRC beside them, the density configurations, and the own checks with their bad cases: scan shift simulation, `checks` (clock check, flat timing, reset report, four-state simulation), `floorplan-check`, `place-checks-bad`, `stream-check`, `views-check`, the worst paths, the gate timing, the timing with fill grounded and the interface tables (hours, outside CI) |
 | `make drc-flat`, `make density`, `make extra-rules` | sign-off's drc alone: the whole block flat with the partitions inside the top's stream (`TREE` names another build folder), the kit's density rules at both levels, and the kit's extra rules on the partition, each in its own folder |
 | `make mutant-proofs` | the proof that the scheduler's capture-enable survivor of the mutant draw changes no output of a port (SBY and Yosys, about 10 s); `mutant-proofs-bad` shows each of its three parts failing on a bad input |
 | `make bench-bad` | the RTL testbench with GMII driven busy during the first core reset, which it must reject (one Verilator build of about 30 minutes on one core, outside CI) |
