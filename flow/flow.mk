@@ -139,7 +139,7 @@ $(eval $(call flow_stage,egr_port,global-place,floorplan,$(PORT_CONFIG) flow/egr
 $(eval $(call flow_stage,egr_port,detail-place,global-place,$(PORT_CONFIG),\
   do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,3_place.odb,placed.odb))
 $(eval $(call flow_placed,egr_port))
-$(eval $(call flow_stage,egr_port,cts,detail-place,$(PORT_CONFIG) flow/egr_port/clock.tcl,\
+$(eval $(call flow_stage,egr_port,cts,detail-place,$(PORT_CONFIG) flow/egr_port/clock.tcl flow/lib/gated_balance.tcl,\
   do-4_1_cts do-4_cts,4_cts.odb,cts.odb))
 $(eval $(call flow_stage,egr_port,grt,cts,$(PORT_CONFIG),do-5_1_grt,5_1_grt.odb,global_route.odb))
 $(eval $(call flow_routed,egr_port,$(PORT_CONFIG)))
@@ -258,7 +258,7 @@ $(eval $(call flow_stage,egr_top,global-place,floorplan,$(TOP_CONFIG) flow/egr_t
 $(eval $(call flow_stage,egr_top,detail-place,global-place,$(TOP_CONFIG),\
   do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,3_place.odb,placed.odb))
 $(eval $(call flow_placed,egr_top))
-$(eval $(call flow_stage,egr_top,cts,detail-place,$(TOP_CONFIG) flow/egr_top/clock.tcl flow/egr_top/trunk.tcl,\
+$(eval $(call flow_stage,egr_top,cts,detail-place,$(TOP_CONFIG) flow/egr_top/clock.tcl flow/egr_top/trunk.tcl flow/lib/gated_balance.tcl,\
   do-4_1_cts do-4_cts,4_cts.odb,cts.odb))
 $(eval $(call flow_stage,egr_top,grt,cts,$(TOP_CONFIG) flow/egr_top/antennas.tcl,do-5_1_grt,5_1_grt.odb,global_route.odb))
 # the top's stream holds the partition's

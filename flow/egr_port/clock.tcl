@@ -5,6 +5,10 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
 
+# gated nets
+source $::env(FLOW_LIB_DIR)/gated_balance.tcl
+balance_gated_nets 2 0.15
+
 # setup and hold repair
 repair_timing_helper
 global_connect

@@ -338,26 +338,17 @@ $apb_mux_pin disconnect
 $apb_mux_pin connect [delay_line $scan_net $edge_x $apb_y [expr {$edge_x + 120.0}] $apb_y 30 scan_clock_apb x]
 utl::info FLW 994 "scan_clk: [llength $::apb_clock_sinks] apb_clk registers behind the apb_clk mux"
 
+source $::env(FLOW_LIB_DIR)/gated_balance.tcl
+
 # balancing once the taps' trees are built
 # The flow's constraints leave test_mode free, so that core_clk and scan_clk
 # reach the same pins through the clock muxes. Each is timed here with
 # test_mode held, core_clk at 0 and scan_clk at 1, at the slow corner.
-proc ::clock_arrival {pins} {
-  set sum 0.0
-  foreach pin $pins {
-    set arrival [get_property [get_pins $pin] arrival_max_rise]
-    if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
-      utl::error FLW 989 "$pin has no clock arrival."
-    }
-    set sum [expr {$sum + $arrival}]
-  }
-  return [expr {$sum / [llength $pins]}]
-}
 
 proc ::balance_line {name round arrival target} {
   set stages [dict get $::clock_lines $name stages]
-  set line_start [clock_arrival ${name}_1/A]
-  set line_end [clock_arrival ${name}_$stages/X]
+  set line_start [mean_arrival ${name}_1/A]
+  set line_end [mean_arrival ${name}_$stages/X]
   set stage_delay [expr {max(0.05, ($line_end - $line_start) / $stages)}]
   set wanted [expr {max(1, $stages + round(($target - $arrival) / $stage_delay))}]
   utl::info FLW 988 [format "%s round %d: %d stages of %.3f ns, mean arrival %.3f ns, target %.3f ns" \
@@ -369,35 +360,6 @@ proc ::balance_line {name round arrival target} {
   return 1
 }
 
-# flip-flop clock pins behind a gated net, through its tree
-proc ::gated_sinks {net_name} {
-  set sinks {}
-  set nets [list [[ord::get_db_block] findNet $net_name]]
-  while {[llength $nets] > 0} {
-    set nets [lassign $nets net]
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} continue
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      if {[$master isSequential]} {
-        lappend sinks [$iterm getName]
-        continue
-      }
-      set output [$inst findITerm X]
-      if {$output eq "NULL" || $output eq ""} {
-        set output [$inst findITerm Y]
-      }
-      if {$output ne "NULL" && $output ne "" && [$output getNet] ne "NULL"} {
-        lappend nets [$output getNet]
-      }
-    }
-  }
-  if {[llength $sinks] == 0} {
-    utl::error FLW 997 "No flip-flop is clocked behind $net_name."
-  }
-  return $sinks
-}
-
 proc ::balance_clocks {rounds} {
   set core_latency [port_clock_latency core_clk]
   set scan_latency [port_clock_latency scan_clk]
@@ -407,21 +369,24 @@ proc ::balance_clocks {rounds} {
     set_case_analysis 0 [get_ports test_mode]
     set top_sinks {}
     dict for {name group} $::core_clock_groups {
-      set target [expr {[clock_arrival [dict get $group port]] + $core_latency + $::core_clock_routed_offset}]
-      incr changed [balance_line $name $round [clock_arrival [dict get $group sinks]] $target]
+      set target [expr {[mean_arrival [dict get $group port]] + $core_latency + $::core_clock_routed_offset}]
+      incr changed [balance_line $name $round [mean_arrival [dict get $group sinks]] $target]
       lappend top_sinks {*}[dict get $group sinks]
     }
     dict for {name gate} $::core_clock_gates {
-      set target [expr {[clock_arrival [dict get $gate port]] + $core_latency + $::core_clock_routed_offset}]
-      set sinks [gated_sinks [dict get $gate net]]
-      incr changed [balance_line $name $round [clock_arrival $sinks] $target]
+      set target [expr {[mean_arrival [dict get $gate port]] + $core_latency + $::core_clock_routed_offset}]
+      set sinks [gated_sinks [[ord::get_db_block] findNet [dict get $gate net]]]
+      if {[llength $sinks] == 0} {
+        utl::error FLW 997 "No flip-flop is clocked behind [dict get $gate net]."
+      }
+      incr changed [balance_line $name $round [mean_arrival $sinks] $target]
       lappend top_sinks {*}$sinks
     }
     set_case_analysis 1 [get_ports test_mode]
-    set top [clock_arrival $top_sinks]
-    set partitions [expr {[clock_arrival $::scan_clock_pins] + $scan_latency}]
+    set top [mean_arrival $top_sinks]
+    set partitions [expr {[mean_arrival $::scan_clock_pins] + $scan_latency}]
     incr changed [balance_line scan_clock_delay $round $partitions $top]
-    incr changed [balance_line scan_clock_apb $round [clock_arrival $::apb_clock_sinks] $top]
+    incr changed [balance_line scan_clock_apb $round [mean_arrival $::apb_clock_sinks] $top]
     unset_case_analysis [get_ports test_mode]
     if {!$changed} break
     detailed_placement
