@@ -66,14 +66,14 @@ proc net_figures {net} {
     [wire_microns $net]
 }
 
-# who placed a cell, by its name: the top's trunk script, the tree builder
+# who placed a cell, by its name: the clock scripts' trunk and delay stages, the tree builder
 # (buffers, latency delay buffers and dummy loads), the RTL's clock gates and
 # muxes, or timing repair
 proc builder_of {name role} {
   if {$role in {port register}} { return "" }
-  if {[regexp {^(core|scan)_clock_} $name]} { return trunk }
+  if {[regexp {^(core|scan)_clock_|^gate_delay_} $name]} { return trunk }
   if {[regexp {(^|/)(clkbuf|delaybuf)_|(^|/)clkload[0-9]+$} $name]} { return tree }
-  if {[regexp {u_gate/u_cell$|_clock_mux/u_cell$} $name]} { return rtl }
+  if {[regexp {u_[a-z_]*gate/u_cell$|_clock_mux/u_cell$} $name]} { return rtl }
   return repair
 }
 
