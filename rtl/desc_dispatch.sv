@@ -1,6 +1,7 @@
 module desc_dispatch (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        fe_desc_valid,
   input  logic [31:0] fe_desc_data,
@@ -22,6 +23,7 @@ module desc_dispatch (
   logic [1:0] port;
   logic [2:0] priority_level;
   logic [3:0] transfer;
+  logic [3:0] descriptor_clk;
 
   assign port = fe_desc_data[31:30];
   assign priority_level = fe_desc_data[29:27];
@@ -42,14 +44,19 @@ module desc_dispatch (
     end
   end
 
-  // each copy loads only for its own port, so the other buses stay quiet
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < 4; p++) begin
-      if (transfer[p]) begin
-        desc_addr[p] <= fe_desc_data[15:0];
-        desc_length[p] <= fe_desc_data[26:16];
-        desc_priority[p] <= priority_level;
-      end
+  // each copy has a gate of its own and loads only for its own port
+  for (genvar p = 0; p < 4; p++) begin : g_descriptor
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (transfer[p]),
+      .scan_en   (scan_en),
+      .gated_clk (descriptor_clk[p])
+    );
+
+    always_ff @(posedge descriptor_clk[p]) begin
+      desc_addr[p] <= fe_desc_data[15:0];
+      desc_length[p] <= fe_desc_data[26:16];
+      desc_priority[p] <= priority_level;
     end
   end
 

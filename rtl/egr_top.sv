@@ -154,6 +154,7 @@ module egr_top (
   desc_dispatch u_desc_dispatch (
     .clk           (core_clock),
     .rst_n         (core_reset_n),
+    .scan_en       (scan_en),
     .fe_desc_valid (fe_desc_valid),
     .fe_desc_data  (fe_desc_data[31:0]),
     .fe_desc_ready (fe_desc_ready),
@@ -174,6 +175,7 @@ module egr_top (
   pb_arbiter u_pb_arbiter (
     .clk              (core_clock),
     .rst_n            (core_reset_n),
+    .scan_en          (scan_en),
     .port_req_valid   (rd_req_valid),
     .port_req_ready   (rd_req_ready),
     .port_req_addr    (rd_req_addr),
@@ -220,6 +222,7 @@ module egr_top (
   top_regs u_top_regs (
     .clk           (core_clock),
     .rst_n         (core_reset_n),
+    .scan_en       (scan_en),
     .req           (apb_req),
     .req_write     (apb_req_write),
     .req_addr      (apb_req_addr),
@@ -248,6 +251,7 @@ module egr_top (
   stats_engine u_stats_engine0 (
     .clk              (core_clock),
     .rst_n            (core_reset_n),
+    .scan_en          (scan_en),
     .stat_valid       (stat_valid[1:0]),
     .stat_ready       (stat_ready[1:0]),
     .stat_counter     (stat_counter[1:0]),
@@ -280,6 +284,7 @@ module egr_top (
   stats_engine u_stats_engine1 (
     .clk              (core_clock),
     .rst_n            (core_reset_n),
+    .scan_en          (scan_en),
     .stat_valid       (stat_valid[3:2]),
     .stat_ready       (stat_ready[3:2]),
     .stat_counter     (stat_counter[3:2]),

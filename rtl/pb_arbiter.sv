@@ -1,6 +1,7 @@
 module pb_arbiter (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            scan_en,
 
   input  logic [3:0]       port_req_valid,
   output logic [3:0]       port_req_ready,
@@ -36,6 +37,8 @@ module pb_arbiter (
   logic             grant_found;
   logic             load;
   logic [3:0]       rsp_match;
+  logic [3:0]       held_clk;
+  logic [3:0]       response_clk;
 
   // no reads and no responses for 32 cycles after reset
   assign live = quiet_count[5];
@@ -76,12 +79,17 @@ module pb_arbiter (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < 4; p++) begin
-      if (take[p]) begin
-        held_addr[p] <= port_req_addr[p];
-        held_express[p] <= port_req_express[p];
-      end
+  for (genvar p = 0; p < 4; p++) begin : g_held
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (take[p]),
+      .scan_en   (scan_en),
+      .gated_clk (held_clk[p])
+    );
+
+    always_ff @(posedge held_clk[p]) begin
+      held_addr[p] <= port_req_addr[p];
+      held_express[p] <= port_req_express[p];
     end
   end
 
@@ -140,13 +148,18 @@ module pb_arbiter (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < 4; p++) begin
-      if (rsp_match[p]) begin
-        port_rsp_express[p] <= pb_rd_rsp_tag[0];
-        port_rsp_data[p] <= pb_rd_rsp_data;
-        port_rsp_miss[p] <= pb_rd_rsp_miss;
-      end
+  for (genvar p = 0; p < 4; p++) begin : g_response
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (rsp_match[p]),
+      .scan_en   (scan_en),
+      .gated_clk (response_clk[p])
+    );
+
+    always_ff @(posedge response_clk[p]) begin
+      port_rsp_express[p] <= pb_rd_rsp_tag[0];
+      port_rsp_data[p] <= pb_rd_rsp_data;
+      port_rsp_miss[p] <= pb_rd_rsp_miss;
     end
   end
 

@@ -1,6 +1,7 @@
 module stats_engine (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            scan_en,
 
   input  logic [1:0]       stat_valid,
   output logic [1:0]       stat_ready,
@@ -26,6 +27,10 @@ module stats_engine (
   logic [8:0]        clear_count;
   logic              active;
   logic [63:0]       touched;
+  logic              first_touch;
+  logic              touched_clk;
+  logic              access_clk;
+  logic              reply_clk;
   logic [5:0]        clear_counter;
   logic              clear_skip;
   logic              clear_write;
@@ -90,10 +95,21 @@ module stats_engine (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // A write to a counter already marked leaves the marks as they are, so
+  // the gate opens only for the first write to each counter.
+  assign first_touch = s3_writes && !touched[s3_addr];
+
+  clock_gate u_touched_gate (
+    .clk       (clk),
+    .enable    (first_touch),
+    .scan_en   (scan_en),
+    .gated_clk (touched_clk)
+  );
+
+  always_ff @(posedge touched_clk or negedge rst_n) begin
     if (!rst_n) begin
       touched <= '0;
-    end else if (s3_writes) begin
+    end else begin
       touched[s3_addr] <= 1'b1;
     end
   end
@@ -147,12 +163,17 @@ module stats_engine (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (access_start) begin
-      apb_write <= access_write;
-      apb_addr <= {access_port, access_index};
-      apb_wdata <= access_wdata;
-    end
+  clock_gate u_access_gate (
+    .clk       (clk),
+    .enable    (access_start),
+    .scan_en   (scan_en),
+    .gated_clk (access_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
+    apb_write <= access_write;
+    apb_addr <= {access_port, access_index};
+    apb_wdata <= access_wdata;
   end
 
   // slot select, at most one event register is full
@@ -258,9 +279,18 @@ module stats_engine (
     last_data <= result;
     older_addr <= last_addr;
     older_data <= last_data;
-    if (s3_valid && s3_apb) begin
-      access_rdata <= base;
-    end
+  end
+
+  // counter access reply
+  clock_gate u_reply_gate (
+    .clk       (clk),
+    .enable    (s3_valid && s3_apb),
+    .scan_en   (scan_en),
+    .gated_clk (reply_clk)
+  );
+
+  always_ff @(posedge reply_clk) begin
+    access_rdata <= base;
   end
 
 endmodule

@@ -3,6 +3,7 @@ module top_regs
 (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            scan_en,
 
   input  logic            req,
   input  logic            req_write,
@@ -66,6 +67,9 @@ module top_regs
   logic             finish;
   logic [31:0]      finish_rdata;
   logic             finish_slverr;
+  logic             reply_clk;
+  logic             command_clk;
+  logic             ack_clk;
 
   // Resets to 1, so after a core reset nothing starts before the APB side
   // has been seen idle.
@@ -110,7 +114,16 @@ module top_regs
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Read data loads only with a port's reply. It is read only while that
+  // port's rvalid_q is set, which is the cycle after the load.
+  clock_gate u_reply_gate (
+    .clk       (clk),
+    .enable    (|reg_rvalid),
+    .scan_en   (scan_en),
+    .gated_clk (reply_clk)
+  );
+
+  always_ff @(posedge reply_clk) begin
     rdata_q <= reg_rdata;
   end
 
@@ -145,12 +158,17 @@ module top_regs
   end
 
   // command capture and fields toward the ports and engines
-  always_ff @(posedge clk) begin
-    if (state == IDLE && req_seen) begin
-      cmd_write <= req_write;
-      cmd_addr <= req_addr;
-      cmd_wdata <= req_wdata;
-    end
+  clock_gate u_command_gate (
+    .clk       (clk),
+    .enable    (state == IDLE && req_seen),
+    .scan_en   (scan_en),
+    .gated_clk (command_clk)
+  );
+
+  always_ff @(posedge command_clk) begin
+    cmd_write <= req_write;
+    cmd_addr <= req_addr;
+    cmd_wdata <= req_wdata;
   end
 
   assign reg_write = cmd_write;
@@ -163,11 +181,16 @@ module top_regs
 
   // Returned data has no reset, so a core reset never changes it while the
   // APB side may be sampling it.
-  always_ff @(posedge clk) begin
-    if (finish) begin
-      ack_rdata <= finish_rdata;
-      ack_slverr <= finish_slverr;
-    end
+  clock_gate u_ack_gate (
+    .clk       (clk),
+    .enable    (finish),
+    .scan_en   (scan_en),
+    .gated_clk (ack_clk)
+  );
+
+  always_ff @(posedge ack_clk) begin
+    ack_rdata <= finish_rdata;
+    ack_slverr <= finish_slverr;
   end
 
   // access sequencer
