@@ -13,6 +13,7 @@ include flow/checks.mk
 include flow/rc.mk
 include flow/handoff.mk
 include flow/bench.mk
+include flow/gate_proofs_top.mk
 include flow/decks.mk
 include flow/power.mk
 include ci.mk
