@@ -1880,6 +1880,125 @@ every eight cycles is withheld during the clear, so it ends within 2,048
 cycles even when both ports send a record at every turn. A counter access
 waits until the clear has ended.
 
+Clock gates of the top
+~~~~~~~~~~~~~~~~~~~~~~
+
+The top's own core_clk banks that load seldom sit behind ``clock_gate``
+instances in their units. Each gate's enable is the bank's whole load
+condition, and the bank's registers take the gated clock with no enable
+multiplexer of their own. The test pin of every gate is on ``scan_en``, so
+every gate is open in shift. None of these enables has a synchronous clear or
+a reset-state load. ``touched`` is reset asynchronously, which acts without
+the clock. A bank that serves the four ports has a gate for each port, since
+each copy loads only for its own port. Each top gate is given a delay line
+of its own in the layout, balanced to the ungated registers (Clock trees).
+
+.. list-table:: Gated banks of the top
+   :header-rows: 1
+   :widths: 18 30 9 43
+
+   * - Unit
+     - Bank
+     - Flip-flops
+     - Enable
+   * - ``u_pb_arbiter``
+     - ``port_rsp_data[p]``, ``port_rsp_express[p]``, ``port_rsp_miss[p]``,
+       a gate for each port
+     - 4 x 66
+     - a response whose tag names port p
+   * - ``u_pb_arbiter``
+     - ``held_addr[p]``, ``held_express[p]``, a gate for each port
+     - 4 x 17
+     - a request of port p transfers into its input register
+   * - ``u_desc_dispatch``
+     - ``desc_addr[p]``, ``desc_length[p]``, ``desc_priority[p]``, a gate
+       for each port
+     - 4 x 30
+     - a descriptor transfers to port p
+   * - ``u_stats_engine0``, ``u_stats_engine1``
+     - ``touched``
+     - 2 x 64
+     - S3 writes a counter that is not marked yet
+   * - ``u_stats_engine0``, ``u_stats_engine1``
+     - ``apb_write``, ``apb_addr``, ``apb_wdata``
+     - 2 x 39
+     - a counter access starts
+   * - ``u_stats_engine0``, ``u_stats_engine1``
+     - ``access_rdata``
+     - 2 x 32
+     - a counter access is in S3
+   * - ``u_top_regs``
+     - ``rdata_q``
+     - 128
+     - a port's read reply is valid
+   * - ``u_top_regs``
+     - ``cmd_write``, ``cmd_addr``, ``cmd_wdata``
+     - 43
+     - a request is seen in IDLE
+   * - ``u_top_regs``
+     - ``ack_rdata``, ``ack_slverr``
+     - 33
+     - an access finishes
+
+The 21 gates hold 926 flip-flops. Two enables are new. In release 1.3
+``rdata_q`` loaded in every cycle. It now loads only when a port's reply is
+valid, and it is read only while that port's ``rvalid_q`` is set, which is
+in the cycle after the load, so the returned data is unchanged. ``touched``
+was rewritten with the same value at every write of a marked counter, and it
+now loads only at the first write of each counter, which leaves its next
+state as it was. The gating table of run top-17 (release 1.3 record, Register
+banks on ungated clocks) puts the saving of these banks at 4.68 mW before
+the delay lines, which at 35 to 70 uW for a line of 5 to 10 stages take
+0.74 to 1.47 mW of it.
+
+``make gate-proofs-top`` proves each gated unit against release 1.3's RTL.
+Every gate is replaced by a formal model of the cell, a latch open while the
+clock is low and ANDed with the clock. The registers and outputs of
+``pb_arbiter``, ``desc_dispatch`` and ``stats_engine`` are matched by name
+and proved equal by induction, and so are those of ``top_regs`` but
+``rdata_q``, the read data selected from it and ``ack_rdata``. The outputs of
+``top_regs`` are proved equal to release 1.3's on a miter of both versions
+from reset, with ``rdata_q`` free at the start of each copy.
+``make gate-proofs-top-bad`` damages one enable of each unit and expects each
+proof to fail, among them ``rdata_q`` loaded with the request, a cycle
+ahead of the reply.
+
+.. list-table:: Banks of the gating table left ungated
+   :header-rows: 1
+   :widths: 18 30 9 43
+
+   * - Unit
+     - Bank
+     - Flip-flops
+     - Reason
+   * - ``u_stats_engine0``, ``u_stats_engine1``
+     - ``in_counter[p]``, ``in_amount[p]``
+     - 4 x 16
+     - Each port's pair would need a gate of its own and saves about 0.08 mW,
+       about what its delay line costs.
+   * - ``u_top_regs``
+     - ``irq_enable``
+     - 16
+     - It saves 0.08 mW, about what a delay line costs.
+   * - ``u_apb_bridge``
+     - ``apb_prdata``, ``req_wdata``, ``req_addr``
+     - 74
+     - They are on the 50 MHz apb_clk and save 0.07 mW or less a bank, so a
+       gate and its delay line would gain too little.
+   * - ``u_pb_arbiter``
+     - ``pb_rd_req_addr``
+     - 16
+     - It loads at about a quarter of the cycles and saves 0.06 mW.
+   * - ``u_stats_engine0``, ``u_stats_engine1``, ``u_pb_arbiter``
+     - ``clear_count``, ``held``
+     - 2 x 9, 4
+     - too small for a gate
+
+Banks without an enable in release 1.3 other than ``rdata_q``, such as the
+``fe_desc_ready`` register and the update pipeline of each statistics
+engine, load in every cycle and stay on the ungated clock. No gate is placed
+on a synchronizer, a reset synchronizer or a reset path.
+
 Verification
 ------------
 
