@@ -26,7 +26,7 @@ define ci_step
 endef
 
 .PHONY: ci ci-steps ci-function-top ci-function-port ci-model ci-gpl ci-early-port \
-  ci-top-synth ci-early-top ci-floorplan ci-floorplan-bad ci-metal-trim
+  ci-top-synth ci-early-top ci-floorplan ci-floorplan-bad ci-metal-trim ci-gate-proofs
 
 ci:
 	@rm -rf $(CI_OUT) && mkdir -p $(CI_OUT)
@@ -38,7 +38,7 @@ ci:
 	exit $$status
 
 ci-steps: ci-function-top ci-function-port ci-model ci-gpl ci-early-port ci-top-synth ci-early-top \
-  ci-floorplan ci-floorplan-bad ci-metal-trim
+  ci-floorplan ci-floorplan-bad ci-metal-trim ci-gate-proofs
 
 # function checks
 ci-function-top:
@@ -49,6 +49,10 @@ ci-function-port:
 
 ci-model:
 	$(call ci_step,model,python3 -m pytest -q tests/model)
+
+# the clock gates' equivalence proofs against release 1.3, and their bad cases
+ci-gate-proofs:
+	$(call ci_step,gate-proofs,$(MAKE) --no-print-directory gate-proofs-top gate-proofs-top-bad)
 
 # the metal-only stage's trim step on its small block, and its bad case
 ci-metal-trim:
