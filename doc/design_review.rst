@@ -312,7 +312,7 @@ results are those of the bench on the RTL of this commit.
      - timing and power with and without fill on one routed database (run
        fill); ``make density``; ``make drc-flat``; both also run by
        ``make signoff``
-     - partly covered: covered for release 1.2's databases in run fill, filled by this release's step. Every density rule of the whole block passes, the partition misses only TopMetal2, which its pending row leaves to the whole block, and the whole block's flat DRC finds 0 markers. On port-13's database sign-off's extraction, slacks and switching power are the same with and without fill (setup +0.039 ns), and the decaps add 0.013 mW of leakage. The density configurations and the flat DRC are run by ``make signoff`` on the release layouts, see the release record, and the first sign-off run of the partition's layout of port-15 gave +0.215 ns of setup. Open: fill taken as grounded metal, an upper bound, costs up to 0.158 ns on release 1.2's layout (0.052 ns on ``stat_ready``). Sign-off's extraction does not see fill at all, so no sign-off figure holds its coupling, and no floating-fill extraction was run On the release layouts (port-15, top-17) ``make signoff`` ran both density configurations, the whole block passing every rule and the partition leaving only its pending TopMetal2 row open, and the flat DRC passed (runs/release-1.3.rst). On the same layouts ``make fill-timing`` takes every fill shape as grounded metal in OpenROAD's extraction and passes every case at both levels and flat, the partition's worst setup at +0.031 ns (from +0.215 ns) and the top's at +0.134 ns (run fill-timing).
+     - partly covered: covered for release 1.2's databases in run fill, filled by this release's step. Every density rule of the whole block passes, the partition misses only TopMetal2, which its pending row leaves to the whole block, and the whole block's flat DRC finds 0 markers. On port-13's database sign-off's extraction, slacks and switching power are the same with and without fill (setup +0.039 ns), and the decaps add 0.013 mW of leakage. The density configurations and the flat DRC are run by ``make signoff`` on the release layouts, see the release record, and the first sign-off run of the partition's layout of port-15 gave +0.215 ns of setup. Open: fill taken as grounded metal, an upper bound, costs up to 0.158 ns on release 1.2's layout (0.052 ns on ``stat_ready``). Sign-off's extraction does not see fill at all, so no sign-off figure holds its coupling, and no floating-fill extraction was run. On the release layouts (port-15, top-17) ``make signoff`` ran both density configurations, the whole block passing every rule and the partition leaving only its pending TopMetal2 row open, and the flat DRC passed (runs/release-1.3.rst). On the same layouts ``make fill-timing`` takes every fill shape as grounded metal in OpenROAD's extraction and passes every case at both levels and flat, the partition's worst setup at +0.031 ns (from +0.215 ns) and the top's at +0.134 ns (run fill-timing).
    * - P5
      - medium
      - The SRAM wrappers already enable the memories only on an access, and
