@@ -26,7 +26,7 @@ define ci_step
 endef
 
 .PHONY: ci ci-steps ci-function-top ci-function-port ci-model ci-gpl ci-early-port \
-  ci-top-synth ci-early-top ci-floorplan ci-floorplan-bad
+  ci-top-synth ci-early-top ci-floorplan ci-floorplan-bad ci-gate-netlist ci-gate-netlist-bad
 
 ci:
 	@rm -rf $(CI_OUT) && mkdir -p $(CI_OUT)
@@ -38,7 +38,7 @@ ci:
 	exit $$status
 
 ci-steps: ci-function-top ci-function-port ci-model ci-gpl ci-early-port ci-top-synth ci-early-top \
-  ci-floorplan ci-floorplan-bad
+  ci-floorplan ci-floorplan-bad ci-gate-netlist ci-gate-netlist-bad
 
 # function checks
 ci-function-top:
@@ -97,3 +97,10 @@ ci-floorplan-bad: ci-gpl
 	  grep -q "^FAIL floorplan.egr_port.spares.*spare_regs_nand2_0/A is not tied" $(CI_OUT)/floorplan_bad.txt && \
 	  grep -q "^FAIL floorplan.egr_port.spares.*tie net spare_regs_nand2_1_a reaches 2 pins" $(CI_OUT)/floorplan_bad.txt && \
 	  grep -q "^FAIL floorplan.egr_port.spares.*spare_regs_dff_0/RESET_B is tied high" $(CI_OUT)/floorplan_bad.txt)
+
+# clock gates of both synthesized netlists, and the check's bad netlists
+ci-gate-netlist: ci-gpl ci-top-synth
+	$(call ci_step,gate-netlist,$(MAKE) --no-print-directory gate-netlist-check GATE_OUT=$(CI_OUT)/gating)
+
+ci-gate-netlist-bad: ci-gpl ci-top-synth
+	$(call ci_step,gate-netlist-bad,$(MAKE) --no-print-directory gate-netlist-check-bad GATE_OUT=$(CI_OUT)/gating)
