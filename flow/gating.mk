@@ -61,9 +61,12 @@ gate-netlist-check-bad:
 # becomes one coroutine of about 287,000 lines. The model took 30 minutes to
 # build at -O1 and takes 75 s at -O0, with a run of 6 s.
 GATE_DUTY_OUT = $(GATE_OUT)/duty
+GATE_DUTY_CASES = tests/cases/gate_duty
 GATE_DUTY_TSV ?= $(GATE_OUT)/gate_duty.tsv
 GATE_DUTY_RECORD ?= $(GATE_OUT)/gate_duty.inc
-GATE_DUTY_BANKS ?=
+# the banks of the power record's gating tables, each of which must be found
+# with an enable or behind a gate
+GATE_DUTY_BANKS ?= $(GATE_DUTY_CASES)/record_banks.txt
 GATE_DUTY_ESTIMATES ?= runs/release-1.3-power.inc
 GATE_DUTY_THREADS ?= 3
 GATE_DUTY = python3 scripts/gate_duty.py
@@ -90,12 +93,11 @@ gate-duty-run:
 gate-duty: gate-duty-run
 	@$(GATE_DUTY_REPORT) --log $(GATE_DUTY_OUT)/run.log $(if $(GATE_DUTY_BANKS),--banks $(GATE_DUTY_BANKS)) \
 	  --commit "commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- rtl || echo ' with changes to rtl/')" \
-	  --tsv $(GATE_DUTY_TSV) --tsv-name "The TSV file beside this fragment" --record $(GATE_DUTY_RECORD)
+	  --tsv $(GATE_DUTY_TSV) --tsv-name "The target's $(GATE_DUTY_TSV)" --record $(GATE_DUTY_RECORD)
 
 # a bank list naming a register that the RTL does not have, one naming a bank
 # without an enable, and the run's log with one count cut
 GATE_DUTY_BAD = $(GATE_OUT)/duty_bad
-GATE_DUTY_CASES = tests/cases/gate_duty
 gate-duty-bad: gate-duty-run
 	@mkdir -p $(GATE_DUTY_BAD)
 	@$(EXPECT_FAILURE) $(GATE_DUTY_BAD)/no_register.log \
