@@ -459,6 +459,17 @@ and at the top over the core less the four partitions.
      - 0
      - 235,850
      - 37.7%
+   * - :doc:`gating-1.3`
+     - both
+     - -
+     - enable duty on the RTL's workload run and gate check of the synthesized netlists, no layout built
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 A run record that changed something gives its rows in the order of its runs,
 before and after each fix. Hold is the worst hold slack with ideal clocks,
@@ -563,3 +574,9 @@ for each far group, the data-slew limit of the flow's repairs, a tie cell
 for every spare input and the block's fill. Their WNS and hold columns are
 sign-off's worst setup and hold slack, their cells sign-off's placed cells
 and their utilization the floorplan check's after routing.
+
+:doc:`gating-1.3` measures on release 1.3's RTL the share of the workload's
+cycles in which each clock gate and each ungated register bank is enabled
+(``make gate-duty``), against the power record's estimates from Q changes,
+and checks the clock gates of both levels' synthesized netlists (``make
+gate-netlist-check``). It builds no layout, so its row gives no cells.
