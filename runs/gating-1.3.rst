@@ -130,5 +130,8 @@ Left open
   shows how much a new enable could save.
 - The top's netlist check sees no gate inside the partitions, which its
   netlist holds as blocks. The partition's own check covers them.
+- The netlist check reads the synthesized netlists alone, whose hierarchy
+  keeps every clock_gate instance. It needs that hierarchy, so the flat
+  netlists of placement and routing are not checked.
 - The savings of the record's gating tables were not recomputed from the
   measured duties.
