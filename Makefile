@@ -4,7 +4,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 help:
-	@echo "targets: ci model flow views views-check signoff drc-flat density extra-rules power-record"
+	@echo "targets: ci model flow views views-check signoff drc-flat density extra-rules power-record gate-duty gate-netlist-check"
 
 include model/model.mk
 include flow/flow.mk
@@ -18,6 +18,7 @@ include flow/decks.mk
 include flow/power.mk
 include flow/fill_timing.mk
 include flow/metal_eco.mk
+include flow/gating.mk
 include ci.mk
 
 # sign-off of the release: every level from its sources to GDS and its

@@ -459,6 +459,17 @@ and at the top over the core less the four partitions.
      - 0
      - 235,850
      - 37.7%
+   * - :doc:`gating-1.3`
+     - both
+     - -
+     - enable duty on the RTL's workload run and gate check of the synthesized netlists, no layout built
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 A run record that changed something gives its rows in the order of its runs,
 before and after each fix. Hold is the worst hold slack with ideal clocks,
@@ -579,3 +590,9 @@ setup at +0.031 ns and the top's at +0.134 ns. :doc:`metal-trim` tries the
 metal-only stage's trim step, which now removes a taken input's one-sink
 tie net whole, on a small block and on a copy of port-15's database. Neither
 builds a layout, so neither has a row.
+
+:doc:`gating-1.3` measures on release 1.3's RTL the share of the workload's
+cycles in which each clock gate and each ungated register bank is enabled
+(``make gate-duty``), against the power record's estimates from Q changes,
+and checks the clock gates of both levels' synthesized netlists (``make
+gate-netlist-check``). It builds no layout, so its row gives no cells.
