@@ -5,6 +5,7 @@ module desc_intake
 ) (
   input  logic                                  clk,
   input  logic                                  rst_n,
+  input  logic                                  scan_en,
 
   input  logic                                  desc_valid,
   input  logic [15:0]                           desc_addr,
@@ -35,6 +36,8 @@ module desc_intake
   logic [CLASS_BITS-1:0] priority_class [8];
   logic [TRAFFIC_CLASSES-1:0] class_room;
   logic [7:0]            ready_next;
+  logic                  map_switch;
+  logic                  map_clk;
 
   function automatic logic [CLASS_BITS-1:0] map_class(input logic [2:0] value);
     if (TRAFFIC_CLASSES < 8 && int'(value) >= TRAFFIC_CLASSES) begin
@@ -59,10 +62,19 @@ module desc_intake
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign map_switch = hold_count == 3'd1 && !class_map_write;
+
+  clock_gate u_map_gate (
+    .clk       (clk),
+    .enable    (map_switch || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (map_clk)
+  );
+
+  always_ff @(posedge map_clk or negedge rst_n) begin
     if (!rst_n) begin
       active_map <= CLASS_MAP_RESET;
-    end else if (hold_count == 3'd1 && !class_map_write) begin
+    end else begin
       active_map <= class_map;
     end
   end

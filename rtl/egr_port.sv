@@ -228,6 +228,7 @@ module egr_port (
   desc_intake u_intake (
     .clk             (root_core_clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .desc_valid      (pin_desc_valid),
     .desc_addr       (pin_desc_addr),
     .desc_length     (pin_desc_length),
@@ -244,6 +245,7 @@ module egr_port (
   tc_queues u_queues (
     .clk           (root_core_clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .push          (push),
     .push_class    (push_class),
     .push_entry    (push_entry),
@@ -281,6 +283,7 @@ module egr_port (
   pb_fetch u_fetch (
     .core_clk              (root_core_clk),
     .rst_n                 (rst_n),
+    .scan_en               (scan_en),
     .lane_flush            (lane_flush),
     .start_express         (start_express),
     .start_preempt         (start_preempt),
@@ -349,6 +352,7 @@ module egr_port (
   mm_transmit u_transmit (
     .core_clk              (root_core_clk),
     .rst_n                 (rst_n),
+    .scan_en               (scan_en),
     .lane_flush            (lane_flush),
     .preemption_active     (preemption_active),
     .add_frag_size         (add_frag_size),
@@ -396,6 +400,7 @@ module egr_port (
   mm_verify u_verify (
     .core_clk               (root_core_clk),
     .rst_n                  (rst_n),
+    .scan_en                (scan_en),
     .lane_flush             (lane_flush),
     .preempt_enable         (preempt_enable),
     .verify_enable          (verify_enable),
@@ -418,6 +423,7 @@ module egr_port (
   tx_gearbox u_gearbox (
     .core_clk   (root_core_clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .lane_flush (lane_flush),
     .tx_valid   (tx_valid),
     .tx_ready   (tx_ready),
@@ -467,6 +473,7 @@ module egr_port (
   port_regs u_regs (
     .clk                    (root_core_clk),
     .rst_n                  (rst_n),
+    .scan_en                (scan_en),
     .reg_valid              (pin_reg_valid),
     .reg_write              (pin_reg_write),
     .reg_addr               (pin_reg_addr),
@@ -518,6 +525,7 @@ module egr_port (
   stat_events u_stats (
     .clk          (root_core_clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .frame_sent   (express_frame_event || preempt_frame_event),
     .sent_class   (sent_class),
     .sent_length  (sent_length),

@@ -1,6 +1,7 @@
 module mm_transmit (
   input  logic        core_clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        lane_flush,
 
   input  logic        preemption_active,
@@ -140,6 +141,26 @@ module mm_transmit (
   logic [2:0]  next_count;
   logic        next_valid;
 
+  logic        crc_express_load;
+  logic        crc_preempt_load;
+  logic        express_advance;
+  logic        preempt_advance;
+  logic        express_rest_load;
+  logic        express_skip_load;
+  logic        preempt_rest_load;
+  logic        mpacket_load;
+  logic        preempt_skip_load;
+  logic        word_clk;
+  logic        crc_express_clk;
+  logic        crc_preempt_clk;
+  logic        express_record_clk;
+  logic        express_rest_clk;
+  logic        express_skip_clk;
+  logic        preempt_record_clk;
+  logic        preempt_rest_clk;
+  logic        mpacket_clk;
+  logic        preempt_skip_clk;
+
   // the output register moves on when it is empty or the gearbox takes it
   assign step = (!tx_valid || tx_ready) && !lane_flush;
 
@@ -266,44 +287,82 @@ module mm_transmit (
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       tx_valid <= 1'b0;
-      tx_data <= '0;
-      tx_en <= '0;
-      tx_er <= '0;
-      tx_count <= '0;
       out_data <= 1'b0;
-      out_preempt <= 1'b0;
     end else if (lane_flush) begin
       tx_valid <= 1'b0;
       out_data <= 1'b0;
     end else if (step) begin
       tx_valid <= next_valid;
+      out_data <= send_data;
+    end
+  end
+
+  clock_gate u_word_gate (
+    .clk       (core_clk),
+    .enable    (step || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (word_clk)
+  );
+
+  always_ff @(posedge word_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tx_data <= '0;
+      tx_en <= '0;
+      tx_er <= '0;
+      tx_count <= '0;
+      out_preempt <= 1'b0;
+    end else begin
       tx_data <= next_data;
       tx_en <= {4{next_en}};
       tx_er <= {4{next_er}};
       tx_count <= next_count;
-      out_data <= send_data;
       out_preempt <= !wire_express;
     end
   end
 
   // running crc of each stream, kept for the suspended frame
-  always_ff @(posedge core_clk or negedge rst_n) begin
+  assign crc_express_load = step && (start_express || (out_data && !out_preempt));
+  assign crc_preempt_load = step && (start_preempt || (out_data && out_preempt));
+
+  clock_gate u_crc_express_gate (
+    .clk       (core_clk),
+    .enable    (crc_express_load || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (crc_express_clk)
+  );
+
+  always_ff @(posedge crc_express_clk or negedge rst_n) begin
     if (!rst_n) begin
       crc_express <= '1;
-      crc_preempt <= '1;
-    end else if (step) begin
-      if (start_express) begin
-        crc_express <= '1;
-      end else if (out_data && !out_preempt) begin
-        crc_express <= crc_now;
-      end
-      if (start_preempt) begin
-        crc_preempt <= '1;
-      end else if (out_data && out_preempt) begin
-        crc_preempt <= crc_now;
-      end
+    end else if (start_express) begin
+      crc_express <= '1;
+    end else begin
+      crc_express <= crc_now;
     end
   end
+
+  clock_gate u_crc_preempt_gate (
+    .clk       (core_clk),
+    .enable    (crc_preempt_load || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (crc_preempt_clk)
+  );
+
+  always_ff @(posedge crc_preempt_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      crc_preempt <= '1;
+    end else if (start_preempt) begin
+      crc_preempt <= '1;
+    end else begin
+      crc_preempt <= crc_now;
+    end
+  end
+
+  crc_express_starts : assert property (@(posedge core_clk) disable iff (!rst_n)
+    !$past(step && start_express) || crc_express == '1);
+
+  crc_preempt_starts : assert property (@(posedge core_clk) disable iff (!rst_n)
+    !$past(step && start_preempt) || crc_preempt == '1);
 
   // packet sequence
   always_ff @(posedge core_clk or negedge rst_n) begin
@@ -365,29 +424,66 @@ module mm_transmit (
   end
 
   // express frame
-  always_ff @(posedge core_clk or negedge rst_n) begin
+  assign express_advance = step && wire_express && send_data;
+  assign express_rest_load = express_record_take || express_advance;
+  assign express_skip_load = lane_flush || (step && wire_express && abort)
+                          || (express_skip != 9'd0 && express_fill != 5'd0);
+
+  clock_gate u_express_record_gate (
+    .clk       (core_clk),
+    .enable    (express_record_take || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (express_record_clk)
+  );
+
+  always_ff @(posedge express_record_clk or negedge rst_n) begin
     if (!rst_n) begin
       express_length <= '0;
       express_class <= '0;
+    end else begin
+      express_length <= express_record_length;
+      express_class <= express_record_class;
+    end
+  end
+
+  clock_gate u_express_rest_gate (
+    .clk       (core_clk),
+    .enable    (express_rest_load || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (express_rest_clk)
+  );
+
+  always_ff @(posedge express_rest_clk or negedge rst_n) begin
+    if (!rst_n) begin
       express_rest <= '0;
+    end else if (express_record_take) begin
+      express_rest <= express_record_length;
+    end else begin
+      express_rest <= express_rest - ((express_rest[10:2] == 9'd0) ? express_rest : 11'd4);
+    end
+  end
+
+  clock_gate u_express_skip_gate (
+    .clk       (core_clk),
+    .enable    (express_skip_load || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (express_skip_clk)
+  );
+
+  always_ff @(posedge express_skip_clk or negedge rst_n) begin
+    if (!rst_n) begin
       express_skip <= '0;
     end else if (lane_flush) begin
       express_skip <= '0;
+    end else if (step && wire_express && abort) begin
+      express_skip <= rest_words;
     end else begin
-      if (step && start_express) begin
-        express_length <= express_record_length;
-        express_class <= express_record_class;
-        express_rest <= express_record_length;
-      end else if (step && wire_express && send_data) begin
-        express_rest <= express_rest - ((express_rest[10:2] == 9'd0) ? express_rest : 11'd4);
-      end
-      if (step && wire_express && abort) begin
-        express_skip <= rest_words;
-      end else if (express_skip != 9'd0 && express_fill != 5'd0) begin
-        express_skip <= express_skip - 9'd1;
-      end
+      express_skip <= express_skip - 9'd1;
     end
   end
+
+  express_skip_flushed : assert property (@(posedge core_clk) disable iff (!rst_n)
+    !$past(lane_flush) || express_skip == '0);
 
   // preemptable frame, kept while it is suspended
   always_ff @(posedge core_clk or negedge rst_n) begin
@@ -395,23 +491,13 @@ module mm_transmit (
       suspended <= 1'b0;
       frame_on_wire <= 1'b0;
       frame_ending <= 1'b0;
-      preempt_smd <= 1'b0;
-      preempt_splittable <= 1'b0;
-      preempt_mf <= '0;
-      preempt_length <= '0;
-      preempt_class <= '0;
-      preempt_rest <= '0;
-      mpacket_words <= '0;
       frame_count <= '0;
-      preempt_count <= '0;
       fragment_count <= '0;
-      preempt_skip <= '0;
     end else if (lane_flush) begin
       suspended <= 1'b0;
       frame_on_wire <= 1'b0;
       frame_ending <= 1'b0;
       frame_count <= '0;
-      preempt_skip <= '0;
     end else begin
       if (step && (start_express || start_preempt || start_resume)) begin
         frame_on_wire <= 1'b1;
@@ -426,24 +512,10 @@ module mm_transmit (
         frame_ending <= 1'b0;
       end
       if (step && start_preempt) begin
-        preempt_smd <= preemption_active;
-        preempt_splittable <= (preempt_record_length[10:6] >= 5'(add_frag_size) + 5'd2);
-        preempt_mf <= add_frag_size;
-        preempt_length <= preempt_record_length;
-        preempt_class <= preempt_record_class;
-        preempt_rest <= preempt_record_length;
-        preempt_count <= frame_count;
         fragment_count <= '0;
         if (preemption_active) begin
           frame_count <= frame_count + 2'd1;
         end
-      end else if (step && !wire_express && send_data) begin
-        preempt_rest <= preempt_rest - ((preempt_rest[10:2] == 9'd0) ? preempt_rest : 11'd4);
-      end
-      if (step && (start_preempt || start_resume)) begin
-        mpacket_words <= '0;
-      end else if (step && !wire_express && send_data && mpacket_words != 7'd64) begin
-        mpacket_words <= mpacket_words + 7'd1;
       end
       if (step && phase == HEADER && packet == PREEMPT_FRAME && continuation) begin
         fragment_count <= fragment_count + 2'd1;
@@ -453,13 +525,98 @@ module mm_transmit (
       end else if (step && start_resume) begin
         suspended <= 1'b0;
       end
-      if (step && !wire_express && abort) begin
-        preempt_skip <= rest_words;
-      end else if (preempt_skip != 9'd0 && preempt_word_valid) begin
-        preempt_skip <= preempt_skip - 9'd1;
-      end
     end
   end
+
+  assign preempt_advance = step && !wire_express && send_data;
+  assign preempt_rest_load = preempt_record_take || preempt_advance;
+  assign mpacket_load = (step && (start_preempt || start_resume)) || (preempt_advance && mpacket_words != 7'd64);
+  assign preempt_skip_load = lane_flush || (step && !wire_express && abort)
+                          || (preempt_skip != 9'd0 && preempt_word_valid);
+
+  clock_gate u_preempt_record_gate (
+    .clk       (core_clk),
+    .enable    (preempt_record_take || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (preempt_record_clk)
+  );
+
+  always_ff @(posedge preempt_record_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      preempt_smd <= 1'b0;
+      preempt_splittable <= 1'b0;
+      preempt_mf <= '0;
+      preempt_length <= '0;
+      preempt_class <= '0;
+      preempt_count <= '0;
+    end else begin
+      preempt_smd <= preemption_active;
+      preempt_splittable <= (preempt_record_length[10:6] >= 5'(add_frag_size) + 5'd2);
+      preempt_mf <= add_frag_size;
+      preempt_length <= preempt_record_length;
+      preempt_class <= preempt_record_class;
+      preempt_count <= frame_count;
+    end
+  end
+
+  clock_gate u_preempt_rest_gate (
+    .clk       (core_clk),
+    .enable    (preempt_rest_load || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (preempt_rest_clk)
+  );
+
+  always_ff @(posedge preempt_rest_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      preempt_rest <= '0;
+    end else if (preempt_record_take) begin
+      preempt_rest <= preempt_record_length;
+    end else begin
+      preempt_rest <= preempt_rest - ((preempt_rest[10:2] == 9'd0) ? preempt_rest : 11'd4);
+    end
+  end
+
+  clock_gate u_mpacket_gate (
+    .clk       (core_clk),
+    .enable    (mpacket_load || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (mpacket_clk)
+  );
+
+  always_ff @(posedge mpacket_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mpacket_words <= '0;
+    end else if (step && (start_preempt || start_resume)) begin
+      mpacket_words <= '0;
+    end else begin
+      mpacket_words <= mpacket_words + 7'd1;
+    end
+  end
+
+  clock_gate u_preempt_skip_gate (
+    .clk       (core_clk),
+    .enable    (preempt_skip_load || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (preempt_skip_clk)
+  );
+
+  always_ff @(posedge preempt_skip_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      preempt_skip <= '0;
+    end else if (lane_flush) begin
+      preempt_skip <= '0;
+    end else if (step && !wire_express && abort) begin
+      preempt_skip <= rest_words;
+    end else begin
+      preempt_skip <= preempt_skip - 9'd1;
+    end
+  end
+
+  mpacket_starts : assert property (@(posedge core_clk) disable iff (!rst_n)
+    !$past(step && (start_preempt || start_resume)) || mpacket_words == '0);
+
+  preempt_skip_flushed : assert property (@(posedge core_clk) disable iff (!rst_n)
+    !$past(lane_flush) || preempt_skip == '0);
 
   // stream handshakes
   assign express_record_take = step && start_express;

@@ -1,6 +1,7 @@
 module mm_verify (
   input  logic        core_clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        lane_flush,
 
   input  logic        preempt_enable,
@@ -37,6 +38,11 @@ module mm_verify (
   logic        wait_over;
   logic [1:0]  attempts;
   logic        verify_done;
+  logic        timer_start;
+  logic        timer_stop;
+  logic        timer_count;
+  logic        prescale_clk;
+  logic        units_clk;
 
   assign enabled = preempt_enable && verify_enable;
   // a verify still on the wire when the respond arrives leaves SUCCEEDED as it is
@@ -76,25 +82,57 @@ module mm_verify (
   end
 
   // response timer, VERIFY_TIME units of 128 cycles from the end of the verify
+  assign timer_start = verify_done && enabled && !lane_flush && !ctrl_update;
+  assign timer_stop = wait_over || verify_state != VERIFYING || !enabled || lane_flush || ctrl_update;
+  assign timer_count = waiting && !timer_start && !timer_stop;
+
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       waiting <= 1'b0;
-      prescale <= '0;
-      wait_units <= '0;
     end else if (verify_done && enabled && !lane_flush && !ctrl_update) begin
       waiting <= 1'b1;
-      prescale <= '0;
-      wait_units <= (verify_time == 16'd0) ? 16'd1 : verify_time;
     end else if (wait_over || verify_state != VERIFYING || !enabled || lane_flush
                  || ctrl_update) begin
       waiting <= 1'b0;
-    end else if (waiting) begin
-      prescale <= prescale + 7'd1;
-      if (prescale == 7'd127) begin
-        wait_units <= wait_units - 16'd1;
-      end
     end
   end
+
+  clock_gate u_prescale_gate (
+    .clk       (core_clk),
+    .enable    (timer_start || timer_count || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (prescale_clk)
+  );
+
+  always_ff @(posedge prescale_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prescale <= '0;
+    end else if (timer_start) begin
+      prescale <= '0;
+    end else begin
+      prescale <= prescale + 7'd1;
+    end
+  end
+
+  clock_gate u_units_gate (
+    .clk       (core_clk),
+    .enable    (timer_start || (timer_count && prescale == 7'd127) || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (units_clk)
+  );
+
+  always_ff @(posedge units_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wait_units <= '0;
+    end else if (timer_start) begin
+      wait_units <= (verify_time == 16'd0) ? 16'd1 : verify_time;
+    end else begin
+      wait_units <= wait_units - 16'd1;
+    end
+  end
+
+  timer_starts : assert property (@(posedge core_clk) disable iff (!rst_n)
+    !$past(timer_start) || (prescale == '0 && wait_units != '0));
 
   // respond requests, a new pulse wins over the one just sent
   always_ff @(posedge core_clk or negedge rst_n) begin

@@ -1,6 +1,7 @@
 module pb_fetch (
   input  logic        core_clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        lane_flush,
 
   input  logic        start_express,
@@ -70,6 +71,7 @@ module pb_fetch (
   logic        preempt_first;
   logic [7:0]  start_words;
   logic        start_half;
+  logic        address_clk;
 
   assign start = {start_express, start_preempt};
   assign release_word = {express_release, preempt_release};
@@ -107,6 +109,15 @@ module pb_fetch (
     logic [2:0]  queue_class [2];
     logic [1:0]  queue_count;
     logic [1:0]  push_index;
+    logic        request_load;
+    logic        response_load;
+    logic        discard_load;
+    logic        record_load;
+    logic        request_clk;
+    logic        response_clk;
+    logic        slot_clk;
+    logic        discard_clk;
+    logic        record_clk;
 
     // responses of this stream
     assign response = rsp_valid && (rsp_express == 1'(s));
@@ -147,18 +158,8 @@ module pb_fetch (
     always_ff @(posedge core_clk or negedge rst_n) begin
       if (!rst_n) begin
         slot_valid <= '0;
-        request_active <= 1'b0;
-        request_slot <= 1'b0;
-        request_index <= '0;
-        response_slot <= 1'b0;
-        response_index <= '0;
       end else if (lane_flush) begin
         slot_valid <= '0;
-        request_active <= 1'b0;
-        request_slot <= 1'b0;
-        request_index <= '0;
-        response_slot <= 1'b0;
-        response_index <= '0;
       end else begin
         // a start always finds request_slot pointing at the free slot
         for (int i = 0; i < 2; i++) begin
@@ -168,35 +169,84 @@ module pb_fetch (
             slot_valid[i] <= 1'b0;
           end
         end
-
-        // a miss requests again from the missed word
-        if (miss[s]) begin
-          request_active <= 1'b1;
-          request_slot <= response_slot;
-          request_index <= response_index;
-        end else if (start[s]) begin
-          request_active <= 1'b1;
-          request_index <= load[s] ? 8'd1 : 8'd0;
-        end else if (load[s] && request_finish) begin
-          request_active <= slot_valid[!request_slot];
-          request_slot <= !request_slot;
-          request_index <= '0;
-        end else if (load[s]) begin
-          request_index <= request_index + 8'd1;
-        end
-
-        if (keep[s] && last_word[s]) begin
-          response_slot <= !response_slot;
-          response_index <= '0;
-        end else if (keep[s]) begin
-          response_index <= response_index + 8'd1;
-        end
       end
     end
 
-    always_ff @(posedge core_clk) begin
+    assign request_load = lane_flush || miss[s] || start[s] || load[s];
+
+    clock_gate u_request_gate (
+      .clk       (core_clk),
+      .enable    (request_load || !rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (request_clk)
+    );
+
+    // a miss requests again from the missed word
+    always_ff @(posedge request_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        request_active <= 1'b0;
+        request_slot <= 1'b0;
+        request_index <= '0;
+      end else if (lane_flush) begin
+        request_active <= 1'b0;
+        request_slot <= 1'b0;
+        request_index <= '0;
+      end else if (miss[s]) begin
+        request_active <= 1'b1;
+        request_slot <= response_slot;
+        request_index <= response_index;
+      end else if (start[s]) begin
+        request_active <= 1'b1;
+        request_index <= load[s] ? 8'd1 : 8'd0;
+      end else if (request_finish) begin
+        request_active <= slot_valid[!request_slot];
+        request_slot <= !request_slot;
+        request_index <= '0;
+      end else begin
+        request_index <= request_index + 8'd1;
+      end
+    end
+
+    assign response_load = lane_flush || keep[s];
+
+    clock_gate u_response_gate (
+      .clk       (core_clk),
+      .enable    (response_load || !rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (response_clk)
+    );
+
+    always_ff @(posedge response_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        response_slot <= 1'b0;
+        response_index <= '0;
+      end else if (lane_flush) begin
+        response_slot <= 1'b0;
+        response_index <= '0;
+      end else if (last_word[s]) begin
+        response_slot <= !response_slot;
+        response_index <= '0;
+      end else begin
+        response_index <= response_index + 8'd1;
+      end
+    end
+
+    request_flushed : assert property (@(posedge core_clk) disable iff (!rst_n)
+      !$past(lane_flush) || (!request_active && !request_slot && request_index == '0));
+
+    response_flushed : assert property (@(posedge core_clk) disable iff (!rst_n)
+      !$past(lane_flush) || (!response_slot && response_index == '0));
+
+    clock_gate u_slot_gate (
+      .clk       (core_clk),
+      .enable    (start[s]),
+      .scan_en   (scan_en),
+      .gated_clk (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
       for (int i = 0; i < 2; i++) begin
-        if (start[s] && request_slot == 1'(i)) begin
+        if (request_slot == 1'(i)) begin
           slot_addr[i] <= frame_addr;
           slot_words[i] <= start_words;
           slot_half[i] <= start_half;
@@ -210,18 +260,35 @@ module pb_fetch (
     always_ff @(posedge core_clk or negedge rst_n) begin
       if (!rst_n) begin
         outstanding <= '0;
-        discard <= '0;
       end else begin
         outstanding <= outstanding_next;
-        if (lane_flush) begin
-          discard <= outstanding_next;
-        end else if (drop) begin
-          discard <= discard - 4'd1;
-        end else if (miss[s]) begin
-          discard <= outstanding_next;
-        end
       end
     end
+
+    assign discard_load = lane_flush || drop || miss[s];
+
+    clock_gate u_discard_gate (
+      .clk       (core_clk),
+      .enable    (discard_load || !rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (discard_clk)
+    );
+
+    always_ff @(posedge discard_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        discard <= '0;
+      end else if (lane_flush) begin
+        discard <= outstanding_next;
+      end else if (drop) begin
+        discard <= discard - 4'd1;
+      end else begin
+        discard <= outstanding_next;
+      end
+    end
+
+    // every read still outstanding at a flush is dropped
+    discard_flushed : assert property (@(posedge core_clk) disable iff (!rst_n)
+      !$past(lane_flush) || discard == outstanding);
 
     // credit in 32-bit words of buffer space. Every read is charged two words,
     // so a dropped response gives both back and a kept half word one.
@@ -265,7 +332,16 @@ module pb_fetch (
       end
     end
 
-    always_ff @(posedge core_clk) begin
+    assign record_load = record_take[s] || start[s];
+
+    clock_gate u_record_gate (
+      .clk       (core_clk),
+      .enable    (record_load),
+      .scan_en   (scan_en),
+      .gated_clk (record_clk)
+    );
+
+    always_ff @(posedge record_clk) begin
       if (record_take[s]) begin
         queue_length[0] <= queue_length[1];
         queue_class[0] <= queue_class[1];
@@ -320,14 +396,27 @@ module pb_fetch (
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       rd_req_valid <= 1'b0;
-      rd_req_addr <= '0;
-      rd_req_express <= 1'b0;
     end else if (load != 2'b00) begin
       rd_req_valid <= 1'b1;
-      rd_req_addr <= load[1] ? candidate_addr[1] : candidate_addr[0];
-      rd_req_express <= load[1];
     end else if (rd_req_ready) begin
       rd_req_valid <= 1'b0;
+    end
+  end
+
+  clock_gate u_address_gate (
+    .clk       (core_clk),
+    .enable    (load != 2'b00 || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (address_clk)
+  );
+
+  always_ff @(posedge address_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rd_req_addr <= '0;
+      rd_req_express <= 1'b0;
+    end else begin
+      rd_req_addr <= load[1] ? candidate_addr[1] : candidate_addr[0];
+      rd_req_express <= load[1];
     end
   end
 

@@ -5,6 +5,7 @@ module port_regs
 ) (
   input  logic                                  clk,
   input  logic                                  rst_n,
+  input  logic                                  scan_en,
 
   input  logic                                  reg_valid,
   input  logic                                  reg_write,
@@ -58,18 +59,34 @@ module port_regs
   logic [TRAFFIC_CLASSES-1:0] express_bits;
   logic [63:0]                levels;
   logic [31:0]                read_value;
+  logic                       write_express_map;
+  logic                       read_request;
+  logic                       ctrl_clk;
+  logic                       effect_clk;
+  logic                       class_map_clk;
+  logic                       express_map_clk;
+  logic                       rdata_clk;
 
   assign write_ctrl = reg_valid && reg_write && reg_addr == ADDR_PORT_CTRL;
   assign class_map_write = reg_valid && reg_write && reg_addr == ADDR_CLASS_MAP;
+  assign write_express_map = reg_valid && reg_write && reg_addr == ADDR_EXPRESS_MAP;
+  assign read_request = reg_valid && !reg_write;
 
   // PORT_CTRL as written
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_ctrl_gate (
+    .clk       (clk),
+    .enable    (write_ctrl || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (ctrl_clk)
+  );
+
+  always_ff @(posedge ctrl_clk or negedge rst_n) begin
     if (!rst_n) begin
       ctrl_preempt <= 1'b0;
       ctrl_verify <= 1'b0;
       ctrl_frag_size <= 2'd0;
       ctrl_verify_time <= 16'd0;
-    end else if (write_ctrl) begin
+    end else begin
       ctrl_preempt <= reg_wdata[0];
       ctrl_verify <= reg_wdata[1];
       ctrl_frag_size <= reg_wdata[3:2];
@@ -100,13 +117,20 @@ module port_regs
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_effect_gate (
+    .clk       (clk),
+    .enable    (ctrl_apply || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (effect_clk)
+  );
+
+  always_ff @(posedge effect_clk or negedge rst_n) begin
     if (!rst_n) begin
       preempt_enable <= 1'b0;
       verify_enable <= 1'b0;
       add_frag_size <= 2'd0;
       verify_time <= 16'd0;
-    end else if (ctrl_apply) begin
+    end else begin
       preempt_enable <= ctrl_preempt;
       verify_enable <= ctrl_verify;
       add_frag_size <= ctrl_frag_size;
@@ -115,18 +139,32 @@ module port_regs
   end
 
   // CLASS_MAP and EXPRESS_MAP
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_class_map_gate (
+    .clk       (clk),
+    .enable    (class_map_write || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (class_map_clk)
+  );
+
+  always_ff @(posedge class_map_clk or negedge rst_n) begin
     if (!rst_n) begin
       class_map <= CLASS_MAP_RESET;
-    end else if (class_map_write) begin
+    end else begin
       class_map <= reg_wdata[23:0];
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_express_map_gate (
+    .clk       (clk),
+    .enable    (write_express_map || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (express_map_clk)
+  );
+
+  always_ff @(posedge express_map_clk or negedge rst_n) begin
     if (!rst_n) begin
       express_bits <= '0;
-    end else if (reg_valid && reg_write && reg_addr == ADDR_EXPRESS_MAP) begin
+    end else begin
       express_bits <= reg_wdata[TRAFFIC_CLASSES-1:0];
     end
   end
@@ -157,14 +195,19 @@ module port_regs
     if (!rst_n) begin
       reg_rvalid <= 1'b0;
     end else begin
-      reg_rvalid <= reg_valid && !reg_write;
+      reg_rvalid <= read_request;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (reg_valid && !reg_write) begin
-      reg_rdata <= read_value;
-    end
+  clock_gate u_rdata_gate (
+    .clk       (clk),
+    .enable    (read_request),
+    .scan_en   (scan_en),
+    .gated_clk (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk) begin
+    reg_rdata <= read_value;
   end
 
   // interrupt events

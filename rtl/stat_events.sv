@@ -3,6 +3,7 @@ module stat_events
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        frame_sent,
   input  logic [2:0]  sent_class,
@@ -60,6 +61,7 @@ module stat_events
   logic        next_valid;
   logic [4:0]  next_counter;
   logic [10:0] next_amount;
+  logic        slot_clk;
 
   // frame record
   // A frame sent whole makes two records, its frame count and its bytes.
@@ -78,11 +80,16 @@ module stat_events
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (frame_sent) begin
-      slot_class <= sent_class;
-      slot_length <= sent_length;
-    end
+  clock_gate u_slot_gate (
+    .clk       (clk),
+    .enable    (frame_sent),
+    .scan_en   (scan_en),
+    .gated_clk (slot_clk)
+  );
+
+  always_ff @(posedge slot_clk) begin
+    slot_class <= sent_class;
+    slot_length <= sent_length;
   end
 
   // single events
@@ -91,13 +98,35 @@ module stat_events
 
     logic [BITS-1:0] pending;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        pending <= '0;
-      end else if (event_pulse[k] && !kind_take[k]) begin
-        pending <= pending + 1'b1;
-      end else if (kind_take[k] && !event_pulse[k]) begin
-        pending <= pending - 1'b1;
+    // only the deep counts are worth a gate
+    if (BITS == WIDE_BITS) begin : g_wide
+      logic pending_clk;
+
+      clock_gate u_gate (
+        .clk       (clk),
+        .enable    (event_pulse[k] != kind_take[k] || !rst_n),
+        .scan_en   (scan_en),
+        .gated_clk (pending_clk)
+      );
+
+      always_ff @(posedge pending_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          pending <= '0;
+        end else if (event_pulse[k]) begin
+          pending <= pending + 1'b1;
+        end else begin
+          pending <= pending - 1'b1;
+        end
+      end
+    end else begin : g_narrow
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          pending <= '0;
+        end else if (event_pulse[k] && !kind_take[k]) begin
+          pending <= pending + 1'b1;
+        end else if (kind_take[k] && !event_pulse[k]) begin
+          pending <= pending - 1'b1;
+        end
       end
     end
 

@@ -6,6 +6,7 @@ module tc_queues
 ) (
   input  logic                                  clk,
   input  logic                                  rst_n,
+  input  logic                                  scan_en,
 
   input  logic                                  push,
   input  logic [CLASS_BITS-1:0]                 push_class,
@@ -27,6 +28,9 @@ module tc_queues
   logic                  write_enable;
   logic [7:0]            write_addr;
   logic [7:0]            read_addr;
+  logic                  tail_clk;
+  logic                  head_clk;
+  logic                  count_clk;
 
   function automatic logic [INDEX_BITS-1:0] next_index(input logic [INDEX_BITS-1:0] index);
     if (index == INDEX_BITS'(QUEUE_DEPTH - 1)) begin
@@ -58,7 +62,28 @@ module tc_queues
     .read_data    (pop_entry)
   );
 
-  // pointers and counts
+  // pointers and counts, one gated clock a bank
+  clock_gate u_tail_gate (
+    .clk       (clk),
+    .enable    (write_enable || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (tail_clk)
+  );
+
+  clock_gate u_head_gate (
+    .clk       (clk),
+    .enable    (pop || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (head_clk)
+  );
+
+  clock_gate u_count_gate (
+    .clk       (clk),
+    .enable    (write_enable || pop || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (count_clk)
+  );
+
   for (genvar c = 0; c < TRAFFIC_CLASSES; c++) begin : g_class
     logic class_push;
     logic class_pop;
@@ -66,7 +91,7 @@ module tc_queues
     assign class_push = write_enable && push_class == CLASS_BITS'(c);
     assign class_pop = pop && pop_class == CLASS_BITS'(c);
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge tail_clk or negedge rst_n) begin
       if (!rst_n) begin
         tail[c] <= '0;
       end else if (class_push) begin
@@ -74,7 +99,7 @@ module tc_queues
       end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge head_clk or negedge rst_n) begin
       if (!rst_n) begin
         head[c] <= '0;
       end else if (class_pop) begin
@@ -82,7 +107,7 @@ module tc_queues
       end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge count_clk or negedge rst_n) begin
       if (!rst_n) begin
         count[c] <= '0;
       end else if (class_push && !class_pop) begin

@@ -1,6 +1,7 @@
 module tx_gearbox (
   input  logic        core_clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        lane_flush,
 
   input  logic        tx_valid,
@@ -21,20 +22,30 @@ module tx_gearbox (
   logic [2:0]  remaining;
   logic [1:0]  index;
   logic        byte_done;
+  logic        word_load;
+  logic        word_clk;
 
   assign fifo_write = (remaining != 3'd0);
   assign byte_done = fifo_write && !fifo_full;
   assign tx_ready = !fifo_write || (byte_done && (remaining == 3'd1));
+  assign word_load = tx_valid && tx_ready;
 
   assign fifo_entry = {word_er[index], word_en[index], word_data[8*index +: 8]};
 
   // word register
-  always_ff @(posedge core_clk or negedge rst_n) begin
+  clock_gate u_word_gate (
+    .clk       (core_clk),
+    .enable    (word_load || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (word_clk)
+  );
+
+  always_ff @(posedge word_clk or negedge rst_n) begin
     if (!rst_n) begin
       word_data <= '0;
       word_en <= '0;
       word_er <= '0;
-    end else if (tx_valid && tx_ready) begin
+    end else begin
       word_data <= tx_data;
       word_en <= tx_en;
       word_er <= tx_er;
