@@ -551,6 +551,21 @@ to 4 to 6 stages below the partitions, 10 and 11 at the memories, 1 on
 scan_clk to the partitions and 24 to the apb_clk mux, against 6 to 8, 12,
 5 and 30 of fixed counts in release 1.2 (run top-15).
 
+Each clock gate of the top hangs on a delay line of its own from the
+trunk's leaf at the nearest partition pin. A gate on a tap would be clocked
+with that tap's registers, and its bank would arrive 0.3 to 0.6 ns after them
+(CLK to GCLK and the tree below the gate). The tree builder builds each gated
+net's tree as it builds the taps', and ``balance_clocks`` sets the gate's line
+from the mean arrival of the flip-flops behind the gate, with the taps'
+target. The gates' own clock pins stay out of the tap means. In the
+partition the tree builder builds every gated net's tree. Each gated net
+whose sinks' mean then lies more than half a stage before the mean of the
+ungated flip-flops gets sg13g2_buf_4 stages between its gate and its tree
+(``balance_gated_nets`` in flow/lib/gated_balance.tcl, at slow on placement
+estimates), since the builder balances gated branches only coarsely. On the
+database of run port-15 this adds one stage to 15 of the 31 gated nets,
+which lay 0.076 to 0.129 ns early.
+
 A gated net is a clock gate's output and the tree below it. Its sinks' mean
 arrival must lie within 0.15 ns of the mean of the same clock's ungated
 sinks at its level, at every corner and in both modes. After routing, the
