@@ -35,6 +35,8 @@ module frag_buffer (
   logic        capture_pending;
   logic        capture;
   logic [31:0] macro_read_data;
+  logic        write_pointer_clk;
+  logic        read_pointer_clk;
 
   logic [31:0] queue_data [2];
   logic [1:0]  queue_clk;
@@ -74,13 +76,11 @@ module frag_buffer (
       stage_out <= '0;
       stage_upper <= 1'b0;
       stage_count <= '0;
-      write_pointer <= '0;
     end else if (lane_flush) begin
       stage_in <= '0;
       stage_out <= '0;
       stage_upper <= 1'b0;
       stage_count <= '0;
-      write_pointer <= '0;
     end else begin
       if (preempt_write) begin
         stage_in <= (stage_in == 3'(STAGES - 1)) ? 3'd0 : stage_in + 3'd1;
@@ -92,9 +92,23 @@ module frag_buffer (
         stage_upper <= 1'b1;
       end
       stage_count <= stage_count + 3'(preempt_write) - 3'(stage_pop);
-      if (macro_write) begin
-        write_pointer <= write_pointer + 10'd1;
-      end
+    end
+  end
+
+  clock_gate u_write_pointer_gate (
+    .clk       (core_clk),
+    .enable    (lane_flush || macro_write || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (write_pointer_clk)
+  );
+
+  always_ff @(posedge write_pointer_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+    end else if (lane_flush) begin
+      write_pointer <= '0;
+    end else begin
+      write_pointer <= write_pointer + 10'd1;
     end
   end
 
@@ -122,15 +136,26 @@ module frag_buffer (
     if (!rst_n) begin
       read_second <= 1'b0;
       capture_pending <= 1'b0;
-      read_pointer <= '0;
     end else begin
       read_second <= read_start;
       capture_pending <= read_second && !lane_flush;
-      if (lane_flush) begin
-        read_pointer <= '0;
-      end else if (read_second) begin
-        read_pointer <= read_pointer + 10'd1;
-      end
+    end
+  end
+
+  clock_gate u_read_pointer_gate (
+    .clk       (core_clk),
+    .enable    (lane_flush || read_second || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (read_pointer_clk)
+  );
+
+  always_ff @(posedge read_pointer_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_pointer <= '0;
+    end else if (lane_flush) begin
+      read_pointer <= '0;
+    end else begin
+      read_pointer <= read_pointer + 10'd1;
     end
   end
 
@@ -191,6 +216,9 @@ module frag_buffer (
 
   no_write_read_collision : assert property (@(posedge core_clk) disable iff (!rst_n)
     !(macro_write && read_start && write_pointer[8:0] == read_pointer[8:0]));
+
+  pointers_flushed : assert property (@(posedge core_clk) disable iff (!rst_n)
+    !$past(lane_flush) || (write_pointer == '0 && read_pointer == '0));
 
   staging_never_overflows : assert property (@(posedge core_clk) disable iff (!rst_n)
     !(preempt_write && stage_count == 3'(STAGES) && !stage_pop));
