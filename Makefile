@@ -15,6 +15,7 @@ include flow/handoff.mk
 include flow/bench.mk
 include flow/decks.mk
 include flow/power.mk
+include flow/gate_proofs_port.mk
 include ci.mk
 
 # sign-off of the release: every level from its sources to GDS and its

@@ -37,6 +37,10 @@ module fetch_open (
   output logic        read_miss_event
 );
 
+  logic scan_en;
+
+  assign scan_en = 1'b0;
+
   pb_fetch u_fetch (.*);
 
 endmodule
@@ -82,8 +86,10 @@ module fetch_gated (
 );
 
   logic started;
+  logic scan_en;
 
   assign started = start_express || start_preempt;
+  assign scan_en = 1'b0;
 
   pb_fetch u_fetch (
     .frame_addr   (started ? frame_addr : 16'd0),
