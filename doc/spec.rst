@@ -346,6 +346,195 @@ lane's own tx reset, so a lane whose clock stops with clock-valid still high
 can be seen to run again. The port restarts when clock-valid is high and the
 bit is seen to change.
 
+Clock gating
+~~~~~~~~~~~~
+
+The partition's idle register banks on core_clk are clocked through
+``clock_gate``, the wrapper of sg13g2_slgcp_1, whose test pin is ``scan_en``,
+so every gate is open in shift. A bank is the set of registers of one
+``always_ff`` that load under one enable, and each bank has one gate. The
+gate's enable is the bank's whole enable, with every load, every synchronous
+clear such as ``lane_flush`` and every load of the reset state, and the bank's
+``always_ff`` runs on the gated clock without its hold multiplexer. A gate on
+a bank with an asynchronous reset also opens while ``rst_n`` is low. The reset
+acts without a clock in silicon, but the RTL and the cell models apply a
+reset that is already low at time zero only at a clock edge, so this term
+keeps simulation true to the reset. The tx_clk domain (the tx FIFO's read
+pointer and the GMII registers), the synchronizers, the reset paths and the
+pin registers stay ungated.
+
+A bank of n flip-flops whose gate is open in a share d of the cycles saves
+about 5.4 uW times n times (1 - d), the 43 fJ a cycle of an idle clock pin at
+125 MHz (run port-15), together with its n hold multiplexers. The gate costs
+about 2.3 uW of its own, the mean of release 1.3's gates, and the leaf
+buffer that the tree builder puts below it about 11 uW times d. A bank of
+four saves more than its gate costs up to a duty of about 0.6, and a bank of
+one or two gains at most a few microwatts while it adds a clock net for the
+tree builder and the top's balancing. Banks of fewer than four flip-flops
+are therefore left on the ungated tree, as are banks whose enable is high in
+most cycles. The statistics record register is one of them, since it loads
+whenever ``stat_valid`` is low. A register loaded in every cycle would need a
+new enable first, which changes its state, and none is gated in this
+release.
+
+.. list-table:: Gated banks of egr_port
+   :header-rows: 1
+   :widths: 14 34 8 44
+
+   * - Unit
+     - Bank
+     - Flip-flops
+     - Enable
+   * - desc_intake
+     - ``active_map``
+     - 24
+     - the class map switches, eight cycles after a write, or reset
+   * - tc_queues
+     - ``tail``
+     - 40
+     - a descriptor is written into a class with room, or reset
+   * - tc_queues
+     - ``head``
+     - 40
+     - a class is popped, or reset
+   * - tc_queues
+     - ``count``
+     - 48
+     - a push or a pop, or reset
+   * - pb_fetch, each stream
+     - ``request_active``, ``request_slot``, ``request_index``
+     - 10
+     - ``lane_flush``, a miss, a start or a read loaded for the stream, or
+       reset
+   * - pb_fetch, each stream
+     - ``response_slot``, ``response_index``
+     - 9
+     - ``lane_flush`` or a kept response, or reset
+   * - pb_fetch, each stream
+     - ``slot_addr``, ``slot_words``, ``slot_half``
+     - 50
+     - a start of the stream
+   * - pb_fetch, each stream
+     - ``discard``
+     - 4
+     - ``lane_flush``, a dropped response or a miss, or reset
+   * - pb_fetch, each stream
+     - ``queue_length``, ``queue_class``
+     - 28
+     - a start or a record taken by the transmitter
+   * - pb_fetch
+     - ``rd_req_addr``, ``rd_req_express``
+     - 17
+     - a read loaded into the request register, or reset
+   * - frag_buffer
+     - ``write_pointer``
+     - 10
+     - ``lane_flush`` or a word written into the memory, or reset
+   * - frag_buffer
+     - ``read_pointer``
+     - 10
+     - ``lane_flush`` or the second cycle of a memory read, or reset
+   * - mm_transmit
+     - ``tx_data``, ``tx_en``, ``tx_er``, ``tx_count``, ``out_preempt``
+     - 44
+     - the output register steps, or reset
+   * - mm_transmit
+     - ``crc_express``
+     - 32
+     - an express frame starts, which loads all ones, or an express data word
+       leaves the output register, or reset
+   * - mm_transmit
+     - ``crc_preempt``
+     - 32
+     - a preemptable frame starts, which loads all ones, or a preemptable
+       data word leaves the output register, or reset
+   * - mm_transmit
+     - ``express_length``, ``express_class``
+     - 14
+     - an express record is taken, or reset
+   * - mm_transmit
+     - ``express_rest``
+     - 11
+     - an express record is taken or an express word is sent, or reset
+   * - mm_transmit
+     - ``express_skip``
+     - 9
+     - ``lane_flush``, an express abort, or a word dropped after one, or
+       reset
+   * - mm_transmit
+     - ``preempt_smd``, ``preempt_splittable``, ``preempt_mf``,
+       ``preempt_length``, ``preempt_class``, ``preempt_count``
+     - 20
+     - a preemptable record is taken, or reset
+   * - mm_transmit
+     - ``preempt_rest``
+     - 11
+     - a preemptable record is taken or a preemptable word is sent, or reset
+   * - mm_transmit
+     - ``mpacket_words``
+     - 7
+     - an mPacket starts, which loads zero, or a preemptable word is sent
+       below the count's limit, or reset
+   * - mm_transmit
+     - ``preempt_skip``
+     - 9
+     - ``lane_flush``, a preemptable abort, or a word dropped after one, or
+       reset
+   * - mm_verify
+     - ``prescale``
+     - 7
+     - the response timer starts, which loads zero, or counts, or reset
+   * - mm_verify
+     - ``wait_units``
+     - 16
+     - the response timer starts or its prescaler wraps, or reset
+   * - tx_gearbox
+     - ``word_data``, ``word_en``, ``word_er``
+     - 40
+     - the gearbox takes a word, or reset
+   * - port_regs
+     - ``ctrl_preempt``, ``ctrl_verify``, ``ctrl_frag_size``,
+       ``ctrl_verify_time``
+     - 20
+     - a write of PORT_CTRL, or reset
+   * - port_regs
+     - ``preempt_enable``, ``verify_enable``, ``add_frag_size``,
+       ``verify_time``
+     - 20
+     - a written PORT_CTRL takes effect at a boundary, or reset
+   * - port_regs
+     - ``class_map``
+     - 24
+     - a write of CLASS_MAP, or reset
+   * - port_regs
+     - ``express_bits``
+     - 8
+     - a write of EXPRESS_MAP, or reset
+   * - port_regs
+     - ``reg_rdata``
+     - 32
+     - a register read
+   * - stat_events
+     - ``slot_class``, ``slot_length``
+     - 14
+     - a frame is sent
+   * - stat_events
+     - ``pending`` of descriptors accepted and of read misses
+     - 9 each
+     - an event without a take or a take without an event, or reset
+
+Flip-flops are counted from the RTL's bits. Every gate lies in the unit of
+its bank. The partition holds 69 gates, the 38 of these banks and the 31 of
+release 1.3 on the storage of the express FIFO, the fragment buffer and the
+tx FIFO. Each bank whose enable has a clear or a load of its reset
+state has an assertion beside it that states what the term does, for
+instance that ``express_skip`` is zero in the cycle after ``lane_flush``.
+``make gate-proofs-port`` proves each gated unit equal to its release 1.3
+RTL register by register, with each gate read as a latch that takes its
+enable while the clock is low and whose output is ANDed with the clock, and ``make gate-proofs-port-bad`` shows the
+proof failing on a fetch unit whose request gate has lost its ``lane_flush``
+term.
+
 Floorplan
 ---------
 
@@ -528,7 +717,7 @@ The tree builder of each level sizes its cells to their loads. The root and
 the upper levels are sg13g2_buf_8, leaf clusters hold at most eight sinks
 within 60 um and take a sg13g2_buf_4, and buffers stand at most 150 um
 apart. The kit's fanout limit of 8 binds the leaves too. The partition's
-builder gives each net behind the RTL's 31 clock gates a tree of its own.
+builder gives each net behind the RTL's clock gates a tree of its own.
 In the trees-only trial the ungated core_clk trees of both levels came out
 with sg13g2_buf_4 leaves (176 of 182 in port-14, 202 of 204 in top-16),
 while the gated trees, the tx_clk trees and the top's apb_clk tree came out

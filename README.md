@@ -187,6 +187,7 @@ Python 3.11 with pytest, and rumur (Debian package) for `make model`. Only
 | `make signoff` | the release from a clean checkout: both levels to GDS with their ECO rounds and fill, the hand-off views, `signoff` whole at both levels with the whole block's flat DRC beside them, the density configurations, and the own checks with their bad cases: scan shift simulation, `checks` (clock check, flat timing, reset report, four-state simulation), `floorplan-check`, `place-checks-bad`, `stream-check`, `views-check`, the worst paths and the interface tables (hours, outside CI) |
 | `make drc-flat`, `make density`, `make extra-rules` | sign-off's drc alone: the whole block flat with the partitions inside the top's stream (`TREE` names another build folder), the kit's density rules at both levels, and the kit's extra rules on the partition, each in its own folder |
 | `make mutant-proofs` | the proof that the scheduler's capture-enable survivor of the mutant draw changes no output of a port (SBY and Yosys, about 10 s); `mutant-proofs-bad` shows each of its three parts failing on a bad input |
+| `make gate-proofs-port`, `make gate-proofs-port-bad` | each gated unit of the partition proved equal to its release 1.3 RTL (commit dd9620e, read from git) register by register, each clock gate read as a latch and an AND (Yosys, about 13 s); the bad case is a fetch unit whose request gate has lost its `lane_flush` term (about 13 s) |
 | `make bench-bad` | the RTL testbench with GMII driven busy during the first core reset, which it must reject (one Verilator build of about 30 minutes on one core, outside CI) |
 | `make stream-check`, `make stream-check-bad` | the partition cell in the top's stream against the partition's own stream; the bad case is a partition stream with one wire taken out |
 | `make scan-sim` | the scan shift simulation of every chain at both levels (Icarus), and its bad case |
