@@ -436,7 +436,7 @@ release.
      - ``lane_flush`` or the second cycle of a memory read, or reset
    * - mm_transmit
      - ``tx_data``, ``tx_en``, ``tx_er``, ``tx_count``, ``out_preempt``
-     - 44
+     - 38
      - the output register steps, or reset
    * - mm_transmit
      - ``crc_express``
@@ -523,8 +523,10 @@ release.
      - 9 each
      - an event without a take or a take without an event, or reset
 
-Flip-flops are counted from the RTL's bits. Every gate lies in the unit of
-its bank. The partition holds 69 gates, the 38 of these banks and the 31 of
+Flip-flops are counted in the synthesized netlist, where the four equal bits
+of ``tx_en`` and of ``tx_er`` are one flip-flop each, and the 38 gates hold
+773 of the partition's 2,255 flip-flops. Every gate lies in the unit of its
+bank. The partition holds 69 gates, the 38 of these banks and the 31 of
 release 1.3 on the storage of the express FIFO, the fragment buffer and the
 tx FIFO. Each bank whose enable has a clear or a load of its reset
 state has an assertion beside it that states what the term does, for

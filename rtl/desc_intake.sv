@@ -79,6 +79,13 @@ module desc_intake
     end
   end
 
+  // the map in use takes the written map at the switch and holds otherwise
+  map_switches : assert property (@(posedge clk) disable iff (!rst_n)
+    !$past(hold_count == 3'd1 && !class_map_write) || active_map == $past(class_map));
+
+  map_holds : assert property (@(posedge clk) disable iff (!rst_n)
+    $past(hold_count == 3'd1 && !class_map_write) || !$past(rst_n) || active_map == $past(active_map));
+
   // room for each priority
   always_comb begin
     for (int c = 0; c < TRAFFIC_CLASSES; c++) begin
