@@ -125,6 +125,48 @@ foreach net [sta::find_all_clk_nets] {
   }
 }
 
+# rebuffer chains
+# The earlier repairs can string single-fanout rebuffer cells along a path:
+# 38 sg13g2_buf_1 and buf_2 in series on a pb_fetch credit path took 4.4 ns
+# and bound the partition's setup at +0.10 ns (run port-16 trial). Chains of
+# more than four such cells are taken out here, and the repairs below start
+# again from the gates they joined. The names are listed, since remove_buffers
+# without them strips every buffer.
+set rebuffers [dict create]
+foreach inst [$block getInsts] {
+  if {[string match *rebuffer* [$inst getName]] && [[$inst getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2}} {
+    dict set rebuffers [$inst getName] $inst
+  }
+}
+set chain_next [dict create]
+set chain_fed [dict create]
+dict for {name inst} $rebuffers {
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL"} continue
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] != 1} continue
+  set next [[lindex $loads 0] getInst]
+  if {[dict exists $rebuffers [$next getName]]} {
+    dict set chain_next $name [$next getName]
+    dict set chain_fed [$next getName] 1
+  }
+}
+set chain_cells {}
+dict for {name inst} $rebuffers {
+  if {[dict exists $chain_fed $name] || ![dict exists $chain_next $name]} continue
+  set chain [list $name]
+  while {[dict exists $chain_next [lindex $chain end]]} {
+    lappend chain [dict get $chain_next [lindex $chain end]]
+  }
+  if {[llength $chain] > 4} {
+    lappend chain_cells {*}$chain
+  }
+}
+puts "ECO rebuffer_chain_cells [llength $chain_cells]"
+if {[llength $chain_cells] > 0} {
+  remove_buffers {*}$chain_cells
+}
+
 # design and timing repair
 # On a routed database repair_design builds each net that it repairs from the
 # kept global routes, which fails on some nets here (RSZ-0074), so the nets
