@@ -52,7 +52,7 @@ ci-model:
 
 # the clock gates' equivalence proofs against release 1.3, and their bad cases
 ci-gate-proofs:
-	$(call ci_step,gate-proofs,$(MAKE) --no-print-directory gate-proofs-top gate-proofs-top-bad)
+	$(call ci_step,gate-proofs,$(MAKE) --no-print-directory gate-proofs-port gate-proofs-port-bad gate-proofs-top gate-proofs-top-bad)
 
 # the metal-only stage's trim step on its small block, and its bad case
 ci-metal-trim:

@@ -8,12 +8,22 @@ GATE_PROOFS_UNITS = desc_intake tc_queues pb_fetch frag_buffer mm_transmit mm_ve
 GATE_PROOFS_SCRIPT = tests/formal/gate_equivalence.ys
 GATE_PROOFS_FLUSH = assign request_load = lane_flush || miss
 
-.PHONY: gate-proofs-port gate-proofs-port-bad
+.PHONY: gate-proofs-port gate-proofs-port-bad release-sources
+
+# release 1.3's sources of every gated unit of both levels, committed so that
+# the proofs run in a checkout without history
+GATE_RELEASE_SOURCES = tests/formal/release-1.3
+release-sources:
+	@mkdir -p $(GATE_RELEASE_SOURCES)
+	@for unit in $(GATE_PROOFS_UNITS) $(GATE_TOP_UNITS); do \
+	  { echo "// release 1.3's rtl/$$unit.sv (commit $(GATE_PROOFS_RELEASE)), written by make release-sources"; \
+	    git show $(GATE_PROOFS_RELEASE):rtl/$$unit.sv; } > $(GATE_RELEASE_SOURCES)/$$unit.sv || exit 1; \
+	done
 
 # each unit as release 1.3 wrote it, renamed, and its proof script
-$(GATE_PROOFS_OUT)/%/proof.ys: $(GATE_PROOFS_SCRIPT) rtl/%.sv
+$(GATE_PROOFS_OUT)/%/proof.ys: $(GATE_PROOFS_SCRIPT) rtl/%.sv $(GATE_RELEASE_SOURCES)/%.sv
 	@mkdir -p $(@D)
-	@git show $(GATE_PROOFS_RELEASE):rtl/$*.sv | sed 's/^module $*\b/module $*_release/' > $(@D)/$*_release.sv
+	@sed 's/^module $*\b/module $*_release/' $(GATE_RELEASE_SOURCES)/$*.sv > $(@D)/$*_release.sv
 	@grep -q '^module $*_release\b' $(@D)/$*_release.sv || { echo "FAIL gate_proof $*: no module $* in release 1.3"; exit 1; }
 	@modules="$*"; grep -q 'scan_en' $(@D)/$*_release.sv && modules="$$modules $*_release"; \
 	for module in $$modules; do printf 'delete -port %s/scan_en\ncd %s\nconnect -set scan_en 0\ncd\n' $$module $$module; done > $(@D)/tie.ys

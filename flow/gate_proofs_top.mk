@@ -2,7 +2,6 @@
 # equivalence for each gated unit, every gate taken as its formal model, and
 # the register file's outputs on a miter, since its rdata_q gained an enable
 
-GATE_TOP_RELEASE = dd9620e
 GATE_TOP_UNITS = pb_arbiter desc_dispatch stats_engine top_regs
 GATE_TOP_OUT = build/gate_proofs_top
 GATE_TOP_CASES = tests/formal
@@ -14,8 +13,8 @@ EXPECT_FAILURE ?= flow/lib/expect_failure.sh
 gate-proofs-top-inputs:
 	@mkdir -p $(GATE_TOP_OUT)/release $(GATE_TOP_OUT)/bad/early
 	@for unit in $(GATE_TOP_UNITS); do \
-	  git show $(GATE_TOP_RELEASE):rtl/$$unit.sv > $(GATE_TOP_OUT)/release/$$unit.sv || \
-	    { echo "FAIL gate-proofs-top: no rtl/$$unit.sv at $(GATE_TOP_RELEASE)"; exit 1; }; \
+	  cp tests/formal/release-1.3/$$unit.sv $(GATE_TOP_OUT)/release/$$unit.sv || \
+	    { echo "FAIL gate-proofs-top: no release 1.3 copy of rtl/$$unit.sv"; exit 1; }; \
 	  sed -e "s/^module $$unit\$$/module $${unit}_1p3/" -e "s/^module $$unit (/module $${unit}_1p3 (/" \
 	    $(GATE_TOP_OUT)/release/$$unit.sv > $(GATE_TOP_OUT)/release/$${unit}_1p3.sv; \
 	  [ $$(grep -c "^module $${unit}_1p3\b" $(GATE_TOP_OUT)/release/$${unit}_1p3.sv) -eq 1 ] || \
