@@ -27,19 +27,19 @@ def body_start(lines, start):
     fail("unterminated module header")
 
 
-# the queue counters behind a gate of their own outside any wrapper
+# the queue counters moved behind a gate of their own outside any wrapper
 def bare_gate(lines):
     start, end = module_span(lines, "tc_queues")
     moved = 0
     for index in range(start, end):
         if re.match(r"\s*sg13g2_\w+ \\class_count\[\d+\]\S*\s*\($", lines[index]):
             for pin in range(index + 1, min(index + 8, end)):
-                if lines[pin].strip() == ".CLK(clk),":
-                    lines[pin] = lines[pin].replace(".CLK(clk)", ".CLK(bare_gated_clk)")
+                if lines[pin].strip().startswith(".CLK("):
+                    lines[pin] = re.sub(r"\.CLK\([^)]*\)", ".CLK(bare_gated_clk)", lines[pin])
                     moved += 1
                     break
     if moved == 0:
-        fail("no class_count flip-flop on clk in tc_queues")
+        fail("no class_count flip-flop in tc_queues")
     lines[body_start(lines, start):body_start(lines, start)] = [
         "  wire bare_gated_clk;\n",
         "  sg13g2_slgcp_1 bare_gate (\n",
