@@ -253,18 +253,30 @@ foreach group [lsort [dict keys $groups]] {
 # 0.3 to 0.6 ns after them (CLK to GCLK and the tree below the gate). Each gate
 # hangs on a delay line of its own from its column's trunk leaf instead, which
 # balance_clocks sets from the mean arrival of the flip-flops behind the gate.
-# The first count allows 0.3 ns for the gate and 0.6 ns for its tree.
+# The first count allows 0.3 ns for the gate and 0.6 ns for its tree. The
+# lines of a column start from branch buffers at its trunk leaf, up to seven
+# lines each, since the leaf itself would pass the kit's fanout limit of 8
+# (core_clock_leaf1_2 drove 10 pins in the gating trial).
 set ::core_clock_gates [dict create]
 set gate_index 0
+set column_lines [dict create]
+set branch [dict create]
 foreach iterm $gate_pins xy $gate_xy {
   lassign $xy gate_x gate_y
   set column 0
   while {$column < 3 && $gate_x > ([lindex $pin_x $column 0] + [lindex $pin_x [expr {$column + 1}] 0]) / 2.0} {
     incr column
   }
-  set stages [expr {max(1, round(($core_latency - 0.9) / 0.15))}]
+  set count [expr {[dict exists $column_lines $column] ? [dict get $column_lines $column] : 0}]
+  if {$count % 7 == 0} {
+    set branch_x [lindex $pin_x $column 0]
+    dict set branch $column [clock_chain [lindex $leaves $column] $branch_x $trunk_y $branch_x $trunk_y 1 \
+      $trunk_master core_clock_gates${column}_[expr {$count / 7}]]
+  }
+  dict set column_lines $column [expr {$count + 1}]
+  set stages [expr {max(1, round(($core_latency - 1.0) / 0.15))}]
   set name core_clock_gate$gate_index
-  set line [delay_line [lindex $leaves $column] [lindex $pin_x $column 0] $trunk_y $gate_x $gate_y \
+  set line [delay_line [dict get $branch $column] [lindex $pin_x $column 0] $trunk_y $gate_x $gate_y \
     $stages $name x]
   $iterm connect $line
   set gate [$iterm getInst]
