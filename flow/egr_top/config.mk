@@ -92,3 +92,10 @@ export FLOW_SDC_FILE = $(SDC_FILE)
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/antennas.tcl
+
+# repair on the routed database
+# In the gating trial the top read +0.063 ns of setup on a pb_rd_req_ready
+# path and +0.034 ns of shift hold at apb_pwdata after rounds at 0.05 ns,
+# against the release's margins of 0.16 and 0.05 ns, so its rounds aim wider.
+export ECO_SETUP_MARGIN = 0.15
+export ECO_HOLD_MARGIN = 0.10

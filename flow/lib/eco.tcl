@@ -184,9 +184,10 @@ repair_design -slew_margin 30 -cap_margin 40 -verbose
 # result read about 0.3 ns worse than the repair's view at 0.05, but at the
 # flow's 0.20 the repair strung over 30 single-fanout buffers along one path,
 # which then read 0.77 ns short. The hold margin is small too, since the
-# flow's would pad paths that already pass.
-set setup_margin 0.05
-set hold_margin 0.05
+# flow's would pad paths that already pass. A level may set its own
+# (ECO_SETUP_MARGIN, ECO_HOLD_MARGIN in its config.mk).
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.05}]
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.05}]
 repair_timing -setup -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns $::env(TNS_END_PERCENT) -verbose
 repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -verbose
 
