@@ -30,6 +30,8 @@ include ci.mk
 # interface tables for the run records. Every step runs, and any failure
 # fails the target.
 SIGNOFF_OUT = build/signoff
+# SIGNOFF_ARGS = --release holds both levels to the release bars in the same run
+SIGNOFF_ARGS ?=
 # The runs stand on a line of their own, without $(MAKE), so that make -n
 # prints them and does not start them (a run empties its folder).
 SIGNOFF_FAILED = $(SIGNOFF_OUT)/runs_failed
@@ -40,7 +42,7 @@ signoff: views
 	$(MAKE) --no-print-directory drc-flat DRC_FLAT_CORES=4 > $(SIGNOFF_OUT)/drc_flat.log 2>&1 & flat=$$!; \
 	$(MAKE) --no-print-directory -j 2 density DECKS_CORES=3 > $(SIGNOFF_OUT)/density.log 2>&1 & density=$$!; \
 	for level in egr_port egr_top; do \
-	  signoff run signoff/$$level.toml -j 8 --out $(SIGNOFF_OUT)/$$level || echo $$level >> $(SIGNOFF_FAILED); \
+	  signoff run signoff/$$level.toml $(SIGNOFF_ARGS) -j 8 --out $(SIGNOFF_OUT)/$$level || echo $$level >> $(SIGNOFF_FAILED); \
 	done; \
 	wait $$flat || echo drc-flat >> $(SIGNOFF_FAILED); \
 	wait $$density || echo density >> $(SIGNOFF_FAILED); \
