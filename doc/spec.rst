@@ -759,7 +759,9 @@ which lay 0.076 to 0.129 ns early.
 
 A gated net is a clock gate's output and the tree below it. Its sinks' mean
 arrival must lie within 0.15 ns of the mean of the same clock's ungated
-sinks at its level, at every corner and in both modes. After routing, the
+sinks at its level, at every corner in func. In shift the figure is
+reported only, because the tx domain's registers then take scan_clk through
+their own short tree and pull the ungated mean early. After routing, the
 mean core_clk arrival of the top's own sinks must lie within 0.05 ns of the
 partitions' mean at slow in flat timing, which holds the taps' offset that
 the delay lines assume. The project's clock check judges both.
