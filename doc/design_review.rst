@@ -7,7 +7,9 @@ plan took or the reason for none, and the test or run that covers it. A
 second review of the plan added cases S1 to S6, the review of the plan
 for release 1.2, a metal-only change of release 1.1, added E1 to E5, and the
 review of the power release, which re-lays release 1.2's function, added P1
-to P5. The status column says
+to P5, and the review of the gating release, which re-lays release 1.3's
+function with its idle register banks gated, added G1 to G5 and applies P1,
+P3 and P5 again. The status column says
 whether the covering test or run has been made and what it showed. Bench
 results are those of the bench on the RTL of this commit.
 
@@ -268,7 +270,7 @@ results are those of the bench on the RTL of this commit.
        ``signoff run --early``; each gate's clock slew and arrival against
        its tap; the two thin paths
      - no gate added: the power record's budget showed the trees alone
-       covering both goals, and the trees-only trial met them (runs/trees-trial.rst). The partition's 31 RTL gates in its FIFOs and fragment buffer are built by its tree builder as their own trees, 425 buf_8 in port-14; the clock check passes their sinks with the rest at every corner (core_clk 2.826 to 3.400 ns, skew 0.574 ns at slow) and sign-off's clocks check passes the partition's slew. Thin paths in port-14 and top-16: ``stat_ready`` +0.313 ns (was +0.039), the top's worst descriptor path +0.204 ns (was +0.137). ``signoff run --early`` and the per-gate slew and arrival were not run, since no gate is new
+       covering both goals, and the trees-only trial met them (runs/trees-trial.rst). The partition's 31 RTL gates in its FIFOs and fragment buffer are built by its tree builder as their own trees, 425 buf_8 in port-14; the clock check passes their sinks with the rest at every corner (core_clk 2.826 to 3.400 ns, skew 0.574 ns at slow) and sign-off's clocks check passes the partition's slew. Thin paths in port-14 and top-16: ``stat_ready`` +0.313 ns (was +0.039), the top's worst descriptor path +0.204 ns (was +0.137). ``signoff run --early`` and the per-gate slew and arrival were not run, since no gate is new Release 1.4 gates 38 banks of the partition and 21 of the top: every gated net gets its own tree at both levels, the top's gates hang on lines of their own (G1), and each of the partition's gated nets more than half a stage early gets delay stages below its gate (15 in port-17). The clock check judges each gated net against its level's ungated mean in func at every corner (runs/release-1.4.rst).
    * - P2
      - high
      - The top's trunk delays each tap by a fixed 6 to 12 buf_4 stages
@@ -293,7 +295,7 @@ results are those of the bench on the RTL of this commit.
        included.
      - an equivalence proof of each changed unit against release 1.2's RTL
        with gates taken as enables; restart seeds 1 to 48; gate simulation
-     - not applicable as built: no gate or enable was added or changed, so no unit changed and no proof was run. Restart seeds 1 to 48 pass on the head's RTL (runs/restart.rst), and sign-off's gatesim passes the bench, the restart run included, on both levels' final netlists of port-14 and top-16
+     - not applicable as built: no gate or enable was added or changed, so no unit changed and no proof was run. Restart seeds 1 to 48 pass on the head's RTL (runs/restart.rst), and sign-off's gatesim passes the bench, the restart run included, on both levels' final netlists of port-14 and top-16 Release 1.4 gates banks whose enables hold such terms: each gate's enable is the bank's whole enable, ``make gate-proofs-port`` and ``make gate-proofs-top`` prove the 13 changed units register by register against release 1.3's RTL with each gate taken as its enable, with bad cases that drop a term, and sign-off's gatesim passes the bench, the restart run included, on both levels' final netlists. Restart seeds 1 to 48 on the gated RTL are in the release record.
    * - P4
      - medium
      - Fill is placed after the last repair. The partition's Metal2 must
@@ -325,4 +327,77 @@ results are those of the bench on the RTL of this commit.
        shortened if the partition's latency falls.
      - the release 1.2 power record (runs/power-1.2.rst); sign-off's power
        on the trees-only trial
-     - covered: the power record budgeted each means from sign-off's breakdown of port-13 and top-15 before any change, found 54 delay stages built (the script's table listed 85, 31 of them for channel taps that top-15 does not hold) and the memory enables and bus holds worth under 0.12 mW. The trees-only trial, measured first, gives 12.107 mW a partition and 64.199 mW for the block, the top's own cells 15.773 mW (20.804 in top-15), with the core_clk delay lines at 42 stages and 0.295 mW (0.376 mW)
+     - covered: the power record budgeted each means from sign-off's breakdown of port-13 and top-15 before any change, found 54 delay stages built (the script's table listed 85, 31 of them for channel taps that top-15 does not hold) and the memory enables and bus holds worth under 0.12 mW. The trees-only trial, measured first, gives 12.107 mW a partition and 64.199 mW for the block, the top's own cells 15.773 mW (20.804 in top-15), with the core_clk delay lines at 42 stages and 0.295 mW (0.376 mW) Release 1.4 budgets each gate from the gating table of run port-15 and top-17 and from the enable duty measured on the workload (``make gate-duty``, runs/gating-1.3.rst), and the release record counts the top's gate lines.
+   * - G1
+     - high
+     - The top's trunk moves every pin of the clock mux's output net onto a
+       tap, and the tree builder runs on the listed taps alone, so a new
+       gate's clock pin becomes a tap sink and its bank sits behind the
+       gate, 0.3 to 0.6 ns late (about 0.31 ns from CLK to GCLK at slow and
+       two to four buf_8 levels below). With 750 to 986 of the top's 1,529
+       core_clk flip-flops gated, the top's mean arrival moves 0.15 to 0.4 ns
+       against flat setup of +0.199 ns and flat shift hold of +0.110 ns.
+       Leaving the port banks ungated loses about 2.3 mW of the top's 4.72 mW
+       estimate.
+     - Each top gate hangs on a delay line of its own from its column's
+       trunk leaf, set by ``balance_clocks`` from the mean arrival of the
+       flip-flops behind it, with the gates' pins left out of the tap means.
+       Port banks are gated only this way, balanced to the ungated sinks.
+     - a top trial to the clock tree stage with a ``balance_clocks`` line for
+       each gate, the clock check giving each gated net's mean against its
+       tap, ``signoff run --early``, flat timing in both modes at slow and
+       fast
+     - covered: each of the top's 21 gates hangs on a delay line of its own from a branch buffer at its column's trunk leaf (``balance_clocks`` in flow/egr_top/trunk.tcl), and its gated net gets its own tree. On the clock-tree trial (runs release-1.4, Gating trial) every gated net of the top lay within 0.08 ns of its tap's target on placement estimates, and ``signoff run --early`` passed its three checks. Flat timing was not run on that trial, since the make target stopped at the clock check, which failed on release 1.3's partition. On the routed trial top-18 the gated nets read -0.049 to +0.166 ns from the top's ungated mean at slow, one over the limit, and the release's figures are in its record. Sign-off's clocks check passed the gated nets' slew at both levels. The lines cost 1.18 mW in top-18
+   * - G2
+     - high
+     - The partition catches 27 of 30 and 17 of 20 mutants against bars of
+       26 and 14, and the new enable expressions enter the draw. A mutant
+       that drops the ``lane_flush`` term from a gate's enable leaves a count
+       stale after a restart, which the restart bench may not see. It
+       changes outputs, so no proof replaces it, the bench is locked, and
+       ``--release`` allows no open row.
+     - An RTL assertion beside each gated bank with a clear or reset-state
+       term states what the term does; mutants run at both levels on the
+       gated RTL before any layout.
+     - ``signoff run --only mutants`` at both levels on the gated RTL, with
+       no survivor on a new enable
+     - partly covered: assertions stand beside every gated bank with a clear or reset-state term, and ``signoff run --only mutants`` ran at both levels on the gated RTL before any layout with both bars held (partition 27 of 30 and 19 of 20, top 27 of 30 and 18 of 20). Sign-off's mutant runs read the RTL without its assertions, so the assertions cannot catch a mutant there. At the top two survivors lie on a new enable, the map gate of ``desc_intake`` (the draw's 13 and 98 at the head), and the assertions ``map_switches`` and ``map_holds`` fire on both in RTL runs of those mutants outside sign-off. They stay survivors in sign-off's count, which the bars allow. The partition's survivors lie on release 1.3's logic
+   * - G3
+     - medium
+     - ``u_top_regs/rdata_q`` is loaded every cycle in release 1.3. With an
+       enable on the read's valid it holds between reads, so its next state
+       differs and a register-matched equivalence check fails, although
+       ``ack_rdata`` is equal because ``rdata_q`` is read only while
+       ``rvalid_q`` is set.
+     - The outputs are proved equal to release 1.3's by induction on a miter
+       of both versions with the changed register unmatched, and the
+       register-matched check is kept where a gate only replaces an
+       existing enable.
+     - the output proof on top_regs, with a bad case in which ``rdata_q``
+       loads one cycle early
+     - covered: ``make gate-proofs-top`` proves the outputs of ``top_regs`` equal to release 1.3's on a miter with ``rdata_q`` unmatched (abc pdr, about 5 s), and the register-matched proofs of the other gated units of both levels (``make gate-proofs-port``, ``make gate-proofs-top``). The bad case with ``rdata_q`` loaded one cycle early fails, as do the other damaged enables. Both run in CI
+   * - G4
+     - medium
+     - Gating from a synthesis pass over the netlist's enables gives each
+       enable one gate. It would gate the tx_clk read pointer of
+       ``tx_async_fifo`` and hang the 66 flip-flops of ``rsp_match[p]`` in
+       ``pb_arbiter`` on one gate, and no unit equivalence or bank budget
+       would see either, since no RTL unit changes.
+     - Every gate comes from ``clock_gate``, one or more for each budgeted
+       bank.
+     - a netlist check in CI, with its bad case, that every sg13g2_slgcp_1
+       lies in a ``clock_gate`` instance and no gate is on tx_clk
+     - covered: ``make gate-netlist-check`` passes on both levels' synthesized netlists (69 gates in the partition, 21 at the top, all ``u_cell`` of a ``clock_gate`` and none on a tx clock), and its bad cases (a bare gate, a gate moved onto tx_clk, a bare gate on tx_clk0 at the top) each fail with their own finding. Both run in CI
+   * - G5
+     - medium
+     - The whole block's flat run with the kit's extra rules had no bound on
+       its time: the partition's took 907 s, but the top's with the
+       partitions as black boxes had not ended after 2 h 47 min (runs
+       drc-1.1), and inside ``make signoff`` it would wait for hours or fail
+       on its time-out.
+     - The flat run with the extra rules is timed on release 1.3's filled
+       layouts first, to its end, in its own configuration and folder
+       outside ``make signoff``, or run in windows of the top with what was
+       not checked said plainly.
+     - that run, carried to its end with its markers listed
+     - partly covered: the partition's extra rules pass alone on the filled layouts (0 markers, 1,203 s on release 1.3's, 1,120 s on release 1.4's), in the configuration ``egr_port_extra``. The whole block's flat run with them (``egr_top_flat_extra``, outside ``make signoff``) did not end on release 1.3's filled layouts: at four jobs the kernel's memory limit stopped three of its six parts after 80 minutes, while the three latch-up parts that ended found 0 markers, and at two jobs one process of 23.5 GB was stopped after 147 minutes. Its front-end and metal extra rules and one latch-up part were therefore not checked on the whole block, no windows of the top were run, and its patience of 12 is not yet set from a run that ended

@@ -459,6 +459,50 @@ and at the top over the core less the four partitions.
      - 0
      - 235,850
      - 37.7%
+   * - :doc:`port-16 <release-1.4>`
+     - egr_port
+     - 17,302
+     - GDS with ECO and fill, gating trial
+     - +0.101
+     - 0
+     - +0.103
+     - 0
+     - 0
+     - 301,272
+     - 65.2%
+   * - :doc:`top-18 <release-1.4>`
+     - egr_top
+     - 13,133
+     - GDS with ECO and fill, gating trial
+     - +0.063
+     - 0
+     - +0.034
+     - 0
+     - 0
+     - 236,525
+     - -
+   * - :doc:`port-17 <release-1.4>`
+     - egr_port
+     - 17,020
+     - GDS with ECO and fill, SIGNOFF PASS (release)
+     - +0.196
+     - 0
+     - +0.089
+     - 0
+     - 0
+     - 297,977
+     - 64.8%
+   * - :doc:`top-19 <release-1.4>`
+     - egr_top
+     - 13,083
+     - GDS with ECO and fill, SIGNOFF PASS (release)
+     - +0.241
+     - 0
+     - +0.086
+     - 0
+     - 0
+     - 236,688
+     - 37.8%
    * - :doc:`gating-1.3`
      - both
      - -
@@ -596,3 +640,19 @@ cycles in which each clock gate and each ungated register bank is enabled
 (``make gate-duty``), against the power record's estimates from Q changes,
 and checks the clock gates of both levels' synthesized netlists (``make
 gate-netlist-check``). It builds no layout, so its row gives no cells.
+
+port-16 and top-18 are the gating trial of release 1.4 (:doc:`release-1.4`):
+release 1.3's function with 36 of the partition's banks and 21 of the
+top's behind new clock gates, the top's gates on delay lines of their own
+and the partition's gated nets balanced after the tree. Their WNS and hold
+columns are sign-off's, and the top's utilization was not read by the
+floorplan check. Both runs failed sign-off only on the record and goals
+rows that the new power figures left behind, and the top on the fanout of
+one trunk leaf.
+
+port-17 and top-19 are release 1.4 (:doc:`release-1.4`): the gating trial's
+RTL with the fragment buffer's pointers gated too, rebuffer chains taken out
+in the ECO stage, the top's gate lines on branch buffers and its ECO rounds
+at wider margins. Their WNS and hold columns are sign-off's, their cells
+sign-off's placed cells and their utilization the floorplan check's after
+routing.
