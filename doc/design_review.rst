@@ -347,7 +347,7 @@ results are those of the bench on the RTL of this commit.
        each gate, the clock check giving each gated net's mean against its
        tap, ``signoff run --early``, flat timing in both modes at slow and
        fast
-     - covered: each of the top's 21 gates hangs on a delay line of its own from a branch buffer at its column's trunk leaf (``balance_clocks`` in flow/egr_top/trunk.tcl), and its gated net gets its own tree. On the clock-tree trial (runs release-1.4, Gating trial) every gated net of the top lay within 0.08 ns of its tap's target on placement estimates, and ``signoff run --early`` passed its three checks. Flat timing was not run on that trial, since the make target stopped at the clock check, which failed on release 1.3's partition. On the routed trial top-18 the gated nets read -0.049 to +0.166 ns from the top's ungated mean at slow, one over the limit, and the release's figures are in its record. Sign-off's clocks check passed the gated nets' slew at both levels. The lines cost 1.18 mW in top-18
+     - covered: each of the top's 21 gates hangs on a delay line of its own from a branch buffer at its column's trunk leaf (``balance_clocks`` in flow/egr_top/trunk.tcl), and its gated net gets its own tree. On the clock-tree trial (runs release-1.4, Gating trial) every gated net of the top lay within 0.08 ns of its tap's target on placement estimates, and ``signoff run --early`` passed its three checks. Flat timing was not run on that trial, since the make target stopped at the clock check, which failed on release 1.3's partition. On the routed trial top-18 the gated nets read -0.049 to +0.166 ns from the top's ungated mean at slow, one over the limit. On the release layout top-19 they read +0.013 to +0.173 ns at slow, ``u_pb_arbiter/g_response[3]`` over the limit, and the top's mean arrival lies 0.055 ns after the partitions' against 0.05 ns, so ``make signoff`` fails its clock check on those two rows (runs/release-1.4.rst). The gate lines share the taps' routed offset of 0.15 ns, which their trees do not show, and need one of their own. Sign-off's clocks check passed the gated nets' slew at both levels. The lines cost 1.18 mW in top-18
    * - G2
      - high
      - The partition catches 27 of 30 and 17 of 20 mutants against bars of
