@@ -199,7 +199,15 @@ proc ::port_clock_latency {clock} {
 # top-16): routed, the tap trees read 0.06 ns faster and the trunk 0.03 ns
 # slower, and the partition's registers 0.05 ns later than its view gives.
 # The targets are set that much later.
+# The gates' delay lines take an offset of their own. With the taps' 0.15 ns,
+# the 21 gated nets of run top-19 were clocked 0.013 to 0.173 ns after the
+# top's ungated registers at slow, +0.075 ns on average, while their lines
+# had ended within -0.053 to +0.064 ns of their targets (+0.002 on average)
+# on placement estimates: routed, a gate, its line and the tree below it read
+# about 0.07 ns slower than estimated, against the taps' trees that read
+# faster. The lines aim 0.075 ns earlier than the taps.
 set ::core_clock_routed_offset 0.15
+set ::core_clock_gate_routed_offset 0.075
 set ::core_clock_groups [dict create]
 set ::core_clock_taps {}
 set core_latency [port_clock_latency core_clk]
@@ -386,7 +394,7 @@ proc ::balance_clocks {rounds} {
       lappend top_sinks {*}[dict get $group sinks]
     }
     dict for {name gate} $::core_clock_gates {
-      set target [expr {[mean_arrival [dict get $gate port]] + $core_latency + $::core_clock_routed_offset}]
+      set target [expr {[mean_arrival [dict get $gate port]] + $core_latency + $::core_clock_gate_routed_offset}]
       set sinks [gated_sinks [[ord::get_db_block] findNet [dict get $gate net]]]
       if {[llength $sinks] == 0} {
         utl::error FLW 997 "No flip-flop is clocked behind [dict get $gate net]."
