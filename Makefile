@@ -74,3 +74,9 @@ doc-grid-picture:
 doc-pictures: egr_port-place egr_top-place
 	convert build/egr_top_placed.png -resize 1200x doc/egr_top_placed.png
 	convert build/egr_port_placed.png -resize 700x doc/egr_port_placed.png
+
+# the routed pictures, scaled from the flow's final pictures
+.PHONY: doc-routed-pictures
+doc-routed-pictures: egr_port-gds egr_top-gds
+	convert build/egr_top_final.png -resize 1200x doc/egr_top_routed.png
+	convert build/egr_port_final.png -resize 900x doc/egr_port_routed.png
