@@ -9,7 +9,7 @@ GMII ports toward the SerDes row. The design has two levels: the partition
 
 ![egr_top routed](doc/egr_top_routed.png)
 
-The routed top of run top-17: the four partitions as columns above the south
+The routed top of run top-20: the four partitions as columns above the south
 strip, ports 2 and 3 mirrored so that every partition's pin field faces the
 centre, the two statistics memories at the ends of the strip, the
 packet-buffer and descriptor pins at the centre of the south edge, and the
