@@ -4,7 +4,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 help:
-	@echo "targets: ci model flow views views-check signoff drc-flat density extra-rules power-record gate-duty gate-netlist-check"
+	@echo "targets: ci model flow views views-check signoff drc-flat density extra-rules extra-rules-windows power-record gate-duty gate-netlist-check"
 
 include model/model.mk
 include flow/flow.mk
