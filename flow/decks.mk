@@ -25,7 +25,7 @@ extra-rules:
 	signoff run signoff/egr_port_extra.toml --only drc -j $(DECKS_CORES) --out build/decks/egr_port_extra
 
 # The kit's extra rules on the whole block, in windows of the top's stream,
-# where the flat run does not end (runs/drc-extra.rst). Outside ci and the
+# where the flat run does not end (run record drc-extra). Outside ci and the
 # sign-off target.
 EXTRA_WINDOWS = nice $(or $(PYTHON_EXE),python3) scripts/extra_rules_windows.py
 EXTRA_WINDOWS_OUT ?= $(DECKS_OUT)/extra_windows
@@ -41,7 +41,8 @@ extra-rules-windows:
 
 # Two small windows of the real stream side by side, with a Metal2 island
 # just inside the second one's core, which the first one sees in its halo.
-# The island must count once. A window of 0.1 mm2 takes one to two minutes.
+# The island must count once. Each window reads 0.18 mm2 and takes about
+# five minutes.
 EXTRA_WINDOWS_BAD = $(DECKS_OUT)/extra_windows_bad
 EXTRA_WINDOWS_SMALL = --columns 40 --rows 10 --windows r1c19 r1c20 --jobs 2
 extra-rules-windows-bad:

@@ -21,9 +21,10 @@ MEMORIES = ["RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_2P_512x32_c2_bm_bist"
 DECK = "ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_maximal.drc"
 # Pad.a1 sizes Passiv down and up by 75 um, the farthest reach in the deck
 REACH_UM = 150.0
-# Every rule on the layers that the memories draw reaches less than 5 um,
-# except LU.a (20 um), LU.c to LU.d1 (6.09 um) and Slt.c (30 um). Where a
-# memory's band cuts them short, the latch-up rules can only find more.
+# Every rule on the layers that the memories draw reaches at most 5 um,
+# except LU.a (20 um), LU.c to LU.d1 (6.09 um), Slt.c (30 um) and the rules
+# that measure Activ from a pad or from LBE. Where a memory's band cuts them
+# short, the latch-up rules can only find more.
 MEMORY_REACH_UM = 5.0
 # rules that read no layer that the memories draw, judged over them too
 ABOVE_MEMORIES = {"M5.c", "M5.d", "M5Fil.a1", "M5Fil.b", "M5Fil.d", "V4.b1", "TM1Fil.a", "TM1Fil.b", "TM1Fil.d",
