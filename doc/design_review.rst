@@ -400,4 +400,4 @@ results are those of the bench on the RTL of this commit.
        outside ``make signoff``, or run in windows of the top with what was
        not checked said plainly.
      - that run, carried to its end with its markers listed
-     - partly covered: the partition's extra rules pass alone on the filled layouts (0 markers, 1,203 s on release 1.3's, 1,120 s on release 1.4's), in the configuration ``egr_port_extra``. The whole block's flat run with them (``egr_top_flat_extra``, outside ``make signoff``) did not end on release 1.3's filled layouts: at four jobs the kernel's memory limit stopped three of its six parts after 80 minutes, while the three latch-up parts that ended found 0 markers, and at two jobs one process of 23.5 GB was stopped after 147 minutes. Its front-end and metal extra rules and one latch-up part were therefore not checked on the whole block, no windows of the top were run, and its patience of 12 is not yet set from a run that ended
+     - partly covered: the partition's extra rules pass alone on the filled layouts (0 markers, 1,203 s on release 1.3's, 1,120 s on release 1.4's), in the configuration ``egr_port_extra``. The whole block's flat run with them (``egr_top_flat_extra``, outside ``make signoff``) did not end on release 1.3's filled layouts: at four jobs the kernel's memory limit stopped three of its six parts after 80 minutes, while the three latch-up parts that ended found 0 markers, and at two jobs one process of 23.5 GB was stopped after 147 minutes. Its patience of 12 is therefore not yet set from a run that ended. In its place the extra rules ran in 26 windows of the top (``make extra-rules-windows``, run record drc-extra) and kept no marker on top-19's stream, with the memories' insides beyond a band of 5 um, the 33 seal ring rules and density left out

@@ -656,3 +656,9 @@ in the ECO stage, the top's gate lines on branch buffers and its ECO rounds
 at wider margins. Their WNS and hold columns are sign-off's, their cells
 sign-off's placed cells and their utilization the floorplan check's after
 routing.
+
+:doc:`drc-extra` checks the kit's extra rules on the whole block of top-19
+in 26 windows of the top's stream (``make extra-rules-windows``), where the
+flat run with them does not end. No marker is kept, and the record lists
+what the windows leave out, the memories' insides first. It builds no
+layout, so it has no row.
