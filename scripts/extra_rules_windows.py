@@ -168,14 +168,16 @@ def prepare(args, out, deck):
 
     layout.rename_cell(top.cell_index(), f"{args.top}_whole")
     selected = [window for window in windows if not args.windows or window["name"] in args.windows]
+    unknown = sorted(set(args.windows or []) - {window["name"] for window in selected})
+    if unknown:
+        raise CheckError(f"no window {unknown[0]} in a grid of {args.columns} x {args.rows}")
     plan["selected"] = [window["name"] for window in selected]
     with open(os.path.join(out, "windows.json"), "w") as plan_file:
         json.dump(plan, plan_file, indent=1)
     return plan, selected, layout, top
 
 
-# Each window is written just before its run, as the top's clip with the
-# top's name.
+# window streams
 def write_window(layout, top, window, folder, name):
     os.makedirs(folder, exist_ok=True)
     clip = layout.clip(top.cell_index(), db.Box(*window["extended"]))
@@ -219,6 +221,8 @@ def run_windows(args, out, deck, selected, layout, top):
     outcome = {}
     limit_bytes = args.memory_limit * (1 << 30)
     while waiting or running:
+
+        # launch
         while waiting and len(running) < args.jobs:
             window = waiting.pop(0)
             folder = os.path.join(out, window["name"])
@@ -233,6 +237,8 @@ def run_windows(args, out, deck, selected, layout, top):
                             "process": psutil.Process(popen.pid), "peak": 0})
             print(f"extra_windows {window['name']}: started", flush=True)
         time.sleep(POLL_SECONDS)
+
+        # time and memory
         for job in list(running):
             name = job["window"]["name"]
             elapsed = time.time() - job["start"]
@@ -303,6 +309,7 @@ def judge_window(out, plan, window, state, rules):
         result["seconds"] = round(seconds_of(figures["wall"]), 1)
     result["peak_mb"] = round(int(figures["peak_kb"]) / 1024) if "peak_kb" in figures else None
 
+    # run
     if state is not None:
         if "stopped" in state:
             result["problems"].append(state["stopped"])
@@ -320,6 +327,7 @@ def judge_window(out, plan, window, state, rules):
     if printed is None:
         result["problems"].append("the deck did not print its count of markers")
 
+    # report
     report_path = os.path.join(folder, "extra.lyrdb")
     if not os.path.exists(report_path):
         result["problems"].append("no report")
@@ -336,6 +344,7 @@ def judge_window(out, plan, window, state, rules):
     if missing:
         result["problems"].append(f"{len(missing)} rules missing from the report, first {missing[0]}")
     top_cells = {cell.rdb_id() for cell in report.each_cell() if cell.name() == plan["top"]}
+    # markers
     items = 0
     for item in report.each_item():
         items += 1
@@ -412,7 +421,7 @@ def main():
     parser.add_argument("--gds", help="the top's stream")
     parser.add_argument("--top", default=TOP)
     parser.add_argument("--out", required=True)
-    parser.add_argument("--columns", type=int, default=8)
+    parser.add_argument("--columns", type=int, default=13)
     parser.add_argument("--rows", type=int, default=2)
     parser.add_argument("--halo", type=float, default=160.0, help="um")
     parser.add_argument("--jobs", type=int, default=3)
@@ -428,6 +437,7 @@ def main():
     args.out = os.path.abspath(args.out)
     problems = []
     try:
+        # setup
         if args.halo <= REACH_UM:
             raise CheckError(f"a halo of {args.halo:g} um does not cover the deck's reach of {REACH_UM:g} um")
         if args.memory_band < MEMORY_REACH_UM:
@@ -444,6 +454,7 @@ def main():
             raise CheckError(f"the kit's deck {deck} is missing")
         rules = expected_rules(deck)
 
+        # an earlier run, or a new one
         if args.collect:
             plan_path = os.path.join(args.out, "windows.json")
             if not os.path.exists(plan_path):
@@ -467,6 +478,9 @@ def main():
             print(f"extra_windows: {len(plan['windows'])} windows of {args.columns} x {args.rows}, halo "
                   f"{args.halo:g} um, {len(selected)} to run, {args.jobs} at a time", flush=True)
             states = run_windows(args, args.out, deck, selected, layout, top)
+        unknown = sorted(set(args.windows or []) - {window["name"] for window in selected})
+        if unknown:
+            raise CheckError(f"no window {unknown[0]} in a grid of {plan['columns']} x {plan['rows']}")
     except CheckError as error:
         print(f"FAIL extra_windows: {error}")
         print("extra_windows: FAIL")
