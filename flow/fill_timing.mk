@@ -67,9 +67,11 @@ fill-timing:
 	echo "fill-timing: $$(( $$(date +%s) - start )) s, figures in $$out"; \
 	exit $$status
 
-# The partition's fill in the region of its worst path drawn again at the
-# kit's spacing, and a partition tree without its database. The worst path
-# comes from the grounded extraction of the unchanged partition.
+# The partition's fill in the region of its worst path drawn again at 0.21 um
+# from other shapes, half the kit's fill spacing, and a partition tree without
+# its database. The worst path comes from the grounded extraction of the
+# unchanged partition. At the kit's own spacing port-17 keeps +0.065 ns, so
+# that fill is no longer a failing input.
 FILL_TIMING_BAD = $(FILL_TIMING_OUT)/bad
 fill-timing-bad:
 	@rm -rf $(FILL_TIMING_BAD) && mkdir -p $(FILL_TIMING_BAD)/good $(FILL_TIMING_BAD)/egr_port $(FILL_TIMING_BAD)/empty
@@ -80,7 +82,7 @@ fill-timing-bad:
 	  > $(FILL_TIMING_BAD)/good/extract.log 2>&1 || { tail -5 $(FILL_TIMING_BAD)/good/*.log; exit 1; }
 	@CHECK_CELL_LIBS=$(FLOW_HOME)/platforms/ihp-sg13g2/lib PATH_FILL_DB=$(FILL_TIMING_PORT)/final.odb \
 	  PATH_FILL_SPEF=$(FILL_TIMING_BAD)/good/egr_port.slow.spef PATH_FILL_RULES=$(FILL_TIMING_PORT)/fill.json \
-	  PATH_FILL_PATHS=1 PATH_FILL_REACH=3 PATH_FILL_OUT=$(FILL_TIMING_BAD)/egr_port/final.odb \
+	  PATH_FILL_PATHS=1 PATH_FILL_REACH=3 PATH_FILL_SPACE=0.21 PATH_FILL_OUT=$(FILL_TIMING_BAD)/egr_port/final.odb \
 	  $(FILL_TIMING_OPENROAD) tests/cases/fill_timing/path_fill.tcl > $(FILL_TIMING_BAD)/path_fill.log 2>&1 || \
 	  { tail -5 $(FILL_TIMING_BAD)/path_fill.log; exit 1; }
 	@grep '^path_fill' $(FILL_TIMING_BAD)/path_fill.log

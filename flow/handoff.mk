@@ -118,8 +118,8 @@ views-check:
 # each bad input must fail the read-back with its own finding: the committed
 # constraints, which source sign-off's helper, the flow's own parasitics in
 # place of sign-off's extraction, parasitics with one net left out, a
-# partition LEF with core_clk moved by one track, and a top DEF with one cell
-# moved into port 0
+# partition LEF with core_clk moved by one track, a top DEF with one cell
+# moved into port 0, and the top's parasitics with one net left out
 # A tree without the flow's own parasitics takes another corner's extraction
 # as the wrong parasitics (VIEWS_WRONG_SPEF).
 VIEWS_BAD = $(VIEWS_CHECK)/bad
@@ -153,6 +153,13 @@ views-check-bad:
 	  !moved && $$1 == "-" && $$3 ~ /^sg13g2_buf_/ && / PLACED / { sub(/PLACED \( [0-9]+ [0-9]+ \)/, "PLACED ( " x " " y " )"); moved = 1 } { print }' \
 	  $(HANDOFF)/egr_top/egr_top.def $(HANDOFF)/egr_top/egr_top.def > $(VIEWS_BAD)/place/egr_top/egr_top.def
 	@$(EXPECT_FAILURE) $(VIEWS_BAD)/cell_in_partition.log "FAIL views_place: placement is not legal" \
+	  env CHECK_HANDOFF=$(VIEWS_BAD)/place CHECK_SIGNOFF=$(VIEWS_SIGNOFF)/egr_top$(VIEWS_SIGNOFF_SUFFIX) \
+	  openroad -no_init -no_splash -threads 1 -exit scripts/views_place.tcl
+	@ln -sf $(CURDIR)/$(HANDOFF)/egr_top/egr_top.def $(VIEWS_BAD)/place/egr_top/egr_top.def
+	@rm -f $(VIEWS_BAD)/place/egr_top/egr_top.slow.spef
+	@awk '/^\*D_NET/ && !done { skip = 1 } !skip { print } skip && /^\*END/ { skip = 0; done = 1 }' \
+	  $(HANDOFF)/egr_top/egr_top.slow.spef > $(VIEWS_BAD)/place/egr_top/egr_top.slow.spef
+	@$(EXPECT_FAILURE) $(VIEWS_BAD)/place_missing_net.log "FAIL views_place: 1 loaded nets without parasitics" \
 	  env CHECK_HANDOFF=$(VIEWS_BAD)/place CHECK_SIGNOFF=$(VIEWS_SIGNOFF)/egr_top$(VIEWS_SIGNOFF_SUFFIX) \
 	  openroad -no_init -no_splash -threads 1 -exit scripts/views_place.tcl
 

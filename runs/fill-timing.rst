@@ -119,6 +119,18 @@ that database, and it also fails on a partition tree without its database:
 
 It took 1 min 8 s.
 
+On release 1.4's partition (port-17) the same fill at the kit's spacing left
++0.065 ns, so the damaged database no longer failed and ``make signoff``
+failed the bad case at commit ae37085. The bad case now draws the fill at
+0.21 um from other metal, half the kit's spacing, and the check fails on it
+(port-17, grounded worst path +0.127 ns before the change):
+
+.. code-block:: text
+
+   path_fill: 1 paths, worst 0.127 ns, 18 nets
+   path_fill: 35600 fill shapes taken out of 607.9 x 615.8 um at (307.6, -2.2), 81036 drawn
+   FAIL fill_timing egr_port slow func: setup -0.162 ns with grounded fill at u_queues/class_count[21]$_DFFE_PN0P_/D
+
 Not run
 -------
 

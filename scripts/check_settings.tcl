@@ -50,3 +50,38 @@ proc check_analysis {} {
   sta::set_recovery_removal_checks_enabled 1
   sta::set_gated_clk_checks_enabled 1
 }
+
+# loaded nets without parasitics
+# Unconnected outputs (the write ports' read data, the tree's dummy loads)
+# have no net to annotate and are left out.
+proc check_loaded_annotation {label} {
+  with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+  if {[regexp -all {Found \d+} $annotation] != 2} {
+    flat_fail "$label: unread parasitic annotation report"
+  }
+  set loaded {}
+  foreach line [split $annotation \n] {
+    if {![regexp {^ (\S+)$} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin ne ""} {
+      set net [get_nets -quiet -of_objects $pin]
+    } elseif {[get_ports -quiet $name] ne ""} {
+      set net [get_nets -quiet $name]
+    } else {
+      flat_fail "$label: unannotated driver $name not found"
+    }
+    if {$net eq ""} {
+      continue
+    }
+    set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
+      [get_ports -quiet -of_objects $net -filter "direction == output"]]
+    if {[llength $loads]} {
+      lappend loaded $name
+    }
+  }
+  if {[llength $loaded]} {
+    flat_fail "$label: [llength $loaded] loaded nets without parasitics, first [lindex $loaded 0]"
+  }
+}

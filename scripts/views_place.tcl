@@ -116,9 +116,23 @@ set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1
 # The database takes the '/' in a flattened name as its own divider, so the
 # parasitics are read with theirs.
+# The DEF escapes the '/' that the tree builder copies from a gated net's name
+# into its buffers' and nets' names (clkbuf_5_5__f_u_top_regs\/reply_clk),
+# and the database keeps the backslash, which no name in the parasitics has.
+# Those names are written plain first.
+set escaped 0
+foreach object [concat [$block getInsts] [$block getNets]] {
+  set name [$object getName]
+  if {[string first "\\/" $name] >= 0} {
+    $object rename [string map {"\\/" "/"} $name]
+    incr escaped
+  }
+}
+puts "views_place: $escaped escaped names written plain"
 sta::set_path_divider |
 read_spef [flat_require parasitics $handoff/egr_top/egr_top.slow.spef]
 sta::set_path_divider /
+check_loaded_annotation views_place
 set matches [glob -nocomplain -type d $signoff/timing/func/slow_*]
 if {[llength $matches] != 1} {
   flat_fail "views_place: no single sign-off timing folder for func slow under $signoff"

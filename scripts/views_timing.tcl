@@ -70,37 +70,7 @@ set sta_gated_clock_checks_enabled 1
 read_spef [flat_require parasitics $handoff/$level/$level.$corner.spef]
 
 # every loaded net annotated
-# Unconnected outputs (the write ports' read data, the tree's dummy loads)
-# have no net to annotate and are left out.
-with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
-if {[regexp -all {Found \d+} $annotation] != 2} {
-  flat_fail "views_timing $label: unread parasitic annotation report"
-}
-set loaded {}
-foreach line [split $annotation \n] {
-  if {![regexp {^ (\S+)$} $line -> name]} {
-    continue
-  }
-  set pin [get_pins -quiet $name]
-  if {$pin ne ""} {
-    set net [get_nets -quiet -of_objects $pin]
-  } elseif {[get_ports -quiet $name] ne ""} {
-    set net [get_nets -quiet $name]
-  } else {
-    flat_fail "views_timing $label: unannotated driver $name not found"
-  }
-  if {$net eq ""} {
-    continue
-  }
-  set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
-    [get_ports -quiet -of_objects $net -filter "direction == output"]]
-  if {[llength $loads]} {
-    lappend loaded $name
-  }
-}
-if {[llength $loaded]} {
-  flat_fail "views_timing $label: [llength $loaded] loaded nets without parasitics, first [lindex $loaded 0]"
-}
+check_loaded_annotation "views_timing $label"
 
 # worst slack against sign-off's
 set failed 0

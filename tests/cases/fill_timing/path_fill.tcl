@@ -87,6 +87,9 @@ foreach fill [$block getFills] {
 # MxFil.c asks 0.42 um from any other shape of the layer, where the block's
 # own rules keep one free track and more. Only Metal1 to Metal5 are filled
 # again, since density_fill does not see the fill that is already there.
+# PATH_FILL_SPACE draws it closer than the kit allows, for a layout whose
+# margin the kit's spacing cannot take.
+set space [flat_setting PATH_FILL_SPACE 0.42]
 package require json
 set channel [open [flat_require "fill rules" $::env(PATH_FILL_RULES)]]
 set block_rules [json::json2dict [read $channel]]
@@ -96,9 +99,9 @@ foreach layer $layers {
   set rule [dict get $block_rules layers $layer]
   set shapes [dict get $rule non-opc]
   lappend entries [format {"%s": {"layer": %d, "datatype": %d, "name": "%s", "space_to_outline": 0,
-    "non-opc": {"datatype": %d, "width": [%s], "height": [%s], "space_to_fill": %s, "space_to_non_fill": 0.42}}} \
+    "non-opc": {"datatype": %d, "width": [%s], "height": [%s], "space_to_fill": %s, "space_to_non_fill": %s}}} \
     $layer [dict get $rule layer] [dict get $rule datatype] $layer [dict get $shapes datatype] \
-    [join [dict get $shapes width] ", "] [join [dict get $shapes height] ", "] [dict get $shapes space_to_fill]]
+    [join [dict get $shapes width] ", "] [join [dict get $shapes height] ", "] [dict get $shapes space_to_fill] $space]
 }
 set outline [dict get $block_rules outline]
 set rules_file [file rootname $::env(PATH_FILL_OUT)].json
