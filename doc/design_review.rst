@@ -347,7 +347,7 @@ results are those of the bench on the RTL of this commit.
        each gate, the clock check giving each gated net's mean against its
        tap, ``signoff run --early``, flat timing in both modes at slow and
        fast
-     - covered: each of the top's 21 gates hangs on a delay line of its own from a branch buffer at its column's trunk leaf (``balance_clocks`` in flow/egr_top/trunk.tcl), and its gated net gets its own tree. On the clock-tree trial (runs release-1.4, Gating trial) every gated net of the top lay within 0.08 ns of its tap's target on placement estimates, and ``signoff run --early`` passed its three checks. Flat timing was not run on that trial, since the make target stopped at the clock check, which failed on release 1.3's partition. On the routed trial top-18 the gated nets read -0.049 to +0.166 ns from the top's ungated mean at slow, one over the limit. On the release layout top-19 they read +0.013 to +0.173 ns at slow, ``u_pb_arbiter/g_response[3]`` over the limit, and the top's mean arrival lies 0.055 ns after the partitions' against 0.05 ns, so ``make signoff`` fails its clock check on those two rows (runs/release-1.4.rst). The gate lines share the taps' routed offset of 0.15 ns, which their trees do not show, and need one of their own. Sign-off's clocks check passed the gated nets' slew at both levels. The lines cost 1.18 mW in top-18
+     - covered: each of the top's 21 gates hangs on a delay line of its own from a branch buffer at its column's trunk leaf (``balance_clocks`` in flow/egr_top/trunk.tcl), and its gated net gets its own tree. On the clock-tree trial (runs release-1.4, Gating trial) every gated net of the top lay within 0.08 ns of its tap's target on placement estimates, and ``signoff run --early`` passed its three checks. On the routed trial top-18 the gated nets read -0.049 to +0.166 ns from the top's ungated mean at slow, and on top-19, whose lines aimed at the taps' routed offset of 0.15 ns, +0.013 to +0.173 ns, one over the limit, with the top's mean 0.055 ns after the partitions' against 0.05 ns. The lines of the release layout top-20 aim at an offset of their own, 0.075 ns, measured on top-19: its gated nets read -0.068 to +0.100 ns at slow and -0.033 to +0.024 ns at fast, the top's mean lies 0.022 ns after the partitions', and ``make signoff`` at the release commit passed the clock check at every corner and mode and flat timing in both modes at slow and fast (func setup +0.210 ns at the top's endpoints at slow, hold +0.098 ns at fast). Sign-off's clocks check passed the gated nets' slew at both levels. The lines cost 1.18 mW in top-18
    * - G2
      - high
      - The partition catches 27 of 30 and 17 of 20 mutants against bars of
@@ -400,4 +400,4 @@ results are those of the bench on the RTL of this commit.
        outside ``make signoff``, or run in windows of the top with what was
        not checked said plainly.
      - that run, carried to its end with its markers listed
-     - partly covered: the partition's extra rules pass alone on the filled layouts (0 markers, 1,203 s on release 1.3's, 1,120 s on release 1.4's), in the configuration ``egr_port_extra``. The whole block's flat run with them (``egr_top_flat_extra``, outside ``make signoff``) did not end on release 1.3's filled layouts: at four jobs the kernel's memory limit stopped three of its six parts after 80 minutes, while the three latch-up parts that ended found 0 markers, and at two jobs one process of 23.5 GB was stopped after 147 minutes. Its patience of 12 is therefore not yet set from a run that ended. In its place the extra rules ran in 26 windows of the top (``make extra-rules-windows``, run record drc-extra) and kept no marker on top-19's stream, with the memories' insides beyond a band of 5 um, the 33 seal ring rules and density left out
+     - partly covered: the partition's extra rules pass alone on the filled layouts (0 markers, 1,203 s on release 1.3's, 1,120 s on release 1.4's), in the configuration ``egr_port_extra``. The whole block's flat run with them (``egr_top_flat_extra``, outside ``make signoff``) did not end on release 1.3's filled layouts: at four jobs the kernel's memory limit stopped three of its six parts after 80 minutes, while the three latch-up parts that ended found 0 markers, and at two jobs one process of 23.5 GB was stopped after 147 minutes. Its patience of 12 is therefore not yet set from a run that ended. In its place the extra rules ran in 26 windows of the top (``make extra-rules-windows``, run record drc-extra) and kept no marker on top-19's stream nor on the release's top-20 (49 minutes at six jobs), with the memories' insides beyond a band of 5 um, the 33 seal ring rules and density left out

@@ -168,6 +168,28 @@ memories' edges and the shapes of both levels against them meet every
 judged rule. The block meets the kit's extra rules in windows, with what is
 listed below left out.
 
+Run on top-20
+-------------
+
+The release's top, top-20 (the top of top-19 built again from its clock
+tree stage), was checked in the same 26 windows at commit 0b40902, six at a
+time, on the stream of the release clone (SHA-256 f5d28582221aa556, the
+``egr_top.gds`` of release 1.4's hand-off):
+
+.. code-block:: text
+
+   make extra-rules-windows TREE=<release tree> EXTRA_WINDOWS_JOBS=6
+   extra_windows: 26 of 26 windows, longest 824.6 s, peak 2583 MB, markers dropped: 101467 outside their window's core, 23960 inside a memory
+   extra_windows: PASS, 26 windows, no marker
+
+The run took 49 min 29 s. Its windows took 308 to 825 s, 16,560 s in all,
+and at most 2,583 MB. The deck wrote 125,427 markers, and every one lies in
+a halo or inside a memory's outline, as on top-19. A first run at six jobs,
+started while ``make signoff`` ran its flat DRC and density configurations
+beside it, failed: the kernel's memory limit stopped window r1c2 (1.9 GB),
+and the check failed on it (``FAIL extra_windows r1c2: klayout exited with
+137``, no report). The run above was started again alone.
+
 Bad case
 --------
 

@@ -495,7 +495,7 @@ and at the top over the core less the four partitions.
    * - :doc:`top-19 <release-1.4>`
      - egr_top
      - 13,083
-     - GDS with ECO and fill, SIGNOFF PASS (release)
+     - GDS with ECO and fill, SIGNOFF PASS (release), clock check failed
      - +0.241
      - 0
      - +0.086
@@ -503,6 +503,17 @@ and at the top over the core less the four partitions.
      - 0
      - 236,688
      - 37.8%
+   * - :doc:`top-20 <release-1.4>`
+     - egr_top
+     - 13,088
+     - GDS with ECO and fill, SIGNOFF PASS (release)
+     - +0.189
+     - 0
+     - +0.098
+     - 0
+     - 0
+     - 236,493
+     - 37.7%
    * - :doc:`gating-1.3`
      - both
      - -
@@ -650,15 +661,18 @@ floorplan check. Both runs failed sign-off only on the record and goals
 rows that the new power figures left behind, and the top on the fanout of
 one trunk leaf.
 
-port-17 and top-19 are release 1.4 (:doc:`release-1.4`): the gating trial's
-RTL with the fragment buffer's pointers gated too, rebuffer chains taken out
-in the ECO stage, the top's gate lines on branch buffers and its ECO rounds
-at wider margins. Their WNS and hold columns are sign-off's, their cells
-sign-off's placed cells and their utilization the floorplan check's after
-routing.
+port-17 and top-19 are the first layouts of release 1.4
+(:doc:`release-1.4`): the gating trial's RTL with the fragment buffer's
+pointers gated too, rebuffer chains taken out in the ECO stage, the top's
+gate lines on branch buffers and its ECO rounds at wider margins. Their
+WNS and hold columns are sign-off's, their cells sign-off's placed cells and
+their utilization the floorplan check's after routing. top-19 failed the
+project's clock check on its gate lines. top-20, the release's top with
+port-17, is top-19 built again from its clock tree stage with the gate lines
+aimed at an offset of their own.
 
 :doc:`drc-extra` checks the kit's extra rules on the whole block of top-19
-in 26 windows of the top's stream (``make extra-rules-windows``), where the
-flat run with them does not end. No marker is kept, and the record lists
-what the windows leave out, the memories' insides first. It builds no
+and top-20 in 26 windows of the top's stream (``make extra-rules-windows``),
+where the flat run with them does not end. No marker is kept on either, and
+the record lists what the windows leave out, the memories' insides first. It builds no
 layout, so it has no row.
