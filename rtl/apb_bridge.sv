@@ -33,6 +33,7 @@ module apb_bridge (
 
   state_t      state;
   logic        core_up;
+  logic        core_ready;
   logic        ack_seen;
   logic        irq_seen;
   logic        psel_q;
@@ -48,6 +49,19 @@ module apb_bridge (
     .test_mode   (test_mode),
     .test_rst_n  (core_rst_n),
     .rst_n       (core_up)
+  );
+
+  // The released core reset falls asynchronously, so every decision of the
+  // sequencer takes this sampled copy. It still sees the shortest core reset,
+  // since core_up stays low for two apb_clk edges after the pin rises.
+  sync_2ff #(
+    .WIDTH       (1),
+    .RESET_VALUE (1'b0)
+  ) u_core_ready_sync (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .async_in (core_up),
+    .sync_out (core_ready)
   );
 
   // Resets to 1 so that the idle test after a reset waits for a real low.
@@ -129,7 +143,7 @@ module apb_bridge (
 
         IDLE: begin
           if (psel_q) begin
-            if (core_up) begin
+            if (core_ready) begin
               req <= 1'b1;
               state <= WAIT_ACK;
             end else begin
@@ -146,7 +160,7 @@ module apb_bridge (
         end
 
         WAIT_ACK: begin
-          if (!core_up) begin
+          if (!core_ready) begin
             req <= 1'b0;
             apb_pready <= 1'b1;
             apb_pslverr <= 1'b1;

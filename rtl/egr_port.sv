@@ -269,6 +269,8 @@ module egr_port (
     .express_miss  (express_miss),
     .preempt_miss  (preempt_miss),
     .lane_running  (lane_running),
+    .frame_leave   (express_frame_event || preempt_frame_event || abort_event),
+    .leave_class   (sent_class),
     .pop           (pop),
     .pop_class     (pop_class),
     .pop_entry     (pop_entry),

@@ -109,6 +109,7 @@ module mm_transmit (
 
   logic        express_waiting;
   logic        due;
+  logic        hold_active;
   logic        resume_ready;
   logic        start_verify;
   logic        start_respond;
@@ -192,14 +193,16 @@ module mm_transmit (
   // choice of the next packet, verify and respond first
   assign express_waiting = express_record_valid && (express_skip == 9'd0);
   assign due = send_verify || send_respond;
-  assign resume_ready = suspended && !express_waiting && !hold_req && !due
+  // a hold request is ignored while preemption is not active
+  assign hold_active = hold_req && preemption_active;
+  assign resume_ready = suspended && !express_waiting && !hold_active && !due
                      && (whole_rest_buffered
                          || ((preempt_fill[9:4] >= 6'(preempt_mf) + 6'd1)
                              && (preempt_rest[10:6] >= 5'(preempt_mf) + 5'd2)));
 
   assign start_any = step && (phase == IDLE)
                   && (due || express_waiting || resume_ready
-                      || (!suspended && preempt_record_valid && (preempt_skip == 9'd0) && !hold_req));
+                      || (!suspended && preempt_record_valid && (preempt_skip == 9'd0) && !hold_active));
   assign start_respond = start_any && send_respond;
   assign start_verify = start_any && !send_respond && send_verify;
   assign start_express = start_any && !due && express_waiting;
@@ -219,8 +222,8 @@ module mm_transmit (
                     && (preempt_rest[10:6] != 5'd0);
   assign last_split_point = split_point && (preempt_rest[10:6] == 5'd1) && (preempt_rest[5:2] == 4'd0);
   assign split_for_express = split_point && (express_waiting || due);
-  assign split_for_hold = split_point && !split_for_express && hold_req;
-  assign split_for_underrun = split_point && !split_for_express && !hold_req
+  assign split_for_hold = split_point && !split_for_express && hold_active;
+  assign split_for_underrun = split_point && !split_for_express && !hold_active
                            && (!word_ready || (last_split_point && !whole_rest_buffered));
   assign split = (phase == DATA) && (split_for_express || split_for_hold || split_for_underrun);
   assign abort = (phase == DATA) && !split && !word_ready;
@@ -372,8 +375,11 @@ module mm_transmit (
       steps_left <= '0;
       continuation <= 1'b0;
     end else if (lane_flush) begin
-      phase <= IDLE;
-      steps_left <= '0;
+      // a flush cuts the packet on the wire with its gap, so the transmitter
+      // owes a whole minimum gap, and a packet kind that raises no event
+      phase <= GAP;
+      packet <= EXPRESS_FRAME;
+      steps_left <= 4'd2;
     end else if (step) begin
       case (phase)
         IDLE: begin

@@ -47,7 +47,8 @@ module mm_verify (
   assign enabled = preempt_enable && verify_enable;
   // a verify still on the wire when the respond arrives leaves SUCCEEDED as it is
   assign verify_done = verify_sent && (verify_state == INITIAL || verify_state == VERIFYING);
-  assign wait_over = waiting && (prescale == 7'd127) && (wait_units == 16'd1);
+  // a wait ends only in VERIFYING: a respond that has just left it ends the wait
+  assign wait_over = waiting && (verify_state == VERIFYING) && (prescale == 7'd127) && (wait_units == 16'd1);
 
   assign verify_succeeded_event = (verify_state == VERIFYING) && respond_rx && !lane_flush && !ctrl_update;
   assign verify_failed_event = wait_over && (attempts == 2'd3) && !respond_rx && !lane_flush

@@ -11,6 +11,8 @@ module tx_scheduler
   input  logic                       express_miss,
   input  logic                       preempt_miss,
   input  logic                       lane_running,
+  input  logic                       frame_leave,
+  input  logic [2:0]                 leave_class,
 
   output logic                       pop,
   output logic [CLASS_BITS-1:0]      pop_class,
@@ -34,6 +36,10 @@ module tx_scheduler
   logic                       preempt_give;
   logic [TRAFFIC_CLASSES-1:0] eligible;
   logic                       pop_express;
+  logic [CLASS_BITS-1:0]      entry_class;
+  logic [2:0]                 path_count [TRAFFIC_CLASSES];
+  logic [TRAFFIC_CLASSES-1:0] path_express;
+  logic [TRAFFIC_CLASSES-1:0] path_clear;
 
   // eligible classes
   // One entry at a time is read and handed over, because the capture
@@ -42,9 +48,15 @@ module tx_scheduler
   assign express_open = express_free && lane_running && !entry_busy;
   assign preempt_open = preempt_free && lane_running && !entry_busy;
 
+  // A class is read for the stream that EXPRESS_MAP gives it only while none
+  // of its frames is still on the path of the other stream: in the capture
+  // register, the fetch unit's records, the stream buffers, on the wire or
+  // suspended. So the frames of a class keep their order across a write of
+  // EXPRESS_MAP.
   always_comb begin
     for (int c = 0; c < TRAFFIC_CLASSES; c++) begin
-      eligible[c] = class_waiting[c] && (express_map[c] ? express_open : preempt_open);
+      path_clear[c] = (path_count[c] == 3'd0) || (path_express[c] == express_map[c]);
+      eligible[c] = class_waiting[c] && path_clear[c] && (express_map[c] ? express_open : preempt_open);
     end
   end
 
@@ -92,6 +104,45 @@ module tx_scheduler
       held_express <= (read_express || held_express) && !express_give;
       held_preempt <= (read_preempt || held_preempt) && !preempt_give;
     end
+  end
+
+  // frames of each class on the path, and the stream they were read for. A
+  // frame leaves it when its check word or its abort is sent; a lane stop
+  // drops every frame but the entry in the capture register, which waits.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_class <= '0;
+    end else if (pop) begin
+      entry_class <= pop_class;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      path_express <= '0;
+      for (int c = 0; c < TRAFFIC_CLASSES; c++) begin
+        path_count[c] <= '0;
+      end
+    end else begin
+      for (int c = 0; c < TRAFFIC_CLASSES; c++) begin
+        if (!lane_running) begin
+          path_count[c] <= 3'(entry_busy && entry_class == CLASS_BITS'(c));
+        end else begin
+          path_count[c] <= path_count[c] + 3'(pop && pop_class == CLASS_BITS'(c))
+                         - 3'(frame_leave && leave_class == 3'(c));
+        end
+        if (pop && pop_class == CLASS_BITS'(c)) begin
+          path_express[c] <= pop_express;
+        end
+      end
+    end
+  end
+
+  for (genvar c = 0; c < TRAFFIC_CLASSES; c++) begin : g_path_check
+    path_count_bounded : assert property (@(posedge clk) disable iff (!rst_n)
+      path_count[c] <= 3'd5);
+    path_leave_counted : assert property (@(posedge clk) disable iff (!rst_n)
+      !(lane_running && frame_leave && leave_class == 3'(c)) || path_count[c] != 3'd0);
   end
 
   always_ff @(posedge clk) begin
