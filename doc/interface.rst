@@ -85,12 +85,13 @@ What each reset does
    access to the core domain while it is in reset ends with ``apb_pslverr`` and
    has no effect. A counter read during the clearing waits until it is done.
    Counters and registers read their reset values afterwards. The APB side is
-   not reset.
+   not reset. ``fe_hold_req``, ``fe_verify_rx`` and ``fe_respond_rx`` may be
+   ignored in the first three core_clk cycles after ``core_rst_n`` rises.
 
 ``apb_rst_n`` alone
-   Returns the APB slave to idle. ``apb_pready`` and ``apb_pslverr`` go low and
-   ``irq`` goes low until the first apb_clk edge after the release, when it
-   shows the interrupt status again. An access in progress is abandoned: a write
+   Returns the APB slave to idle. ``apb_pready``, ``apb_pslverr`` and ``irq`` go
+   low. ``irq`` shows the interrupt status again from the third apb_clk edge
+   after ``apb_rst_n`` rises. An access in progress is abandoned: a write
    that had already been passed to the core domain takes effect, and a read's
    data is lost. The core side finishes any access that it had started and then
    waits for the APB side to be idle, so no access is repeated or made up. An
@@ -139,10 +140,12 @@ Packet-buffer read interface
      - The word has not been written yet. The response carries no data.
 
 A request transfers in a cycle in which ``pb_rd_req_valid`` and
-``pb_rd_req_ready`` are both high. While ``pb_rd_req_valid`` is high and the
-request has not transferred, address and tag stay unchanged. The packet buffer
-answers every transferred request exactly once, in request order, a fixed
-latency L of 1 to 24 cycles later. Responses of different ports and streams
+``pb_rd_req_ready`` are both high. Once ``pb_rd_req_valid`` is high it stays
+high, with address and tag unchanged, until the request transfers or a core
+reset drops it. The packet buffer answers every transferred request exactly
+once, in request order, a fixed latency L of 1 to 24 cycles later. L counts
+core_clk edges from the one at which a request transfers to the one at which
+the block samples its response. Responses of different ports and streams
 may follow each other in any cycle.
 
 Two preemptable requests of one port never transfer in consecutive cycles, so
@@ -196,7 +199,8 @@ Descriptor interface
      - Description
    * - ``[15:0]``
      - address
-     - Packet-buffer word address of the frame's first byte.
+     - Packet-buffer word address of the frame's first byte. A frame's word
+       addresses wrap from 0xFFFF to 0.
    * - ``[26:16]``
      - length
      - Frame length in bytes without FCS, 60 to 1518.
@@ -221,12 +225,16 @@ Each port maps the priority to one of ``TRAFFIC_CLASSES`` classes (8 in this
 build) by its ``CLASS_MAP`` register, and each class to express or
 preemptable by ``EXPRESS_MAP``. Among the classes that have a frame waiting and
 whose stream is free, the highest class number goes first. Express and
-preemptable frames are fetched independently.
+preemptable frames are fetched independently. After a write of
+``EXPRESS_MAP`` a class is taken for its new stream only once none of its
+frames is left on the other stream (queued for fetch, buffered, on the wire or
+suspended), so its frames keep descriptor order.
 
 ``fe_hold_req``, ``fe_verify_rx`` and ``fe_respond_rx`` are sampled on
-core_clk. A hold request stops preemptable transmission at the next point
-where the running mPacket may end and keeps it stopped until the request
-falls. Express frames are sent during a hold.
+core_clk. While preemption is active, a hold request stops preemptable
+transmission at the next point where the running mPacket may end and keeps it
+stopped until the request falls (Preemption). Express frames are sent during a
+hold.
 
 GMII
 ----
@@ -370,7 +378,8 @@ verify or respond ahead of hold, and hold ahead of underrun. A hold request is
 ignored while preemption is not active. While preemption is active it also
 keeps a new preemptable frame from starting.
 
-A splittable frame whose data arrives no faster than line rate never has its
+A splittable frame whose data arrives no faster than line rate, and whose
+first mPacket starts less than 64 bytes behind its ingress, never has its
 whole rest buffered at the last split point, so its first mPacket ends there
 and the rest follows as a continuation once it has arrived. Cut-through
 preemptable frames therefore cost one gap and one continuation header each
@@ -385,7 +394,9 @@ word follows the last data byte directly, for every frame length. The 12 gap
 bytes pass through the tx FIFO like data bytes, so a gap is never shortened,
 whatever the tx_clk offset. The tx side waits before a packet until three of
 its bytes are in the FIFO and lengthens only gaps. When tx_clk is slower than
-core_clk the transmitter stalls instead.
+core_clk the transmitter stalls instead. Line rate is the share of tx_clk
+cycles, while a frame of the port waits, that carry a packet byte or one of
+the first 12 bytes of a gap.
 
 With an idle port and no contention on the read bus, the first preamble byte
 of an accepted descriptor appears at the port's GMII register within 18
@@ -396,19 +407,20 @@ Verify and respond
 
 With ``PORT_CTRL.PREEMPT`` and ``PORT_CTRL.VERIFY`` set, the port sends a
 verify mPacket and waits ``VERIFY_TIME`` x 128 core cycles for a pulse on its
-``fe_respond_rx`` bit. It tries three times in all. A respond pulse within
+``fe_respond_rx`` bit. The wait starts when the verify mPacket's mCRC is
+wholly in the tx FIFO. It tries three times in all. A respond pulse within
 the wait sets the state to SUCCEEDED and preemption becomes active. After the
 third wait without one the state is FAILED and preemption stays off until
 ``PORT_CTRL`` is written or the lane restarts. A pulse on ``fe_verify_rx``
-while ``PORT_CTRL.PREEMPT`` is set makes the port send one respond mPacket.
+while ``PREEMPT`` is in effect makes the port send one respond mPacket.
 Verify and respond mPackets are sent between packets, ahead of waiting
 frames, and may end a running preemptable mPacket at a split point. A
 respond that is due while another is still waiting is sent once. A pending
 respond is cleared when its mPacket starts, so a verify pulse during it makes
-another. The wait starts after the last byte of the verify mPacket. A respond pulse
-at any time in VERIFYING sets SUCCEEDED and cancels a verify still due; in
+another. A respond pulse at any time in VERIFYING sets SUCCEEDED and cancels a verify still due; in
 other states it is only counted. Verify pulses while
-``PORT_CTRL.PREEMPT`` is clear are counted and answer nothing.
+``PREEMPT`` is not in effect are counted and answer nothing. A written
+``PORT_CTRL`` takes effect at a packet boundary (APB registers).
 
 .. list-table:: Verify states (``PORT_STATUS.VERIFY_STATE``)
    :header-rows: 1
@@ -443,11 +455,14 @@ A frame counts as sent once its check word is in the tx FIFO, so a lane stop
 within the FIFO's 16 bytes of a frame's end cuts that frame on the wire and
 counts it as sent. The lane is taken as stopped after a core reset until its
 clock is seen to run, so IRQ_STATUS shows a restart at the first start too.
+A core reset counts no lane stop and sets no stop bit.
 
 The port restarts when ``tx_clk_validN`` is high and the toggling bit has been
 seen to change again. It releases the tx reset synchronously to the running
 tx clock, starts verification again if it is enabled, and sends its next
-frame within 2 us of ``tx_clk_validN`` rising. The toggling bit is not
+frame within 2 us of ``tx_clk_validN`` rising, or of ``tx_clkN`` running again
+when clock-valid stayed high. A packet cut by the stop is followed by at least
+the minimum gap of 12 idle cycles. The toggling bit is not
 reset by the lane's own tx reset.
 
 APB registers
@@ -479,7 +494,8 @@ APB registers
      - High while any enabled interrupt status bit is set. On apb_clk.
 
 An access to an unmapped address, or to the core domain while it is in reset,
-ends with ``apb_pslverr``, has no effect and reads 0. Reserved bits read 0
+ends with ``apb_pslverr``, has no effect and reads 0. A write to a read-only
+register ends without ``apb_pslverr`` and has no effect. Reserved bits read 0
 and ignore writes.
 
 .. list-table:: Register map
@@ -523,7 +539,8 @@ and ignore writes.
      - EXPRESS_MAP
      - RW
      - 0
-     - ``[c]``: class c is express.
+     - ``[c]``: class c is express, for c below ``TRAFFIC_CLASSES``. Higher
+       bits are reserved.
    * - 0x10C + 0x40p
      - PORT_STATUS
      - RO
@@ -551,8 +568,8 @@ mapping of IEEE 802.1Q for eight classes, in which background traffic
 (priority 1) ranks below best effort (priority 0). A port that is never
 configured therefore sends a waiting priority 0 frame ahead of a priority 1
 frame. A class map value at or above ``TRAFFIC_CLASSES`` selects the highest
-class. A write of ``PORT_CTRL`` takes effect at the next packet boundary at which no
-preemptable frame of that port is suspended. A write of ``PORT_CTRL`` that
+class. A write of ``PORT_CTRL`` takes effect at the next packet boundary at
+which no preemptable frame of that port is suspended and the lane runs. A write of ``PORT_CTRL`` that
 sets PREEMPT and VERIFY starts verification again.
 
 The register map gives release 1.2. Release 1.1 differs in two values alone,
@@ -604,9 +621,9 @@ and software tells the two apart by the metal revision in ``ID``.
    * - 26
      - read misses
    * - 27
-     - verify mPackets sent
+     - verify mPackets sent, counted when the mCRC is in the tx FIFO
    * - 28
-     - respond mPackets sent
+     - respond mPackets started
    * - 29
      - verify pulses received
    * - 30
@@ -639,9 +656,13 @@ Requests that meet
        same cycle
      - The bit stays set.
    * - Express and preemptable reads of one port
-     - The port presents one read at a time. When both streams have a read
-       ready, the stream whose frame is on the wire goes first, express when
-       both are, and otherwise the stream of the older frame.
+     - The port presents one read at a time, and the express read goes
+       first. The preemptable read goes first instead while its stream has
+       fewer than 16 words buffered or on order and is not retrying after a
+       miss, and either the express stream is retrying or reading the rest of
+       an aborted frame, or no express frame is on the wire, the preemptable
+       stream is not reading the rest of an aborted frame, and its frame is
+       on the wire or older than the express frame.
    * - Descriptor write and scheduler read of one class
      - Both happen. A descriptor written into an empty class can be scheduled
        one cycle after it is written.

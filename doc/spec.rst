@@ -1490,6 +1490,14 @@ entry is between its queue read and its start, and the stream of the class is
 free. ``EXPRESS_MAP`` selects the stream of each class. The eligible class with
 the highest number is read.
 
+Each class counts its frames on the stream path, from the queue read until
+the frame's check word or abort word is sent (a frame event or
+``abort_event`` of ``mm_transmit`` with ``sent_class``), and keeps the stream
+they were read for. During ``lane_flush`` only an entry in the capture
+register stays counted. A class whose ``EXPRESS_MAP`` bit names the other
+stream is not eligible until its count is zero, so its frames keep descriptor
+order across a write.
+
 The start pulse is registered, so it is sent only when the stream was free in
 the cycle before it and no miss of that stream was in the response register
 in that cycle. A miss makes ``pb_fetch`` busy again without a start, and the
@@ -1544,7 +1552,8 @@ first cycle in which ``mm_transmit`` shows ``config_boundary``. It is then
 copied to ``preempt_enable``, ``verify_enable``, ``add_frag_size`` and
 ``verify_time``, and ``ctrl_update`` is high for one cycle together with the
 new values. A second write before the boundary replaces the pending value.
-``EXPRESS_MAP`` is used by the scheduler from the cycle after the write.
+``EXPRESS_MAP`` is used by the scheduler from the cycle after the write, for a
+class with frames still on the other stream once they have left it.
 ``PORT_STATUS`` bit 5 is the registered ``hold_req`` and bit 6 the
 synchronized ``tx_clk_valid`` from ``lane_control``.
 
@@ -1613,8 +1622,8 @@ with at most eight outstanding, every read of the frame before it has been
 answered.
 
 A read is loaded when its stream has a frame to request, fewer than eight
-reads outstanding and at least two words of credit. The express stream is
-loaded first. A preemptable read is not loaded at an edge at which a
+reads outstanding and at least two words of credit. The two streams' reads
+are ordered as the interface manual gives (Requests that meet). A preemptable read is not loaded at an edge at which a
 preemptable request transfers, so two preemptable requests are never
 presented in consecutive cycles. A read counts as outstanding from the edge
 that loads it into the request register.
@@ -1704,7 +1713,8 @@ gearbox has taken, so a stall never shortens a gap. The bits of ``en`` and of
 At a packet boundary the next packet is chosen in this order: respond,
 verify, an express frame whose record is valid, the resume of the suspended
 frame by the resume rule of the interface manual, and a new preemptable
-frame. A hold request holds back resumes and new preemptable frames. On an
+frame. While preemption is active a hold request holds back resumes and new
+preemptable frames, and otherwise it is ignored. On an
 idle port the first header word is in the output register at the edge after
 the record becomes valid. The measured latency from edge 0 to the first
 preamble byte in the GMII register is 16 + L cycles for an express frame and
@@ -1745,7 +1755,10 @@ together with a suspended frame. ``config_boundary`` is high in the gap words
 and while the transmitter is idle without starting a packet, as long as no
 frame is suspended. The frame count of SMD-S advances at every SMD-S and is 0
 after a core reset or a lane flush, and ``lane_flush`` discards the frame on
-the wire and the suspended frame.
+the wire and the suspended frame. A flush leaves the packet sequence at the
+first of the three gap words, with a packet kind that raises no event, so the
+first packet after a restart follows a whole minimum gap in the tx FIFO even
+when the stop cut a packet or its gap.
 
 .. list-table:: Events of the transmitter
    :header-rows: 1
@@ -1765,9 +1778,12 @@ the wire and the suspended frame.
    * - ``abort_event``
      - 23
      - abort word selected
-   * - ``verify_sent``, ``respond_sent``
-     - 27, 28
-     - first header word of the mPacket
+   * - ``verify_sent``
+     - 27
+     - mCRC of the verify mPacket wholly in the tx FIFO
+   * - ``respond_sent``
+     - 28
+     - first header word of the respond mPacket
 
 Express FIFO
 ~~~~~~~~~~~~
@@ -1833,13 +1849,16 @@ Verification
 otherwise. It enters INITIAL with ``send_verify`` high on enabling, on
 ``ctrl_update`` and during ``lane_flush``. Each ``verify_sent`` pulse counts an
 attempt and starts the wait of ``verify_time`` x 128 cycles (0 taken as 1),
-measured from the cycle in which the transmitter commits to the verify
-mPacket. A respond pulse in VERIFYING ends the state in SUCCEEDED, also while
+measured from the cycle in which the verify mPacket's mCRC is wholly in the
+tx FIFO. A respond pulse in VERIFYING ends the state in SUCCEEDED, also while
 a repeated verify is still waiting to be sent. A wait that ends without one
 raises ``send_verify`` again, and after the third the state is FAILED. A
 respond pulse and the end of the third wait in one cycle count as a success.
+A wait ends only in VERIFYING, so a respond in the cycle before a wait's last
+cycle leaves no verify due and no failure.
 
-``send_respond`` is set by a verify pulse while ``preempt_enable`` is set and
+``send_respond`` is set by a verify pulse while ``preempt_enable`` is set, that
+is while PREEMPT is in effect, and
 cleared by ``respond_sent``, a new pulse winning over the clearing. It is
 cleared during ``lane_flush``. ``preemption_active`` is ``preempt_enable``
 with either ``verify_enable`` clear or the state SUCCEEDED.
@@ -2033,8 +2052,11 @@ of an access (two wait states).
 
 The APB side learns that the core is in reset from ``u_core_up``, a
 ``reset_sync`` on ``apb_clk`` that ``core_rst_n`` clears at once and that
-releases two ``apb_clk`` edges after the pin rises. An access in progress
-therefore ends with ``apb_pslverr`` however short the core reset is. Both
+releases two ``apb_clk`` edges after the pin rises. Its fall is asynchronous,
+so the states and ``req`` decide on ``core_ready``, its copy through the
+``sync_2ff`` ``u_core_ready_sync``, which the APB reset clears. ``u_core_up``
+is low at two edges at least, so ``core_ready`` sees every core reset, and an
+access in progress ends with ``apb_pslverr`` however short the reset is. Both
 handshake synchronizers reset to 1, so that after its own reset each side
 waits for a real low from the other. An access that the core side has taken
 and whose ``req`` falls before it finishes comes from an APB side that was

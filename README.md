@@ -63,7 +63,7 @@ for the next metal change; its make targets are retired at the head.
 | recovery and removal of every reset release | slack >= 0 | met at each level alone and flat, both modes, slow and fast (`make reset-report`, run by `make signoff`) | port-17, top-20 |
 | lane restart acceptance | 40 stops a clock in each of three states, no corrupt frame, next frame within 2 us, at most 50,000 cycles | seeds 1 to 48 pass on the gated RTL at 43,715 to 46,770 cycles, worst 800.0 ns (`make restart-seeds`); seed 1 in sign-off's gatesim on the final netlists | bench `+test=restart`, port-17, top-20 |
 | idle-port latency | at most 18 cycles + L | 17 | bench `+test=latency` |
-| line rate under preemption | at least 99.0% | 99.99% | bench `+test=workload` |
+| line rate under preemption, as the interface manual defines it (Gaps and line rate) | at least 99.0% | 99.99% | bench `+test=workload` |
 | core_clk insertion and skew | 5.1 ns, 0.8 ns; gated nets within 0.15 ns of their level's ungated mean; the top's mean within 0.05 ns of the partitions' | 3.146 to 3.515 ns, skew 0.369 ns (slow); 1.254 to 1.422 ns, skew 0.167 ns (fast); the partitions' gated nets -0.082 to +0.127 ns, the top's -0.068 to +0.100 ns and the top's mean +0.022 ns at slow | port-17, top-20 |
 | tx_clk insertion and skew | 2.7 ns, 0.5 ns | 0.489 to 0.496 ns, skew 0.008 ns (slow) | port-17, top-20 |
 | placed cells | about 70,000 | 81,168 as sign-off counts placed cells (4 x 17,020 + 13,088) | port-17, top-20 |
