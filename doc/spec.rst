@@ -535,7 +535,12 @@ instance that ``express_skip`` is zero in the cycle after ``lane_flush``.
 RTL register by register, with each gate read as a latch that takes its
 enable while the clock is low and whose output is ANDed with the clock, and ``make gate-proofs-port-bad`` shows the
 proof failing on a fetch unit whose request gate has lost its ``lane_flush``
-term.
+term. The function mends made since release 1.4 in ``mm_transmit`` and
+``mm_verify`` are applied to the release 1.3 reference first, from a patch
+that ``make release-mends`` writes from the mending commit, so that the
+proofs still compare gating alone. The patch must apply without offset or
+fuzz, or no proof runs, and the bad case removes a context line of the
+reference to show this.
 
 Floorplan
 ---------
