@@ -9,9 +9,13 @@ EXPECT_FAILURE ?= flow/lib/expect_failure.sh
 
 .PHONY: gate-proofs-top-inputs gate-proofs-top gate-proofs-top-bad
 
-# release 1.3's units, each module renamed
+# release 1.3's units, each module renamed, and the proof scripts with their
+# paths moved to GATE_TOP_OUT
 gate-proofs-top-inputs:
-	@mkdir -p $(GATE_TOP_OUT)/release $(GATE_TOP_OUT)/bad/early
+	@mkdir -p $(GATE_TOP_OUT)/release $(GATE_TOP_OUT)/scripts $(GATE_TOP_OUT)/bad/early
+	@for script in $(foreach unit,$(GATE_TOP_UNITS),top_gate_$(unit).ys) top_regs_miter.sby; do \
+	  sed 's|build/gate_proofs_top/|$(GATE_TOP_OUT)/|g' $(GATE_TOP_CASES)/$$script > $(GATE_TOP_OUT)/scripts/$$script || exit 1; \
+	done
 	@for unit in $(GATE_TOP_UNITS); do \
 	  cp tests/formal/release-1.3/$$unit.sv $(GATE_TOP_OUT)/release/$$unit.sv || \
 	    { echo "FAIL gate-proofs-top: no release 1.3 copy of rtl/$$unit.sv"; exit 1; }; \
@@ -25,13 +29,13 @@ gate-proofs-top: gate-proofs-top-inputs
 	@failed=0; \
 	for unit in $(GATE_TOP_UNITS); do \
 	  start=$$(date +%s%N); \
-	  yosys -q -l $(GATE_TOP_OUT)/$$unit.log $(GATE_TOP_CASES)/top_gate_$$unit.ys > /dev/null 2>&1 \
+	  yosys -q -l $(GATE_TOP_OUT)/$$unit.log $(GATE_TOP_OUT)/scripts/top_gate_$$unit.ys > /dev/null 2>&1 \
 	    && grep -q 'Equivalence successfully proven' $(GATE_TOP_OUT)/$$unit.log \
 	    && echo "PASS top_gate_$$unit: matched registers and outputs equal to release 1.3's ($$(( ($$(date +%s%N) - start) / 1000000 )) ms)" \
 	    || { echo "FAIL top_gate_$$unit (log $(GATE_TOP_OUT)/$$unit.log)"; failed=1; }; \
 	done; \
 	start=$$(date +%s%N); \
-	sby -f -d $(GATE_TOP_OUT)/top_regs_miter $(GATE_TOP_CASES)/top_regs_miter.sby > $(GATE_TOP_OUT)/top_regs_miter.log 2>&1 \
+	sby -f -d $(GATE_TOP_OUT)/top_regs_miter $(GATE_TOP_OUT)/scripts/top_regs_miter.sby > $(GATE_TOP_OUT)/top_regs_miter.log 2>&1 \
 	  && grep -q 'DONE (PASS' $(GATE_TOP_OUT)/top_regs_miter.log \
 	  && echo "PASS top_regs_miter: top_regs outputs equal to release 1.3's with rdata_q unmatched ($$(( ($$(date +%s%N) - start) / 1000000 )) ms)" \
 	  || { echo "FAIL top_regs_miter (log $(GATE_TOP_OUT)/top_regs_miter.log)"; failed=1; }; \
@@ -47,7 +51,7 @@ gate-proofs-top-bad: gate-proofs-top-inputs
 	  sed "$$2" rtl/$$1.sv > $(GATE_TOP_OUT)/bad/$$1.sv; \
 	  [ $$(diff rtl/$$1.sv $(GATE_TOP_OUT)/bad/$$1.sv | grep -c '^>') -eq 1 ] || \
 	    { echo "FAIL gate-proofs-top-bad: the damage did not match rtl/$$1.sv"; exit 1; }; \
-	  sed "s|rtl/$$1.sv|$(GATE_TOP_OUT)/bad/$$1.sv|" $(GATE_TOP_CASES)/$$3 > $(GATE_TOP_OUT)/bad/$$3; \
+	  sed "s|rtl/$$1.sv|$(GATE_TOP_OUT)/bad/$$1.sv|" $(GATE_TOP_OUT)/scripts/$$3 > $(GATE_TOP_OUT)/bad/$$3; \
 	}; \
 	damage pb_arbiter 's/^      .enable    (rsp_match\[p\]),$$/      .enable    (pb_rd_rsp_valid),/' top_gate_pb_arbiter.ys; \
 	$(EXPECT_FAILURE) $(GATE_TOP_OUT)/bad/pb_arbiter.log "unproven .equiv cells" \
@@ -64,6 +68,6 @@ gate-proofs-top-bad: gate-proofs-top-inputs
 	sed 's/^    .enable    (|reg_rvalid),$$/    .enable    (|reg_valid),/' rtl/top_regs.sv > $(GATE_TOP_OUT)/bad/early/top_regs.sv; \
 	[ $$(diff rtl/top_regs.sv $(GATE_TOP_OUT)/bad/early/top_regs.sv | grep -c '^>') -eq 1 ] || \
 	  { echo "FAIL gate-proofs-top-bad: the early load did not match rtl/top_regs.sv"; exit 1; }; \
-	sed 's|^rtl/top_regs.sv$$|$(GATE_TOP_OUT)/bad/early/top_regs.sv|' $(GATE_TOP_CASES)/top_regs_miter.sby > $(GATE_TOP_OUT)/bad/top_regs_miter.sby; \
+	sed 's|^rtl/top_regs.sv$$|$(GATE_TOP_OUT)/bad/early/top_regs.sv|' $(GATE_TOP_OUT)/scripts/top_regs_miter.sby > $(GATE_TOP_OUT)/bad/top_regs_miter.sby; \
 	$(EXPECT_FAILURE) $(GATE_TOP_OUT)/bad/top_regs_miter.log "DONE (FAIL" \
 	  sby -f -d $(GATE_TOP_OUT)/bad/top_regs_miter $(GATE_TOP_OUT)/bad/top_regs_miter.sby
