@@ -45,11 +45,16 @@ EXPECT_FAILURE ?= flow/lib/expect_failure.sh
 # record the time of the last edge
 .PHONY: formal-inputs
 formal-inputs:
-	@mkdir -p $(FORMAL_OUT)/mutant $(FORMAL_OUT)/bad $(FORMAL_OUT)/kit
+	@mkdir -p $(FORMAL_OUT)/mutant $(FORMAL_OUT)/bad $(FORMAL_OUT)/kit $(FORMAL_OUT)/scripts
+	@[ $$(grep -c "^    $(FORMAL_CAPTURE)$$" rtl/tx_scheduler.sv) -eq 1 ] || \
+	  { echo "FAIL formal-inputs: the capture's enable is not on exactly one line of rtl/tx_scheduler.sv"; exit 1; }
 	@sed -e 's/^module tx_scheduler$$/module tx_scheduler_mutant/' -e "s/^    $(FORMAL_CAPTURE)$$/    if (1'b1) begin/" \
 	  rtl/tx_scheduler.sv > $(FORMAL_OUT)/mutant/tx_scheduler_mutant.sv
 	@[ $$(diff rtl/tx_scheduler.sv $(FORMAL_OUT)/mutant/tx_scheduler_mutant.sv | grep -c '^>') -eq 2 ] || \
 	  { echo "FAIL formal-inputs: the mutant's edits did not match rtl/tx_scheduler.sv"; exit 1; }
+	@for script in capture_enable.sby read_hold.sby; do \
+	  sed 's|^build/formal/|$(FORMAL_OUT)/|' $(FORMAL_CASES)/$$script > $(FORMAL_OUT)/scripts/$$script || exit 1; \
+	done
 	@for model in RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v RM_IHPSG13_2P_256x32_c2_bm_bist.v; do \
 	  [ -s $(FORMAL_KIT)/$$model ] || { echo "FAIL formal-inputs: $(FORMAL_KIT)/$$model is missing"; exit 1; }; \
 	  sed -e '/celldefine/d' -e '/^real time_[ab];/d' -e '/time_[ab]=\$$realtime;/d' \
@@ -58,14 +63,14 @@ formal-inputs:
 
 mutant-proofs: formal-inputs
 	@failed=0; \
-	sby -f -d $(FORMAL_OUT)/capture_enable $(FORMAL_CASES)/capture_enable.sby > $(FORMAL_OUT)/capture_enable.log 2>&1 \
+	sby -f -d $(FORMAL_OUT)/capture_enable $(FORMAL_OUT)/scripts/capture_enable.sby > $(FORMAL_OUT)/capture_enable.log 2>&1 \
 	  && echo "PASS capture_enable: schedulers agree on pop, start and the frame fields at every start" \
 	  || { echo "FAIL capture_enable (log $(FORMAL_OUT)/capture_enable.log)"; failed=1; }; \
 	yosys -q -l $(FORMAL_OUT)/fetch_gating.log $(FORMAL_CASES)/fetch_gating.ys > /dev/null 2>&1 \
 	  && grep -q 'Equivalence successfully proven' $(FORMAL_OUT)/fetch_gating.log \
 	  && echo "PASS fetch_gating: pb_fetch reads the frame fields only in a start cycle" \
 	  || { echo "FAIL fetch_gating (log $(FORMAL_OUT)/fetch_gating.log)"; failed=1; }; \
-	sby -f -d $(FORMAL_OUT)/read_hold $(FORMAL_CASES)/read_hold.sby > $(FORMAL_OUT)/read_hold.log 2>&1 \
+	sby -f -d $(FORMAL_OUT)/read_hold $(FORMAL_OUT)/scripts/read_hold.sby > $(FORMAL_OUT)/read_hold.log 2>&1 \
 	  && echo "PASS read_hold: the queue memory's read data changes only after a read" \
 	  || { echo "FAIL read_hold (log $(FORMAL_OUT)/read_hold.log)"; failed=1; }; \
 	exit $$failed
@@ -75,7 +80,9 @@ mutant-proofs: formal-inputs
 mutant-proofs-bad: formal-inputs
 	@sed -e 's/^module tx_scheduler$$/module tx_scheduler_mutant/' -e "s/^    $(FORMAL_CAPTURE)$$/    if (1'b0) begin/" \
 	  rtl/tx_scheduler.sv > $(FORMAL_OUT)/bad/tx_scheduler_mutant.sv
-	@sed 's|^$(FORMAL_OUT)/mutant/|$(FORMAL_OUT)/bad/|' $(FORMAL_CASES)/capture_enable.sby > $(FORMAL_OUT)/bad/capture_enable.sby
+	@[ $$(diff rtl/tx_scheduler.sv $(FORMAL_OUT)/bad/tx_scheduler_mutant.sv | grep -c '^>') -eq 2 ] || \
+	  { echo "FAIL mutant-proofs-bad: the capture's edits did not match rtl/tx_scheduler.sv"; exit 1; }
+	@sed 's|^$(FORMAL_OUT)/mutant/|$(FORMAL_OUT)/bad/|' $(FORMAL_OUT)/scripts/capture_enable.sby > $(FORMAL_OUT)/bad/capture_enable.sby
 	@$(EXPECT_FAILURE) $(FORMAL_OUT)/bad/capture_enable.log "DONE (FAIL" \
 	  sby -f -d $(FORMAL_OUT)/bad/capture_enable $(FORMAL_OUT)/bad/capture_enable.sby
 	@sed 's/^  assign started = start_express || start_preempt;$$/  assign started = start_express;/' \
@@ -84,6 +91,6 @@ mutant-proofs-bad: formal-inputs
 	@$(EXPECT_FAILURE) $(FORMAL_OUT)/bad/fetch_gating.log "unproven .equiv cells" \
 	  yosys -q $(FORMAL_OUT)/bad/fetch_gating.ys
 	@sed 's/if (!first && !last_read) assert/if (!first) assert/' $(FORMAL_CASES)/read_hold.sv > $(FORMAL_OUT)/bad/read_hold.sv
-	@sed 's|^$(FORMAL_CASES)/read_hold.sv$$|$(FORMAL_OUT)/bad/read_hold.sv|' $(FORMAL_CASES)/read_hold.sby > $(FORMAL_OUT)/bad/read_hold.sby
+	@sed 's|^$(FORMAL_CASES)/read_hold.sv$$|$(FORMAL_OUT)/bad/read_hold.sv|' $(FORMAL_OUT)/scripts/read_hold.sby > $(FORMAL_OUT)/bad/read_hold.sby
 	@$(EXPECT_FAILURE) $(FORMAL_OUT)/bad/read_hold.log "DONE (FAIL" \
 	  sby -f -d $(FORMAL_OUT)/bad/read_hold $(FORMAL_OUT)/bad/read_hold.sby

@@ -8,6 +8,8 @@ module capture_miter (
   input  logic        express_miss,
   input  logic        preempt_miss,
   input  logic        lane_running,
+  input  logic        frame_leave,
+  input  logic [2:0]  leave_class,
   input  logic [31:0] ram_data
 );
 
@@ -45,6 +47,8 @@ module capture_miter (
     .express_miss  (express_miss),
     .preempt_miss  (preempt_miss),
     .lane_running  (lane_running),
+    .frame_leave   (frame_leave),
+    .leave_class   (leave_class),
     .pop           (design_pop),
     .pop_class     (design_pop_class),
     .pop_entry     (pop_entry),
@@ -65,6 +69,8 @@ module capture_miter (
     .express_miss  (express_miss),
     .preempt_miss  (preempt_miss),
     .lane_running  (lane_running),
+    .frame_leave   (frame_leave),
+    .leave_class   (leave_class),
     .pop           (mutant_pop),
     .pop_class     (mutant_pop_class),
     .pop_entry     (pop_entry),
