@@ -362,8 +362,13 @@ class Port:
                 self._heads[express] = self._take_head(time, express)
 
     def _take_head(self, time, express):
+        # A class whose frame is still on the other stream waits for it, so
+        # the frames of a class keep their order across an EXPRESS_MAP write.
+        other = self._heads[not express]
         for klass in reversed(range(self.traffic_classes)):
             queue = self._queues[klass]
+            if other is not None and other.klass == klass:
+                continue
             if queue and self.is_express(klass) == express:
                 return _Job(queue.popleft(), klass, express, time)
         return None
@@ -415,7 +420,8 @@ class Port:
 
     def _restart_lane(self, time):
         self.lane_running = True
-        self._next_start = max(self._next_start, time)
+        # the flush leaves a whole minimum gap to send after the restart
+        self._next_start = max(self._next_start, time + MIN_GAP)
         self._log(time, "lane_restart")
         self._restart_verification(time)
 

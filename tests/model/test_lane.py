@@ -3,6 +3,7 @@ from egr_model import (IDLE, INITIAL, LANE_DISCARDS, LANE_STOPS, VERIFY_SENT, VE
 from wire_checks import kinds, receive
 
 EXPRESS = 0x80
+GAP = 12
 
 
 def test_stop_discards_frame_on_wire_and_suspended_frame():
@@ -15,7 +16,7 @@ def test_stop_discards_frame_on_wire_and_suspended_frame():
     assert kinds(port) == [("smd_s", "long"), ("sfd", "express"), ("smd_s", "after")]
     assert port.packets[1].ending == "cut"
     assert port.wire[200:1000] == [IDLE] * 800
-    assert port.packets[2].start == 1000 and port.packets[2].frame_count == 0
+    assert port.packets[2].start == 1000 + GAP and port.packets[2].frame_count == 0
     assert port.counters[LANE_DISCARDS] == 2 and port.counters[LANE_STOPS] == 1
     receiver = receive(port)
     assert receiver.error_codes() == ["bad_crc", "lost_frame"]
@@ -28,7 +29,7 @@ def test_stop_between_packets_discards_nothing():
     port.add_frame(Frame(frame_data(60, 2), arrival=90, name="second"))
     port.lane_stop(75, restart=300)
     port.run_until_idle()
-    assert [record.start for record in port.packets] == [0, 300]
+    assert [record.start for record in port.packets] == [0, 300 + GAP]
     assert port.counters[LANE_DISCARDS] == 0
     assert receive(port).errors == []
 
@@ -38,11 +39,11 @@ def test_restart_starts_verification_again():
     port.lane_stop(30, restart=500)
     port.run_until_idle()
     verifies = [record for record in port.packets if record.kind == "verify"]
-    assert [record.start for record in verifies][:2] == [0, 500]
+    assert [record.start for record in verifies][:2] == [0, 500 + GAP]
     assert verifies[0].ending == "cut"
     events = [(time, detail.get("state")) for time, what, detail in port.events if what == "verify_state"]
     # the cut verify leaves the state at INITIAL, so the restart logs no change
-    assert events[:2] == [(0, INITIAL), (571, VERIFYING)]
+    assert events[:2] == [(0, INITIAL), (583, VERIFYING)]
     assert port.counters[VERIFY_SENT] == 3
 
 
@@ -52,4 +53,17 @@ def test_restart_keeps_minimum_gap():
     port.add_frame(Frame(frame_data(60, 2), name="second"))
     port.lane_stop(72, restart=76)
     port.run_until_idle()
-    assert port.packets[1].start == 84
+    assert port.packets[1].start == 76 + GAP
+
+
+def test_restart_sends_whole_gap_after_cut_packet():
+    # the stop cuts the first frame 4 byte times before its end
+    port = Port(PortControl())
+    port.add_frame(Frame(frame_data(200, 1), name="cut"))
+    port.add_frame(Frame(frame_data(60, 2), name="next"))
+    port.lane_stop(208, restart=210)
+    port.run_until_idle()
+    cut, following = port.packets
+    assert (cut.end, cut.ending) == (207, "cut")
+    assert following.start == 210 + GAP
+    assert receive(port).error_codes() == ["bad_crc"]

@@ -165,3 +165,17 @@ def test_continuation_carries_minimum_fragment_before_next_split():
     first, _, second, _, third = port.packets
     assert (first.last, second.first, second.last, third.first) == (64, 64, 128, 128)
     assert receive(port).errors == []
+
+
+def test_class_keeps_order_across_express_map_write():
+    # the first frame is still on the wire when its class becomes express
+    port = Port(PortControl(preempt=True), express_map=EXPRESS)
+    port.add_frame(Frame(frame_data(1000, 1), name="first"))
+    port.add_frame(Frame(frame_data(60, 2), arrival=10, name="second"))
+    port.run(100)
+    port.express_map = EXPRESS | 0x02
+    port.run_until_idle()
+    assert kinds(port)[-1] == ("sfd", "second")
+    receiver = receive(port)
+    assert receiver.errors == []
+    assert [frame.data for frame in receiver.frames] == [frame_data(1000, 1), frame_data(60, 2)]

@@ -59,6 +59,7 @@ def test_respond_outside_wait_is_ignored():
     late.respond_pulse(199)
     late.run_until_idle()
     assert late.verify_state == SUCCEEDED
+    assert [record.kind for record in late.packets] == ["verify"]
 
 
 def test_verify_time_zero_counts_as_one():
