@@ -525,7 +525,7 @@ release.
 
 Flip-flops are counted in the synthesized netlist, where the four equal bits
 of ``tx_en`` and of ``tx_er`` are one flip-flop each, and the 38 gates hold
-773 of the partition's 2,255 flip-flops. Every gate lies in the unit of its
+773 of the partition's 2,290 flip-flops. Every gate lies in the unit of its
 bank. The partition holds 69 gates, the 38 of these banks and the 31 of
 release 1.3 on the storage of the express FIFO, the fragment buffer and the
 tx FIFO. Each bank whose enable has a clear or a load of its reset
