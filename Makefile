@@ -20,6 +20,7 @@ include flow/fill_timing.mk
 include flow/metal_eco.mk
 include flow/gating.mk
 include flow/gate_proofs_port.mk
+include flow/apb_reset.mk
 include ci.mk
 
 # sign-off of the release: every level from its sources to GDS and its

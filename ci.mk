@@ -26,7 +26,8 @@ define ci_step
 endef
 
 .PHONY: ci ci-steps ci-function-top ci-function-port ci-model ci-gpl ci-early-port \
-  ci-top-synth ci-early-top ci-floorplan ci-floorplan-bad ci-metal-trim ci-gate-proofs ci-gate-netlist ci-gate-netlist-bad
+  ci-top-synth ci-early-top ci-floorplan ci-floorplan-bad ci-metal-trim ci-gate-proofs ci-gate-netlist ci-gate-netlist-bad \
+  ci-apb-reset
 
 ci:
 	@rm -rf $(CI_OUT) && mkdir -p $(CI_OUT)
@@ -38,7 +39,7 @@ ci:
 	exit $$status
 
 ci-steps: ci-function-top ci-function-port ci-model ci-gpl ci-early-port ci-top-synth ci-early-top \
-  ci-floorplan ci-floorplan-bad ci-metal-trim ci-gate-proofs ci-gate-netlist ci-gate-netlist-bad
+  ci-floorplan ci-floorplan-bad ci-metal-trim ci-gate-proofs ci-gate-netlist ci-gate-netlist-bad ci-apb-reset
 
 # function checks
 ci-function-top:
@@ -53,6 +54,11 @@ ci-model:
 # the clock gates' equivalence proofs against release 1.3, and their bad cases
 ci-gate-proofs:
 	$(call ci_step,gate-proofs,$(MAKE) --no-print-directory gate-proofs-port gate-proofs-port-bad gate-proofs-top gate-proofs-top-bad)
+
+# a core reset meeting an APB read at one edge, on the bridge and on release
+# 1.4's
+ci-apb-reset:
+	$(call ci_step,apb-reset,$(MAKE) --no-print-directory apb-reset-case apb-reset-case-bad APB_RESET_OUT=$(CI_OUT)/apb_reset)
 
 # the metal-only stage's trim step on its small block, and its bad case
 ci-metal-trim:
