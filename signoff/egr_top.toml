@@ -55,6 +55,11 @@ from = ["core_rst_n", "apb_rst_n"]
 modes = ["func"]
 reason = "reset pins, asserted asynchronously and released through reset_sync in each domain of each level"
 
+# The released core reset of the APB side, u_core_up, is used as data once,
+# by the sync_2ff u_core_ready_sync, on which the bridge's sequencer decides.
+# The search takes that path as inside apb_clk, so an entry for it matches no
+# crossing and fails; the directed case make apb-reset-case covers its fall.
+
 [[crossing]]
 scheme = "other"
 from = ["core_rst_n", "apb_rst_n"]
