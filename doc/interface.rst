@@ -228,7 +228,9 @@ whose stream is free, the highest class number goes first. Express and
 preemptable frames are fetched independently. After a write of
 ``EXPRESS_MAP`` a class is taken for its new stream only once none of its
 frames is left on the other stream (queued for fetch, buffered, on the wire or
-suspended), so its frames keep descriptor order.
+suspended), so its frames keep descriptor order. Until then lower classes of
+the new stream may go ahead of it, and a hold that keeps its earlier frames
+waiting also keeps back its frames made express.
 
 ``fe_hold_req``, ``fe_verify_rx`` and ``fe_respond_rx`` are sampled on
 core_clk. While preemption is active, a hold request stops preemptable
