@@ -180,20 +180,26 @@ Latency
      - arbiter input register
    * - 7
      - ``pb_rd_req_*`` output register
-   * - 7+L
-     - response captured in the top's input register
+   * - 8
+     - request transfers
    * - 8+L
-     - response registered in the port
+     - response captured in the top's input register
    * - 9+L
-     - transmitter starts the preamble
-   * - 10+L to 13+L
-     - three bytes through the gearbox register into the tx FIFO
-   * - 14+L to 15+L
-     - write pointer synchronized in tx_clk, one more cycle at the worst phase
+     - response registered in the port
+   * - 10+L
+     - first preamble word in the transmitter's output register
+   * - 11+L
+     - gearbox word register
+   * - 12+L to 14+L
+     - three bytes written into the tx FIFO
+   * - 15+L to 16+L
+     - write pointer through the two tx_clk synchronizer stages
    * - 16+L to 17+L
      - first preamble byte in the GMII output register
 
-This gives 17 cycles plus L at the worst phase, against the limit of 18. The
+The tx_clk stages follow the first tx_clk edge after the third byte's write,
+up to one cycle later at the worst phase. This gives 17 cycles plus L at the
+worst phase, against the limit of 18. The
 preamble starts as soon as the first response has arrived, so the eight byte
 times of preamble and start delimiter cover the data's path through the
 fragment buffer's two-cycle read.
@@ -1721,10 +1727,10 @@ frame by the resume rule of the interface manual, and a new preemptable
 frame. While preemption is active a hold request holds back resumes and new
 preemptable frames, and otherwise it is ignored. On an
 idle port the first header word is in the output register at the edge after
-the record becomes valid. The measured latency from edge 0 to the first
-preamble byte in the GMII register is 16 + L cycles for an express frame and
-18 + L for a preemptable one (worst tx clock phase, unit testbench of the
-stream path, L from 1 to 24).
+the record becomes valid. The bench's latency run measures at most 17 + L
+cycles from edge 0 to the first preamble byte in the GMII register for either
+stream (16.99 + L at the worst tx clock phase over 80 frames, L from 1 to
+24).
 
 The decision for each data word is taken and registered in the step cycle.
 In that cycle the running CRC is updated over the word in the output
