@@ -2,20 +2,20 @@ name,figure,value
 egr_port,bench_cycles,33245
 egr_port,bench_desc_to_preamble_cycles,17
 egr_port,bench_line_busy_pct,99.99
-egr_port,cell_area_um2,297977
+egr_port,cell_area_um2,302800
 egr_port,core_area_um2,840267
 egr_port,die_area_um2,855958
 egr_port,excepted_endpoints,242
 egr_port,exceptions,19
-egr_port,hold_slack_ns,0.089099
+egr_port,hold_slack_ns,0.129709
 egr_port,max_delays_ns,25.999
 egr_port,multicycles,3
 egr_port,period_ns,8
-egr_port,power_mw,7.69838
-egr_port,setup_slack_ns,0.196355
-egr_port,synth_cells,10670
-egr_port,timed_endpoints,13486
-egr_port,wire_length_um,788997
+egr_port,power_mw,7.97362
+egr_port,setup_slack_ns,0.254533
+egr_port,synth_cells,10924
+egr_port,timed_endpoints,13731
+egr_port,wire_length_um,796534
 egr_top,bench_cycles,33245
 egr_top,bench_desc_to_preamble_cycles,17
 egr_top,bench_line_busy_pct,99.99
