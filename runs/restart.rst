@@ -292,6 +292,27 @@ The table by seed, as the target wrote it:
 
 .. include:: restart-e93be91.inc
 
+Seeds 1 to 48 on release 1.5's RTL
+------------------------------------
+
+Release 1.5's RTL (commit 16f5f11) leaves the transmitter owing a whole
+minimum gap after every lane flush, so each restart's first packet comes 12
+byte times later, and the bench checks the gap after every stop. ``make
+restart-seeds restart-seeds-bad RESTART_JOBS=4`` on the release's bench
+printed:
+
+.. code-block:: text
+
+   48 of 48 seeds pass on the RTL of commit 16f5f11.
+   Cycles run from 46,050 (seed 44) to 47,995 (seed 41), median 46,905, against 50,000 allowed, 2,005 inside the bound at the highest.
+   The worst clock-valid to preamble time is 896.0 ns, at 12 seeds (first seed 2, port 2), against 2,000 ns allowed.
+
+The worst time grows by the owed gap, 96 ns, from release 1.4's 800.0 ns,
+and the highest seed comes 2,005 cycles inside the bound, where release 1.4's
+RTL left 3,230. Both bad inputs were rejected as before. The table by seed:
+
+.. include:: restart-16f5f11.inc
+
 Open and weak points:
 
 - ``signoff`` runs seed 1 alone. Other seeds are run by
