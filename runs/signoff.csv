@@ -19,17 +19,17 @@ egr_port,wire_length_um,796534
 egr_top,bench_cycles,33245
 egr_top,bench_desc_to_preamble_cycles,17
 egr_top,bench_line_busy_pct,99.99
-egr_top,cell_area_um2,236493
+egr_top,cell_area_um2,239018
 egr_top,core_area_um2,4.54457e+06
 egr_top,die_area_um2,4.59844e+06
 egr_top,die_aspect_ratio,3.99016
-egr_top,excepted_endpoints,260
+egr_top,excepted_endpoints,259
 egr_top,exceptions,20
-egr_top,hold_slack_ns,0.097793
+egr_top,hold_slack_ns,0.081568
 egr_top,max_delays_ns,14
 egr_top,period_ns,8
-egr_top,power_mw,43.1765
-egr_top,setup_slack_ns,0.189137
-egr_top,synth_cells,5002
-egr_top,timed_endpoints,10803
-egr_top,wire_length_um,1.53842e+06
+egr_top,power_mw,44.2001
+egr_top,setup_slack_ns,0.201345
+egr_top,synth_cells,5004
+egr_top,timed_endpoints,10816
+egr_top,wire_length_um,1.51127e+06
