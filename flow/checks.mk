@@ -93,6 +93,10 @@ clock-check-bad: $(CHECK_DEPENDS)
 	  "^core_clk  u_port1  u_port1/u_frag_buffer/g_queue\[0\]\.u_gate/u_cell .* FAIL$$" \
 	  env $(CHECK_NETLISTS) CHECK_EDIT=$(CHECK_CASES)/clock_check/late_gated_net.tcl \
 	  CHECK_REPORT=$(CHECK_RESULTS)/bad/clock_late_gated_net.rpt $(CHECK_STA) scripts/clock_check.tcl
+	@$(EXPECT_FAILURE) $(CHECK_RESULTS)/bad/clock_stray_gated_load.log \
+	  "^FAIL u_port1/u_frag_buffer/g_queue\[0\]\.u_gate/u_cell drives 1 pins that are neither registers nor clock tree cells$$" \
+	  env $(CHECK_NETLISTS) CHECK_EDIT=$(CHECK_CASES)/clock_check/stray_gated_load.tcl \
+	  CHECK_REPORT=$(CHECK_RESULTS)/bad/clock_stray_gated_load.rpt $(CHECK_STA) scripts/clock_check.tcl
 ifeq ($(CHECK_STAGE),preroute)
 	@echo "clock_late_taps: not run on placement estimates, since the taps' offset is judged after routing"
 else

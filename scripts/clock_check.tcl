@@ -68,12 +68,15 @@ if {$macro_count == 0 || $macro_pins != 2 * $macro_count} {
 
 # gated nets
 # A clock gate's GCLK and the buffers and inverters below it form one gated
-# net. A gate behind another gate starts a gated net of its own.
+# net. A gate behind another gate starts a gated net of its own. Any other
+# pin on a gated net fails, but for antenna diodes, which are reported.
 set gates [lsort [lmap cell [get_cells -quiet -hierarchical -filter "ref_name =~ sg13g2_slgcp*"] {get_full_name $cell}]]
 array set gate_of {}
 array set gate_other_loads {}
+array set gate_diodes {}
 foreach gate $gates {
   set other_loads 0
+  set diodes 0
   set pending [list [sta::find_pin $gate/GCLK]]
   while {[llength $pending]} {
     set pending [lassign $pending driver]
@@ -92,6 +95,10 @@ foreach gate $gates {
         $pins finish
       } elseif {[get_property $load is_register_clock]} {
         set gate_of([get_full_name $load]) $gate
+      } elseif {[get_property $instance ref_name] eq "sg13g2_antennanp"} {
+        # an antenna diode is capacitance on the net, and no load that
+        # takes the clock; it is counted and reported
+        incr diodes
       } elseif {![string match sg13g2_slgcp* [get_property $instance ref_name]]} {
         incr other_loads
       }
@@ -99,6 +106,7 @@ foreach gate $gates {
     $loads finish
   }
   set gate_other_loads($gate) $other_loads
+  set gate_diodes($gate) $diodes
 }
 
 proc level_of {pin} {
@@ -310,6 +318,9 @@ foreach gate $gates {
   if {$gate_other_loads($gate)} {
     lappend lines "FAIL $gate drives $gate_other_loads($gate) pins that are neither registers nor clock tree cells"
     incr failed
+  }
+  if {$gate_diodes($gate)} {
+    lappend lines "report: $gate's gated net carries $gate_diodes($gate) antenna diodes, timed as capacitance in its arrivals"
   }
 }
 if {![llength $gates]} {
