@@ -514,6 +514,50 @@ and at the top over the core less the four partitions.
      - 0
      - 236,493
      - 37.7%
+   * - :doc:`port-18 <release-1.5>`
+     - egr_port
+     - -
+     - GDS with ECO and fill, sign-off failed on the shift port skew
+     - +0.246
+     - 0
+     - +0.081
+     - 0
+     - 0
+     - -
+     - -
+   * - :doc:`top-21 <release-1.5>`
+     - egr_top
+     - -
+     - GDS with ECO and fill on port-18, left without a record
+     - +0.236
+     - 0
+     - +0.095
+     - 0
+     - 0
+     - -
+     - -
+   * - :doc:`port-19 <release-1.5>`
+     - egr_port
+     - 17,286
+     - GDS with ECO and fill, SIGNOFF PASS (release)
+     - +0.255
+     - 0
+     - +0.130
+     - 0
+     - 0
+     - 302,800
+     - 65.4%
+   * - :doc:`top-22 <release-1.5>`
+     - egr_top
+     - 13,288
+     - GDS with ECO and fill, SIGNOFF PASS (release)
+     - +0.201
+     - 0
+     - +0.082
+     - 0
+     - 0
+     - 239,018
+     - 37.9%
    * - :doc:`gating-1.3`
      - both
      - -
@@ -676,3 +720,15 @@ and top-20 in 26 windows of the top's stream (``make extra-rules-windows``),
 where the flat run with them does not end. No marker is kept on either, and
 the record lists what the windows leave out, the memories' insides first. It builds no
 layout, so it has no row.
+
+port-18 and top-21 are the first layouts of release 1.5
+(:doc:`release-1.5`): release 1.4's flow on the mended RTL. port-18 passed
+every sign-off check but ``clocks``, where its 36 tx registers came 1.219 ns
+before the partition's mean in shift at slow, against the port skew of 1.2
+ns. top-21 was built on port-18 and left once its partition changed; its
+figures are from a run without the record, and neither run's cells, area
+or utilization were kept. port-19 is the partition built again with delay
+stages on the tx clock mux's scan input, and top-22 the top on port-19,
+both signed off with the release bars. Their WNS and hold columns are
+sign-off's, their cells sign-off's placed cells and their utilization the
+floorplan check's after routing.

@@ -9,7 +9,7 @@ GMII ports toward the SerDes row. The design has two levels: the partition
 
 ![egr_top routed](doc/egr_top_routed.png)
 
-The routed top of run top-20: the four partitions as columns above the south
+The routed top of run top-22: the four partitions as columns above the south
 strip, ports 2 and 3 mirrored so that every partition's pin field faces the
 centre, the two statistics memories at the ends of the strip, the
 packet-buffer and descriptor pins at the centre of the south edge, and the
@@ -17,68 +17,71 @@ GMII pins of each partition on the north edge.
 
 ## Status
 
-Release 1.4 is commit 0b40902, a full re-layout of release 1.3's function
-with the idle register banks of both levels behind clock gates (runs port-17
-and top-20, runs/release-1.4.rst). 38 of the partition's banks (773 of its
-2,255 flip-flops) and 21 of the top's (926 of 1,664) are clocked through
-`clock_gate` (specification, Clock gating and Clock gates of the top), every
-changed unit is proved equal to release 1.3's source, and each top gate
-hangs on a delay line of its own (specification, Clock trees). Sign-off's
-power on the locked workload is 7.698 mW for the partition and 43.177 mW for
-the whole block, against goals of 9.8 and 52.0 mW (release 1.3: 12.275 and
-65.339 mW). Setup keeps +0.196 ns in the partition and +0.189 ns at the top,
-and hold +0.089 and +0.098 ns, above the release's margins of +0.16 and
-+0.05 ns.
+Release 1.5 is commit c1c69a3: release 1.4 with five defects of its RTL
+mended, and both levels laid out again (runs port-19 and top-22,
+runs/release-1.5.rst). The mends: a hold request is ignored while
+preemption is not active; after a write of `EXPRESS_MAP` a class's frames
+keep their order across the two streams; a lane stop near a packet's end
+leaves a whole gap before the next packet; a core reset during an APB access
+no longer hangs the bus; and a respond in the last cycles of a verify wait
+no longer starts verification without end. Each has a bench run or case
+that fails on release 1.4's RTL. The interface manual and the specification
+were corrected in the same release where they said what the design does
+not do, or left a rule to be guessed.
 
-`make signoff SIGNOFF_ARGS=--release` at commit 0b40902, in a clone built
-from a clean checkout, gave `SIGNOFF PASS egr_port` (30 checks passed) and
-`SIGNOFF PASS egr_top` (31 passed) with the release bars. In the same run the
-whole block's flat DRC and both density configurations passed (the
-partition's with its TopMetal2 row), and every own check and its bad cases
-passed: the clock check with the gated nets and the taps' offset, flat
-timing, the reset report, four-state and scan shift simulation, the timing
-with fill grounded, the gate timing and the views' read-back. The first
-layout of the top, top-19 at commit 191a031, failed the clock check on its
-gate lines, and top-20 is that top built again from its clock tree stage
-with the lines aimed at an offset of their own. `signoff/pending` holds one
-row, the partition's TopMetal2 density, which the whole block meets. Figures
-name the run behind them (runs/index.rst for the flow, the bench runs by
-their plusargs).
+Sign-off's power on the locked workload is 7.974 mW for the partition and
+44.200 mW for the whole block, against goals of 9.8 and 52.0 mW (release
+1.4: 7.698 and 43.177 mW). Setup keeps +0.255 ns in the partition and
++0.201 ns at the top, and hold +0.130 and +0.082 ns, above the release's
+margins of +0.16 and +0.05 ns.
+
+`make signoff SIGNOFF_ARGS=--release` at commit c1c69a3, from an empty
+build folder, built both levels from synthesis, gave `SIGNOFF PASS egr_port`
+(30 checks passed) and `SIGNOFF PASS egr_top` (31 passed) with the release
+bars, with every figure equal to the record of port-19 and top-22, and
+in the same run the whole block's flat DRC passed (2,491 s), the top's density configuration passed and the partition's kept only its pending row, and every own check passed with all 38 of its bad cases rejected. The first such run, at 8c447ca, failed only the project's
+clock check, which counted eight antenna diodes on one leaf net of a top
+gate's tree as loads; commit c1c69a3 changes that check alone.
+`signoff/pending` holds one row, the partition's TopMetal2 density, which
+the whole block meets. Figures name the run behind them (runs/index.rst for
+the flow, the bench runs by their plusargs).
 
 Earlier releases are rebuilt from their own commits, each in a checkout
 outside this project's workspace, so that sign-off's lock check does not
-hold it to this release's locked limits: release 1.3 by `make signoff` at
-commit dd9620e, release 1.2 by `make signoff` at commit 6b29028 (it
-rebuilds release 1.1 and makes the metal-only change), release 1.1 by `make
-signoff-1.1` at commit 6b29028, and release 1.0 from commit 442f0ba. Release 1.2's change stays in the flow library (`flow/lib/metal_eco*`)
-for the next metal change; its make targets are retired at the head.
+hold it to this release's locked limits: release 1.4 by `make signoff` at
+commit 0b40902, release 1.3 by `make signoff` at commit dd9620e, release
+1.2 by `make signoff` at commit 6b29028 (it rebuilds release 1.1 and makes
+the metal-only change), release 1.1 by `make signoff-1.1` at commit
+6b29028, and release 1.0 from commit 442f0ba. Release 1.2's change stays in
+the flow library (`flow/lib/metal_eco*`) for the next metal change; its make
+targets are retired at the head.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| setup, slow corner, OCV, egr_port | slack >= 0, and at least +0.16 ns, the most that grounded fill has taken | +0.196 ns (func), sign-off; +0.127 ns with every fill shape grounded (`make fill-timing`) | port-17 |
-| setup, slow corner, OCV, egr_top | slack >= 0, and at least +0.16 ns | +0.189 ns (func), sign-off; +0.102 ns with every fill shape grounded | top-20 |
-| hold, slow and fast, both modes | slack >= 0, and at least +0.05 ns | egr_port +0.089 ns (shift, fast), egr_top +0.098 ns (shift, fast) | port-17, top-20 |
-| power on the bench's workload | egr_port at most 9.8 mW, whole block at most 52.0 mW | 7.698 mW and 43.177 mW, sign-off (release 1.3: 12.275 and 65.339 mW); the top's own cells 12.383 mW | port-17, top-20 |
-| flat timing across the hierarchy | slack >= 0 | func setup +0.210 ns at slow at the top's endpoints (+0.372 ns in the partitions), hold +0.098 ns at fast, every mode and corner met; own check on sign-off's extraction, run by `make signoff` | port-17, top-20 |
-| recovery and removal of every reset release | slack >= 0 | met at each level alone and flat, both modes, slow and fast (`make reset-report`, run by `make signoff`) | port-17, top-20 |
-| lane restart acceptance | 40 stops a clock in each of three states, no corrupt frame, next frame within 2 us, at most 50,000 cycles | seeds 1 to 48 pass on the gated RTL at 43,715 to 46,770 cycles, worst 800.0 ns (`make restart-seeds`); seed 1 in sign-off's gatesim on the final netlists | bench `+test=restart`, port-17, top-20 |
+| setup, slow corner, OCV, egr_port | slack >= 0, and at least +0.16 ns, the most that grounded fill has taken | +0.255 ns (func), sign-off; +0.126 ns with every fill shape grounded (`make fill-timing`) | port-19 |
+| setup, slow corner, OCV, egr_top | slack >= 0, and at least +0.16 ns | +0.201 ns (func), sign-off; +0.142 ns with every fill shape grounded | top-22 |
+| hold, slow and fast, both modes | slack >= 0, and at least +0.05 ns | egr_port +0.130 ns (fast, both modes), egr_top +0.082 ns (fast, both modes) | port-19, top-22 |
+| power on the bench's workload | egr_port at most 9.8 mW, whole block at most 52.0 mW | 7.974 mW and 44.200 mW, sign-off (release 1.4: 7.698 and 43.177 mW); the top's own cells 12.31 mW, the block less four partitions | port-19, top-22 |
+| flat timing across the hierarchy | slack >= 0 | func setup +0.219 ns at slow at the top's endpoints (+0.281 ns in the partitions), hold +0.082 ns at fast, every mode and corner met; own check on sign-off's extraction, run by `make signoff` | port-19, top-22 |
+| recovery and removal of every reset release | slack >= 0 | met at each level alone and flat, both modes, slow and fast (`make reset-report`, run by `make signoff`) | port-19, top-22 |
+| lane restart acceptance | 40 stops a clock in each of three states, no corrupt frame, next frame within 2 us, at most 50,000 cycles | seeds 1 to 48 pass on release 1.5's RTL at 46,050 to 47,995 cycles, worst 896.0 ns (`make restart-seeds`, runs/restart.rst); seed 1 in sign-off's gatesim on the final netlists | bench `+test=restart`, port-19, top-22 |
 | idle-port latency | at most 18 cycles + L | 17 | bench `+test=latency` |
 | line rate under preemption, as the interface manual defines it (Gaps and line rate) | at least 99.0% | 99.99% | bench `+test=workload` |
-| core_clk insertion and skew | 5.1 ns, 0.8 ns; gated nets within 0.15 ns of their level's ungated mean; the top's mean within 0.05 ns of the partitions' | 3.146 to 3.515 ns, skew 0.369 ns (slow); 1.254 to 1.422 ns, skew 0.167 ns (fast); the partitions' gated nets -0.082 to +0.127 ns, the top's -0.068 to +0.100 ns and the top's mean +0.022 ns at slow | port-17, top-20 |
-| tx_clk insertion and skew | 2.7 ns, 0.5 ns | 0.489 to 0.496 ns, skew 0.008 ns (slow) | port-17, top-20 |
-| placed cells | about 70,000 | 81,168 as sign-off counts placed cells (4 x 17,020 + 13,088) | port-17, top-20 |
-| spare cells | 1 to 2% of each level | 208 in each partition (1.23%) and 156 at the top (1.31%), each input on a tie cell of its own (448 and 336 tie cells) | port-17, top-20 |
+| core_clk insertion and skew | 5.1 ns, 0.8 ns; gated nets within 0.15 ns of their level's ungated mean; the top's mean within 0.05 ns of the partitions' | 3.168 to 3.543 ns, skew 0.375 ns (slow); 1.282 to 1.433 ns, skew 0.151 ns (fast); the partitions' gated nets -0.145 to +0.037 ns, the top's -0.082 to +0.055 ns and the top's mean +0.021 ns at slow | port-19, top-22 |
+| tx_clk insertion and skew | 2.7 ns, 0.5 ns | 0.494 to 0.502 ns, skew 0.008 ns (slow) | port-19, top-22 |
+| placed cells | about 70,000 | 82,432 as sign-off counts placed cells (4 x 17,286 + 13,288) | port-19, top-22 |
+| spare cells | 1 to 2% of each level | 208 in each partition (1.21%) and 156 at the top (1.29%), each input on a tie cell of its own (448 and 336 tie cells) | port-19, top-22 |
 | SRAM macros | 10 | 10 | |
-| outline | about 4:1 from 52% at RTL freeze; die at most 4,600,000 um2, 3.8 to 4.2 | die 4,283.52 x 1,073.52 um, 4,598,443 um2, 3.99 to 1 | top-17 |
-| channels between partitions | at most 30 um | 29.76 um | top-17 |
-| partition supply grid | Metal5 and TopMetal1 | Metal5 1.6 um and TopMetal1 2.2 um straps, each net every 37.8 um, over the whole core | port-15 |
-| static IR drop | 1.5% each level | egr_port 0.027%, egr_top 0.044% (worst rail); supplies at the pins | port-17, top-20 |
-| DRC, LVS | clean | 0 markers and LVS clean at both levels; the whole block flat, with the partitions checked inside the top's stream, clean in 1,742 s (`make drc-flat`); the kit's extra rules pass on the partition alone and, with no marker kept, in 26 windows of the whole block (`make extra-rules-windows`), whose flat run does not end (Open and weak points) | port-17, top-20 |
-| density | the kit's rules | every rule passes over the whole block (`egr_top_density`); the partition alone misses only TopMetal2, which it leaves to the top's straps (pending row) | port-17, top-20 |
-| scan shift simulation | every chain | passes on the final netlists: 2 chains of 1,128 and 1,127 (egr_port), 8 chains of 1,335 and 1,336 (egr_top); the spares are on no chain | port-17, top-20 |
-| four-state simulation | no unknown control output after reset | passes on the final netlists (267 core cycles) | port-17, top-20 |
-| floorplan check | utilization, keep-outs, pin sides, orientations, chains, layers, channels, the partition's mesh, spares | passes at detailed placement and after routing at both levels: egr_port 60.2% at placement and 64.8% after routing, the top's own regions 35.3% and 37.7% | port-17, top-20 |
-| testbench | every run passes | 12 of 12 at both levels on the locked bench; coverage and mutants pass at both levels (partition 27 of 30 and 19 of 20, top 27 of 30 and 18 of 20 at the release commit) | port-17, top-20 |
+| outline | about 4:1 from 52% at RTL freeze; die at most 4,600,000 um2, 3.8 to 4.2 | die 4,283.52 x 1,073.52 um, 4,598,444 um2, 3.99 to 1 | top-22 |
+| channels between partitions | at most 30 um | 29.76 um | top-22 |
+| partition supply grid | Metal5 and TopMetal1 | Metal5 1.6 um and TopMetal1 2.2 um straps, each net every 37.8 um, over the whole core | port-19 |
+| static IR drop | 1.5% each level | egr_port 0.025%, egr_top 0.044% (worst rail); supplies at the pins | port-19, top-22 |
+| DRC, LVS | clean | 0 markers and LVS clean at both levels; the whole block flat, with the partitions checked inside the top's stream, clean in 2,491 s (`make drc-flat`); the kit's extra rules pass on the partition alone (0 markers); on the whole block they run in windows (Open and weak points) | port-19, top-22 |
+| density | the kit's rules | every rule passes over the whole block (`egr_top_density`); the partition alone misses only TopMetal2, which it leaves to the top's straps (pending row) | port-19, top-22 |
+| scan shift simulation | every chain | passes on the final netlists: 2 chains of 1,145 (egr_port), 8 chains of 1,353 and 1,354 (egr_top); the spares are on no chain | port-19, top-22 |
+| four-state simulation | no unknown control output after reset | passes on the final netlists (267 core cycles) | port-19, top-22 |
+| floorplan check | utilization, keep-outs, pin sides, orientations, chains, layers, channels, the partition's mesh, spares | passes at detailed placement and after routing at both levels: egr_port 60.7% at placement and 65.4% after routing, the top's own regions 35.5% and 37.9% | port-19, top-22 |
+| testbench | every run passes | 12 of 12 at both levels on the locked bench; lines 100% at both levels, branches 99.72% and 99.79%; mutants 27 of 30 and 19 of 20 in the partition, 27 of 30 and 18 of 20 at the top (one more proved equivalent) | port-19, top-22 |
 
 The project's own clock check, flat timing and reset report read what
 `signoff` timed: each level's `layout/final.v` and `parasitics/CORNER.spef`
@@ -89,53 +92,108 @@ estimates are fitted to sign-off's extraction (runs/parasitics.rst).
 
 Open and weak points:
 
-- Sign-off's mutant runs read the RTL without its assertions, so the
-  assertions beside the gated banks catch no mutant there. The top's draw
-  leaves two survivors on a new enable, the map gate of `desc_intake`
-  (mutants 13 and 98 at the release commit), which the assertions
-  `map_switches` and `map_holds` catch in RTL runs of those mutants outside
-  sign-off. Both bars hold (runs/release-1.4.rst).
+- Sign-off's mutant draw leaves survivors at both levels, within both bars:
+  - Top, 13 and 98: the map gate of `desc_intake`. The assertions
+    `map_switches` and `map_holds` catch both in RTL runs of those mutants,
+    but sign-off's runs read the RTL without its assertions.
+  - Top, 15: bit 1 of the verify prescaler inverted. The prescaler only
+    counts, so the inversion moves its phase and keeps its period; no bench
+    run sees it. This was reasoned from the RTL, not proved.
+  - Top, 29: one fetch stream's response slot held at 1. It shows only with
+    frames shorter than the 60 bytes that the descriptor table allows. This
+    was reasoned from the RTL, not proved.
+  - Top, 91: the scheduler's capture enable held at 1. `make mutant-proofs`
+    proves that it changes no output of a port.
+  - Partition, 4, 16, 18 and 105: the reset taken off
+    `u_scheduler.start_express` and off the first stage of the tx FIFO's
+    write synchronizer, the fragment memory's clock inverted, and one
+    statistics event's pending term held at 0. They were not analysed, and
+    no better test was written for them in this release.
+- The `lane_restart` run passes at seed 1, which sign-off runs, and fails
+  at other seeds (bench `+test=lane_restart +seed=N`, seeds 1 to 10 on the
+  release's RTL and bench; runs/release-1.5.rst, Open items):
+  - seeds 3 and 7 read port 1's counter 31 (verify failures) as 1 after the
+    restarts, and seeds 6 and 10 report a read out of order or a
+    preemptable frame of class 0 fetched while a higher class waited.
+    Release 1.4's RTL and bench also fail these four seeds: 3 and 7 on
+    counter 31, 6 and 10 on a class 0 frame fetched while a higher class
+    waited. They came before this release and were not settled.
+  - seed 8 fails on this release alone. Port 1's express stream reads and
+    sends a 184-byte frame that the model holds as discarded at a stop
+    (cycle 7,845), and counts one express frame more and one lane discard
+    fewer than the model. The lane stop's flush keeps the entry in the
+    scheduler's capture register (a release 1.5 mend), so this may be a
+    defect of the design or of the model. It was not analysed.
+  The restart acceptance run (`+test=restart`) passes at all 48 seeds.
+- Where the bench's packet-buffer model meets a lane stop, it takes the
+  lane as settled when clock-valid rises, so short stops with reads still in
+  flight are not covered. The gap after a core reset is not checked, and
+  no case writes `EXPRESS_MAP` while the class's frame sits in the
+  scheduler's capture register.
+- After a write of `EXPRESS_MAP`, a class that moved waits behind its frames
+  on the old stream while lower classes of the new stream go ahead, and a
+  hold that keeps those frames waiting also keeps back the class's new
+  express frames (interface manual, Preemption). The classes run shows this
+  with a hold at 5,245 cycles.
+- The verify run's sweep of respond pulses around the end of a wait is
+  timed against one fixed phase of the tx clocks.
+- An APB access that completes just before a core reset can still end with
+  `apb_pslverr`. The interface manual allows it, and the resets run does
+  not time that window.
 - The partition's gates on banks with an asynchronous reset also open while
   `rst_n` is low, because the RTL and the cell models apply a reset that is
   low from time zero only at a clock edge. The core reset therefore reaches
   38 gate enables as data.
+- The router's antenna repair put eight diodes on one leaf net of the tree
+  behind `u_stats_engine1/u_reply_gate` in top-22. Sign-off's electrical
+  checks pass (diodes count as capacitance), and the clock check reports
+  them and times the net with them. The top's flow constraints also show
+  `core_rst_n` to the partitions' `core_rst_n` pins at -0.3 to -0.9 ns in
+  the ECO stage's own timing, a result of the partition view's setup of
+  1.90 ns behind a hold delay cell and of the scan-mean input delay of the
+  flow's constraints. Sign-off, which times the release constraints, meets
+  it.
 - The partition leaves TopMetal2 empty under the top's supply straps, so its
   own density configuration keeps one pending row, which the whole block
   meets (runs/fill.rst). Sign-off's extraction does not see the fill. Taken
-  as grounded metal, an upper bound, the fill leaves +0.127 ns of setup in
-  the partition and +0.102 ns at the top and in flat timing on OpenROAD's
+  as grounded metal, an upper bound, the fill leaves +0.126 ns of setup in
+  the partition, +0.142 ns at the top and +0.153 ns flat on OpenROAD's
   extraction (`make fill-timing`, which `make signoff` runs). No
   floating-fill extraction was run.
-- The whole block's flat DRC with the kit's extra rules has not ended on
-  this machine. On release 1.3's filled layouts, its processes of 7 to 24 GB
-  were stopped by the kernel's memory limit, once after 80 minutes at four
-  jobs, with three latch-up parts ended clean, and once after 147 minutes at
-  two. The kit's deck was run instead in 26 windows of the top's stream with
-  a halo of 160 um (`make extra-rules-windows`, runs/drc-extra.rst), which
-  kept no marker on top-20 in 49 minutes at six jobs. The windows do not check the memories' insides beyond
-  a band of 5 um, the seal ring rules or density. The partition's extra
-  rules pass alone (0 markers, 1,120 s on release 1.4's partition and
-  1,203 s on release 1.3's).
+- The kit's extra rules pass on release 1.5's partition alone (0
+  markers, 2,478 s beside other runs, `make extra-rules`). The whole
+  block's flat run with them has not ended on this machine: on release
+  1.3's filled layouts its processes of 7 to 24 GB were stopped by the
+  kernel's memory limit after 80 and after 147 minutes. The deck runs
+  instead in 26 windows of the top's stream with a halo of 160 um (`make
+  extra-rules-windows`, runs/drc-extra.rst), which kept no marker on
+  top-20. The windows run on top-22 had not ended when this release was recorded. The windows do not check the memories' insides
+  beyond a band of 5 um, the seal ring rules or density.
 - Sign-off's top-level drc takes a signed-off partition's stream as judged.
   The whole block's flat DRC (`make drc-flat`, run by `make signoff`)
   covers that.
 - The top's tap delay lines aim 0.15 ns later than the placement estimate
   gives, an offset measured on the tap trees of one layout (top-16), and its
-  gate lines 0.075 ns later, measured on top-19, whose lines aimed at the
-  taps' offset and failed the clock check. Both are fixed figures, and the
-  clock check judges their result after routing. A line ends within half a
-  stage of its target, so on top-20 the top's gated nets spread from -0.068
-  to +0.100 ns around its ungated mean at slow, within the limit of 0.15 ns.
-- The metal-only stage's trim step (`flow/lib/metal_eco_trim.py`) now
-  removes a taken input's one-sink tie net whole and keeps its tie cell. It
-  was tested on a small block (`make metal-trim-test`) and tried once on a
-  copy of port-15's database (run metal-trim), but no metal-only change
-  has been routed and signed off with it.
+  gate lines 0.075 ns later, measured on top-19. Both are fixed figures, and
+  the clock check judges their result after routing. On top-22 the top's
+  gated nets spread from -0.082 to +0.055 ns around its ungated mean at
+  slow, and the partition's from -0.145 to +0.037 ns, close to the limit of
+  0.15 ns.
+- The partition's tx registers in shift hang on a short tree behind the tx
+  clock mux. The five delay stages on the mux's scan input are counted from
+  placement estimates at each run; sign-off's port skew reads 0.611 ns in
+  port-19, against 1.2 ns.
+- The metal-only stage's trim step (`flow/lib/metal_eco_trim.py`) removes a
+  taken input's one-sink tie net whole and keeps its tie cell. It was tested
+  on a small block (`make metal-trim-test`) and tried once on a copy of
+  port-15's database (run metal-trim), but no metal-only change has been
+  routed and signed off with it.
 - The forwarding engine's inputs pass logic before their first register,
   and so does the packet buffer's request ready, whose budget gives the
-  top's worst path at +0.189 ns (top-20, to `u_pb_arbiter/held[0]`). The
-  packet-buffer read response, and inside the partition
-  the read request ready and the statistics ready, pass logic too
+  top's worst path at +0.201 ns (top-22, to `u_pb_arbiter/held[0]`). The
+  packet-buffer read response, and inside the partition the read request
+  ready (the partition's worst path at +0.255 ns, to
+  `u_fetch/rd_req_addr[2]`) and the statistics ready, pass logic too
   (integration notes, Port budgets).
 - The flow's estimates at the 20 worst endpoints miss the 50 ps aim at
   global route (runs/parasitics.rst).
@@ -143,15 +201,87 @@ Open and weak points:
   functional constraints hold, apart from `check_setup`'s findings
   (runs/top-place-checks.rst). A held clock pin counts apart only on the
   held input's own net.
-- The restart run's highest seed ends 3,230 cycles inside the bound on this
-  release's RTL (seed 11). Sign-off runs seed 1 alone, and every port runs
+- The restart run's highest seed ends 2,005 cycles inside the bound on this
+  release's RTL (seed 41). Sign-off runs seed 1 alone, and every port runs
   with verification on. The bench's model lets any frame that was first in
   its stream since the stream's last start vanish at a stop, with only the
   discard counter holding the port to its limit (runs/restart.rst).
 - The spare flip-flops are held in reset with their clocks tied. The
   constraints say why, and `check_setup` still lists their clock pins as
   unclocked, since only a clock on those pins would take them off.
-- CI passed 13 of 13 steps on a clean clone of commit 191a031 in 24 minutes
-  12 seconds, with `CI_CORES=2` at low priority beside the release's
-  `make signoff`, over the aim of 20 minutes. The mutant runs of the
-  function checks take most of it (1,450 s for the top's).
+- CI passed 14 of 14 steps on a clean clone of commit c1c69a3 in 35
+  minutes 34 seconds, and on commit 8c447ca in 23 minutes 39 seconds, each
+  with `CI_CORES=2` at low priority beside the release's `make signoff`,
+  over the aim of 20 minutes. The mutant runs of the function checks take
+  most of it (2,134 s for the top's at c1c69a3).
+
+## Outline
+
+The outline is derived in the specification (Floorplan) from the cells at
+detailed placement of runs port-05 and top-05 and the ten memories: 52% of
+the whole block gives a core of 4.549 mm2, snapped to 4,263.36 x 1,065.96 um.
+At the start of placement of port-10 and top-11 the block fills 52.3% of it.
+
+## Documents
+
+- `doc/spec.rst`: the specification, with the floorplan, clocking, budgets
+  and the units.
+- `doc/interface.rst`: pins, registers, packet formats and the outcome where
+  requests meet.
+- `doc/design_review.rst`: the review findings and what covers each.
+- `doc/protocol_models.rst`: the Murphi models of the link protocol and the
+  transmitter pipeline.
+- `doc/integration.rst`: notes for chip integration.
+- `runs/index.rst`: the implementation runs and their records;
+  `runs/release-1.5.rst` is this release's record.
+
+## Tools
+
+The project needs the machine's `signoff` command, which is its sign-off,
+together with Yosys (with `read_slang`), OpenROAD and OpenROAD-flow-scripts
+(`$FLOW_HOME`), Verilator, KLayout, the IHP SG13G2 kit in `$PDK_ROOT`,
+Python 3.11 with pytest, Icarus Verilog for the scan shift, four-state and
+APB reset simulations, SymbiYosys for the proofs, ImageMagick for the
+pictures, and rumur (Debian package) for `make model`. Only
+`SIGNOFF PASS` from `signoff` counts as signed off.
+
+## Use
+
+| Command | What it does |
+|---|---|
+| `make ci` | the test command (`.ci/run` runs it with an empty HOME): `signoff` lock, design, bench, coverage and mutants at both levels, the reference model's tests, the partition through global placement with the flow's checks, `signoff --early` at both levels, the floorplan and scan check with its bad case, the metal-only trim step's test with its bad case, the clock gates' equivalence proofs of both levels with their bad cases, the clock gate check of both synthesized netlists with its bad case, and the APB reset case with its bad case; the top's synthesis and its early check read the views of the placed partition, so CI routes nothing |
+| `make model` | the two Murphi models and their planted faults (about 8 minutes, outside CI) |
+| `make flow` | both levels to GDS, with the partition's views |
+| `make egr_port-gds`, `make egr_top-gds` | one level to GDS, with its ECO round (`flow/lib/eco.tcl`) and its picture |
+| `make checks XPROP_STAGE=final` | the project's own checks of both levels together on the outputs of both `signoff` runs (build/signoff/egr_port and build/signoff/egr_top): core_clk and tx_clk insertion and skew, every gated net's mean arrival within 0.15 ns of its level's ungated sinks, the gated share of the flip-flops, the taps' offset within 0.05 ns after routing at slow, flat timing in func and shift, the reset report, and a four-state simulation of the control outputs after reset; `checks-bad` shows each failing on its bad input. Not in CI |
+| `make reset-report` | recovery and removal of every reset release at each level alone and flat, in func and shift at slow and fast, as one table in build/checks/final/resets/report.txt; it fails on a negative slack, a release that releases nothing, or a reset pin without a recovery check, and `reset-report-bad` shows it failing on an unclocked release and a late one |
+| `make views` | the hand-off in build/handoff: GDS, LEF, DEF, Liberty (slow, typ, fast), netlist, sign-off-extracted SPEF per corner, numeric SDC per mode and corner, pin order and MANIFEST, for both levels |
+| `make views-check`, `make views-check-bad` | read the hand-off back against sign-off's worst slack and the partition LEF, and show it failing on five bad inputs |
+| `make worst-paths`, `make worst-paths-bad` | the worst setup and hold path of each level, mode and corner, excerpted from sign-off's own timing reports (`CHECK_PORT_SIGNOFF`, `CHECK_TOP_SIGNOFF`) into build/records/worst_paths_LEVEL.rst for the run records, with each worst slack held to sign-off's report.json; the bad case is a cut report and a missing corner |
+| `make gate-timing`, `make gate-timing-bad` | every clock gate's enable setup and hold slack and the slew at its clock pin, each level alone in func at slow and fast, from the sign-off folders' layouts and extractions (`CHECK_PORT_SIGNOFF`, `CHECK_TOP_SIGNOFF`), into build/records/gate_timing.tsv and a generated .rst fragment (about 30 s); a gate without a timed enable fails it; the bad case is an open enable pin and a session file with a line cut short |
+| `make interface-paths`, `make interface-paths-bad` | each interface of both levels on the hand-off views in `sta`, func and shift at slow and fast: what lies between its pins and the registers, its budget and its worst setup and hold slack, into build/records/interface_paths_LEVEL.rst (about 80 s); the tables in the integration notes come from it; the bad case is views without parasitics and a cut report |
+| `make gate-duty`, `make gate-duty-bad` | the share of the bench's workload cycles in which each clock_gate's enable and each ungated bank's enable or synchronous reset is asserted, for u_port0 and the top, from Yosys's word-level netlist of the RTL under the locked testbench and a counter module of its own, into build/gating/gate_duty.tsv and an .rst fragment (`GATE_DUTY_RECORD`, about 95 s with three threads); the bad case is a bank list naming a register that does not exist, one naming a bank without an enable, and a log with a count cut |
+| `make gate-netlist-check`, `make gate-netlist-check-bad` | every sg13g2_slgcp_1 of both levels' synthesized netlists must be the cell of a clock_gate instance and take no tx clock, read in `sta` with the functional constraints (2 s, in CI); the bad case is a bank on a bare gate, a gate moved onto tx_clk and the top's tx_clk0 behind a bare gate |
+| `make power-record`, `make power-record-bad` | each level's power from its sign-off folder (`POWER_PORT_SIGNOFF`, `POWER_TOP_SIGNOFF`): sign-off's breakdown, each unit's share, the flip-flops by clock, every clock tree's cells by master and level with their load and wire (`scripts/clock_inventory.tcl` on the typical extraction), the register banks that a clock gate could stop, the memories and the read-data bus, as an .rst fragment (`POWER_RECORD`, about 12 s); the tables of runs/power-1.2.rst come from it; the bad case is an instances.tsv without a column, a report.json without `power_mw` and a folder without its extraction |
+| `make floorplan-check`, `make floorplan-check-bad` | the floorplan of both levels at detailed placement and after routing: outline, utilization, keep-outs, memory and partition places and orientations, channels, pin sides, routing layers, the partition's Metal5 and TopMetal1 mesh, scan chains and spare clusters; the bad case is a top with a wide channel, an unmirrored port and a lane pin off its place (CI's bad partition adds a turned memory, a misplaced pin, no VDD Metal5 straps and an untied spare) |
+| `make restart-seeds`, `make restart-seeds-bad` | the restart acceptance run at each seed in `RESTART_SEEDS` (1 to 48), each under a time-out, `RESTART_JOBS` at a time, with a table of verdicts, cycles and worst clock-valid to preamble time by port in build/checks/restart_seeds/seeds.rst; any seed without BENCH PASS, a crash or a time-out fails it; the bad case is a timed-out seed and a log without its cycle count |
+| `make fill-timing`, `make fill-timing-bad` | each level alone and both flat, func and shift at slow and fast, on OpenROAD's extraction of the release layouts (`FILL_TIMING_PORT`, `FILL_TIMING_TOP`) with every fill shape on VSS, beside the same extraction without that step; fails on any negative slack (about 4 minutes); the bad case redraws the fill around the partition's worst path at the kit's spacing, and reads a tree without its database |
+| `make metal-trim-test`, `make metal-trim-test-bad` | the metal-only stage's edit and trim step on a small block built from the kit's views (about 2 s); the bad case is a shared tie net, which the step refuses, and an untrimmed block, which the test fails |
+| `make doc-grid-picture` | doc/egr_port_grid.png, the partition's Metal5 and TopMetal1 straps from its routed database |
+| `make doc-pictures`, `make doc-routed-pictures` | the placed and routed pictures in doc/, scaled from the flow's own |
+| `make signoff` | the release from a clean checkout: both levels to GDS with their ECO rounds and fill, the hand-off views, `signoff` whole at both levels with the whole block's flat DRC beside them, the density configurations, and the own checks with their bad cases: scan shift simulation, `checks` (clock check, flat timing, reset report, four-state simulation), `floorplan-check`, `place-checks-bad`, `stream-check`, `views-check`, the worst paths, the gate timing, the timing with fill grounded and the interface tables (hours, outside CI) |
+| `make drc-flat`, `make density`, `make extra-rules` | sign-off's drc alone: the whole block flat with the partitions inside the top's stream (`TREE` names another build folder), the kit's density rules at both levels, and the kit's extra rules on the partition, each in its own folder |
+| `make extra-rules-windows` | the kit's extra rules on the whole block in 26 windows of the top's stream with a halo of 160 um (`EXTRA_WINDOWS_JOBS`), where the flat run does not end on this machine; `extra-rules-windows-bad` shows it failing on a drawn island and a cut report |
+| `make mutant-proofs` | the proof that the scheduler's capture-enable survivor of the mutant draw changes no output of a port (SBY and Yosys, about 10 s); `mutant-proofs-bad` shows each of its three parts failing on a bad input |
+| `make gate-proofs-port`, `make gate-proofs-port-bad`, `make gate-proofs-top`, `make gate-proofs-top-bad` | each gated unit of both levels proved equal, register by register with each clock gate read as its enable, to its release 1.3 RTL (committed under tests/formal/release-1.3 by `make release-sources`) with release 1.5's mends applied (`tests/formal/release-1.5-mends.patch`, written by `make release-mends`, applied without offset or fuzz), and the top's register file on a miter (Yosys and SBY, in CI); the bad cases are a fetch unit whose request gate has lost its `lane_flush` term, mends that no longer apply, and the top's `rdata_q` loaded a cycle early |
+| `make apb-reset-case`, `make apb-reset-case-bad` | the APB bridge and register file with the core reset falling at each of 20 edges of a read, every flip-flop that the fall reaches forced to either value, and a second read under a watchdog (Icarus, in CI); the bad case is release 1.4's bridge (committed under tests/cases/apb_reset by `make apb-reset-sources`), which hangs |
+| `make bench-bad` | the RTL testbench with GMII driven busy during the first core reset, which it must reject (one Verilator build of about 30 minutes on one core, outside CI) |
+| `make stream-check`, `make stream-check-bad` | the partition cell in the top's stream against the partition's own stream; the bad case is a partition stream with one wire taken out |
+| `make scan-sim` | the scan shift simulation of every chain at both levels (Icarus), and its bad case |
+| `make egr_port-place`, `make egr_top-place` | one level through placement, with its timing report and picture |
+| `make place-checks-bad` | the placement checks of both levels on their placed databases (`PLACE_BAD_PORT_DB`, `PLACE_BAD_TOP_DB`): the functional constraints must pass, and each bad input of tests/cases/flow must fail with its own finding (about 2 minutes, called by `make signoff`) |
+| `make rc-correlation RC_LEVEL=egr_top RC_SIGNOFF=build/signoff/egr_top` | the flow's wire estimates, at placement and global route with the platform's values and with `flow/lib/rc.tcl`, against sign-off's extraction at its 20 worst endpoints (func, slow); `RC_DB` and `RC_ROUTED` compare a stage database against an extraction of the flow's routed one |
+| `make rc-fit` | `flow/lib/rc.tcl` again from both levels' sign-off output (`RC_PORT_SIGNOFF`, `RC_TOP_SIGNOFF`, `RC_SOURCE`) |
+| `python3 -m pytest -q tests/model` | the reference model's tests |
+
+`build/` is made by the flow and is never committed.
