@@ -35,13 +35,18 @@ Sign-off's power on the locked workload is 7.974 mW for the partition and
 +0.201 ns at the top, and hold +0.130 and +0.082 ns, above the release's
 margins of +0.16 and +0.05 ns.
 
-`make signoff SIGNOFF_ARGS=--release` at commit c1c69a3, from an empty
-build folder, built both levels from synthesis, gave `SIGNOFF PASS egr_port`
-(30 checks passed) and `SIGNOFF PASS egr_top` (31 passed) with the release
-bars, with every figure equal to the record of port-19 and top-22, and
-in the same run the whole block's flat DRC passed (2,491 s), the top's density configuration passed and the partition's kept only its pending row, and every own check passed with all 38 of its bad cases rejected. The first such run, at 8c447ca, failed only the project's
-clock check, which counted eight antenna diodes on one leaf net of a top
-gate's tree as loads; commit c1c69a3 changes that check alone.
+`make signoff SIGNOFF_ARGS=--release` at commit 8c447ca, on a machine whose
+build folder started empty, built both levels from synthesis and gave
+`SIGNOFF PASS egr_port` (30 checks passed) and `SIGNOFF PASS egr_top` (31
+passed) with the release bars, every recorded figure of port-19 and top-22
+equal. It failed only the project's clock check, which counted eight
+antenna diodes on one leaf net of a top gate's tree as loads. Commit
+c1c69a3 changes that check alone, and `make signoff
+SIGNOFF_ARGS=--release` there, on the same build, passed end to end: both
+levels signed off again, the whole block's flat DRC passed (2,491 s), the
+top's density configuration passed and the partition's kept only its
+pending row, and every own check passed with all 38 of its bad cases
+rejected (runs/release-1.5.rst, Clean rebuild).
 `signoff/pending` holds one row, the partition's TopMetal2 density, which
 the whole block meets. Figures name the run behind them (runs/index.rst for
 the flow, the bench runs by their plusargs).
