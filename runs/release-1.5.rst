@@ -100,8 +100,7 @@ views.
   mW. In shift at slow, the 36 tx registers of the partition's 2,290 hang on
   the short tree behind the tx clock mux and arrived 1.2193 ns before the
   mean of the partition's registers, over sign-off's port skew of 1.2 ns.
-  Release 1.4's port-17 had passed the same check on the same tree, so the
-  margin had been small and the new RTL's placement moved it past the limit.
+  Release 1.4's port-17, with the same clock stage, passed that check.
   top-21 was built on port-18 to the end (setup +0.236 ns and hold +0.095 ns
   in a run without the record) and then left, since its partition changed.
 - The partition's clock stage now puts sg13g2_buf_4 stages on the tx clock
