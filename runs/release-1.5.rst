@@ -312,14 +312,19 @@ Open items
   preemptable frame of class 0 fetched while a frame of class 2 waited on
   port 1. Release 1.4's RTL and bench (commit 0b40902) fail seeds 3 and 7
   on counter 31 and seeds 6 and 10 on a class 0 frame fetched while a
-  higher class waited, and pass seed 8. Seed 8 fails on this release alone:
-  port 1's express stream reads and sends a 184-byte frame that the model
-  holds as discarded at a stop (from cycle 7,845), and the counters show
-  one express frame more and one lane discard fewer than the model. The
-  lane stop's flush now keeps the entry in the scheduler's capture
-  register, so the cause may lie in the design or in the model. None of
-  these was settled, and the ``lane_restart`` run at other seeds is not
-  part of sign-off.
+  higher class waited, and pass seed 8. Seed 8 fails on this release alone.
+  Its trace (``+verbose +trace_port=1``) shows port 1's clock stopping with
+  clock-valid high at cycle 7,649, which the port sees only after 16 core
+  cycles without a toggle; frames 132 and 133 (class 6, express) were
+  accepted at cycles 7,652 and 7,653, the port kept reading until cycle
+  7,670, took frame 132 onto the stream path and discarded it unread at
+  the stop, and sent frame 133 first after the restart, as the interface
+  manual allows (Lane restart). The model in the locked bench file
+  ``tb/egr_tb_pb.svh`` lets only frames accepted up to three cycles after
+  its own stop mark be handed over unseen, so it expected frame 132, failed
+  the read of frame 133 and then counted one express frame fewer and one
+  discard more than the design. Seeds 3, 6, 7 and 10 were not traced, and
+  the ``lane_restart`` run at other seeds is not part of sign-off.
 - Sign-off's mutant draw leaves survivors within both bars: at the top 13
   and 98 on the map gate of ``desc_intake`` (caught by the assertions
   ``map_switches`` and ``map_holds`` in RTL runs, which sign-off's runs

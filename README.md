@@ -123,12 +123,20 @@ Open and weak points:
     Release 1.4's RTL and bench also fail these four seeds: 3 and 7 on
     counter 31, 6 and 10 on a class 0 frame fetched while a higher class
     waited. They came before this release and were not settled.
-  - seed 8 fails on this release alone. Port 1's express stream reads and
-    sends a 184-byte frame that the model holds as discarded at a stop
-    (cycle 7,845), and counts one express frame more and one lane discard
-    fewer than the model. The lane stop's flush keeps the entry in the
-    scheduler's capture register (a release 1.5 mend), so this may be a
-    defect of the design or of the model. It was not analysed.
+  - seed 8 fails on this release alone. Its trace (`+verbose
+    +trace_port=1`) shows port 1's clock stopping with clock-valid high at
+    cycle 7,649, which the port sees only after 16 core cycles without a
+    toggle, and descriptors of frames 132 and 133 (class 6, express)
+    accepted at cycles 7,652 and 7,653. The port kept reading until cycle
+    7,670, took frame 132 onto the stream path in that time and discarded
+    it unread at the stop, and sent frame 133 first after the restart. The
+    interface manual allows that (Lane restart: frames handed to the stream
+    path are discarded, frames still in the queues kept). The model of the
+    locked bench file `tb/egr_tb_pb.svh` lets only frames accepted up to
+    three cycles after its own stop mark be handed over unseen, so it
+    expected frame 132 and failed the read of frame 133, and then counted
+    one express frame fewer and one discard more than the design. Seeds
+    6 and 10 may meet the same window; they were not traced.
   The restart acceptance run (`+test=restart`) passes at all 48 seeds.
 - Where the bench's packet-buffer model meets a lane stop, it takes the
   lane as settled when clock-valid rises, so short stops with reads still in
