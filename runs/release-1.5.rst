@@ -348,8 +348,10 @@ Open items
 - The kit's extra rules pass on the partition alone (0 markers, 2,478 s,
   ``make extra-rules``). On the whole block they run in 26 windows of the
   top's stream (``make extra-rules-windows``, :doc:`drc-extra`), since the
-  flat run does not end on this machine. The windows run on top-22 had not
-  ended when this record was written.
+  flat run does not end on this machine. On top-22 they kept no marker
+  (26 of 26 windows at ten jobs in 54 minutes, longest window 1,358 s, peak
+  2,566 MB). The windows leave out the memories' insides beyond a band of
+  5 um, the seal ring rules and density.
 - Sign-off's extraction does not see the fill. Taken as grounded metal, the
   fill leaves +0.126 ns of setup in the partition, +0.142 ns at the top and
   +0.153 ns flat (``make fill-timing``), and no floating-fill extraction was

@@ -81,7 +81,7 @@ targets are retired at the head.
 | channels between partitions | at most 30 um | 29.76 um | top-22 |
 | partition supply grid | Metal5 and TopMetal1 | Metal5 1.6 um and TopMetal1 2.2 um straps, each net every 37.8 um, over the whole core | port-19 |
 | static IR drop | 1.5% each level | egr_port 0.025%, egr_top 0.044% (worst rail); supplies at the pins | port-19, top-22 |
-| DRC, LVS | clean | 0 markers and LVS clean at both levels; the whole block flat, with the partitions checked inside the top's stream, clean in 2,491 s (`make drc-flat`); the kit's extra rules pass on the partition alone (0 markers); on the whole block they run in windows (Open and weak points) | port-19, top-22 |
+| DRC, LVS | clean | 0 markers and LVS clean at both levels; the whole block flat, with the partitions checked inside the top's stream, clean in 2,491 s (`make drc-flat`); the kit's extra rules pass on the partition alone (0 markers) and, with no marker kept, in 26 windows of the whole block (`make extra-rules-windows`), whose flat run does not end (Open and weak points) | port-19, top-22 |
 | density | the kit's rules | every rule passes over the whole block (`egr_top_density`); the partition alone misses only TopMetal2, which it leaves to the top's straps (pending row) | port-19, top-22 |
 | scan shift simulation | every chain | passes on the final netlists: 2 chains of 1,145 (egr_port), 8 chains of 1,353 and 1,354 (egr_top); the spares are on no chain | port-19, top-22 |
 | four-state simulation | no unknown control output after reset | passes on the final netlists (267 core cycles) | port-19, top-22 |
@@ -180,7 +180,7 @@ Open and weak points:
   kernel's memory limit after 80 and after 147 minutes. The deck runs
   instead in 26 windows of the top's stream with a halo of 160 um (`make
   extra-rules-windows`, runs/drc-extra.rst), which kept no marker on
-  top-20. The windows run on top-22 had not ended when this release was recorded. The windows do not check the memories' insides
+  top-20. On top-22 they kept no marker either (26 of 26 windows, 54 minutes at ten jobs, longest window 1,358 s). The windows do not check the memories' insides
   beyond a band of 5 um, the seal ring rules or density.
 - Sign-off's top-level drc takes a signed-off partition's stream as judged.
   The whole block's flat DRC (`make drc-flat`, run by `make signoff`)
