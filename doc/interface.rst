@@ -83,7 +83,9 @@ What each reset does
    packet-buffer latency of up to 24 cycles) are never taken as new data. The
    statistics memories are then cleared, which takes 256 core cycles. An APB
    access to the core domain while it is in reset ends with ``apb_pslverr`` and
-   has no effect. A counter read during the clearing waits until it is done.
+   has no effect. An access whose setup phase starts at one of the first three
+   apb_clk edges after ``core_rst_n`` rises may also end that way. A counter
+   read during the clearing waits until it is done.
    Counters and registers read their reset values afterwards. The APB side is
    not reset. ``fe_hold_req``, ``fe_verify_rx`` and ``fe_respond_rx`` may be
    ignored in the first three core_clk cycles after ``core_rst_n`` rises.

@@ -2067,7 +2067,13 @@ releases two ``apb_clk`` edges after the pin rises. Its fall is asynchronous,
 so the states and ``req`` decide on ``core_ready``, its copy through the
 ``sync_2ff`` ``u_core_ready_sync``, which the APB reset clears. ``u_core_up``
 is low at two edges at least, so ``core_ready`` sees every core reset, and an
-access in progress ends with ``apb_pslverr`` however short the reset is. Both
+access in progress ends with ``apb_pslverr`` however short the reset is.
+``core_ready`` rises at the fourth ``apb_clk`` edge after ``core_rst_n`` rises,
+or at the fifth where the rise meets an edge. IDLE decides at the second edge
+after an access's setup phase starts, on the ``core_ready`` that the edge
+before left, so an access whose setup phase starts at one of the first three
+edges after the rise may still go to ERROR (interface manual, What each reset
+does). Both
 handshake synchronizers reset to 1, so that after its own reset each side
 waits for a real low from the other. An access that the core side has taken
 and whose ``req`` falls before it finishes comes from an APB side that was
