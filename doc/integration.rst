@@ -504,7 +504,9 @@ released in any order.
        idle at once, all ``fe_desc_ready`` bits and ``pb_rd_req_valid`` go
        low, and for 32 core cycles after the release no read is issued and
        every read response is dropped. An APB access to the core domain
-       meanwhile ends with ``apb_pslverr``. The APB side is not reset.
+       during the reset ends with ``apb_pslverr``, and one whose setup phase
+       starts at one of the first three apb_clk edges after it may too. The
+       APB side is not reset.
    * - ``apb_rst_n``
      - 4 apb_clk cycles (80 ns)
      - returns the APB slave to idle. An access in progress is abandoned
