@@ -89,7 +89,7 @@ results are those of the bench on the RTL of this commit.
        after 16 core cycles without a change.
      - bench run ``test=clocks`` (0 ppm, every phase, no false lane stop);
        ``test=lane_restart``
-     - covered: ``test=clocks`` passes with no false lane stop; ``test=lane_restart`` passes
+     - covered: ``test=clocks`` passes with no false lane stop; ``test=lane_restart`` passes at seed 1, which sign-off runs. It fails at seeds 3, 6, 7, 8 and 10 of 1 to 10 on checks of the bench's model, not on a false lane stop (README, Status, open and weak points)
    * - R8
      - medium
      - A Gray pointer bit launched late on a long path and the next bit
@@ -168,7 +168,7 @@ results are those of the bench on the RTL of this commit.
      - The activity bit is outside the lane's tx reset. The port restarts only
        when clock-valid is high and the bit is seen to change.
      - bench run ``test=lane_restart`` (stops with clock-valid kept high)
-     - covered: ``test=lane_restart`` passes, stops with clock-valid kept high included; the restart acceptance run ``test=restart`` passes on the RTL and in gatesim on the routed netlists (runs port-12 and top-14), and on the RTL at seeds 1 to 48
+     - covered: ``test=lane_restart`` passes at seed 1, which sign-off runs, stops with clock-valid kept high included. At seeds 6, 8 and 10 a frame that the port fetched in the 16 cycles before it saw such a stop is discarded, as the interface manual allows, and the bench's model, which lets only two cycles of such frames go unseen, fails (README, Status, open and weak points). The restart acceptance run ``test=restart`` passes on the RTL and in gatesim on the routed netlists (runs port-12 and top-14), and on the RTL at seeds 1 to 48
    * - S5
      - medium
      - A continuation that resumes with four bytes buffered runs dry before

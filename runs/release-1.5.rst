@@ -306,25 +306,59 @@ Open items
 ----------
 
 - The ``lane_restart`` run passes at seed 1, which sign-off runs, and fails
-  at other seeds. Of seeds 1 to 10 on the release's RTL and bench, seeds 3
-  and 7 read port 1's counter 31 (verify failures) as 1 after the restarts,
-  seed 6 reports a packet-buffer read out of order on port 3 and seed 10 a
-  preemptable frame of class 0 fetched while a frame of class 2 waited on
-  port 1. Release 1.4's RTL and bench (commit 0b40902) fail seeds 3 and 7
-  on counter 31 and seeds 6 and 10 on a class 0 frame fetched while a
-  higher class waited, and pass seed 8. Seed 8 fails on this release alone.
-  Its trace (``+verbose +trace_port=1``) shows port 1's clock stopping with
-  clock-valid high at cycle 7,649, which the port sees only after 16 core
-  cycles without a toggle; frames 132 and 133 (class 6, express) were
-  accepted at cycles 7,652 and 7,653, the port kept reading until cycle
-  7,670, took frame 132 onto the stream path and discarded it unread at
-  the stop, and sent frame 133 first after the restart, as the interface
-  manual allows (Lane restart). The model in the locked bench file
-  ``tb/egr_tb_pb.svh`` lets only frames accepted up to three cycles after
-  its own stop mark be handed over unseen, so it expected frame 132, failed
-  the read of frame 133 and then counted one express frame fewer and one
-  discard more than the design. Seeds 3, 6, 7 and 10 were not traced, and
-  the ``lane_restart`` run at other seeds is not part of sign-off.
+  at seeds 3, 6, 7, 8 and 10 of 1 to 10 on the release's RTL and bench. It
+  is not part of sign-off. All five were traced
+  (``+test=lane_restart +seed=N +verbose +trace_port=P``). Each failure
+  comes from the model of the locked bench. None shows the design breaking
+  the interface manual.
+
+  Seeds 6, 8 and 10 stop a lane's clock with clock-valid high (the run's
+  stop mode 1). The port sees that only after 16 core cycles without a
+  toggle (interface manual, Lane restart) and fetches as usual until then.
+  In each seed a descriptor accepted three cycles after the bench's stop
+  mark was taken onto the stream path in that time and discarded at the
+  stop, which the manual allows. The model in ``tb/egr_tb_pb.svh`` lets
+  frames accepted up to two cycles after its stop mark be handed over
+  unseen, so it expected the discarded frame first.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Seed
+       - Port
+       - Stop mark
+       - Discarded frame, accepted at
+       - First failure
+     * - 6
+       - 3
+       - 18,807
+       - 327 (class 5, preemptable), 18,810
+       - read of frame 328's first word out of order
+     * - 8
+       - 1
+       - 7,649
+       - 132 (class 6, express), 7,652
+       - read of frame 133 out of order, then one express frame fewer and
+         one discard more than the model
+     * - 10
+       - 1
+       - 11,635
+       - 202 (class 2, preemptable), 11,638
+       - frame 185 of class 0 fetched while frame 202 waited
+
+  Seeds 3 and 7 fail on port 1's counter 31 (verify failures), which reads
+  1 where the model expects 0, and on IRQ_STATUS bit 7. The run sets its
+  plan to answer port 1's first verify mPacket only after it has configured
+  ports 2 and 3. In these two seeds port 1's first verify mPacket ends three
+  cycles before that (cycles 509 and 524), so no verify of the first attempt
+  is answered, and the port sends three and fails verification. The model
+  gives the third wait a further 1,700 cycles for a busy line. The lane's
+  first stop (cycles 1,212 and 1,167) comes before that deadline, so the
+  model never counts the failure.
+
+  Release 1.4's RTL and bench (commit 0b40902) fail seeds 3 and 7 on
+  counter 31, fail seeds 6 and 10 on a class 0 frame fetched while a higher
+  class waited, and pass seed 8. Their traces on release 1.4 were not read.
 - Sign-off's mutant draw leaves survivors within both bars: at the top 13
   and 98 on the map gate of ``desc_intake`` (caught by the assertions
   ``map_switches`` and ``map_holds`` in RTL runs, which sign-off's runs

@@ -115,28 +115,36 @@ Open and weak points:
     statistics event's pending term held at 0. They were not analysed, and
     no better test was written for them in this release.
 - The `lane_restart` run passes at seed 1, which sign-off runs, and fails
-  at other seeds (bench `+test=lane_restart +seed=N`, seeds 1 to 10 on the
-  release's RTL and bench; runs/release-1.5.rst, Open items):
-  - seeds 3 and 7 read port 1's counter 31 (verify failures) as 1 after the
-    restarts, and seeds 6 and 10 report a read out of order or a
-    preemptable frame of class 0 fetched while a higher class waited.
-    Release 1.4's RTL and bench also fail these four seeds: 3 and 7 on
-    counter 31, 6 and 10 on a class 0 frame fetched while a higher class
-    waited. They came before this release and were not settled.
-  - seed 8 fails on this release alone. Its trace (`+verbose
-    +trace_port=1`) shows port 1's clock stopping with clock-valid high at
-    cycle 7,649, which the port sees only after 16 core cycles without a
-    toggle, and descriptors of frames 132 and 133 (class 6, express)
-    accepted at cycles 7,652 and 7,653. The port kept reading until cycle
-    7,670, took frame 132 onto the stream path in that time and discarded
-    it unread at the stop, and sent frame 133 first after the restart. The
-    interface manual allows that (Lane restart: frames handed to the stream
-    path are discarded, frames still in the queues kept). The model of the
-    locked bench file `tb/egr_tb_pb.svh` lets only frames accepted up to
-    three cycles after its own stop mark be handed over unseen, so it
-    expected frame 132 and failed the read of frame 133, and then counted
-    one express frame fewer and one discard more than the design. Seeds
-    6 and 10 may meet the same window; they were not traced.
+  at seeds 3, 6, 7, 8 and 10 of 1 to 10 (bench `+test=lane_restart
+  +seed=N` on the release's RTL and bench; runs/release-1.5.rst, Open
+  items). All five were traced with `+verbose +trace_port=P`. Each failure
+  comes from the bench's model, which is locked. None shows the design
+  breaking the interface manual:
+  - Seeds 6, 8 and 10 (ports 3, 1 and 1): the clock stops with
+    clock-valid high (the run's stop mode 1). The port sees that only
+    after 16 core cycles without a toggle, and it keeps fetching until
+    then. A descriptor accepted 3 cycles after the stop mark was taken onto
+    the stream path in that time and discarded at the stop. The interface
+    manual allows that (Lane restart). The model in `tb/egr_tb_pb.svh`
+    lets frames accepted up to 2 cycles after its own stop mark be handed
+    over unseen, so it expected the discarded frame first:
+    - seed 6 (frame 327 of class 5, accepted at cycle 18,810 after a stop
+      at 18,807) then fails a read out of order;
+    - seed 8 (frame 132, 7,652 after 7,649) fails a read and then a
+      counter;
+    - seed 10 (frame 202 of class 2, 11,638 after 11,635) fails the
+      class order when frame 185 of class 0 is fetched.
+  - Seeds 3 and 7 (port 1): the run sets its plan to answer port 1's first
+    verify mPacket only after it has configured ports 2 and 3. In these
+    seeds port 1's first verify mPacket ends 3 cycles before that (cycles
+    509 and 524), so no verify of the first attempt is answered. The port
+    sends three and fails verification, which counter 31 and IRQ_STATUS
+    bit 7 show. The model gives port 1's wait a further 1,700 cycles for a
+    busy line, and the lane's first stop (cycles 1,212 and 1,167) comes
+    before that deadline. So the model never counts the failure, and the
+    counter and IRQ_STATUS checks fail after the restarts.
+  - Release 1.4's RTL and bench fail seeds 3, 6, 7 and 10 too. Their
+    causes there were not traced.
   The restart acceptance run (`+test=restart`) passes at all 48 seeds.
 - Where the bench's packet-buffer model meets a lane stop, it takes the
   lane as settled when clock-valid rises, so short stops with reads still in
