@@ -27,7 +27,7 @@ endef
 
 .PHONY: ci ci-steps ci-function-top ci-function-port ci-model ci-gpl ci-early-port \
   ci-top-synth ci-early-top ci-floorplan ci-floorplan-bad ci-metal-trim ci-gate-proofs ci-gate-netlist ci-gate-netlist-bad \
-  ci-apb-reset
+  ci-apb-reset ci-mutant-answers
 
 ci:
 	@rm -rf $(CI_OUT) && mkdir -p $(CI_OUT)
@@ -39,7 +39,8 @@ ci:
 	exit $$status
 
 ci-steps: ci-function-top ci-function-port ci-model ci-gpl ci-early-port ci-top-synth ci-early-top \
-  ci-floorplan ci-floorplan-bad ci-metal-trim ci-gate-proofs ci-gate-netlist ci-gate-netlist-bad ci-apb-reset
+  ci-floorplan ci-floorplan-bad ci-metal-trim ci-gate-proofs ci-gate-netlist ci-gate-netlist-bad ci-apb-reset \
+  ci-mutant-answers
 
 # function checks
 ci-function-top:
@@ -59,6 +60,13 @@ ci-gate-proofs:
 # 1.4's
 ci-apb-reset:
 	$(call ci_step,apb-reset,$(MAKE) --no-print-directory apb-reset-case apb-reset-case-bad APB_RESET_OUT=$(CI_OUT)/apb_reset)
+
+# proofs and cases that answer sign-off's surviving mutants, with their bad
+# cases
+ci-mutant-answers:
+	$(call ci_step,mutant-answers,$(MAKE) --no-print-directory mutant-proofs mutant-proofs-bad mutant-resets mutant-resets-bad \
+	  mutant-fetch mutant-fetch-bad mutant-stats mutant-stats-bad FORMAL_OUT=$(CI_OUT)/formal RESETS_OUT=$(CI_OUT)/mutants_resets \
+	  MUTANT_FETCH_OUT=$(CI_OUT)/mutants_fetch MUTANTS_STATS_OUT=$(CI_OUT)/mutants_stats)
 
 # the metal-only stage's trim step on its small block, and its bad case
 ci-metal-trim:

@@ -47,7 +47,10 @@ mutant_fetch_model = yosys -q -l $(2).log -p 'read_slang --top fetch_miter --sin
 
 # the two mutants, the slot model and the simulation
 mutant-fetch-inputs:
-	@mkdir -p $(MUTANT_FETCH_OUT)/mutant $(MUTANT_FETCH_OUT)/fetch $(MUTANT_FETCH_OUT)/sim
+	@mkdir -p $(MUTANT_FETCH_OUT)/mutant $(MUTANT_FETCH_OUT)/fetch $(MUTANT_FETCH_OUT)/sim $(MUTANT_FETCH_OUT)/scripts
+	@for script in verify_miter.sby fetch_miter.sby; do \
+	  sed 's|^build/mutants_fetch/|$(MUTANT_FETCH_OUT)/|' $(MUTANT_FETCH_CASES)/$$script > $(MUTANT_FETCH_OUT)/scripts/$$script || exit 1; \
+	done
 	@[ $$(grep -c "^      $(MUTANT_FETCH_PRESCALE)$$" rtl/mm_verify.sv) -eq 1 ] || \
 	  { echo "FAIL mutant-fetch: the prescaler's count is not on exactly one line of rtl/mm_verify.sv"; exit 1; }
 	@$(call mutant_fetch_prescaler,$(MUTANT_FETCH_OUT)/mutant/mm_verify_mutant.sv,2)
@@ -67,14 +70,14 @@ mutant-fetch-inputs:
 # in simulation
 mutant-fetch: mutant-fetch-inputs
 	@failed=0; start=$$(date +%s%N); \
-	sby -f -d $(MUTANT_FETCH_OUT)/verify_miter $(MUTANT_FETCH_CASES)/verify_miter.sby > $(MUTANT_FETCH_OUT)/verify_miter.log 2>&1 \
+	sby -f -d $(MUTANT_FETCH_OUT)/verify_miter $(MUTANT_FETCH_OUT)/scripts/verify_miter.sby > $(MUTANT_FETCH_OUT)/verify_miter.log 2>&1 \
 	  && grep -q 'DONE (PASS' $(MUTANT_FETCH_OUT)/verify_miter.log \
 	  && echo "PASS mutant 15: mm_verify with prescale[1] inverted has the design's outputs in every cycle, so every verify wait has its length ($$(( ($$(date +%s%N) - start) / 1000000 )) ms)" \
 	  || { echo "FAIL mutant 15: the prescaler miter did not pass (log $(MUTANT_FETCH_OUT)/verify_miter.log)"; failed=1; }; \
 	start=$$(date +%s%N); \
-	sby -f -d $(MUTANT_FETCH_OUT)/fetch_prove $(MUTANT_FETCH_CASES)/fetch_miter.sby prove > $(MUTANT_FETCH_OUT)/fetch_prove.log 2>&1 \
+	sby -f -d $(MUTANT_FETCH_OUT)/fetch_prove $(MUTANT_FETCH_OUT)/scripts/fetch_miter.sby prove > $(MUTANT_FETCH_OUT)/fetch_prove.log 2>&1 \
 	  && grep -q 'DONE (PASS' $(MUTANT_FETCH_OUT)/fetch_prove.log \
-	  && sby -f -d $(MUTANT_FETCH_OUT)/fetch_reach $(MUTANT_FETCH_CASES)/fetch_miter.sby reach > $(MUTANT_FETCH_OUT)/fetch_reach.log 2>&1 \
+	  && sby -f -d $(MUTANT_FETCH_OUT)/fetch_reach $(MUTANT_FETCH_OUT)/scripts/fetch_miter.sby reach > $(MUTANT_FETCH_OUT)/fetch_reach.log 2>&1 \
 	  && grep -q 'DONE (PASS' $(MUTANT_FETCH_OUT)/fetch_reach.log \
 	  && timeout 120 vvp -n $(MUTANT_FETCH_OUT)/sim/case.vvp +length=60 > $(MUTANT_FETCH_OUT)/sim/length60.log 2>&1 \
 	  && grep -q '^PASS fetch-short-frames' $(MUTANT_FETCH_OUT)/sim/length60.log \
@@ -87,7 +90,7 @@ mutant-fetch: mutant-fetch-inputs
 mutant-fetch-bad: mutant-fetch-inputs
 	@mkdir -p $(MUTANT_FETCH_OUT)/bad
 	@$(call mutant_fetch_prescaler,$(MUTANT_FETCH_OUT)/bad/mm_verify_mutant.sv,1)
-	@sed 's|^$(MUTANT_FETCH_OUT)/mutant/|$(MUTANT_FETCH_OUT)/bad/|' $(MUTANT_FETCH_CASES)/verify_miter.sby > $(MUTANT_FETCH_OUT)/bad/verify_miter.sby
+	@sed 's|^$(MUTANT_FETCH_OUT)/mutant/|$(MUTANT_FETCH_OUT)/bad/|' $(MUTANT_FETCH_OUT)/scripts/verify_miter.sby > $(MUTANT_FETCH_OUT)/bad/verify_miter.sby
 	@$(EXPECT_FAILURE) $(MUTANT_FETCH_OUT)/bad/verify_miter.log "DONE (FAIL" \
 	  sby -f -d $(MUTANT_FETCH_OUT)/bad/verify_miter $(MUTANT_FETCH_OUT)/bad/verify_miter.sby
 	@sed -e 's|^mode prove$$|mode bmc\ndepth 170|' -e 's|^smtbmc z3$$|abc bmc3|' -e 's|--ignore-timing|--ignore-timing -D OUTPUTS_ONLY|' \
@@ -98,7 +101,7 @@ mutant-fetch-bad: mutant-fetch-inputs
 	@[ $$(diff $(MUTANT_FETCH_CASES)/fetch_miter.sv $(MUTANT_FETCH_OUT)/bad/fetch_miter.sv | grep -c '^>') -eq 1 ] || \
 	  { echo "FAIL mutant-fetch-bad: the length assumption was not found in the miter"; exit 1; }
 	@$(call mutant_fetch_model,$(MUTANT_FETCH_OUT)/bad/fetch_miter.sv,$(MUTANT_FETCH_OUT)/bad/fetch_miter)
-	@sed 's|^$(MUTANT_FETCH_OUT)/fetch/|$(MUTANT_FETCH_OUT)/bad/|' $(MUTANT_FETCH_CASES)/fetch_miter.sby > $(MUTANT_FETCH_OUT)/bad/fetch_miter.sby
+	@sed 's|^$(MUTANT_FETCH_OUT)/fetch/|$(MUTANT_FETCH_OUT)/bad/|' $(MUTANT_FETCH_OUT)/scripts/fetch_miter.sby > $(MUTANT_FETCH_OUT)/bad/fetch_miter.sby
 	@$(EXPECT_FAILURE) $(MUTANT_FETCH_OUT)/bad/fetch_prove.log "Assert failed in fetch_miter" \
 	  sby -f -d $(MUTANT_FETCH_OUT)/bad/fetch_prove $(MUTANT_FETCH_OUT)/bad/fetch_miter.sby prove
 	@$(EXPECT_FAILURE) $(MUTANT_FETCH_OUT)/bad/length56.log "outputs differ at [0-9]* of 24 latencies" \
