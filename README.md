@@ -101,19 +101,55 @@ Open and weak points:
   - Top, 13 and 98: the map gate of `desc_intake`. The assertions
     `map_switches` and `map_holds` catch both in RTL runs of those mutants,
     but sign-off's runs read the RTL without its assertions.
-  - Top, 15: bit 1 of the verify prescaler inverted. The prescaler only
-    counts, so the inversion moves its phase and keeps its period; no bench
-    run sees it. This was reasoned from the RTL, not proved.
-  - Top, 29: one fetch stream's response slot held at 1. It shows only with
-    frames shorter than the 60 bytes that the descriptor table allows. This
-    was reasoned from the RTL, not proved.
+  - Top, 15: bit 1 of the verify prescaler in `mm_verify` inverted. The
+    prescaler then counts 2, 1, 0, 3 in each group of four, but it reaches
+    127 in the design's cycle. `make mutant-fetch` proves, on a miter of
+    the unit and the mutant with every input free after a first reset,
+    that every output agrees in every cycle. So every verify wait keeps
+    its length.
+  - Top, 29: the last word of an express frame clears both frame slots of
+    `pb_fetch`. The extra clear is read only when a frame issues its last
+    read while an older frame still waits for a response, and a frame of
+    eight or more 64-bit words cannot do that. `make mutant-fetch` proves
+    the outputs equal by k-induction for the interface manual's frame
+    lengths of 60 bytes or more, with a cover that reaches the early
+    clear. It rests on stated assumptions, each cited in the miter:
+    starts as the scheduler gives them, responses only for reads that
+    have transferred, and none from before a core reset. A simulation
+    shows the outputs differing with 56-byte frames at 18 of 24
+    latencies. The proof reads each clock gate as its registers' enable.
   - Top, 91: the scheduler's capture enable held at 1. `make mutant-proofs`
     proves that it changes no output of a port.
-  - Partition, 4, 16, 18 and 105: the reset taken off
-    `u_scheduler.start_express` and off the first stage of the tx FIFO's
-    write synchronizer, the fragment memory's clock inverted, and one
-    statistics event's pending term held at 0. They were not analysed, and
-    no better test was written for them in this release.
+  - Partition, 4: sign-off ties the reset pin of `u_scheduler.start_express`
+    inactive, so the flip-flop loads its input through the reset. The start
+    that it keeps until the reset's first core edge can only load the
+    express stream's slot and record fields, which have no reset and are
+    loaded again at the next express start. `make mutant-resets` proves
+    that the scheduler and fetch unit then give the design's outputs out of
+    reset.
+  - Partition, 16: the same for the first stage of the tx FIFO's write
+    synchronizer. When the tx clock stops again, with clock-valid high and
+    for less than the monitor's 16 cycles, between the two edges that
+    release the tx reset, the first byte leaves one tx edge early. The
+    bytes are still correct. The write-sync case in `make mutant-resets`
+    times the first byte against the specification's Transmit FIFO
+    latency and fails on the mutant. The interface manual itself states
+    no such timing, so the case holds the design to the specification.
+  - Partition, 18: the fragment memory's write port clocked on the falling
+    edge, so each write lands half a cycle early. `make mutant-stats`
+    proves that the fetch credit keeps at most 512 words unread and that no
+    word is read at the edge that writes it. The mutant's memory therefore
+    returns the design's word at every capture. The change can only show
+    in timing, and no timing run of the mutant was made.
+  - Partition, 105: a preemptable-frame event and the take of the pending
+    one in the same cycle lose a count. `make mutant-stats` proves that each
+    port gets a statistics turn at least every fourth cycle. It also
+    proves, for frame events at least 64 cycles apart and after a lane
+    restart, that no such event meets a pending one and that the mutant's
+    records equal the design's. The frame spacing rests on the
+    specification (84 byte times at least), not on a proof of the
+    transmitter.
+  - Each of these targets has a bad case (`-bad`), and CI runs them all.
 - The `lane_restart` run passes at seed 1, which sign-off runs, and fails
   at seeds 3, 6, 7, 8 and 10 of 1 to 10 (bench `+test=lane_restart
   +seed=N` on the release's RTL and bench; runs/release-1.5.rst, Open
@@ -293,7 +329,10 @@ pictures, and rumur (Debian package) for `make model`. Only
 | `make signoff` | the release from a clean checkout: both levels to GDS with their ECO rounds and fill, the hand-off views, `signoff` whole at both levels with the whole block's flat DRC beside them, the density configurations, and the own checks with their bad cases: scan shift simulation, `checks` (clock check, flat timing, reset report, four-state simulation), `floorplan-check`, `place-checks-bad`, `stream-check`, `views-check`, the worst paths, the gate timing, the timing with fill grounded and the interface tables (hours, outside CI) |
 | `make drc-flat`, `make density`, `make extra-rules` | sign-off's drc alone: the whole block flat with the partitions inside the top's stream (`TREE` names another build folder), the kit's density rules at both levels, and the kit's extra rules on the partition, each in its own folder |
 | `make extra-rules-windows` | the kit's extra rules on the whole block in 26 windows of the top's stream with a halo of 160 um (`EXTRA_WINDOWS_JOBS`), where the flat run does not end on this machine; `extra-rules-windows-bad` shows it failing on a drawn island and a cut report |
-| `make mutant-proofs` | the proof that the scheduler's capture-enable survivor of the mutant draw changes no output of a port (SBY and Yosys, about 10 s); `mutant-proofs-bad` shows each of its three parts failing on a bad input |
+| `make mutant-proofs` | the proof that the scheduler's capture-enable survivor of the mutant draw changes no output of a port (SBY and Yosys, about 2 minutes, in CI); `mutant-proofs-bad` shows each of its three parts failing on a bad input |
+| `make mutant-resets`, `make mutant-resets-bad` | the answers to partition survivors 4 and 16: a miter of the scheduler and fetch unit with `start_express`'s reset tied off (SBY, abc pdr) with the transmitter's record take proved apart, and the write-sync case of `lane_control` and the tx FIFO through five tx resets (Icarus), about 50 s, in CI; the bad cases are a start held through the reset, a record take without a valid record, and mutant 16 itself |
+| `make mutant-fetch`, `make mutant-fetch-bad` | the answers to top survivors 15 and 29: a miter of `mm_verify` and its mutant (SBY, smtbmc z3), a miter of `pb_fetch` and its mutant with a cover of the early clear (k-induction), and 60-byte frames at latencies 1 to 24 in simulation, about 45 s, in CI; the bad cases are a prescaler with bit 0 inverted and frames of 56 bytes |
+| `make mutant-stats`, `make mutant-stats-bad` | the answers to partition survivors 18 and 105: the fragment buffer's fill and read window, the falling-edge write against the kit's memory model, each port's statistics turns, and the preemptable-frame count of `stat_events` against its mutant (SBY), about 20 s, in CI; the bad cases are a read started at the write edge, a clear that withholds a port's turns, and frame events 4 cycles apart |
 | `make gate-proofs-port`, `make gate-proofs-port-bad`, `make gate-proofs-top`, `make gate-proofs-top-bad` | each gated unit of both levels proved equal, register by register with each clock gate read as its enable, to its release 1.3 RTL (committed under tests/formal/release-1.3 by `make release-sources`) with release 1.5's mends applied (`tests/formal/release-1.5-mends.patch`, written by `make release-mends`, applied without offset or fuzz), and the top's register file on a miter (Yosys and SBY, in CI); the bad cases are a fetch unit whose request gate has lost its `lane_flush` term, mends that no longer apply, and the top's `rdata_q` loaded a cycle early |
 | `make apb-reset-case`, `make apb-reset-case-bad` | the APB bridge and register file with the core reset falling at each of 20 edges of a read, every flip-flop that the fall reaches forced to either value, and a second read under a watchdog (Icarus, in CI); the bad case is release 1.4's bridge (committed under tests/cases/apb_reset by `make apb-reset-sources`), which hangs |
 | `make bench-bad` | the RTL testbench with GMII driven busy during the first core reset, which it must reject (one Verilator build of about 30 minutes on one core, outside CI) |
