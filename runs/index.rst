@@ -732,3 +732,8 @@ stages on the tx clock mux's scan input, and top-22 the top on port-19,
 both signed off with the release bars. Their WNS and hold columns are
 sign-off's, their cells sign-off's placed cells and their utilization the
 floorplan check's after routing.
+
+:doc:`mutants-1.5` answers the survivors of release 1.5's mutant draw at
+both levels with proofs and cases on the units (``make mutant-resets``,
+``make mutant-fetch``, ``make mutant-stats``). It builds no layout, so it has
+no row.

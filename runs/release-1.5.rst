@@ -360,15 +360,14 @@ Open items
   counter 31, fail seeds 6 and 10 on a class 0 frame fetched while a higher
   class waited, and pass seed 8. Their traces on release 1.4 were not read.
 - Sign-off's mutant draw leaves survivors within both bars: at the top 13
-  and 98 on the map gate of ``desc_intake`` (caught by the assertions
+  and 98 on the map gate of ``desc_intake``, caught by the assertions
   ``map_switches`` and ``map_holds`` in RTL runs, which sign-off's runs
-  leave out), 15 (bit 1 of the verify prescaler inverted, which moves the
-  count's phase and keeps its period), 29 (a fetch response slot held at 1,
-  reasoned to show only with frames below the table's 60 bytes) and 91 (the
-  scheduler's capture enable held at 1, proved harmless by ``make
-  mutant-proofs``); in the partition 4, 16, 18 and 105 (two resets
-  taken off, the fragment memory's clock inverted, a statistics pending
-  term held), which were not analysed. 15 and 29 rest on reasoning, not proofs.
+  leave out, and 15, 29 and 91; in the partition 4, 16, 18 and 105. 91 is
+  proved harmless by ``make mutant-proofs``. The other six are answered in
+  :doc:`mutants-1.5`: five by proofs on the units, which rest on stated
+  assumptions, and 16 by a case that fails on it. Mutant 16 moves the first
+  byte after a short tx clock stop by one tx edge, which breaks the
+  specification's Transmit FIFO latency but nothing in the interface manual.
 - The bench's packet-buffer model takes the lane as settled when
   clock-valid rises, so short stops with reads in flight are not covered;
   the gap after a core reset is not checked; no case writes ``EXPRESS_MAP``
