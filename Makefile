@@ -24,6 +24,7 @@ include flow/apb_reset.mk
 include flow/mutants_resets.mk
 include flow/mutants_fetch.mk
 include flow/mutants_stats.mk
+include flow/mutants_map.mk
 include ci.mk
 
 # sign-off of the release: every level from its sources to GDS and its

@@ -65,8 +65,9 @@ ci-apb-reset:
 # cases
 ci-mutant-answers:
 	$(call ci_step,mutant-answers,$(MAKE) --no-print-directory mutant-proofs mutant-proofs-bad mutant-resets mutant-resets-bad \
-	  mutant-fetch mutant-fetch-bad mutant-stats mutant-stats-bad FORMAL_OUT=$(CI_OUT)/formal RESETS_OUT=$(CI_OUT)/mutants_resets \
-	  MUTANT_FETCH_OUT=$(CI_OUT)/mutants_fetch MUTANTS_STATS_OUT=$(CI_OUT)/mutants_stats)
+	  mutant-fetch mutant-fetch-bad mutant-stats mutant-stats-bad mutant-map mutant-map-bad FORMAL_OUT=$(CI_OUT)/formal RESETS_OUT=$(CI_OUT)/mutants_resets \
+	  MUTANT_FETCH_OUT=$(CI_OUT)/mutants_fetch MUTANTS_STATS_OUT=$(CI_OUT)/mutants_stats \
+	  MUTANTS_MAP_OUT=$(CI_OUT)/mutants_map)
 
 # the metal-only stage's trim step on its small block, and its bad case
 ci-metal-trim:
