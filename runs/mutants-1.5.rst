@@ -4,10 +4,8 @@ Surviving mutants of release 1.5
 Sign-off's mutant draw on release 1.5 left four survivors in the partition
 (4, 16, 18 and 105) and five at the top (13, 15, 29, 91 and 98), within both
 levels' bars. The top's survivors sit in port logic, so they are answered on
-the same units. 13 and 98 are caught by the assertions ``map_switches`` and
-``map_holds`` in RTL runs, which sign-off's runs leave out, and 91 by ``make
-mutant-proofs`` since release 1.4. The other six now have a proof or a case
-of their own. Each target also has a bad case, and CI runs them all. The RTL,
+the same units. 91 is answered by ``make mutant-proofs`` since release 1.4.
+The other eight now have a proof or a case of their own. Each target also has a bad case, and CI runs them all. The RTL,
 the bench and the layouts are those of release 1.5.
 
 .. list-table::
@@ -36,6 +34,14 @@ the bench and the layouts are those of release 1.5.
      - no output changes for frame events 64 cycles apart
      - statistics turns of the engine, and ``stat_events`` with
        ``lane_control`` against its mutant
+   * - top 13
+     - ``map_switch`` of ``desc_intake`` stuck at 0
+     - a written CLASS_MAP never takes effect
+     - map case of the port's front end, eight scenarios
+   * - top 98
+     - reset term of the map gate's enable inverted
+     - descriptors granted before the readies fell are queued by the new map
+     - the same map case
    * - top 15
      - bit 1 of the verify prescaler inverted
      - no output changes
@@ -46,7 +52,30 @@ the bench and the layouts are those of release 1.5.
      - miter of ``pb_fetch`` and its mutant (k-induction), a cover of the
        early clear, and 60-byte frames in simulation
 
-Mutant 16 is the only one that shows. Sign-off ties the reset pin off, so
+Mutants 13 and 98 change the class under which descriptors are queued.
+Under mutant 13 the map in use stays at its reset value after every CLASS_MAP
+write, so the readies follow the room of the wrong classes and each later
+descriptor is queued by the reset map. Under mutant 98 the map gate opens in
+every cycle out of reset, so the map in use takes a written value five cycles
+before the design's switch. The readies still fall in the same cycles, but a
+descriptor granted by the last high ready is queued by the new map where the
+specification keeps the old one. A core reset shows neither, since the map
+register has an asynchronous reset and its reset value is CLASS_MAP's. The
+map case runs the port's reset synchronizer, pin registers, ``port_regs``,
+``desc_intake`` and ``tc_queues`` under Icarus, which leaves the concurrent
+assertions ``map_switches`` and ``map_holds`` out, as sign-off leaves them
+out of its mutants. It checks every queued class, ``fe_desc_ready`` in every
+cycle and the QUEUE_LEVEL reads, and each mutant fails 3 of its 8 scenarios.
+A CLASS_MAP write that reaches ``port_regs`` one cycle after the port's core
+reset is released is lost there, because its input register is still in
+reset, so the case writes one cycle later. At the block a write cannot come
+that early. The bridge passes an access on only once ``core_ready`` has
+risen, at least four apb_clk edges (ten core cycles) after ``core_rst_n``
+rises, while the port's own reset synchronizer releases two core_clk edges
+after the pin. This is reasoned from the specification's Register access and
+was not simulated. Why the bench lets mutant 13 pass was not traced.
+
+Of the partition's survivors, mutant 16 is the only one that shows. Sign-off ties the reset pin off, so
 the first synchronizer stage goes on sampling the write pointer while the tx
 domain is in reset. The pointer is held at zero by the flush through every
 ordinary reset, so power-up, a core reset in mid-packet, clock-valid low and
@@ -98,6 +127,13 @@ Results at commit 33c6ab5 (one core each, from an empty output folder,
    PASS mutant 105: no preemptable-frame event meets a pending one, and the records agree (6796 ms)
    PASS mutant-stats-bad: the four bad cases were rejected
 
+and at commit 5807598 (``make mutant-map mutant-map-bad``, under a second):
+
+.. code-block:: text
+
+   PASS map-switch-case: 8 scenarios, 275 descriptors queued by the map in use, 523 cycles of readies checked (140 ms)
+   PASS mutant-map-bad: the map case rejected mutants 13 and 98
+
 The bad cases and what rejected them:
 
 .. list-table::
@@ -122,3 +158,7 @@ The bad cases and what rejected them:
      - ``stat_turns``
    * - frame events 4 cycles apart
      - ``preempt_count`` (``single_pending``)
+   * - mutant 13
+     - map case: priority 0 at cycle w+10 queued in class 1, class 7 expected
+   * - mutant 98
+     - map case: priority 4 at cycle w+2 queued in class 3, class 4 expected

@@ -359,13 +359,12 @@ Open items
   Release 1.4's RTL and bench (commit 0b40902) fail seeds 3 and 7 on
   counter 31, fail seeds 6 and 10 on a class 0 frame fetched while a higher
   class waited, and pass seed 8. Their traces on release 1.4 were not read.
-- Sign-off's mutant draw leaves survivors within both bars: at the top 13
-  and 98 on the map gate of ``desc_intake``, caught by the assertions
-  ``map_switches`` and ``map_holds`` in RTL runs, which sign-off's runs
-  leave out, and 15, 29 and 91; in the partition 4, 16, 18 and 105. 91 is
-  proved harmless by ``make mutant-proofs``. The other six are answered in
-  :doc:`mutants-1.5`: five by proofs on the units, which rest on stated
-  assumptions, and 16 by a case that fails on it. Mutant 16 moves the first
+- Sign-off's mutant draw leaves survivors within both bars: at the top 13,
+  15, 29, 91 and 98, and in the partition 4, 16, 18 and 105. 91 is proved
+  harmless by ``make mutant-proofs``. The other eight are answered in
+  :doc:`mutants-1.5`. Five are answered by proofs on the units, which rest on
+  stated assumptions. 13, 98 and 16 are answered by cases that fail on
+  them. Mutant 16 moves the first
   byte after a short tx clock stop by one tx edge, which breaks the
   specification's Transmit FIFO latency but nothing in the interface manual.
 - The bench's packet-buffer model takes the lane as settled when

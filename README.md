@@ -98,9 +98,17 @@ estimates are fitted to sign-off's extraction (runs/parasitics.rst).
 Open and weak points:
 
 - Sign-off's mutant draw leaves survivors at both levels, within both bars:
-  - Top, 13 and 98: the map gate of `desc_intake`. The assertions
-    `map_switches` and `map_holds` catch both in RTL runs of those mutants,
-    but sign-off's runs read the RTL without its assertions.
+  - Top, 13 and 98: the class map switch of `desc_intake`. Mutant 13 ties
+    `map_switch` low, so a written CLASS_MAP never takes effect. Mutant 98
+    inverts the reset term of the map gate's enable, so the map in use
+    follows the register from the cycle after a write, and descriptors
+    granted before the readies fell are queued by the new map. The map
+    case (`make mutant-map`) checks each queued class, `fe_desc_ready` and
+    QUEUE_LEVEL around CLASS_MAP writes and core resets, and fails on both.
+    The assertions `map_switches` and `map_holds` catch them too in RTL
+    runs, but sign-off's runs leave assertions out. Why the bench lets
+    mutant 13 pass, though it changes the class of every descriptor after
+    a CLASS_MAP write on port 2, was not traced.
   - Top, 15: bit 1 of the verify prescaler in `mm_verify` inverted. The
     prescaler then counts 2, 1, 0, 3 in each group of four, but it reaches
     127 in the design's cycle. `make mutant-fetch` proves, on a miter of
@@ -333,6 +341,7 @@ pictures, and rumur (Debian package) for `make model`. Only
 | `make mutant-resets`, `make mutant-resets-bad` | the answers to partition survivors 4 and 16: a miter of the scheduler and fetch unit with `start_express`'s reset tied off (SBY, abc pdr) with the transmitter's record take proved apart, and the write-sync case of `lane_control` and the tx FIFO through five tx resets (Icarus), about 50 s, in CI; the bad cases are a start held through the reset, a record take without a valid record, and mutant 16 itself |
 | `make mutant-fetch`, `make mutant-fetch-bad` | the answers to top survivors 15 and 29: a miter of `mm_verify` and its mutant (SBY, smtbmc z3), a miter of `pb_fetch` and its mutant with a cover of the early clear (k-induction), and 60-byte frames at latencies 1 to 24 in simulation, about 45 s, in CI; the bad cases are a prescaler with bit 0 inverted and frames of 56 bytes |
 | `make mutant-stats`, `make mutant-stats-bad` | the answers to partition survivors 18 and 105: the fragment buffer's fill and read window, the falling-edge write against the kit's memory model, each port's statistics turns, and the preemptable-frame count of `stat_events` against its mutant (SBY), about 20 s, in CI; the bad cases are a read started at the write edge, a clear that withholds a port's turns, and frame events 4 cycles apart |
+| `make mutant-map`, `make mutant-map-bad` | the answer to top survivors 13 and 98: the port's reset synchronizer, pin registers, `port_regs`, `desc_intake` and `tc_queues` through eight scenarios of CLASS_MAP writes among descriptors and core resets, against a model of the queued class, `fe_desc_ready` in every cycle and the QUEUE_LEVEL reads (Icarus, under a second, in CI); the bad cases are mutants 13 and 98 |
 | `make gate-proofs-port`, `make gate-proofs-port-bad`, `make gate-proofs-top`, `make gate-proofs-top-bad` | each gated unit of both levels proved equal, register by register with each clock gate read as its enable, to its release 1.3 RTL (committed under tests/formal/release-1.3 by `make release-sources`) with release 1.5's mends applied (`tests/formal/release-1.5-mends.patch`, written by `make release-mends`, applied without offset or fuzz), and the top's register file on a miter (Yosys and SBY, in CI); the bad cases are a fetch unit whose request gate has lost its `lane_flush` term, mends that no longer apply, and the top's `rdata_q` loaded a cycle early |
 | `make apb-reset-case`, `make apb-reset-case-bad` | the APB bridge and register file with the core reset falling at each of 20 edges of a read, every flip-flop that the fall reaches forced to either value, and a second read under a watchdog (Icarus, in CI); the bad case is release 1.4's bridge (committed under tests/cases/apb_reset by `make apb-reset-sources`), which hangs |
 | `make bench-bad` | the RTL testbench with GMII driven busy during the first core reset, which it must reject (one Verilator build of about 30 minutes on one core, outside CI) |
