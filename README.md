@@ -47,6 +47,10 @@ levels signed off again, the whole block's flat DRC passed (2,491 s), the
 top's density configuration passed and the partition's kept only its
 pending row, and every own check passed with all 38 of its bad cases
 rejected (runs/release-1.5.rst, Clean rebuild).
+Commits after c1c69a3 change documents, run records and tests only: the
+RTL, constraints, layout flow and layouts are release 1.5's. The tests added since
+then answer the survivors of release 1.5's mutant draw (runs/mutants-1.5.rst)
+and run in CI.
 `signoff/pending` holds one row, the partition's TopMetal2 density, which
 the whole block meets. Figures name the run behind them (runs/index.rst for
 the flow, the bench runs by their plusargs).
